@@ -1,0 +1,955 @@
+=========================
+Sheffield-PIC interface
+=========================
+
+Sheffield-PIC rewrites the next-hop groups that use a failed adjacency while
+lookups continue. Its ports are those of the top level ``pic_top``. The eight
+lane partitions (``pic_lane``, instances ``u_lane0`` to ``u_lane7``) are
+hardened blocks whose ports are given here as well, because their budgets are
+part of the hand-off. Every signal is active high except the three resets.
+Every port register samples on the rising edge of its clock.
+
+A budget is the external delay of the port in functional mode, counted from
+the mean clock arrival at the level's registers: the input delay (max and min)
+or the output delay (max and min) that the level's constraints set. Every port
+of ``pic_top`` is driven by ``BUFx4_ASAP7_75t_R`` and every output drives
+10 fF.
+
+Ports of pic_top
+================
+
+Lookups
+-------
+
+There are eight lookup ports, ``p`` = 0 to 7, on the north edge, lookup 0 at
+the west. Port ``p`` reaches the groups of lane ``p`` only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 6 9 16 35
+
+   * - port
+     - width
+     - dir
+     - clock
+     - budget (max / min)
+     - meaning
+   * - ``lookup{p}_req_valid``
+     - 1
+     - in
+     - clk_core
+     - 330 / 25 ps
+     - request in this cycle
+   * - ``lookup{p}_req_index``
+     - 10
+     - in
+     - clk_core
+     - 330 / 25 ps
+     - local index of the group in lane ``p``
+   * - ``lookup{p}_rsp_valid``
+     - 1
+     - out
+     - clk_core
+     - 360 / 0 ps
+     - response in this cycle
+   * - ``lookup{p}_rsp_entry``
+     - 112
+     - out
+     - clk_core
+     - 360 / 0 ps
+     - the group's data bits, after correction
+   * - ``lookup{p}_rsp_flags``
+     - 3
+     - out
+     - clk_core
+     - 360 / 0 ps
+     - bit 0 corrected, bit 1 uncorrectable, bit 2 forwarded from the write
+       buffer
+
+Events, completions and APB
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 9 16 41
+
+   * - port
+     - width
+     - dir
+     - clock
+     - budget (max / min)
+     - meaning
+   * - ``evt_valid``
+     - 1
+     - in
+     - clk_evt
+     - 800 / 0 ps
+     - an event is offered
+   * - ``evt_data``
+     - 32
+     - in
+     - clk_evt
+     - 800 / 0 ps
+     - the event (section Events)
+   * - ``evt_ready``
+     - 1
+     - out
+     - clk_evt
+     - 800 / 0 ps
+     - the block takes the event at this edge; a register
+   * - ``cpl_valid``
+     - 1
+     - out
+     - clk_evt
+     - 800 / 0 ps
+     - a completion is offered; a register
+   * - ``cpl_data``
+     - 16
+     - out
+     - clk_evt
+     - 800 / 0 ps
+     - the completion (section Completions)
+   * - ``cpl_ready``
+     - 1
+     - in
+     - clk_evt
+     - 800 / 0 ps
+     - the receiver takes the completion at this edge
+   * - ``psel``, ``penable``, ``pwrite``
+     - 1 each
+     - in
+     - pclk
+     - 5 / 0 ns
+     - APB control
+   * - ``paddr``
+     - 12
+     - in
+     - pclk
+     - 5 / 0 ns
+     - byte address; bits 1:0 are ignored
+   * - ``pwdata``
+     - 32
+     - in
+     - pclk
+     - 5 / 0 ns
+     - write data
+   * - ``prdata``
+     - 32
+     - out
+     - pclk
+     - 5 / 0 ns
+     - read data, valid in the access phase of a read
+   * - ``pready``
+     - 1
+     - out
+     - pclk
+     - 5 / 0 ns
+     - a register, low while the APB logic is in reset and high otherwise
+   * - ``pslverr``
+     - 1
+     - out
+     - pclk
+     - 5 / 0 ns
+     - the transfer was refused (section APB errors)
+
+Descriptor bus, clocks, resets and scan
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 9 16 41
+
+   * - port
+     - width
+     - dir
+     - clock
+     - budget (max / min)
+     - meaning
+   * - ``desc_in``
+     - 552
+     - in
+     - clk_fab
+     - 320 / 0 ps
+     - west edge; the ingress pipeline's descriptor bus
+   * - ``desc_out``
+     - 552
+     - out
+     - clk_fab
+     - 320 / 0 ps
+     - east edge; ``desc_in`` two clk_fab cycles later
+   * - ``clk_core``
+     - 1
+     - in
+     -
+     - 833.3 ps
+     - core PLL, 1.2 GHz
+   * - ``clk_evt``
+     - 1
+     - in
+     -
+     - 1666.6 ps
+     - clk_core divided by two, rising edges aligned with clk_core
+   * - ``clk_fab``
+     - 1
+     - in
+     -
+     - 714.2 ps
+     - fabric PLL, asynchronous to the others
+   * - ``pclk``
+     - 1
+     - in
+     -
+     - 10 ns
+     - management clock, asynchronous
+   * - ``scan_clk``
+     - 1
+     - in
+     -
+     - 5 ns
+     - shift clock, used in shift mode only
+   * - ``rst_core_n``
+     - 1
+     - in
+     - async
+     - bounded to its synchronizer
+     - core reset (lanes, sequencer, index, lookups)
+   * - ``rst_evt_n``
+     - 1
+     - in
+     - async
+     - bounded to its synchronizer
+     - event interface reset
+   * - ``presetn``
+     - 1
+     - in
+     - async
+     - bounded to its synchronizer
+     - APB reset
+   * - ``scan_mode``
+     - 1
+     - in
+     -
+     - static in each mode
+     - 1 in shift mode: every clock tree takes scan_clk and the resets are
+       held released
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - static in each mode
+     - 1 in shift mode
+   * - ``scan_in``
+     - 20
+     - in
+     - scan_clk
+     - 2.0 / 0 ns (shift)
+     - chain inputs (section Scan)
+   * - ``scan_out``
+     - 20
+     - out
+     - scan_clk
+     - 2.0 / 0 ns (shift)
+     - chain outputs
+
+The functional mode has ``scan_mode`` = 0 and ``scan_en`` = 0. The shift mode
+has both at 1. No other combination is supported.
+
+Ports of pic_lane
+=================
+
+The lane runs on one clock. Its budgets are those of the lane's sign-off
+configuration, derived in the specification, section Timing budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 6 9 16 39
+
+   * - port
+     - width
+     - dir
+     - clock
+     - budget (max / min)
+     - meaning
+   * - ``clk_core``
+     - 1
+     - in
+     -
+     - 833.3 ps
+     - the top's clk_core tree (scan_clk in shift mode)
+   * - ``rst_n``
+     - 1
+     - in
+     - clk_core
+     - 500 / 25 ps
+     - synchronous reset from a top register
+   * - ``lookup_req_valid``
+     - 1
+     - in
+     - clk_core
+     - 600 / 25 ps
+     - as ``lookup{p}_req_valid``
+   * - ``lookup_req_index``
+     - 10
+     - in
+     - clk_core
+     - 600 / 25 ps
+     - as ``lookup{p}_req_index``
+   * - ``lookup_rsp_valid``
+     - 1
+     - out
+     - clk_core
+     - 610 / 0 ps
+     - as ``lookup{p}_rsp_valid``
+   * - ``lookup_rsp_entry``
+     - 112
+     - out
+     - clk_core
+     - 610 / 0 ps
+     - as ``lookup{p}_rsp_entry``
+   * - ``lookup_rsp_flags``
+     - 3
+     - out
+     - clk_core
+     - 610 / 0 ps
+     - as ``lookup{p}_rsp_flags``
+   * - ``slice_valid``
+     - 1
+     - in
+     - clk_core
+     - 500 / 25 ps
+     - a slice in this cycle
+   * - ``slice_bits``
+     - 32
+     - in
+     - clk_core
+     - 500 / 25 ps
+     - bit ``j`` marks local group ``32 * slice_block + j``
+   * - ``slice_block``
+     - 5
+     - in
+     - clk_core
+     - 500 / 25 ps
+     - the 256-group block of the leaf
+   * - ``slice_adjacency``
+     - 10
+     - in
+     - clk_core
+     - 500 / 25 ps
+     - failed adjacency of the event
+   * - ``slice_replacement``
+     - 10
+     - in
+     - clk_core
+     - 500 / 25 ps
+     - replacement adjacency of the event
+   * - ``slice_op``
+     - 2
+     - in
+     - clk_core
+     - 500 / 25 ps
+     - operation 0, 1 or 2
+   * - ``slice_last``
+     - 1
+     - in
+     - clk_core
+     - 500 / 25 ps
+     - last slice of the event
+   * - ``slice_credit``
+     - 1
+     - out
+     - clk_core
+     - 500 / 0 ps
+     - one-cycle pulse: a slice queue entry has been freed
+   * - ``lane_done``
+     - 1
+     - out
+     - clk_core
+     - 500 / 0 ps
+     - one-cycle pulse: the event is finished in this lane
+   * - ``lane_uncorrectable``
+     - 1
+     - out
+     - clk_core
+     - 500 / 0 ps
+     - valid with ``lane_done``: a group of the event was uncorrectable
+   * - ``table_req_valid``
+     - 1
+     - in
+     - clk_core
+     - 500 / 25 ps
+     - one-cycle pulse: a table request
+   * - ``table_req_op``
+     - 2
+     - in
+     - clk_core
+     - 500 / 25 ps
+     - 0 read group, 1 write group encoded, 2 write group raw, 3 read counter
+   * - ``table_req_index``
+     - 10
+     - in
+     - clk_core
+     - 500 / 25 ps
+     - local index, or the counter number in bits 1:0
+   * - ``table_req_data``
+     - 128
+     - in
+     - clk_core
+     - 500 / 25 ps
+     - bits 111:0 for an encoded write, bits 127:0 for a raw write
+   * - ``table_rsp_valid``
+     - 1
+     - out
+     - clk_core
+     - 500 / 0 ps
+     - one-cycle pulse: the request is finished
+   * - ``table_rsp_data``
+     - 128
+     - out
+     - clk_core
+     - 500 / 0 ps
+     - read result, valid with ``table_rsp_valid``
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - static in each mode
+     - as the top's ``scan_en``
+   * - ``scan_in``
+     - 4
+     - in
+     - scan_clk
+     - 3.0 / 0.025 ns (shift)
+     - chain inputs
+   * - ``scan_out``
+     - 4
+     - out
+     - scan_clk
+     - 3.0 / 0 ns (shift)
+     - chain outputs, tied low until scan insertion
+
+The lane's protocol at its own ports is as follows.
+
+* Lookups behave exactly as at the top (section Lookups), with the same edges.
+* The top sends at most one slice a cycle, and only while it holds a credit
+  for the lane. It starts with four credits for each lane after a reset and
+  regains one for each ``slice_credit`` pulse. The lane's slice queue has four
+  entries.
+* Every event sends at least one slice to every lane, and its last slice has
+  ``slice_last`` set. An event whose summary is invalid or whose mask is empty
+  sends one slice of zeros. The top sends the first slice of an event only
+  after every lane has raised ``lane_done`` for the previous event.
+* ``lane_done`` is raised once the last slice has been taken, no group of the
+  event is queued or in a pipeline, and every write buffer entry written by
+  the event has been written to its SRAM.
+* The top sends a table request only between events, and never sends one
+  before ``table_rsp_valid`` has answered the previous one. A write answers
+  only after its codeword has been written to the SRAM. A read answers with
+  the stored codeword, taken from the write buffer on a hit.
+
+Data formats
+============
+
+Group
+-----
+
+A group has 112 data bits ``d[111:0]``.
+
+=============  ===========  ===================================================
+field          bits         meaning
+=============  ===========  ===================================================
+member ``m``   10m+9:10m    member adjacency, ``m`` = 0 to 7
+active         87:80        bit ``m``: member ``m`` is active
+enable         95:88        bit ``m``: slot ``m`` is used; written by software
+                            only
+backup         111:96       backup pointer; stored and returned, never changed
+=============  ===========  ===================================================
+
+The engine changes only members and active bits, and only of slots whose
+enable bit is set.
+
+Codeword and SEC-DED code
+-------------------------
+
+The 128-bit codeword ``c[127:0]`` is stored in the lane. It has two halves.
+Half ``h`` (``h`` = 0, 1) is ``c[64h+63:64h]``. Its data bits are
+``c[64h+55:64h] = d[56h+55:56h]`` and its check bits are
+``c[64h+63:64h+56]``. Note that member 5 (``d[59:50]``) spans both halves.
+
+Each half uses the same shortened (64,56) Hsiao code.
+
+* The column of data bit ``j`` (``j`` = 0 to 55) is the ``j``-th 8-bit value,
+  in increasing numerical order, that has exactly three bits set: 0x07, 0x0B,
+  0x0D, 0x0E, 0x13, 0x15 and so on up to 0xE0. There are exactly 56 such
+  values.
+* The column of check bit ``k`` (``k`` = 0 to 7) is ``1 << k``.
+* Check bit ``k`` is the XOR of the data bits whose column has bit ``k`` set.
+  An all-zero half is therefore a valid codeword.
+* The syndrome is the stored check byte XOR the check byte recomputed from
+  the stored data bits.
+
+=======================================  =========================================
+syndrome                                 result for the half
+=======================================  =========================================
+zero                                     clean
+equal to the column of data bit ``j``    corrected: data bit ``j`` is inverted
+one bit set                              corrected: a check bit was wrong, data
+                                         unchanged
+any other value (two, four, five, six,   uncorrectable: data bits as stored
+seven or eight bits set)
+=======================================  =========================================
+
+The result of a group is corrected when either half is corrected and neither
+is uncorrectable, and uncorrectable when either half is uncorrectable. A
+lookup returns the data of both halves as decoded, so an uncorrectable half
+comes back with its data bits as stored.
+
+Summary
+-------
+
+Each adjacency ``a`` (0 to 1023) has a 64-bit summary.
+
+===========  ============================================================
+bits         meaning
+===========  ============================================================
+31:0         block mask: bit ``b`` marks block ``b``, groups 256b to 256b+255
+42:32        leaf base
+43           valid
+63:44        stored and ignored
+===========  ============================================================
+
+The leaf of the ``k``-th set bit of the mask, counted from bit 0, is leaf
+base + ``k``.
+
+Leaf
+----
+
+A leaf is a 256-bit bitmap for one block. Bit ``i`` marks global group
+``256b + i`` of the block ``b`` that the summary's mask bit names. The same
+leaf can serve different blocks for different adjacencies. Software always
+sees this natural order (section Leaf permutation).
+
+Group numbers
+-------------
+
+A global group number ``g`` has 13 bits. Lane ``g[2:0]`` holds the group at
+local index ``g[12:3]``, and lookup port ``g[2:0]`` reaches it with
+``lookup{p}_req_index = g[12:3]``.
+
+Lookups
+=======
+
+A request is taken at every clk_core edge at which ``lookup{p}_req_valid`` is
+high; there is no back-pressure. A request sampled at edge ``n`` is answered
+by ``lookup{p}_rsp_valid`` high, with the entry and flags, between edges
+``n+4`` and ``n+5``, so the consumer samples it at edge ``n+5``. Every
+request gets exactly one response, in request order, except around a core
+reset (section Resets). When ``rsp_valid`` is low, ``rsp_entry`` and
+``rsp_flags`` carry no meaning.
+
+The entry is the decoded data of the group (section Codeword and SEC-DED
+code). The forwarded flag is set when the codeword was taken from the lane's
+write buffer instead of the SRAM. Forwarded codewords are decoded like any
+other, so a forwarded entry with a single-bit error has flags 101.
+
+Events
+======
+
+An event is taken at every clk_evt edge at which ``evt_valid`` and
+``evt_ready`` are both high. The sender may change or drop ``evt_valid`` at
+any time; only transfers count.
+
+==========  ======================
+bits        field
+==========  ======================
+9:0         failed adjacency ``A``
+19:10       replacement ``R``
+21:20       operation
+23:22       ignored
+31:24       tag
+==========  ======================
+
+The event rewrites every group that the summary of ``A`` marks. Member ``m``
+of such a group matches when enable bit ``m`` is set and member ``m`` equals
+``A``.
+
+=========  ====================================================================
+operation  effect on each matching member
+=========  ====================================================================
+0          active bit cleared
+1          member set to ``R`` and active bit set
+2          active bit set
+3          none: the event is rejected
+=========  ====================================================================
+
+Every marked group is read, corrected, changed and written back, whether or
+not a member matched, so a corrected error is repaired. A group whose result
+is uncorrectable is left as stored, and the event's completion has the
+uncorrectable flag set. An event is rejected, and changes nothing, when its
+operation is 3, or when the summary is valid, the mask is not zero and leaf
+base + the number of set mask bits exceeds 2048. An event whose summary is
+invalid or whose mask is zero changes nothing and completes normally with no
+leaves walked. The engine never changes a summary or a leaf: software adds a
+rebound group to the summary and leaves of ``R`` before it names ``R`` in an
+event.
+
+Events are executed one at a time in the order taken. A table command runs
+only between two events (section Where requests meet).
+
+Completions
+===========
+
+Each event taken gets exactly one completion, in the order the events were
+taken, unless a reset drops it (section Resets). ``cpl_valid`` and
+``cpl_data`` stay stable until a clk_evt edge at which ``cpl_ready`` is high.
+
+=======  ====================================================================
+bits     field
+=======  ====================================================================
+7:0      tag of the event
+8        rejected
+9        uncorrectable: a marked group was uncorrectable and was not written
+15:10    leaves walked: the number of set mask bits, 0 when rejected, invalid
+         or empty
+=======  ====================================================================
+
+A completion is sent only after every rewritten group of the event has been
+written to its SRAM, so every lookup sampled after ``cpl_valid`` has risen for
+it returns the event's result or a later one. With the lookups idle, a leaf whose 256 bits
+are all set is rewritten in 64/L clk_core cycles (32 at L = 2).
+
+The block holds at most ten events that it has taken and whose completions
+have not been taken: four on the event side, one in the sequencer, four in the
+completion FIFO and one in the completion output register. With ``cpl_ready``
+held low, ``evt_ready`` stays low after at most ten events have been taken,
+and rises again only after a completion is taken. No event or completion is
+lost or reordered by back-pressure.
+
+Descriptor bus
+==============
+
+``desc_out`` is ``desc_in`` delayed by exactly two clk_fab cycles: the value
+sampled on ``desc_in`` at clk_fab edge ``n`` is driven on ``desc_out`` from
+edge ``n+1`` and sampled downstream at edge ``n+2``. The two register stages
+have no reset and no enable, so the delay holds during and after every reset
+in functional mode. Bits are passed unchanged and in the same positions.
+
+APB registers
+=============
+
+The APB port is APB3 with zero wait states: a transfer is a setup phase and
+one access phase, with ``pready`` high. Addresses are decoded on
+``paddr[11:2]``.
+
+======  ===========  ======  ================================  ==============
+offset  name         access  content                           reset value
+======  ===========  ======  ================================  ==============
+0x000   ID           RO      0x50494301                        0x50494301
+0x004   COMMAND      RW      section COMMAND                   none (kept)
+0x008   STATUS       RO      section STATUS                    0x00000000
+0x020   DATA0        RW      entry bits 31:0                   none (kept)
+0x024   DATA1        RW      entry bits 63:32                  none (kept)
+0x028   DATA2        RW      entry bits 95:64                  none (kept)
+0x02C   DATA3        RW      entry bits 127:96                 none (kept)
+0x030   DATA4        RW      entry bits 159:128                none (kept)
+0x034   DATA5        RW      entry bits 191:160                none (kept)
+0x038   DATA6        RW      entry bits 223:192                none (kept)
+0x03C   DATA7        RW      entry bits 255:224                none (kept)
+======  ===========  ======  ================================  ==============
+
+Every other offset is unmapped. COMMAND and DATA0 to DATA7 are not reset by
+``presetn``, and hold unknown values after power-up. They are copied by the
+core without synchronization when it takes a command, so a reset of the APB
+logic must not change them under a command that the core is taking.
+
+COMMAND
+-------
+
+A write to COMMAND starts a command; a read returns the last value accepted.
+
+=======  ========  ==========================================================
+bits     field     meaning
+=======  ========  ==========================================================
+1:0      table     0 group, 1 summary, 2 leaf, 3 counter
+2        write     1 write, 0 read
+3        raw       group writes only: store DATA0 to DATA3 as the codeword;
+                   ignored otherwise
+15:4     ignored   stored and read back
+28:16    index     entry number (section Table commands)
+31:29    ignored   stored and read back
+=======  ========  ==========================================================
+
+STATUS
+------
+
+=====  ========  ============================================================
+bit    name      meaning
+=====  ========  ============================================================
+0      busy      a command is in progress
+1      done      the last command finished; a read's result is in DATA
+2      aborted   the last command was cut off by a core or APB reset
+3      error     the last command was refused and did nothing
+31:4             zero
+=====  ========  ============================================================
+
+An accepted COMMAND write clears done, aborted and error, and sets busy.
+Exactly one of done, aborted and error is then set when busy clears. A
+command ends with error, and is not sent to the core, when its index is out
+of range, when it writes the counter table, or when the core is in reset
+(section APB errors).
+
+Software writes DATA first, then COMMAND, and polls STATUS until busy is 0. A
+command can wait for any length of time, because it runs only between events
+and a group command waits while lookups take every cycle of its bank.
+
+APB errors
+----------
+
+``pslverr`` is set in the access phase, and the transfer then changes nothing
+except where the table says so.
+
+=============================================  ===========  =================
+transfer                                       pslverr      effect
+=============================================  ===========  =================
+read or write of an unmapped offset            1            none; ``prdata``
+                                                            is 0
+write of ID or STATUS                          1            none
+write of COMMAND while busy                    1            none
+write of DATA0 to DATA7 while busy             1            none
+write of COMMAND while the core is in reset    1            STATUS.error set,
+                                                            busy stays 0
+write of COMMAND, index out of range, or a     0            STATUS.error set,
+counter write                                               busy stays 0
+any other transfer                             0            as above
+=============================================  ===========  =================
+
+Reads of STATUS, COMMAND and DATA are allowed at any time. DATA read while
+busy returns the registers' current content, not a result.
+
+Table commands
+==============
+
+=======  ======  ============  =====================  =======================
+table    read    index range   DATA used              write
+=======  ======  ============  =====================  =======================
+group    yes     0 to 8191     DATA0 to DATA3         encoded or raw
+summary  yes     0 to 1023     DATA0, DATA1           yes
+leaf     yes     0 to 2047     DATA0 to DATA7         yes
+counter  yes     0 to 35       DATA0                  no (error)
+=======  ======  ============  =====================  =======================
+
+A read loads the DATA registers that its table uses and leaves the others as
+they are.
+
+* Group. The index is the global group number. A read returns the stored
+  128-bit codeword as it is, without correction. An encoded write takes data
+  bits 111:0 from DATA0 to DATA3 (DATA3 bits 31:16 are ignored) and stores
+  their codeword. A raw write stores DATA0 to DATA3 as the codeword
+  unchanged, for error injection.
+* Summary. The index is the adjacency. DATA0 holds bits 31:0 and DATA1 bits
+  63:32.
+* Leaf. The index is the leaf number. DATA0 to DATA7 hold the natural bitmap:
+  bit ``i`` of the leaf is bit ``i mod 32`` of DATA ``i / 32``.
+* Counter. DATA0 holds the 32-bit value (section Counters).
+
+A write is reported done only after the entry has been written to its SRAM.
+A write changes the whole entry at once, so a reader never sees part of it.
+
+Leaf permutation
+----------------
+
+The leaf store is bit-sliced, and the write and read paths convert between
+the natural bitmap and the slices. Slice ``p`` of leaf ``n`` holds the bits
+``i`` with ``i mod 8 = p``: its bit ``j`` is leaf bit ``8j + p``, which marks
+local group ``32b + j`` of lane ``p``. Leaf SRAM ``p`` holds slice ``p`` of
+leaf ``n`` at row ``n[10:3]``, bits ``32 n[2:0] + 31`` to ``32 n[2:0]``. A
+leaf write is a read-modify-write of one row in all eight leaf SRAMs. The
+permutation is not visible to software, but a testbench that compares slices
+needs it.
+
+Counters
+========
+
+Every counter is 32 bits, wraps, and is cleared by a core reset.
+
+=========  ==================================================================
+index      counts
+=========  ==================================================================
+0 to 31    lane ``index[2:0]``, counter ``index[4:3]`` of that lane
+32         events taken by the sequencer, rejected ones included
+33         events rejected
+34         completions issued by the sequencer (a reset of the event
+           interface can drop one after it is counted)
+35         leaves walked, summed over the events
+=========  ==================================================================
+
+=======  ====================================================================
+lane     counts, in that lane
+counter
+=======  ====================================================================
+0        groups written back by rewrites
+1        lookups and rewrite reads whose result was corrected
+2        lookups and rewrite reads whose result was uncorrectable
+3        lookups answered from the write buffer
+=======  ====================================================================
+
+A lookup or rewrite read adds one to a counter however many bits it
+corrected. Table reads count nowhere.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - a lookup and a rewrite of the same group
+     - The lookup returns either the entry before the event or the entry after
+       it, never a mix of the two. A later lookup of the group never returns an
+       entry older than one returned before. Every lookup sampled after the
+       event's ``cpl_valid`` has risen returns the new entry. Whether a
+       particular lookup during the event sees the old or the new entry, and
+       whether it is forwarded, is free.
+   * - a lookup and a rewrite of different groups in one bank
+     - The lookup is answered on time; the rewrite waits. A stream of lookups
+       that takes every cycle of a bank delays the event's completion for as
+       long as it lasts, and nothing else.
+   * - a lookup and a table write of the same group
+     - As for a rewrite: old or new entry, never a mix, never older than one
+       returned before, and only the new once STATUS shows done.
+   * - a table write and a rewrite
+     - They cannot meet. A command runs only between two events, and the
+       next event is taken only after the command has finished.
+   * - a table command written during an event
+     - It waits (busy stays 1) until an event has ended, and runs before the
+       next event starts. Which two events it falls between is free.
+   * - two events naming the same group
+     - They run in the order taken. The second reads the group after the
+       first has written it, so it sees the first's result.
+   * - an event and a later summary or leaf write
+     - The event uses the tables as they were when it was taken, because the
+       write runs after it.
+   * - an uncorrectable group in an event
+     - The group is not written; lookups keep returning it with the
+       uncorrectable flag; the completion has bit 9 set; the other groups are
+       rewritten normally.
+   * - lookups on different ports
+     - Independent; each port reaches only its own lane.
+
+Resets
+======
+
+The three resets are asynchronous inputs, each synchronized in its own
+domain. Each must be held low for at least four periods of pclk (40 ns), with
+every clock running, so that both sides of the APB command crossing see it.
+The tables (groups, summaries and leaves) are never cleared by a reset. The
+descriptor bus is not affected by any reset.
+
+While a reset is active, no port behind it takes a transfer: ``evt_ready`` is
+low during a core or event interface reset, lookups are not answered during a
+core reset, and ``pready`` is low during an APB reset.
+
+Core reset alone
+----------------
+
+``evt_ready`` falls at most four clk_evt edges after ``rst_core_n`` falls. The
+core enters reset only after ``evt_ready`` has been low for one clk_evt edge.
+On release the core leaves reset first, and ``evt_ready`` rises within six
+clk_evt edges of ``rst_core_n`` rising.
+
+.. list-table::
+   :header-rows: 0
+   :widths: 25 75
+
+   * - lost
+     - Events waiting on the event side, and the event in progress, which gets
+       no completion. Each group that the lost event marks holds either its
+       old or its new entry, never a mix. Lookups in flight. A table command in
+       progress, which ends with STATUS.aborted; its entry is old or new. Every
+       counter.
+   * - kept
+     - Every completed event (its completion has been issued, and every group
+       it rewrote is in the SRAM) and every table write that STATUS has shown
+       done. Completions already in the completion FIFO or output register,
+       which are still delivered. COMMAND and DATA.
+   * - ports
+     - ``evt_ready`` low. ``lookup{p}_rsp_valid`` low for every request sampled
+       from the third clk_evt edge after ``evt_ready`` falls until
+       ``evt_ready`` rises again; requests sampled earlier may or may not be
+       answered, and any answer is correct. ``cpl_valid`` can still present
+       waiting completions. A COMMAND write is refused with ``pslverr`` and
+       STATUS.error.
+   * - first access after release
+     - A lookup sampled before ``evt_ready`` rises may go unanswered; every
+       lookup sampled at or after the first edge at which ``evt_ready`` is
+       high again is answered. An event offered in the first cycle waits for
+       ``evt_ready`` and is then taken and run normally. A COMMAND write whose
+       access phase ends at the first or second pclk edge after ``rst_core_n``
+       rises is refused with ``pslverr`` and STATUS.error. One whose access
+       phase ends three or more pclk edges after ``evt_ready`` has risen is
+       accepted; in between, either outcome is allowed.
+
+Event interface reset alone
+---------------------------
+
+.. list-table::
+   :header-rows: 0
+   :widths: 25 75
+
+   * - lost
+     - Events waiting on the event side, which never run. Completions waiting
+       in the completion FIFO and output register. The completion of the event
+       in progress: that event runs to its end, so every group it marks is
+       rewritten, but its completion is discarded even when the reset ends
+       first.
+   * - kept
+     - The core, lookups, table commands and counters.
+   * - ports
+     - ``evt_ready`` and ``cpl_valid`` low from at most four clk_evt edges after
+       ``rst_evt_n`` falls until after the release. Lookups are answered as
+       usual.
+   * - first access after release
+     - An event offered in the first cycle waits for ``evt_ready``, which rises
+       within four clk_evt edges, and is then taken and run normally with its
+       own completion.
+
+APB reset alone
+---------------
+
+.. list-table::
+   :header-rows: 0
+   :widths: 25 75
+
+   * - lost
+     - STATUS. A command not yet taken by the core, which never runs.
+   * - kept
+     - COMMAND and DATA. A command already taken by the core, which runs to its
+       end exactly once, although STATUS does not report it. Events, lookups
+       and counters.
+   * - ports
+     - ``pready`` low from at most three pclk edges after ``presetn`` falls.
+       A transfer in progress when it falls either completes before the reset
+       acts or waits with ``pready`` low and completes after the release.
+   * - first access after release
+     - A transfer started in the first cycle waits with ``pready`` low until
+       the APB logic leaves reset (at most four pclk edges after ``presetn``
+       rises) and then completes normally. STATUS reads 0, except that busy
+       reads 1 until a command that the core took before the reset has ended;
+       a COMMAND write in that time is refused as a write while busy.
+
+A command in progress at any reset therefore runs once or not at all, and
+never from registers that changed after it was written. Resets that overlap
+each act as they would alone; the order of their effects is free.
+
+Scan
+====
+
+In shift mode every flip-flop is on a chain clocked by scan_clk. Chain
+``4m + c`` (``m`` = 0 to 3, ``c`` = 0 to 3) enters at ``scan_in[4m+c]``,
+runs through chain ``c`` of lane ``2m``, then chain ``c`` of lane ``2m+1``
+and a segment of the top's clk_core flip-flops, and leaves at
+``scan_out[4m+c]``. Chains 16 and 17 hold the clk_fab flip-flops, chain 18
+the clk_evt flip-flops and chain 19 the pclk flip-flops. Chain lengths and
+the order within each chain come from scan insertion and are delivered with
+it. Before insertion ``scan_out`` is tied low.
