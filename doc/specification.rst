@@ -1,0 +1,638 @@
+=============================
+Sheffield-PIC specification
+=============================
+
+Sheffield-PIC is the bulk next-hop rebind engine of a service-provider router
+ASIC. When the failure-detection block reports a failed adjacency, the engine
+rewrites every next-hop group that uses it while lookups of those groups go
+on. An event names the failed adjacency. The sequencer reads the adjacency's
+summary, walks the leaf bitmaps that it points to, and sends each leaf to
+eight lane partitions as 32-bit slices. Each lane reads every group that its
+slice marks, corrects it, changes the matching members, re-encodes it and
+writes it back. The completion is returned once every rewritten group is in
+its SRAM. The chip carries four copies, one per packet-processing quadrant.
+
+The block is built in ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V,
+100 C) as one top level and one hardened lane placed eight times, about
+270,000 cells and 44 SRAMs in all. Ports, formats, registers and the outcome
+wherever requests meet are defined in the interface.
+
+Levels and names
+================
+
+=========  ==========  ====================  ===========================  ==================================================
+level      module      instances             clocks                       planned size
+=========  ==========  ====================  ===========================  ==================================================
+top        pic_top     1                     clk_core, clk_evt, clk_fab,  30,000 own cells, 4 fakeram_256x64,
+                                             pclk, scan_clk               8 fakeram7_256x256
+lane       pic_lane    u_lane0 to u_lane7    clk_core (scan_clk in        30,000 cells, 4 fakeram_256x128
+                                             shift)
+=========  ==========  ====================  ===========================  ==================================================
+
+Both levels have two modes, func (``scan_mode`` and ``scan_en`` at 0) and
+shift (both at 1). The sizing parameter L is ``REWRITE_PIPELINES`` in the
+package ``pic_pkg``. Its range is 1 to 4 and its value is 2. It is set in the
+package and never by an instance override, because the hardened lane must be
+instantiated as written. It is chosen after the first synthesis to bring the
+lane nearest 30,000 cells. Trial synthesis may take it below 1 to 4 only if a
+level would exceed the sign-off command's capacity of about 110,000 cells.
+
+Function
+========
+
+The sequencer takes one event at a time from the event FIFO. The formats
+and operations are those of the interface, sections Data formats, Events and
+Completions.
+
+#. An event with operation 3 is rejected at once, with no table read.
+#. The summary of adjacency ``a`` is read from summary SRAM ``a[9:8]``, row
+   ``a[7:0]``.
+#. An invalid summary or an empty mask sends one all-zero slice, with
+   ``slice_last``, to every lane. A valid summary whose leaf base plus the
+   number of set mask bits exceeds 2048 is rejected, and nothing is sent.
+#. Otherwise the mask is walked from bit 0. For the ``k``-th set bit ``b``,
+   leaf ``n`` = base + ``k`` is read from the eight leaf SRAMs in one cycle,
+   and slice ``p`` goes to lane ``p`` with ``slice_block`` = ``b``. One leaf
+   is issued a cycle while every lane holds a credit. The last leaf carries
+   ``slice_last``.
+#. When all eight lanes have raised ``lane_done``, the completion is pushed
+   with the OR of the lanes' ``lane_uncorrectable`` and the number of leaves
+   walked, unless a reset of the event interface has dropped it.
+
+The next event's first slice is issued only after the previous event's
+``lane_done`` has come from all eight lanes, which means that every group of
+that event is in its SRAM. A table command that the core has taken runs in
+the gap between two events, before the next event is taken.
+
+Data formats
+============
+
+The group, codeword, SEC-DED code, summary, leaf, event and completion
+formats are seen at the ports and are defined once, in the interface, section
+Data formats. Two changes from the first plan are part of them: bits 95:88 of
+a group are the slot-enable mask, which only software writes, and the backup
+pointer has 16 bits (111:96). The requirements do not fix the pointer's
+width. An event matches only members whose enable bit is set, so an unused
+slot (member 0 with its active bit clear) can never be activated by
+operation 1 or 2.
+
+The storage of each table follows from the data flow.
+
+=======================  ======================================================
+table                    storage
+=======================  ======================================================
+groups                   lane ``g[2:0]``, local index ``x = g[12:3]``; bank
+                         ``x[1:0]``, row ``x[9:2]``; one 128-bit codeword a
+                         row, half 0 in bits 63:0
+summaries                SRAM ``a[9:8]`` of four fakeram_256x64, row
+                         ``a[7:0]``
+leaves                   leaf SRAM ``p`` holds slice ``p`` of every leaf; row
+                         ``r`` holds the slices of leaves 8r to 8r+7 as eight
+                         32-bit fields, leaf ``n`` at row ``n[10:3]``, field
+                         ``n[2:0]``
+=======================  ======================================================
+
+Consecutive groups of a lane fall in different banks, so a sequential lookup
+sweep spreads over all four. One read of row ``n[10:3]`` in all eight leaf
+SRAMs gives every slice of leaf ``n``, and each slice goes straight north
+into its own lane, so no 256-bit bus crosses the die. A leaf write permutes
+the natural bitmap into slices and is a read-modify-write of one row in all
+eight leaf SRAMs. A summary write replaces a whole 64-bit row.
+
+Units of the top
+================
+
+================  ==========  ===========================================================
+unit              clock       role
+================  ==========  ===========================================================
+u_event_if        clk_evt     event input register and 4-entry event FIFO read by the
+                              core; 4-entry completion FIFO and output register
+u_sequencer       clk_core    summary read, mask walk, leaf issue under credits,
+                              ``lane_done`` collection, completion, table commands
+                              between events, counters 32 to 35
+u_index           clk_core    the four summary and eight leaf SRAMs behind wrappers,
+                              field select, per-lane slice registers, leaf
+                              read-modify-write
+u_apb             pclk        APB registers and the request side of the command crossing
+u_desc_west,      clk_fab     one 552-bit register stage each (pic_desc_stage), no reset
+u_desc_east
+u_lane0 to 7      clk_core    the lanes
+clock muxes                   u_clk_core_mux, u_clk_evt_mux, u_clk_fab_mux,
+                              u_pclk_mux (pic_clock_mux): the functional clock, or
+                              scan_clk when ``scan_mode`` is 1
+================  ==========  ===========================================================
+
+Every SRAM, clock gate, clock mux and synchronizer is behind a wrapper
+(pic_sram_256x64, pic_sram_256x256, pic_sram_256x128, pic_clock_gate,
+pic_clock_mux, pic_reset_sync, pic_sync). Each SRAM wrapper holds the kit
+macro as ``u_ram``. The macros read first, write the whole word, and give read
+data after the edge that latched the address.
+
+Each lane's slice is registered next to its leaf SRAM, with the event's
+control fields, so the slice leaves a top register within about 30 um of the
+lane's south edge. The table request data is one bus to all eight lanes with
+a valid for each, and the sequencer selects the addressed lane's response.
+
+Lane
+====
+
+The lane holds 1,024 groups in four banks of fakeram_256x128. Each bank
+makes one access a cycle, a read or a write. A lookup always wins its bank.
+
+Lookup path
+-----------
+
+The path has a fixed latency of five cycles from request pin to response pin.
+The top adds only port buffers.
+
+======  ============================================================================
+edge    action
+======  ============================================================================
+1       the request register at the lane's north edge takes valid and index
+2       bank ``index[1:0]`` latches row ``index[9:2]``; the index is registered,
+        and the write buffer is searched for it in the following cycle
+3       the read register takes the SRAM data, or the buffered codeword on a hit,
+        with the forwarded flag
+4       the SEC-DED decoder's result and flags are registered
+5       the output register at the north edge is loaded; the response is at the
+        pins until edge 6
+======  ============================================================================
+
+Every result, forwarded or not, goes through the one decoder in the cycle
+after the read register, which leaves the correction and the forwarding
+choice a cycle each.
+
+Rewrite pipelines
+-----------------
+
+Each of the L pipelines has the stages read, read register, correct, match
+and replace, and re-encode. A group read at edge ``t`` is ready for write-back
+at edge ``t+4``. A pipeline makes at most one bank access a cycle, either the
+read of a pending group or the write-back of one of its own finished groups,
+so it finishes a group every second cycle, and a lane finishes a full slice of
+32 groups in 64/L cycles with the lookups idle. Bit ``j`` of a slice goes to
+pipeline ``(j / 4) mod L``, which gives each pipeline groups in every bank.
+
+Bank arbitration
+----------------
+
+Pipeline ``k`` has first claim on bank ``(k + t) mod 4`` in cycle ``t``. A
+group read in its claimed bank at ``t`` is ready just as the claim returns to
+that bank at ``t+4``, so a pipeline alternates four reads and four
+write-backs without meeting another pipeline. In each bank and cycle the
+access goes to the first of:
+
+#. a lookup of that bank;
+#. the pipeline whose first claim it is, with its write-back for that bank if
+   it has one, else a read of a pending group in that bank;
+#. a pipeline that got no access in its own claimed bank (taken by a lookup,
+   or no work there) and has work in this bank, lowest ``k`` first, a
+   write-back before a read;
+#. a table read, or the drain of a table write from the write buffer.
+
+A bank's rewrites stop only while lookups take every one of its cycles, and
+the event's completion then waits. A sequential lookup sweep takes each bank
+a quarter of the time and cannot starve a pipeline, because the pipeline
+falls back to another bank.
+
+Write buffer and ordering
+-------------------------
+
+Every re-encoded group and every table write enters the write buffer, which
+holds the local index, the 128-bit codeword and the owner (a pipeline or the
+table path). It has L + 1 entries for each bank (3 at L = 2). A pipeline
+whose bank's entries are all taken waits. An entry for an index already in
+the buffer replaces that entry's codeword. Lookups, rewrite reads and table
+reads search the buffer and take its codeword on a hit. An entry leaves only
+after its SRAM write.
+
+These rules keep a lookup consistent with the rewrites.
+
+* A group's new codeword is in the buffer from the cycle it is re-encoded
+  until its SRAM write, and in the SRAM from then on, so a lookup never sees
+  the old entry after it has seen the new one.
+* A codeword is written to the SRAM in one access, so no lookup sees half of
+  it.
+* A group with an uncorrectable result is not written and sets the lane's
+  uncorrectable flag for the event. A group is written back whether or not a
+  member matched, which repairs a corrected error.
+* A table write answers only after its SRAM write, and table commands run only
+  between events, so a table write and a rewrite never meet in the buffer.
+
+Slice queue and lane_done
+-------------------------
+
+The slice queue has four entries. A pipeline takes its share of the head
+slice when it has no pending group left, and the entry frees, with a
+``slice_credit`` pulse, once every pipeline has taken its share. An all-zero
+slice frees at once. The lane counts the groups of the current event that are
+queued or in a pipeline. ``lane_done`` is a one-cycle pulse raised once the
+slice with ``slice_last`` has been taken, that count is zero, and the write
+buffer holds no entry written by the event. A completed event therefore
+survives a later core reset, which clears the buffer. ``lane_uncorrectable``
+is valid in the ``lane_done`` cycle. No group of a new event is started until
+the count is zero.
+
+The lane's four counters (interface, section Counters) sit beside the
+decoders and the buffer and are read through ``table_req_op`` 3.
+
+Clocks
+======
+
+==========  ===========  =======================  ================================  ==================
+clock       period       source                   registers                         insertion at SS
+==========  ===========  =======================  ================================  ==================
+clk_core    833.3 ps     core PLL                 lanes, sequencer, index, lookups  650 ps at most
+clk_evt     1666.6 ps    chip divider from the    event interface                   650 ps at most
+                         core PLL, phase aligned
+clk_fab     714.2 ps     fabric PLL,              descriptor stages only            380 ps at most
+                         asynchronous
+pclk        10 ns        management clock,        APB registers                     not limited
+                         asynchronous
+scan_clk    5 ns         tester, shift only       every flip-flop through the four  not limited
+                                                  clock muxes
+==========  ===========  =======================  ================================  ==================
+
+clk_core and clk_evt are timed together, as related clocks, with every
+clk_evt rising edge on a clk_core rising edge. Paths between them need no
+synchronizer, and their hold is met by balancing the two trees. The event
+FIFO is written on clk_evt and read on clk_core as ordinary timed paths.
+
+pclk crosses to clk_core only through the command handshake on pic_sync. The
+command and data registers are held stable while they are copied, which makes
+them a qualified crossing. Those paths are bounded by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``. No clock groups are
+declared. clk_fab has no path to another functional clock.
+
+Skew is held to 60 ps among the flip-flops of one clock at one level, and to
+120 ps between lane and top flip-flops of clk_core and between clk_core and
+clk_evt flip-flops.
+
+Resets
+======
+
+``rst_core_n``, ``rst_evt_n`` and ``presetn`` are asynchronous. Each is
+synchronized by a two-stage pic_reset_sync, and registers use the
+synchronized reset synchronously, since no ASAP7 scan flip-flop has an
+asynchronous reset. The clocks run during reset. In shift mode the
+synchronized resets are held released. The descriptor stages have no reset.
+The SRAMs are never cleared.
+
+Core reset alone
+----------------
+
+``rst_core_n`` is synchronized on clk_evt, so that ``evt_ready`` can fall
+before the core enters reset. A gate in the same cycle would not meet the
+output budget of ``evt_ready``. The order, in clk_evt edges after the
+synchronizer's output falls at edge E, is:
+
+======  =====================================================================
+edge    assertion
+======  =====================================================================
+E+1     ``evt_ready`` (a register) cleared
+E+2     the clk_evt core-reset register set; the event FIFO is emptied
+E+2.5   the clk_core core-reset register set: sequencer, index, table side of
+        the command crossing, counters 32 to 35
+E+3     each lane's own reset register set; the lane clears its queue,
+        pipelines, buffer, lookup path and counters at the next clk_core edge
+======  =====================================================================
+
+Release runs the same chain. The core leaves reset first and the lanes'
+reset registers clear half a clk_evt cycle later. ``evt_ready`` is set at
+that same edge, so the first event is taken one clk_evt cycle later, after
+the lanes have left reset. No event is taken while any part of the core is in
+reset.
+
+The event in progress is dropped without a completion. Completions already in
+the completion FIFO or output register are kept and delivered, because their
+events' groups are all in the SRAMs. A table command in progress ends with
+STATUS.aborted. After its reset, the core takes a command only after it has
+seen the request low, so a request raised before the reset is never run.
+
+Event interface reset alone
+---------------------------
+
+``rst_evt_n`` clears ``evt_ready``, ``cpl_valid``, the event input register
+and both FIFOs at the first clk_evt edge at which its synchronized form is
+active. It does not touch the core-reset chain. The sequencer sees the event
+interface's reset state. It finishes the event in progress, but marks its
+completion to be dropped if that state is active at any time before the push,
+and never pushes a completion while it is active.
+
+APB reset alone
+---------------
+
+``presetn`` clears ``pready``, STATUS and the request side of the handshake.
+COMMAND and DATA are not reset, so a command already being copied by the core
+keeps its data. A command that the core has taken runs to its end. One that
+it has not taken never runs, because the core takes a request only while the
+APB side is seen out of reset. After the release, busy reads 1 until the
+core's acknowledge, seen through its synchronizer, is low.
+
+APB command crossing
+====================
+
+The crossing is a four-phase request and acknowledge, idle after a reset of
+either side.
+
+#. A COMMAND write sets busy and raises the request.
+#. The core sees the request through pic_sync, copies COMMAND and the DATA
+   registers that the table uses into its own registers, and runs the command
+   between events.
+#. When the command has finished, the core raises its acknowledge and holds a
+   read's result stable.
+#. The APB side sees the acknowledge, loads a read's result into DATA and
+   lowers the request.
+#. The core sees the request low and lowers the acknowledge. The APB side
+   sees it low, sets done and clears busy.
+
+DATA writes are refused while busy, so the data stays stable while the core
+copies it, and the result is stable while the APB side loads it.
+
+The core's reset state is synchronized into pclk and the APB side's reset
+state into clk_core. A command cut off by a reset of the core ends with
+aborted. Because a reset is at least 40 ns long (the interface, section
+Resets), each side sees the other's reset. The message model checks this
+handshake with a reset of either side.
+
+Scan
+====
+
+Flip-flops are swapped for SDFH cells after the floorplan and stitched by
+location after the first global placement, in the order of the clock tree's
+leaf clusters, so that consecutive flip-flops share a clock net. Each lane has
+four chains. The top has 20 (interface, section Scan). Sixteen join chain
+``c`` of lanes ``2m`` and ``2m+1`` with a segment of the top's clk_core
+flip-flops, and clk_fab has two chains, clk_evt one and pclk one. No chain
+crosses from one functional clock's tree to another, and none ends on a
+synchronizer's first stage. Clock gates take ``scan_en`` as their test enable.
+
+In shift mode the four clock muxes pass scan_clk to every tree, and the shift
+constraints create a generated clock on each mux output so that each tree
+keeps its own clock. Paths between trees in shift mode end only on
+functional D inputs, which shift never captures. They carry ``set_max_delay
+-ignore_clock_latency`` and ``set_false_path -hold``, because otherwise
+about 270 pclk-to-clk_core bits would need 150 to 230 ps of hold delay each
+at FF.
+
+Floorplan
+=========
+
+The die is about 2:1, long east-west, and its outline is fixed at RTL
+freeze, which has not yet happened. Every size below is an estimate until
+the first synthesis gives the cell areas.
+
+Lane size
+---------
+
+===============================================  ===============
+item                                             um2
+===============================================  ===============
+4 fakeram_256x128 (16.72 x 84 um)                5,618
+standard cells: 30,000 at about 0.15 um2         4,500
+standard cells at 62% utilization                7,260
+halos and the north and south port rows          about 1,100
+lane                                             about 14,000
+===============================================  ===============
+
+The average cell area counts about 3,500 scan flip-flops (SDFHx1, 0.36 um2)
+and a logic mix near 0.12 um2. The lane is 68 x 204 um (13,872 um2). The
+four SRAMs form two stacks of two, 168 um tall, at the west and east edges,
+with their pins facing a central logic column about 30 um wide. The west
+stack (banks 0 and 1, north to south) is mirrored so that its pins face east.
+The lookup port registers stand at the north edge. The slice, table, reset,
+clock and scan pins are on the south edge, with the clock pin at its middle.
+
+Die
+---
+
+Eight lanes and seven 10 um channels (12 um at most) are 8 x 68 + 7 x 10 =
+614 um wide. With 8 um at each end, the die is about 630 um wide and, at
+2:1, 315 um tall. The lanes stand in one row along the north edge, lane 0 at
+the west, under a strip of about 5 um for the top's lookup port buffers. A
+10 um channel separates them from the top band, which is about 96 um tall.
+Lane ``p`` spans x = 8 + 78p to 76 + 78p um.
+
+Each lane's lookup pins lie on its own north edge, directly under the top's
+lookup pins for port ``p``, so the lookup path crosses no other lane. The
+top band holds everything else.
+
+* Leaf SRAM ``p`` (33.25 x 84 um) is centred under lane ``p``, and its slice
+  runs straight north into the lane's south edge. Neighbouring leaf SRAMs
+  leave gaps of 44.75 um.
+* The sequencer, event interface and APB logic stand in the centre gap,
+  between leaf SRAMs 3 and 4, next to the event, APB, clock and scan pins on
+  the south edge.
+* The summary SRAMs stand as two stacked pairs (16.72 x 84 um) in the gaps
+  beside the centre gap, against leaf SRAMs 2 and 5, with their pins facing
+  the centre.
+* Leaf SRAMs 0 to 2 have their pins to the west, 3 to the east, 4 to the west
+  and 5 to 7 to the east. Every top SRAM's pins then face a logic channel
+  that no other SRAM's pins share, except the centre gap.
+* u_desc_west stands in the gap between leaf SRAMs 1 and 2, about a quarter
+  of the die's width (158 um) from the west edge, and u_desc_east in the gap
+  between leaf SRAMs 5 and 6, a quarter from the east edge. The three legs
+  of the descriptor path share the cycle, and the clk_fab tree spans only the
+  middle half of the die.
+* The descriptor bus runs east-west on M6 over the leaf SRAMs, whose
+  obstructions cover M1 to M4, with repeaters in the gaps. Its pins are on
+  M6 on the west and east edges within the band. The slices and the lane
+  connections use the vertical layers.
+
+Power
+=====
+
+Lanes route on M1 to M5 and the top on M1 to M7. The lane grid has M1 and M2
+rails and M5 straps, which are its supply pins and reach the SRAMs' M4 pins.
+The top grid has rails in its own rows, M5 straps over its own area and
+SRAMs, M6 straps over the whole die, which join the lanes' M5 pins, and M7
+straps, which are the block's supply pins and are fed from the chip grid.
+
+The static IR-drop limit of 3% is shared out as 2.0% inside a lane and 1.0%
+in the top, since the drops add. The lanes are fed through the top's M6 and
+M7 straps, so the top's 1.0% must carry the lanes' current too. The sign-off
+command counts each hardened block at the top with the power of the block's
+own run, so the top's IR run includes the eight lanes. The M6 and M7 strap
+widths and pitch are to be sized from that run. The grid is not built yet.
+
+The SRAMs are counted as always active: 4 mW per fakeram_256x128, 3 mW per
+fakeram_256x64 and 6 mW per fakeram7_256x256. That is 16 mW in each lane and
+60 mW in the top, 188 mW in all. Logic power comes from the workload run and
+is to be measured.
+
+Timing budgets
+==============
+
+Setup is judged at SS with 5% OCV derates and 25 ps uncertainty, hold at SS,
+TT and FF in both modes with 10 ps. A port budget counts from the mean clock
+arrival at the level's own registers, so each level's insertion cancels out
+of its budgets. Sign-off does not check that the levels' budgets match. The
+project's own flat timing check across the hierarchy does.
+
+Clock insertion
+---------------
+
+The 650 ps limit on clk_core is split as 250 ps inside a lane and 400 ps in
+the top. The top's trunk runs on M6 and M7 from the south-centre clock pin to
+each lane's clock pin at the middle of its south edge (about 380 um to the
+end lanes). The top's own clk_core and clk_evt registers are balanced to the
+lanes' registers within 120 ps. The clk_fab tree serves only the two
+descriptor stages and is held to 380 ps.
+
+The SRAM clock pins, in the lanes and the top, are clocked ahead of the
+registers that drive them. The lead is sized at FF to cover the SRAMs' 50 ps
+input hold there, which gives about 100 ps at SS because buffer delay shrinks
+at FF and the SRAM's hold does not. The SRAM input paths pay for it from their
+setup margin. The lead is reported beside the skew once the trees are built.
+Its figures are to be measured.
+
+Lookup path
+-----------
+
+==================  ==========================================  ===========
+leg                 derivation                                  time
+==================  ==========================================  ===========
+input, in all       833 - 330 (outside) - 25 = 478 ps, less     about 440 ps
+                    setup and derates
+input, top          pin buffer and the short wire into the      270 ps
+                    lane, with room for 120 ps of skew
+input, lane         833 - 600 - 25: pin to the north-edge       208 ps
+                    register
+output, in all      833 - 360 (outside) - 25 = 448 ps, less     about 420 ps
+                    derates
+output, lane        833 - 610 - 25: north-edge register to pin  198 ps
+output, top         the rest, with room for 120 ps of skew      250 ps
+==================  ==========================================  ===========
+
+Slices, tables and lane status
+------------------------------
+
+These paths run between a top register and a lane register of clk_core, with
+833 - 25 = 808 ps in all. The lane takes 308 ps (833 - 500 - 25) on its side
+and leaves 500 ps to the top. That covers clock-to-output, up to about 350 um
+of repeated wire between the centre and an end lane, and 120 ps of skew.
+
+Descriptor legs
+---------------
+
+=======================  =================================================  ===========
+leg                      derivation                                         time
+=======================  =================================================  ===========
+west pin to u_desc_west  714 - 320 - 25, less setup and derates, for        about 330 ps
+                         about 160 um
+u_desc_west to           714 - 25, less setup, for about 315 um             about 670 ps
+u_desc_east
+u_desc_east to east pin  714 - 320 - 25, less derates, for about 160 um     about 350 ps
+=======================  =================================================  ===========
+
+Lane port budgets
+-----------------
+
+The lane's sign-off configuration uses these budgets (interface, section Ports
+of pic_lane). The minimum input delay is 25 ps on every input. The top's own
+hold check covers any skew beyond that, and its fixes are counted under ports.
+
+========================================  ==========  ==========  =========
+ports                                     input max   input min   output max
+========================================  ==========  ==========  =========
+lookup_req_*                              600 ps      25 ps
+lookup_rsp_*                                                      610 ps
+slice_*, table_req_*, rst_n               500 ps      25 ps
+slice_credit, lane_done,                                          500 ps
+lane_uncorrectable, table_rsp_*
+scan_in (shift)                           3.0 ns      25 ps
+scan_out (shift)                                                  3.0 ns
+========================================  ==========  ==========  =========
+
+The scan budgets leave each lane 2.0 ns of the 5 ns shift cycle and the top
+1.0 ns between two lanes. The top's own scan ports take 2.0 ns in and out.
+The event interface (800 ps of 1666.6 ps) and APB (5 ns of 10 ns) stay
+inside the top and are not split.
+
+Hold
+====
+
+Hold buffers must stay under 6% of the standard-cell area at each level,
+about 270 um2 for a lane and for the top's own cells (estimate, from 4,500
+um2 each). The expected users are scan shift paths at the boundaries of leaf
+clusters, the shift joints between lanes, the clk_core to clk_evt paths, the
+ports with small minimum delays, and any SRAM input that the early SRAM
+clock leaves short. Hold repair may use the HB delay cells, the smallest
+cells that add delay.
+
+The flow keeps hold buffers identifiable by name. A script reports their count
+and area at each level by cause, charging each buffer to the first cause that
+applies to the path it was inserted on:
+
+#. ports: the path starts at an input port or ends at an output port;
+#. macro pins: the path ends at an SRAM pin;
+#. clock crossing: launch and capture clocks differ;
+#. scan shift: the path ends at a scan input in shift mode.
+
+The figures are to be measured after the first hold repair at each level.
+
+Verification
+============
+
+The reference model is written in SystemVerilog from this document and the
+interface, before the RTL. It keeps the tables, applies events and table
+commands at transaction level, and gives the set of entries that a lookup may
+return at each moment. The self-checking top-level testbench is written from
+the interface by an author other than the RTL's. It runs in Verilator and in
+the four-state simulator, and stays under 40 seconds over its runs. The lanes
+are tested where they stand, by the top's testbench. The SRAM simulation
+model writes the data as given and is the one named to sign-off, because the
+kit's model ORs each write into the old word.
+
+=========================  ====================================================
+run                        content
+=========================  ====================================================
++test=workload             a 4-leaf and a 32-leaf all-ones event with lookups
+                           idle, then lookups at full rate on every port during
+                           rewrites for the power activity
++test=random               random events, table writes and lookups
++test=races                lookups racing rewrites: a sequential sweep, a
+                           stream on one bank, and an empty last slice in most
+                           lanes
++test=errors               raw writes with one and two flipped bits, held in
+                           the write buffer by a lookup stream, then events
++test=operations           operation 0 then 1 on one adjacency, operation 2,
+                           operation 3, a leaf range past 2,047, disabled slots,
+                           an invalid summary and an empty mask
++test=backpressure         ``cpl_ready`` held low and released
++test=apb                  every register, table and ``pslverr`` case
++test=reset_core           core reset alone in mid-traffic after an odd number
+                           of commands, then an access in the first cycle
++test=reset_evt            event interface reset alone, the same way
++test=reset_apb            APB reset alone, the same way
+=========================  ====================================================
+
+=====================  ===============================================  =================
+figure                 definition                                       target
+=====================  ===============================================  =================
+leaf_cycles            (event-to-completion time of the 32-leaf event   64/L at most
+                       minus that of the 4-leaf event) / 28, in
+                       clk_core cycles
+rewrite_pipelines      L                                                2
+lookup_cycles          clk_core edges from the edge that samples a      5
+                       request to the edge that samples its response
+desc_cycles            clk_fab edges from ``desc_in`` to ``desc_out``   2
+=====================  ===============================================  =================
+
+Every figure is to be measured by the workload run.
+
+Protocol models
+---------------
+
+The ordering between lookups, rewrites, table writes and the write buffer is
+the block's main hazard, and is model-checked in Murphi before the lane RTL
+is written. One model works at message level (event, slice, credit,
+``lane_done``, completion, table command, and the APB handshake with a reset
+of either side). The other is the lane pipeline cycle by cycle with two
+pipelines, two banks and a two-entry buffer, with only the stalls and
+bypasses given here. They check that a lookup never returns a torn entry or
+one older than an entry already returned, that every marked group is
+rewritten exactly once for each event and before its completion, that a
+command is never run twice, and that no state deadlocks. Their results, what
+they leave out, and the decisions they forced are added here once they have
+run, and each counterexample becomes a testbench case.
