@@ -1,0 +1,182 @@
+===========================
+Sheffield-PIC design review
+===========================
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by reviewers who had no part in it. Each fault was shown with a
+concrete failing case and fixed in the plan. Rows R1 to R17 come from the
+first review and rows S1 to S4 from a second review of the fixed plan. The
+specification and the interface state every fix as it now stands.
+
+Layout checks in the last column (lane and top timing runs, hold-fix report,
+insertion report, floorplan check, top global route, the top's IR run) are to
+be confirmed when those runs exist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``lane_done`` rose when the last slice's groups were buffered. A lane
+       whose last slice is empty reported done at once, so the completion left
+       while 24 of 32 groups of an earlier slice were still unwritten, and a
+       one-bank lookup stream made it worse.
+     - serious
+     - Each lane counts the event's groups that are queued or in a pipeline,
+       and raises ``lane_done`` only once ``slice_last`` is taken and the count
+       is zero (tightened further by S1).
+     - +test=races, message model
+   * - R2
+     - The rotating bank slots were fixed. A sequential lookup sweep at L = 1
+       took every slot of the only pipeline, so the lane never finished; at
+       L = 2 it halved the rate and a buffered write-back could wait forever.
+     - serious
+     - The rotation is only a first claim. A pipeline without an access in its
+       claimed bank takes another free bank where it has work, and table
+       writes drain in unused bank cycles.
+     - +test=races, pipeline model deadlock check
+   * - R3
+     - Operation 0 then operation 1 left the replacement inactive, and no
+       later event could reach it because the replacement's summary does not
+       mark the group.
+     - serious
+     - Operation 1 sets the active bit of each member it overwrites. Software
+       adds rebound groups to the replacement's summary and leaves.
+     - +test=operations
+   * - R4
+     - A codeword forwarded from the write buffer bypassed SEC-DED, so a raw
+       write with one flipped bit returned a wrong member, and a double-bit
+       error was never flagged.
+     - serious
+     - A buffer hit loads the codeword into the read register in place of the
+       SRAM data, so one decoder serves both.
+     - +test=errors
+   * - R5
+     - The APB toggle handshake ran the last command again after a core reset
+       following an odd number of commands, and ran a command from reset
+       registers after an APB reset.
+     - serious
+     - A four-phase request and acknowledge, idle after either reset. The core
+       copies the command when it takes it, and each side's reset state is
+       synchronized into the other, so a cut-off command ends aborted.
+     - +test=reset_core, +test=reset_apb, message model
+   * - R6
+     - With ``pready`` tied high, an APB transfer in the first cycle after
+       ``presetn`` rose completed while the registers were still in reset.
+     - serious
+     - ``pready`` is a register held low by the synchronized APB reset.
+     - +test=reset_apb
+   * - R7
+     - A scan chain from a lane into clk_fab flip-flops made a clk_core to
+       clk_fab path to an SI pin that failed functional setup by about 300 ps
+       at SS.
+     - serious
+     - No chain crosses between functional clock trees. clk_fab, clk_evt and
+       pclk flip-flops have chains of their own.
+     - lane and top timing runs, scan shift simulation
+   * - R8
+     - In shift mode the 270 bits crossing from pclk to clk_core became
+       single-clock paths needing 200 to 310 um2 of hold buffers, above the
+       top's hold budget.
+     - serious
+     - A generated clock on each clock mux output in shift mode, and paths
+       between trees bounded by a max delay and excluded from hold, because
+       shift never captures a D input.
+     - lane and top timing runs, hold-fix report
+   * - R9
+     - Leaf base 2,040 with nine mask bits wrapped to leaf 0 and completed
+       without a flag.
+     - lesser
+     - Such an event is rejected with an error completion.
+     - +test=operations
+   * - R10
+     - A registered ``evt_ready`` fell one clk_evt edge late at a core reset,
+       so an event could be taken and then dropped.
+     - lesser
+     - Gating ``evt_ready`` with the core reset in the same cycle, replaced by
+       the fix of S4.
+     - +test=reset_core
+   * - R11
+     - Descriptor stages at the die's ends put about 420 ps of clk_fab
+       insertion against 380 ps.
+     - lesser
+     - The stages stand a quarter of the die's width from each end.
+     - insertion report
+   * - R12
+     - An SRAM clock lead of 60 ps at SS shrank to 30 to 36 ps at FF, below
+       the SRAM's 50 ps input hold.
+     - lesser
+     - The lead is sized at FF, about 100 ps at SS.
+     - lane and top timing runs, hold-fix report (macro pins)
+   * - R13
+     - The descriptor bus could not use M4 over the leaf SRAMs, whose
+       obstructions cover M1 to M4.
+     - lesser
+     - The bus runs on M6.
+     - top global route
+   * - R14
+     - The summary SRAMs did not fit in the centre gap together with a pin
+       channel.
+     - lesser
+     - They stand as stacked pairs in the gaps beside the centre, pins facing
+       it.
+     - floorplan check
+   * - R15
+     - The kit's SRAM model ORs each write into the old word, so operation 0
+       could never clear an active bit in simulation.
+     - lesser
+     - A simulation model that writes the data as given, named to sign-off.
+     - +test=operations
+   * - R16
+     - ``leaf_cycles`` counted at the clk_evt ports read 16 at L = 2 instead
+       of 32.
+     - lesser
+     - The figure is counted in clk_core cycles.
+     - +test=workload
+   * - R17
+     - clk_core insertion at the end lanes was estimated at 615 to 665 ps
+       against 650 ps.
+     - lesser
+     - 250 ps inside a lane and 400 ps in the top, with the top's trunk on M6
+       and M7 to each lane's south-edge clock pin.
+     - insertion report
+   * - S1
+     - A core reset undid rewrites whose completion had been sent: a new
+       codeword waited in the write buffer while lookups kept its bank busy,
+       the completion left, and the reset cleared the buffer.
+     - serious
+     - ``lane_done`` also waits until every buffer entry written by the event
+       is in its SRAM, and a table write is reported done only after its SRAM
+       write. A completed event and a finished table write survive a core
+       reset.
+     - +test=reset_core, +test=races, pipeline model
+   * - S2
+     - Operations 1 and 2 could activate unused member slots, which hold
+       adjacency 0 with the active bit clear, in an event for adjacency 0.
+     - serious
+     - Data bits 95:88 are a slot-enable mask that only software writes, and
+       an event matches only enabled members. The backup pointer shrinks to
+       16 bits (111:96), which the requirements allow.
+     - +test=operations
+   * - S3
+     - The top's 1.0% IR-drop share did not account for the lanes' current,
+       which flows through the top's M6 and M7 straps. Sign-off counts each
+       lane at the top with its own run's power.
+     - serious
+     - The top's M6 and M7 straps are sized to carry all eight lanes' current
+       within the top's 1.0%.
+     - the top's IR run
+   * - S4
+     - Gating ``evt_ready`` by the core reset in the same cycle could not meet
+       the port's output budget.
+     - lesser
+     - ``evt_ready`` is a clk_evt register cleared by the core reset
+       synchronized into clk_evt. The core enters reset only after
+       ``evt_ready`` has been low for one clk_evt edge, and on release the
+       core leaves reset before ``evt_ready`` rises.
+     - +test=reset_core, lane and top timing runs
