@@ -1,0 +1,58 @@
+export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(PROJECT_ROOT)/flow/pic_top
+COMMON_FLOW := $(PROJECT_ROOT)/flow/common
+LANE_OUT ?= $(PROJECT_ROOT)/build/pic_lane/out
+
+export DESIGN_NAME = pic_top
+export DESIGN_NICKNAME = pic_top
+export PLATFORM = asap7
+
+# sources: the top's units, with the lane as a hardened block
+RTL_DIR ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES = $(RTL_DIR)/pic_pkg.sv \
+	$(sort $(filter-out $(RTL_DIR)/pic_pkg.sv $(RTL_DIR)/pic_lane%.sv $(RTL_DIR)/pic_secded_%.sv \
+		$(RTL_DIR)/pic_sram_256x128.sv, $(wildcard $(RTL_DIR)/pic_*.sv)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/pic_top.func.sdc
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/out/synth.v
+
+# libraries: LVT gives the flops and clock buffers, RVT the rest where timing allows
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = WC BC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+	$(LANE_OUT)/pic_lane.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_OUT)/pic_lane_SS.lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_OUT)/pic_lane_FF.lib
+
+# DFFHQx4 has no scan twin, so no flop may map to it. The platform's own list
+# is assigned after this file, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+export SYNTH_DONT_USE = $(DONT_USE_CELLS) SDF*
+
+# floorplan: the die comes from the lane's abstract, derived in the
+# floorplan document; lengths in um
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export LANE_CHANNEL = 10
+export NORTH_STRIP = 1.08
+export SOUTH_STRIP_MIN = 12
+export SRAM_PIN_CHANNEL = 10
+export SOUTH_PIN_REACH = 60
+export FENCE_DENSITY = 0.5
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# The lookup ports run straight into the lanes, and there are no rows near
+# the north edge, so a port buffer would stand 200 um away.
+export DONT_BUFFER_PORTS = 1
+
+# placement
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 10
