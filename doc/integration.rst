@@ -1,0 +1,145 @@
+=================================
+Sheffield-PIC integration notes
+=================================
+
+The chip carries four instances of ``pic_top``, one for each packet-processing
+quadrant. Each is a hard macro of about 630 x 315 um, long east-west, routed
+on M1 to M7, with eight lane partitions inside. The instances share nothing:
+each has its own clocks, resets, APB slave, event and completion interface,
+lookup ports and descriptor pass-through. The ports, formats and registers
+are those of the interface. The outline is fixed at RTL freeze, which has not
+yet happened, so every coordinate here is an estimate.
+
+Clocks
+======
+
+=========  =========  ==============================================  ==================
+pin        frequency  source and relationship                          insertion in the
+                                                                       block, at SS
+=========  =========  ==============================================  ==================
+clk_core   1.2 GHz    core PLL                                        650 ps at most
+clk_evt    600 MHz    the chip divider on the core PLL, divide by     650 ps at most
+                      two; every rising edge on a clk_core rising
+                      edge
+clk_fab    1.4 GHz    fabric PLL, asynchronous to the others          380 ps at most
+pclk       100 MHz    management clock, asynchronous                  not limited
+scan_clk   200 MHz    tester, used in shift mode only                 not limited
+=========  =========  ==============================================  ==================
+
+clk_core and clk_evt are timed as one synchronous pair inside the block, with
+no synchronizer between them. The block's 120 ps skew allowance between their
+flip-flops is spent on its own trees, which are balanced from its two pins.
+The chip must therefore deliver clk_evt at the block's boundary with its
+phase: both clocks arriving at their pins at the same time at every corner.
+Any offset between the two pins adds to the block's internal skew and must be
+agreed before it is allowed. The clk_core and clk_evt pins stand together at
+the middle of the south edge.
+
+The block expects no relationship between clk_fab, pclk and the other clocks.
+scan_clk reaches every flip-flop through the block's clock muxes when
+``scan_mode`` is 1.
+
+Resets
+======
+
+``rst_core_n``, ``rst_evt_n`` and ``presetn`` are asynchronous, active low,
+and synchronized inside the block. Each must be held low for at least 40 ns
+with every clock running, since the block's resets act synchronously.
+
+The resets are independent and can be released in any order. At power-up all
+three are held low together. The block takes no event until both the core and
+the event interface are out of reset, and it refuses table commands while the
+core is in reset, so software needs no fixed order. The core is out of reset once a COMMAND
+no longer ends with STATUS.error. Software then writes every group, summary
+and leaf that it will use before the first event, because no reset clears the
+tables. What each reset alone drops and keeps is
+given in the interface, section Resets.
+
+Pins
+====
+
+North lookup pins
+-----------------
+
+The lookup ports lie on the north edge in slice order, lookup 0 at the west.
+Port ``p`` serves the groups whose global number ``g`` has ``g[2:0] = p``,
+with ``lookup{p}_req_index = g[12:3]``, so the chip's lookup pipeline must
+connect its slice ``p`` to port ``p``. The pins of port ``p`` lie directly
+over lane ``p``.
+
+====  =============  ================================================
+port  x (um)         pins
+====  =============  ================================================
+0     8 to 76        ``lookup0_req_valid``, ``lookup0_req_index[9:0]``,
+                     ``lookup0_rsp_valid``, ``lookup0_rsp_flags[2:0]``,
+                     ``lookup0_rsp_entry[111:0]``
+1     86 to 154      the same for lookup 1
+2     164 to 232     the same for lookup 2
+3     242 to 310     the same for lookup 3
+4     320 to 388     the same for lookup 4
+5     398 to 466     the same for lookup 5
+6     476 to 544     the same for lookup 6
+7     554 to 622     the same for lookup 7
+====  =============  ================================================
+
+Each port has 127 pins in its 68 um span. Their exact positions and order
+within the span are given by the LEF.
+
+Descriptor pass-through
+-----------------------
+
+The ingress pipeline's 552-bit descriptor bus enters at ``desc_in`` on the
+west edge and leaves at ``desc_out`` on the east edge, on M6, within the
+southern band of the block. Bit ``k`` of both buses is planned at the same
+height, so the bus runs straight through. Inside, two register stages on
+clk_fab give exactly two clk_fab cycles from pin to pin. The stages have no
+reset and no enable, so the bus passes during every reset of the block.
+
+The budgets are 320 ps on each side. Data may reach ``desc_in`` up to 320 ps
+after the clock edge, and the path outside from ``desc_out`` to its next
+register may take up to 320 ps. Both count from the mean clk_fab arrival at
+the block's two stages.
+
+South pins
+----------
+
+The event and completion interface, the APB slave, the clocks, the resets and
+the scan ports are on the south edge, near its middle. Their budgets are 800
+ps in and out for events and completions and 5 ns for APB. The 20 scan chains
+enter at ``scan_in[19:0]`` and leave at ``scan_out[19:0]``.
+
+Power
+=====
+
+The block has one supply, VDD and VSS. Its supply pins are M7 straps running
+north-south over the whole block, to be fed from the chip grid above M7. The
+3% static IR-drop limit is shared inside the block as 2.0% in each lane and
+1.0% in the top, measured from the M7 pins, so the chip grid's own drop to
+those pins is outside the block's budget and adds to it. The SRAMs alone
+draw 188 mW at their stated activity. The block's total power is to be
+measured by the workload run.
+
+Hand-off views
+==============
+
+The views below are built by the Makefile from the routed database of each
+level. None has been delivered yet, because no level has routed.
+
+=====================  ===================================================  ==============
+view                   content                                              status
+=====================  ===================================================  ==============
+GDS                    the block, lanes and SRAM macros merged              not delivered
+LEF                    outline, pins and obstructions (M1 to M7)            not delivered
+Liberty                one per corner: SS 0.63 V 100 C, TT 0.70 V 25 C,     not delivered
+                       FF 0.77 V 0 C
+netlist                the final Verilog netlist of the top, with the       not delivered
+                       lanes as instances
+SPEF                   extracted parasitics, one per RC corner              not delivered
+SDC                    one per mode: func and shift                         not delivered
+north pin order        the lookup pins' coordinates in slice order          not delivered
+hold-fix report        hold buffers' count and area per level by cause      not delivered
+=====================  ===================================================  ==============
+
+Each Liberty view is written in a timing session with its own corner alone,
+so that every corner keeps its own clock-to-output delays. Until the outline
+is fixed at RTL freeze, the pin positions above may change.
