@@ -664,7 +664,8 @@ logic must not change them under a command that the core is taking.
 COMMAND
 -------
 
-A write to COMMAND starts a command; a read returns the last value accepted.
+A write to COMMAND starts a command. A read returns the value of the last
+COMMAND write that completed without ``pslverr``.
 
 =======  ========  ==========================================================
 bits     field     meaning
@@ -715,10 +716,10 @@ read or write of an unmapped offset            1            none; ``prdata``
 write of ID or STATUS                          1            none
 write of COMMAND while busy                    1            none
 write of DATA0 to DATA7 while busy             1            none
-write of COMMAND while the core is in reset    1            STATUS.error set,
-                                                            busy stays 0
-write of COMMAND, index out of range, or a     0            STATUS.error set,
-counter write                                               busy stays 0
+write of COMMAND while the core is in reset    1            STATUS shows
+                                                            error alone
+write of COMMAND, index out of range, or a     0            STATUS shows
+counter write                                               error alone
 any other transfer                             0            as above
 =============================================  ===========  =================
 
@@ -928,7 +929,7 @@ APB reset alone
        end exactly once, although STATUS does not report it. Events, lookups
        and counters.
    * - ports
-     - ``pready`` low from at most three pclk edges after ``presetn`` falls.
+     - ``pready`` low from at most four pclk edges after ``presetn`` falls.
        A transfer in progress when it falls either completes before the reset
        acts or waits with ``pready`` low and completes after the release.
    * - first access after release
