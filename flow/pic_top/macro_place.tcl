@@ -38,7 +38,7 @@ set lane_count [llength $lanes]
 set lane_y [expr {$die_height - $::env(NORTH_STRIP) - $lane_height}]
 foreach entry $lanes {
   lassign $entry index inst
-  set x [expr {$channel + $index * ($lane_width + $channel)}]
+  set x [expr {$::env(LANE_EDGE) + $index * ($lane_width + $channel)}]
   place_macro -macro_name [$inst getName] -location [list $x $lane_y] -orientation R0
   set lane_x($index) [expr {[[$inst getBBox] xMin] / double($dbu)}]
   set lane_y [expr {[[$inst getBBox] yMin] / double($dbu)}]

@@ -19,14 +19,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 set channel $::env(LANE_CHANNEL)
+set edge $::env(LANE_EDGE)
 set north_strip $::env(NORTH_STRIP)
 set south_strip_min $::env(SOUTH_STRIP_MIN)
 
-# lanes and channels set the width, and the die is half as tall as wide
-# unless the band under the lanes needs more
+# lanes, channels and the two end margins set the width, and the die is half
+# as tall as wide unless the band under the lanes needs more
 set site_width 0.054
 set row_height 0.27
-set width [expr {$lanes * $lane_width + ($lanes + 1) * $channel}]
+set width [expr {$lanes * $lane_width + ($lanes - 1) * $channel + 2 * $edge}]
 set width [expr {ceil($width / (4 * $site_width)) * 4 * $site_width}]
 set height [expr {max($width / 2.0, $north_strip + $lane_height + $channel + $leaf_height + $south_strip_min)}]
 set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
