@@ -1,0 +1,69 @@
+# Run once for each corner, in a session of its own. With several corners
+# loaded, every view gets the slow corner's clock-to-output, which hides hold
+# misses at the top.
+set corner $::env(VIEW_CORNER)
+set out $::env(VIEW_OUT)
+
+read_db $::env(VIEW_DB)
+
+# libraries of this corner for the threshold voltages and SRAMs in use
+set vts {}
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [[$inst getMaster] isBlock] } {
+    dict set macros $master 1
+  } elseif { [regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour] } {
+    dict set vts [dict get {SL SLVT L LVT R RVT} $flavour] 1
+  }
+}
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt [dict keys $vts] {
+  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]] {
+    if { ![string match *FAKE* $lib] } {
+      read_liberty $lib
+    }
+  }
+}
+foreach macro [dict keys $macros] {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# constraints without set_driving_cell
+# write_timing_model would count the port driver into every arc (about 25 ps
+# at ASAP7), and the top then reads hold from the lane as better than it is.
+set sdc_in [open $::env(VIEW_SDC)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set sdc_path $out/pic_lane_$corner.sdc
+set sdc_out [open $sdc_path w]
+set dropped 0
+foreach line [split $sdc_text "\n"] {
+  if { [regexp {^\s*set_driving_cell\M} $line] } {
+    incr dropped
+    continue
+  }
+  puts $sdc_out $line
+}
+close $sdc_out
+puts "views: $dropped set_driving_cell lines left out of $::env(VIEW_SDC)"
+read_sdc $sdc_path
+
+# parasitics of the stage that the database comes from
+source $::env(PLATFORM_DIR)/setRC.tcl
+set stage 3
+regexp {^(\d+)_} [file tail $::env(VIEW_DB)] -> stage
+if { [info exists ::env(VIEW_SPEF)] && [file exists $::env(VIEW_SPEF)] } {
+  read_spef $::env(VIEW_SPEF)
+} elseif { $stage >= 5 } {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+if { $stage >= 4 } {
+  set_propagated_clock [all_clocks]
+}
+
+# the model holds the lane's own insertion delay, not a source latency
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name pic_lane_$corner $out/pic_lane_$corner.lib
