@@ -1,0 +1,11 @@
+module pic_clock_mux (
+  input  logic clk_functional,
+  input  logic clk_scan,
+  input  logic scan_mode,
+  output logic clk_out
+);
+
+  // mapped to a kit mux cell by synthesis
+  assign clk_out = scan_mode ? clk_scan : clk_functional;
+
+endmodule
