@@ -54,6 +54,13 @@ export MAX_ROUTING_LAYER = M7
 export DONT_BUFFER_PORTS = 1
 
 # placement
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
+
+# scripts whose content decides each stage
+export FLOORPLAN_SCRIPTS = $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/macro_place.tcl \
+	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/north_pins.tcl $(TOP_FLOW)/pdn.tcl
+export PLACE_SCRIPTS = $(TOP_FLOW)/place_repair.tcl
+export LATE_SCRIPTS =

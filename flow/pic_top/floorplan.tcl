@@ -77,16 +77,15 @@ foreach {unit quarter} [list u_desc_west 0.25 u_desc_east 0.75] {
   fence $unit $cells [expr {$centre - $width / 2}] $core_ly [expr {$centre + $width / 2}] $band_top
 }
 
-# sequencer in the middle of the centre gap, from the south edge up
+# sequencer in the middle of the centre gap, over its whole height, so that
+# it can sit near the south pins and the lanes' table and done pins alike
 set cells [unit_cells u_sequencer]
 if { [llength $cells] > 0 } {
   set gap_lx [expr {$leaf_x($west_centre) + $leaf_width}]
   set gap_ux $leaf_x($east_centre)
   set pin_room $::env(SRAM_PIN_CHANNEL)
-  set width [expr {$gap_ux - $gap_lx - 2 * $pin_room}]
-  set height [expr {min($band_height, max(10.0, [cell_area $cells] / ($fence_density * $width)))}]
   fence u_sequencer $cells [expr {$gap_lx + $pin_room}] $core_ly [expr {$gap_ux - $pin_room}] \
-    [expr {$core_ly + $height}]
+    [expr {$lane_y - $::env(MACRO_ROWS_HALO_Y)}]
 }
 
 source $flow_dir/pins.tcl

@@ -1,0 +1,7 @@
+# setup repair once the cells are legal
+# The stock flow repairs setup only after the clock tree. The top's paths to
+# far lanes and leaf SRAMs need buffering that only timing repair gives, and
+# the placed timing is judged before the tree.
+repair_timing_helper -setup
+detailed_placement
+estimate_parasitics -placement
