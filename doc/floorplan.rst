@@ -1,0 +1,218 @@
+=========
+Floorplan
+=========
+
+Sheffield-PIC is laid out as one top level, pic_top, that holds eight copies
+of the hardened lane partition pic_lane in a row along its north edge. The
+band south of the lanes holds the top's SRAMs and logic. Every size below
+comes from the lane's first placed layout and the top's first synthesis, so
+all of them are estimates. The outline is fixed at RTL freeze, which has not
+yet been declared.
+
+The scripts find every object by query: lanes and SRAMs by their master and
+the number in their instance name, units by their hierarchy prefix, pins by
+port name. They are in ``flow/pic_top`` and run as hooks of the stock flow.
+
+Top level
+=========
+
+Die
+---
+
+The die follows from the lane's abstract when the floorplan is built
+(``outline.tcl``), so a new lane size gives a new die without any edit.
+
+=====================================================  ======================
+item                                                   value
+=====================================================  ======================
+lane, from its LEF abstract                            64.80 x 183.06 um
+channel between lanes (specification: 12 um at most)   10 um
+margin from the outer lanes to the die edge            8 um
+width: 8 x 64.80 + 7 x 10 + 2 x 8                      604.40 um
+width, up to four placement sites (0.216 um)           604.584 um
+height: half the width, up to two rows (0.54 um)       302.400 um
+least height: 1.08 + 183.06 + 10 + 84 + 12             290.14 um
+aspect                                                 2.0
+core                                                   die less 1.08 um all round
+=====================================================  ======================
+
+The least height adds the north strip, a lane, the channel under the lanes,
+a leaf SRAM and a south strip of 12 um. It is below half the width, so the
+aspect sets the height. With the specification's estimated lane of 68 x 204
+um the same rule gives a die of about 630 x 315 um.
+
+Lanes
+-----
+
+Lane ``p`` stands with its lower left corner at x = 8 + 74.8p um and its
+north edge 1.08 um below the die's north edge (y = 118.26 to 301.32 um).
+The lanes are all in orientation R0. Standard-cell rows exist only in the
+band under the lanes, up to 2 um below their south edges. Rows in the 10 um
+channels would be too short to hold tap cells, and the channels are kept
+for the grid and for the wires into the lanes.
+
+Each top lookup pin stands straight above the matching pin on its lane's
+north edge, on the same layer, so the lookup path is a wire of about 1 um
+and crosses no other lane. The top adds no port buffer on these ports,
+because there are no rows near the north edge. The order of the pins, west
+to east, is written in ``flow/pic_top/north_pins.tcl`` and is the one that
+integration receives. The pin script stops with an error if the lane's
+pins do not run in that order. Each run writes the pins' coordinates to
+``north_pins.csv`` in the top's report folder.
+
+Top band
+--------
+
+The band is 116 um tall under the lanes. The leaf SRAMs stand one channel
+below the lanes, and a south strip of 23 um runs under them over the whole
+width.
+
+=================  =====================  ===========  =================================
+instance           x (um)                 orientation  pins face
+=================  =====================  ===========  =================================
+leaf SRAM 0        23.79 to 57.04         R0           west, the strip at the west edge
+leaf SRAM 1        98.58 to 131.83        R0           west, gap 0-1
+leaf SRAM 2        173.41 to 206.66       R0           west, gap 1-2
+leaf SRAM 3        248.19 to 281.44       MY           east, centre gap
+leaf SRAM 4        322.98 to 356.23       R0           west, centre gap
+leaf SRAM 5        397.81 to 431.06       MY           east, gap 5-6
+leaf SRAM 6        472.59 to 505.84       MY           east, gap 6-7
+leaf SRAM 7        547.38 to 580.63       MY           east, the strip at the east edge
+summary SRAMs 0-1  207.74 to 224.46       MY           east, towards the centre gap
+summary SRAMs 2-3  380.01 to 396.73       R0           west, towards the centre gap
+=================  =====================  ===========  =================================
+
+All SRAMs span y = 24.29 to 108.29 um, the summary SRAMs as stacked pairs of
+42 um. Leaf SRAM ``p`` is centred under lane ``p``, so its slice runs
+straight north into the lane's south edge. The kit's SRAMs have every pin on
+one edge (west in R0). The two leaf SRAMs next to the centre gap face it,
+and the others face away from the centre. Every channel then holds the pins
+of one SRAM, except the centre gap, which holds those of leaf SRAMs 3 and 4
+and the sequencer. The gaps between leaf SRAMs are 41.55 um. Each summary
+pair stands 1.08 um from the back of the outer leaf SRAM of its gap, and its
+pins face a free channel of 23.7 um towards the centre.
+
+Three units are fenced (exclusive regions). A fence takes the cells whose
+names begin with the unit's instance name, which in the flat netlist are its
+registers and instantiated cells. The logic between them keeps no unit name
+and is placed freely, next to the registers that it joins. The fences of the descriptor
+stages are sized from their cells' area at 50% density, at least 4 um wide,
+and span the band's height up to the top of the SRAMs. The sequencer's fence
+spans the centre gap from the south edge to the lanes, 10 um clear of the
+SRAM pins on either side, so that it can sit near both the south pins and
+the lanes' table and done pins.
+
+===========  ======================  ========================================
+unit         fence x (um)            position
+===========  ======================  ========================================
+u_desc_west  149.15 to 153.15        centred on a quarter of the die's width
+u_desc_east  451.44 to 455.44        centred on three quarters of the width
+u_sequencer  291.44 to 312.98        centre gap, y = 1.08 to 116.26
+===========  ======================  ========================================
+
+The stages at the quarter points let the clk_fab tree span only the middle
+half of the die (design review, R11), and split the descriptor path into
+legs of about 150, 300 and 150 um. The script stops with an error if a
+descriptor fence would overlap a leaf SRAM.
+
+Pins
+----
+
+===========  =======================================  =====  =================================================
+edge         ports                                    layer  place
+===========  =======================================  =====  =================================================
+north        lookup0 to lookup7 (1,016 pins)          M5     straight above the lane's own pin, lane 0 west
+west         desc_in[551:0]                           M4     y = 24.29 to 108.29 um, in bit order, bit 0 south
+east         desc_out[551:0]                          M4     as desc_in
+south        events, completions, APB, clocks,        M3     within 20 um of the die's centre line
+             resets and scan (183 pins)
+===========  =======================================  =====  =================================================
+
+The west, east and south pins are on layers that carry no supply straps in
+the top, so no pin can meet a strap.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7 and clocks on M4 to M7. The lanes' abstracts block
+M1 to M5 over their area, so the top crosses a lane on M6 and M7 only. The
+SRAMs block M1 to M4, so the descriptor bus crosses them east to west on M6
+(design review, R13), with its repeaters in the gaps between them. The
+slices and the wires into the lanes use the vertical layers.
+
+Power grid
+----------
+
+======  ==========================  ===========  ==========  ===================================
+layer   use                         width (um)   pitch (um)  extent
+======  ==========================  ===========  ==========  ===================================
+M1, M2  rails                       0.018        rows        the top's rows
+M5      straps, VDD and VSS paired  0.12         5.4         band and SRAMs, cut at the lanes
+M6      straps, VDD and VSS paired  0.544        10.8        whole die, over the lanes' M5 pins
+M7      straps, the block's pins    0.544        10.8        whole die
+======  ==========================  ===========  ==========  ===================================
+
+The straps of a pair are 0.072 um apart on M5 and 0.096 um on M6 and M7.
+Vias join M1 to M2, M2 to M5, M5 to M6 and M6 to M7 in the top's grid, the
+lanes' M5 supply pins to the M6 straps, and the SRAMs' M4 supply bars to the
+M5 straps that cross them. The M6 to M7 vias use a cut pitch of 0.078 um,
+since the default leaves cuts 34 nm apart and the kit's rules ask for 45 nm.
+The grid is fed over the M7 straps from the chip grid above. M6 and M7 each
+give 10% of their tracks to the grid, which leaves M6 room for the
+descriptor bus.
+
+Static IR drop is limited to 3% of the supply, shared as 2.0% inside a lane
+and 1.0% in the top. The top's share carries the lanes' current too, since
+each lane draws its supply through the top's M7 and M6 straps. The estimate
+below takes 50 mW a lane, of which its SRAMs count 16 mW and the rest
+stands for logic not yet measured, at the typical corner (0.70 V, so 1.0%
+is 7 mV).
+
+================================================================  ============
+step, for one lane and one net                                    drop
+================================================================  ============
+M7 to M6: 6 x 17 = 102 joints of 36 cuts, 71 mA in all            about 0.2 mV
+M6 along 5.4 um to the nearest M7 strap, 0.7 mA a span            about 0.7 mV
+M6 to the lane's M5 pins: 12 x 17 = 204 joints, 0.35 mA each      about 0.7 mV
+total in the top                                                  about 1.6 mV
+================================================================  ============
+
+That is 0.23% of the supply against the top's 1.0%.
+A leaf SRAM (6 mW) drops a similar amount through its M5 straps. These are
+estimates by hand. Sign-off's IR check with each lane's own power replaces
+them once the lane has a workload run.
+
+Lane
+====
+
+The lane is 64.80 x 183.06 um (11,862 um2) in its first layout, against the
+specification's estimate of 68 x 204 um. Its first synthesis gave 19,446
+cells of 2,691 um2, and its four fakeram_256x128 take 5,618 um2. The core is
+the die less 0.864 um at the west and east and 1.08 um at the north and
+south.
+
+The four SRAMs stand as two stacks of two, 168 um tall and centred in
+height (y = 5.40 to 173.40 um), at the west and east edges of the core. The
+west stack (banks 0 and 1) is mirrored, so that both stacks face the central
+logic column of about 30 um. Their halos are 2.5 um across and 2.16 um
+along the rows. The lookup pins lie on the north edge in the order of
+``north_pins.tcl``, under the top's lookup pins. The table, slice, reset and
+scan pins are on the south edge, with clk_core at its middle, where the
+top's clock trunk reaches it. All lane pins are on M5.
+
+The lane routes on M2 to M5. Its grid has M1 and M2 rails and M5 straps of
+0.12 um at a pitch of 5.4 um, which reach the SRAMs' M4 supply bars and are
+the lane's supply pins, joined by the top's M6 straps.
+
+What is not yet known
+=====================
+
+* The lane's size is that of its first layout. When it changes, the top's
+  die, lane row and SRAM positions follow on the next floorplan run.
+* The top has 11,515 cells of 1,683 um2 after its first synthesis, well
+  under the 30,000 planned. The band's rows are about 6% full, so the
+  outline is set by the lane row and the aspect, not by the top's logic.
+* The IR figures above are estimates by hand. The grid has not been through
+  sign-off's grid and IR checks.
+* Placed timing rests on the lane's Liberty model of its placed layout,
+  without a clock tree, and on estimated wires.
