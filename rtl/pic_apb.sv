@@ -102,15 +102,18 @@ module pic_apb
   assign select_data = paddr[11:5] == ADDR_DATA[11:5];
   assign data_select = paddr[4:2];
 
-  // a command taken by the core before an apb reset keeps busy set until it ends
-  assign busy = state != HS_IDLE || core_busy_sync;
+  // A command taken by the core before an apb reset keeps busy set until it ends. Data writes
+  // are refused only while this side's own command is open, because the core copies data when it
+  // takes a command and a command left over from before the reset has been copied already.
+  logic command_open;
 
-  // data registers are refused while busy too, because the core copies them when it takes the command
-  assign write_refused = select_id | select_status | (busy & (select_command | select_data))
+  assign command_open = state != HS_IDLE;
+  assign busy = command_open || core_busy_sync;
+  assign write_refused = select_id | select_status | (busy & select_command) | (command_open & select_data)
                        | (select_command & core_wait_sync);
   assign pslverr = access & (~(select_id | select_command | select_status | select_data) | (pwrite & write_refused));
   assign command_accept = access & pwrite & select_command & ~busy;
-  assign data_write = access & pwrite & select_data & ~busy;
+  assign data_write = access & pwrite & select_data & ~command_open;
 
   // read data
   always_comb begin

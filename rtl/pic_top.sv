@@ -149,15 +149,19 @@ module pic_top
   );
 
   logic             core_rst_n;
+  logic             core_rst_late_n;
   logic [LANES-1:0] lane_rst_n;
 
   always_ff @(posedge core_clk) begin
     core_rst_n <= core_run;
+    core_rst_late_n <= core_rst_n;
   end
 
+  // The lanes enter reset one clk_core cycle after the core and leave it two cycles after, so
+  // that a lookup sampled before the edge at which evt_ready is first seen high again gets no answer.
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < LANES; p++) begin
-      lane_rst_n[p] <= core_rst_n;
+      lane_rst_n[p] <= core_rst_n & core_rst_late_n;
     end
   end
 
