@@ -1,0 +1,1 @@
+s/^    & !lane_has_entry(l, lane\[l\].event)$/    \& true/

@@ -1,0 +1,1 @@
+s/^      value := buffer\[hit(i)\].version;$/      value := lookup_read.version;/

@@ -1,0 +1,1 @@
+s/^    if choice\[k\] = BANKS then$/    if false then/

@@ -1,0 +1,1 @@
+s/^  if apb_req then$/  if false then/
