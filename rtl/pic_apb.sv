@@ -94,6 +94,8 @@ module pic_apb
   logic        status_done;
   logic        status_aborted;
   logic        status_error;
+  logic        selected;
+  logic [31:0] read_value;
 
   assign access = psel & penable & pready;
   assign select_id = paddr[11:2] == ADDR_ID[11:2];
@@ -111,28 +113,55 @@ module pic_apb
   assign busy = command_open || core_busy_sync;
   assign write_refused = select_id | select_status | (busy & select_command) | (command_open & select_data)
                        | (select_command & core_wait_sync);
-  assign pslverr = access & (~(select_id | select_command | select_status | select_data) | (pwrite & write_refused));
-  assign command_accept = access & pwrite & select_command & ~busy;
-  assign data_write = access & pwrite & select_data & ~command_open;
+  assign selected = select_id | select_command | select_status | select_data;
 
-  // read data
+  // read value
   always_comb begin
-    prdata = '0;
-    if (access && !pwrite) begin
-      if (select_id) begin
-        prdata = ID_VALUE;
-      end
-      if (select_command) begin
-        prdata = command_register;
-      end
-      if (select_status) begin
-        prdata = {28'd0, status_error, status_aborted, status_done, busy};
-      end
-      if (select_data) begin
-        prdata = data[32 * data_select +: 32];
-      end
+    read_value = '0;
+    if (select_id) begin
+      read_value = ID_VALUE;
+    end
+    if (select_command) begin
+      read_value = command_register;
+    end
+    if (select_status) begin
+      read_value = {28'd0, status_error, status_aborted, status_done, busy};
+    end
+    if (select_data) begin
+      read_value = data[32 * data_select +: 32];
     end
   end
+
+  // The response is decided in the setup and wait cycles and driven from registers in the access
+  // cycle, because the 5 ns input and output budgets leave no time for a path from paddr to prdata.
+  // Busy and an open command rise only by this side's own accepted command, so the decision holds.
+  logic respond;
+  logic command_allowed;
+  logic data_allowed;
+
+  assign respond = psel & ~(penable & pready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prdata <= '0;
+      pslverr <= 1'b0;
+      command_allowed <= 1'b0;
+      data_allowed <= 1'b0;
+    end else if (respond) begin
+      prdata <= pwrite ? '0 : read_value;
+      pslverr <= ~selected | (pwrite & write_refused);
+      command_allowed <= pwrite & select_command & ~busy;
+      data_allowed <= pwrite & select_data & ~command_open;
+    end else begin
+      prdata <= '0;
+      pslverr <= 1'b0;
+      command_allowed <= 1'b0;
+      data_allowed <= 1'b0;
+    end
+  end
+
+  assign command_accept = access & command_allowed;
+  assign data_write = access & data_allowed;
 
   // command check
   logic [1:0]                new_table;
