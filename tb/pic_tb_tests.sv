@@ -1,0 +1,1436 @@
+package pic_tb_tests_pkg;
+
+  import pic_pkg::*;
+  import pic_ref_model_pkg::*;
+  import pic_tb_pkg::*;
+
+  // the tests are class methods, which the simulator compiles once each instead of inlining every call
+  class pic_tb_tests;
+
+    task apb_run(input apb_request_t request, output apb_request_t result);
+      int ticket;
+      ticket = apb_issued;
+      apb_requests.push_back(request);
+      apb_issued++;
+      wait (apb_served > ticket);
+      result = apb_results.pop_front();
+    endtask
+
+    task apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output logic error);
+      apb_request_t request;
+      request = '0;
+      request.kind = KIND_ACCESS;
+      request.write = write;
+      request.address = address;
+      request.data = write_data;
+      apb_run(request, request);
+      read_data = request.data;
+      error = request.error;
+    endtask
+
+    task apb_write(input logic [11:0] address, input logic [31:0] value, input bit expect_error = 1'b0);
+      logic [31:0] unused;
+      logic error;
+      apb_access(1'b1, address, value, unused, error);
+      if (error !== expect_error) begin
+        fail($sformatf("write of %h to %h: pslverr %b, expected %b", value, address, error, expect_error));
+      end
+    endtask
+
+    task apb_read(input logic [11:0] address, output logic [31:0] value, input bit expect_error = 1'b0);
+      logic error;
+      apb_access(1'b0, address, 32'h0, value, error);
+      if (error !== expect_error) begin
+        fail($sformatf("read of %h: pslverr %b, expected %b", address, error, expect_error));
+      end
+    endtask
+
+    // data words that differ from what the registers are known to hold
+    task set_data(input logic [255:0] words, input int count);
+      apb_request_t request;
+      request = '0;
+      request.kind = KIND_DATA;
+      request.words = words;
+      request.count = count[3:0];
+      apb_run(request, request);
+      if (request.error !== 1'b0) begin
+        fail("a DATA write was refused");
+      end
+    endtask
+
+    task get_data(output logic [255:0] words, input int count);
+      apb_request_t request;
+      request = '0;
+      request.kind = KIND_READ;
+      request.count = count[3:0];
+      apb_run(request, request);
+      words = request.words;
+      if (request.error !== 1'b0) begin
+        fail("a DATA read was refused");
+      end
+    endtask
+
+    task start_command(input int table_number, input bit write, input bit raw, input int index);
+      apb_request_t request;
+      request = '0;
+      request.kind = KIND_START;
+      request.command = command_word(table_number, write, raw, index);
+      apb_run(request, request);
+      if (request.error !== 1'b0) begin
+        fail($sformatf("COMMAND write %h refused", request.command));
+      end
+    endtask
+
+    task wait_command(output logic [31:0] status);
+      apb_request_t request;
+      request = '0;
+      request.kind = KIND_WAIT;
+      apb_run(request, request);
+      status = request.data;
+    endtask
+
+    task table_command(input int table_number, input bit write, input bit raw, input int index,
+                                 output logic [31:0] status);
+      start_command(table_number, write, raw, index);
+      wait_command(status);
+    endtask
+
+    task expect_done(input logic [31:0] status, input string what);
+      if (status[3:0] !== 4'b0010) begin
+        fail($sformatf("%s ended with status %b, expected done", what, status[3:0]));
+      end
+    endtask
+
+    // table access
+
+    task group_write(input int group, input logic [111:0] data);
+      logic [31:0] status;
+      set_data({144'h0, data}, 4);
+      model.write_group(group, data);
+      table_command(TABLE_GROUP, 1'b1, 1'b0, group, status);
+      expect_done(status, $sformatf("write of group %0d", group));
+      model.commit_group(group);
+    endtask
+
+    task group_write_raw(input int group, input logic [127:0] codeword);
+      logic [31:0] status;
+      set_data({128'h0, codeword}, 4);
+      model.write_group_raw(group, codeword);
+      table_command(TABLE_GROUP, 1'b1, 1'b1, group, status);
+      expect_done(status, $sformatf("raw write of group %0d", group));
+      model.commit_group(group);
+    endtask
+
+    task group_read(input int group);
+      logic [31:0] status;
+      logic [255:0] value;
+      string message;
+      table_command(TABLE_GROUP, 1'b0, 1'b0, group, status);
+      expect_done(status, $sformatf("read of group %0d", group));
+      get_data(value, 4);
+      message = model.check_raw_read(group, value[127:0]);
+      if (message != "") begin
+        fail($sformatf("read of group %0d: %s", group, message));
+      end
+    endtask
+
+    task summary_write(input int adjacency, input logic [63:0] value);
+      logic [31:0] status;
+      set_data({192'h0, value}, 2);
+      table_command(TABLE_SUMMARY, 1'b1, 1'b0, adjacency, status);
+      expect_done(status, $sformatf("write of summary %0d", adjacency));
+      model.write_summary(adjacency, value);
+    endtask
+
+    task summary_read(input int adjacency);
+      logic [31:0] status;
+      logic [255:0] value;
+      table_command(TABLE_SUMMARY, 1'b0, 1'b0, adjacency, status);
+      expect_done(status, $sformatf("read of summary %0d", adjacency));
+      get_data(value, 2);
+      if (model.summary_known[adjacency] && value[63:0] !== model.summary[adjacency]) begin
+        fail($sformatf("summary %0d reads %h, expected %h", adjacency, value[63:0], model.summary[adjacency]));
+      end
+    endtask
+
+    task leaf_write(input int number, input logic [255:0] value);
+      logic [31:0] status;
+      set_data(value, 8);
+      table_command(TABLE_LEAF, 1'b1, 1'b0, number, status);
+      expect_done(status, $sformatf("write of leaf %0d", number));
+      model.write_leaf(number, value);
+    endtask
+
+    task leaf_read(input int number);
+      logic [31:0] status;
+      logic [255:0] value;
+      table_command(TABLE_LEAF, 1'b0, 1'b0, number, status);
+      expect_done(status, $sformatf("read of leaf %0d", number));
+      get_data(value, 8);
+      if (model.leaf_known[number] && value !== model.leaf[number]) begin
+        fail($sformatf("leaf %0d reads %h, expected %h", number, value, model.leaf[number]));
+      end
+    endtask
+
+    task counter_read(input int index, output logic [31:0] value);
+      logic [31:0] status;
+      logic [255:0] words;
+      table_command(TABLE_COUNTER, 1'b0, 1'b0, index, status);
+      expect_done(status, $sformatf("read of counter %0d", index));
+      get_data(words, 1);
+      value = words[31:0];
+    endtask
+
+    // every counter against the model, or taken as the new base where a reset left it undetermined
+    task check_counters();
+      logic [31:0] value;
+      for (int i = 0; i < 36; i++) begin
+        counter_read(i, value);
+        if (!model.counters_known) begin
+          model.set_counter(i, value);
+        end else if (value !== model.counter_value(i)) begin
+          fail($sformatf("counter %0d reads %0d, expected %0d", i, value, model.counter_value(i)));
+        end
+      end
+      model.counters_known = 1'b1;
+    endtask
+
+    // waits
+
+    task wait_core(input int cycles);
+      longint target;
+      target = core_cycle + cycles;
+      wait (core_cycle >= target);
+    endtask
+
+    task wait_pclk(input int edges);
+      longint target;
+      target = pclk_cycle + edges;
+      wait (pclk_cycle >= target);
+    endtask
+
+    task wait_evt(input int edges);
+      longint target;
+      target = evt_edge_count + edges;
+      wait (evt_edge_count >= target);
+    endtask
+
+    // a COMMAND write whose access phase ends at the first pclk edge after the core reset is released
+    task release_core_in_access(input logic [31:0] command, output logic ready, output logic error);
+      apb_request_t request;
+      request = '0;
+      request.kind = KIND_RELEASE;
+      request.command = command;
+      apb_run(request, request);
+      ready = request.data[0];
+      error = request.error;
+      command_count++;
+    endtask
+
+    task wait_events(input int limit);
+      int waited;
+      waited = 0;
+      while ((event_queue.size() != 0 || model.outstanding.size() != 0) && waited < limit) begin
+        wait_core(1);
+        waited++;
+      end
+      if (waited >= limit) begin
+        fail($sformatf("%0d events not accepted and %0d not completed after %0d cycles", event_queue.size(),
+                       model.outstanding.size(), limit));
+      end
+    endtask
+
+    task wait_lookups();
+      bit busy;
+      int waited;
+      waited = 0;
+      do begin
+        wait_core(1);
+        busy = 1'b0;
+        for (int p = 0; p < 8; p++) begin
+          if (lookup_queue[p].size() != 0 || lookup_pending[p].size() != 0) begin
+            busy = 1'b1;
+          end
+        end
+        waited++;
+      end while (busy && waited < 20000);
+      if (busy) begin
+        fail("lookups still pending after 20000 cycles");
+      end
+    endtask
+
+    task lookups_idle();
+      for (int p = 0; p < 8; p++) begin
+        lookup_mode[p] = MODE_IDLE;
+      end
+      wait_lookups();
+    endtask
+
+    task lookups_random(input int rate, input int low, input int high);
+      for (int p = 0; p < 8; p++) begin
+        lookup_mode[p] = MODE_RANDOM;
+        lookup_rate[p] = rate;
+        lookup_low[p] = low;
+        lookup_high[p] = high;
+      end
+    endtask
+
+    // one lookup of every group and a wait for all of them
+    task sweep_all();
+      for (int p = 0; p < 8; p++) begin
+        for (int x = 0; x < 1024; x++) begin
+          lookup_queue[p].push_back(x);
+        end
+      end
+      wait_lookups();
+    endtask
+
+    task lookup_groups(input int groups[$]);
+      foreach (groups[n]) begin
+        lookup_queue[pic_ref_model::group_lane(groups[n])].push_back(pic_ref_model::group_local(groups[n]));
+      end
+      wait_lookups();
+    endtask
+
+    // settles every group left undetermined by a lost write
+    task resolve_groups();
+      int groups[$];
+      for (int g = 0; g < 8192; g++) begin
+        if (model.unresolved[g]) begin
+          groups.push_back(g);
+        end
+      end
+      lookup_groups(groups);
+      foreach (groups[n]) begin
+        model.resolve_group(groups[n]);
+      end
+      if (groups.size() != 0) begin
+        note($sformatf("%0d groups settled by lookups after the reset", groups.size()));
+      end
+    endtask
+
+    // events
+
+    task send_event(input int adjacency, input int replacement, input int operation);
+      event_queue.push_back(event_word(adjacency, replacement, operation));
+    endtask
+
+    // event-to-completion time of the last accepted event, in clk_core cycles
+    task run_event(input int adjacency, input int replacement, input int operation, output longint cycles);
+      send_event(adjacency, replacement, operation);
+      wait_events(200000);
+      cycles = -1;
+      if (last_accepted != null && completion_cycle.exists(last_accepted.serial)) begin
+        cycles = completion_cycle[last_accepted.serial] - accept_cycle[last_accepted.serial];
+      end
+    endtask
+
+    // reset and start
+
+    task start_bench();
+      core_cycle = 0;
+      fab_cycle = 0;
+      pclk_cycle = 0;
+      core_reset_n = 1'b0;
+      evt_reset_n = 1'b0;
+      apb_reset_n = 1'b0;
+      for (int p = 0; p < 8; p++) begin
+        request_cycle[p] = -1;
+        response_cycle[p] = -1;
+        lookup_mode[p] = MODE_IDLE;
+        lookup_rate[p] = 0;
+        lookup_low[p] = 0;
+        lookup_high[p] = 1023;
+        lookup_bank[p] = 0;
+        lookup_next[p] = 0;
+      end
+      desc_random = 1'b1;
+      desc_value = '0;
+      cpl_ready_percent = 100;
+      next_tag = 8'd1;
+      completion_shown = 1'b0;
+      completion_held = '0;
+      accepted_events = 0;
+      completed_events = 0;
+      lookup_responses = 0;
+      lookup_forwarded = 0;
+      lookup_lost = 0;
+      watch_group = -1;
+      watch_new = 0;
+      watch_forwarded = 0;
+      taken_completions = 0;
+      evt_edge_count = 0;
+      core_reset_active = 1'b0;
+      core_fall_cycle = -1;
+      core_fall_evt_edge = -1;
+      core_rise_evt_edge = -1;
+      ready_low_cycle = -1;
+      ready_high_cycle = -1;
+      evt_reset_active = 1'b0;
+      evt_fall_edge = -1;
+      evt_rise_edge = -1;
+      apb_fall_edge = -1;
+      apb_reset_active = 1'b0;
+      quiet_after = 0;
+      table_write_active = 1'b0;
+      command_count = 0;
+      last_accepted = null;
+      for (int w = 0; w < 8; w++) begin
+        data_shadow[w] = '0;
+        data_shadow_valid[w] = 1'b0;
+      end
+      model = new();
+      running = 1'b1;
+
+      #100ns;
+      wait_core(1);
+      #0.4ns;
+      core_reset_n = 1'b1;
+      evt_reset_n = 1'b1;
+      #3.1ns;
+      apb_reset_n = 1'b1;
+      wait_core(RELEASE_SETTLE);
+      started = 1'b1;
+      check_reset_outputs();
+    endtask
+
+    // the module checks the control outputs at its next clk_core edge
+    task check_reset_outputs();
+      check_outputs = 1'b1;
+      wait (!check_outputs);
+    endtask
+
+    task finish_bench();
+      int pending_lookups;
+      lookups_idle();
+      wait_events(100000);
+      wait_core(20);
+      note($sformatf("%0d events accepted, %0d completed, %0d lookup responses, %0d forwarded, %0d clk_core cycles",
+                     accepted_events, completed_events, lookup_responses, lookup_forwarded, core_cycle));
+      if (failures == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d checks failed in %s", failures, test_name);
+      end
+      $finish;
+    endtask
+
+    // tests
+
+    // checks shared by the tests
+
+    task check_id();
+      logic [31:0] value;
+      apb_read(REG_ID, value);
+      if (value !== ID_VALUE) begin
+        fail($sformatf("ID reads %h, expected %h", value, ID_VALUE));
+      end
+    endtask
+
+    // the entry that a lookup of one group returns now, checked against an expectation written out by hand
+    task expect_entry(input int group, input logic [111:0] expected, input string what);
+      int port;
+      int local_index;
+      bit seen;
+      port = pic_ref_model::group_lane(group);
+      local_index = pic_ref_model::group_local(group);
+      wait_lookups();
+      response_cycle[port] = -1;
+      lookup_queue[port].push_back(local_index);
+      wait_lookups();
+      seen = response_cycle[port] >= 0;
+      if (seen && response_entry[port] !== expected) begin
+        fail($sformatf("%s: group %0d entry %h, expected %h", what, group, response_entry[port], expected));
+      end
+      if (!seen) begin
+        fail($sformatf("%s: no response for group %0d", what, group));
+      end
+    endtask
+
+    // groups marked by events still queued or outstanding
+    function void busy_groups(ref bit marked [8192]);
+      int groups[$];
+      for (int g = 0; g < 8192; g++) begin
+        marked[g] = 1'b0;
+      end
+      foreach (model.outstanding[n]) begin
+        foreach (model.outstanding[n].groups[k]) begin
+          marked[model.outstanding[n].groups[k]] = 1'b1;
+        end
+      end
+      foreach (event_queue[n]) begin
+        model.event_groups(event_queue[n], groups);
+        foreach (groups[k]) begin
+          marked[groups[k]] = 1'b1;
+        end
+      end
+    endfunction
+
+    // a table write that lookups on its bank keep in the write buffer, then let drain
+    task held_write(input int group, input logic [127:0] codeword, input bit raw, input int hold_cycles);
+      int port;
+      int local_index;
+      logic [31:0] status;
+      port = pic_ref_model::group_lane(group);
+      local_index = pic_ref_model::group_local(group);
+      lookup_list[port].delete();
+      for (int k = 1; k < 4; k++) begin
+        lookup_list[port].push_back(local_index);
+        lookup_list[port].push_back((local_index + 4 * k) % 1024);
+      end
+      lookup_next[port] = 0;
+      lookup_rate[port] = 100;
+      lookup_mode[port] = MODE_LIST;
+      wait_core(20);
+      set_data({128'h0, codeword}, 4);
+      if (raw) begin
+        model.write_group_raw(group, codeword);
+      end else begin
+        model.write_group(group, codeword[111:0]);
+      end
+      watch_group = group;
+      watch_new = 0;
+      watch_forwarded = 0;
+      start_command(TABLE_GROUP, 1'b1, raw, group);
+      wait_core(hold_cycles);
+      apb_read(REG_STATUS, status);
+      if (status[STATUS_BUSY] !== 1'b1) begin
+        fail($sformatf("write of group %0d reported %b while lookups held its bank", group, status[3:0]));
+      end
+      if (watch_forwarded == 0) begin
+        fail($sformatf("no lookup of group %0d was forwarded from the write buffer while its bank was held", group));
+      end
+      lookup_mode[port] = MODE_IDLE;
+      wait_command(status);
+      expect_done(status, $sformatf("held write of group %0d", group));
+      model.commit_group(group);
+      watch_group = -1;
+      wait_lookups();
+    endtask
+
+    // setup of index tables and groups
+
+    task write_groups(input int count, input int block_low, input int block_count, input int adjacency_low,
+                                input int adjacency_count);
+      int group;
+      for (int n = 0; n < count; n++) begin
+        group = 256 * (block_low + random_below(block_count)) + random_below(256);
+        group_write(group, random_group(adjacency_low, adjacency_count));
+      end
+    endtask
+
+    task start_tables();
+      start_bench();
+      check_id();
+      sweep_all();
+    endtask
+
+    // the throughput run
+
+    task measure_lookup(output longint cycles);
+      longint request_edge;
+      cycles = -1;
+      lookups_idle();
+      request_cycle[3] = -1;
+      response_cycle[3] = -1;
+      lookup_queue[3].push_back(17);
+      wait_core(20);
+      if (request_cycle[3] >= 0 && response_cycle[3] >= 0) begin
+        cycles = response_cycle[3] - request_cycle[3];
+      end
+    endtask
+
+    task measure_desc(output longint cycles);
+      longint target;
+      cycles = -1;
+      desc_value = random_desc();
+      desc_random = 1'b0;
+      desc_marker = ~desc_value;
+      target = fab_cycle + 6;
+      wait (fab_cycle >= target);
+      desc_value = desc_marker;
+      target = fab_cycle + 10;
+      wait (fab_cycle >= target);
+      if (desc_marker_in >= 0 && desc_marker_out >= 0) begin
+        cycles = desc_marker_out - desc_marker_in;
+      end
+      desc_random = 1'b1;
+    endtask
+
+    task test_workload();
+      longint four_leaves;
+      longint all_leaves;
+      longint lookup_cycles;
+      longint desc_cycles;
+      real leaf_cycles;
+      logic [255:0] ones;
+      start_tables();
+
+      write_groups(48, 0, 4, 100, 4);
+      ones = '1;
+      for (int n = 0; n < 32; n++) begin
+        leaf_write(n, ones);
+      end
+      summary_write(100, summary_word(32'h0000_000F, 0, 1'b1));
+      summary_write(101, summary_word(32'hFFFF_FFFF, 0, 1'b1));
+      summary_write(102, summary_word(32'hFFFF_FFFF, 0, 1'b1));
+
+      // throughput with lookups idle
+      run_event(100, 200, OP_REPLACE, four_leaves);
+      run_event(101, 201, OP_DEACTIVATE, all_leaves);
+      leaf_cycles = real'(all_leaves - four_leaves) / 28.0;
+      note($sformatf("4 leaves in %0d cycles, 32 leaves in %0d cycles", four_leaves, all_leaves));
+      if (four_leaves <= 0 || all_leaves <= four_leaves) begin
+        fail("event times could not be measured");
+      end
+      if (all_leaves - four_leaves == 28 * ((all_leaves - four_leaves) / 28)) begin
+        $display("FIGURE leaf_cycles %0d", (all_leaves - four_leaves) / 28);
+      end else begin
+        $display("FIGURE leaf_cycles %0.2f", leaf_cycles);
+      end
+      $display("FIGURE rewrite_pipelines %0d", REWRITE_PIPELINES);
+      if (leaf_cycles * REWRITE_PIPELINES > 64.0) begin
+        fail($sformatf("a full leaf takes %0.2f cycles, more than 64/L", leaf_cycles));
+      end
+
+      measure_lookup(lookup_cycles);
+      $display("FIGURE lookup_cycles %0d", lookup_cycles);
+      if (lookup_cycles != 5) begin
+        fail($sformatf("lookup takes %0d cycles pin to pin, expected 5", lookup_cycles));
+      end
+
+      measure_desc(desc_cycles);
+      $display("FIGURE desc_cycles %0d", desc_cycles);
+      if (desc_cycles != 2) begin
+        fail($sformatf("descriptor bus takes %0d cycles, expected 2", desc_cycles));
+      end
+
+      // activity: every port at full rate during long rewrites
+      lookups_random(100, 0, 1023);
+      send_event(102, 300, OP_REPLACE);
+      send_event(101, 202, OP_REACTIVATE);
+      wait_events(100000);
+      lookups_idle();
+      check_counters();
+      finish_bench();
+    endtask
+
+    // random events and table writes
+
+    task test_random();
+      int adjacency;
+      int rounds;
+      int burst;
+      int group;
+      int operation;
+      bit marked [8192];
+      logic [63:0] value;
+      logic [31:0] status;
+      start_tables();
+
+      // sixteen adjacencies over blocks 0 to 7, one with an invalid summary and one with an empty mask
+      for (int a = 0; a < 16; a++) begin
+        logic [31:0] mask;
+        mask = 32'h0;
+        for (int k = 0; k < 1 + random_below(3); k++) begin
+          mask[random_below(8)] = 1'b1;
+        end
+        if (a == 14) begin
+          mask = 32'h0;
+        end
+        value = summary_word(mask, 64 + 4 * a, a != 15);
+        summary_write(10 + a, value);
+        for (int k = 0; k < 4; k++) begin
+          leaf_write(64 + 4 * a + k, random_leaf(10 + random_below(40)));
+        end
+      end
+      write_groups(40, 0, 8, 10, 16);
+      for (int n = 0; n < 6; n++) begin
+        group = 256 * random_below(8) + random_below(256);
+        group_write_raw(group, flip_bits(encode(random_group(10, 16)), random_below(128),
+                                         random_below(2) ? random_below(128) : -1));
+      end
+
+      rounds = 10;
+      if ($value$plusargs("rounds=%d", rounds)) begin
+      end
+      for (int round = 0; round < rounds; round++) begin
+        lookups_random(20 + random_below(81), 0, 255);
+        cpl_ready_percent = 30 + random_below(71);
+
+        // events, with group writes beside them that cannot meet them
+        burst = 1 + random_below(6);
+        for (int n = 0; n < burst; n++) begin
+          adjacency = 10 + random_below(16);
+          operation = random_below(3);
+          if (random_below(12) == 0) begin
+            operation = 3;
+          end
+          send_event(adjacency, 10 + random_below(20), operation);
+        end
+        for (int n = 0; n < 2; n++) begin
+          busy_groups(marked);
+          group = 256 * random_below(8) + random_below(256);
+          if (!marked[group]) begin
+            group_write(group, random_group(10, 16));
+          end
+        end
+        wait_events(60000);
+
+        // table changes and reads between events
+        case (random_below(4))
+          0: begin
+            group = 256 * random_below(8) + random_below(256);
+            group_write_raw(group, flip_bits(encode(random_group(10, 16)), random_below(128), -1));
+          end
+          1: begin
+            adjacency = random_below(16);
+            leaf_write(64 + 4 * adjacency + random_below(4), random_leaf(5 + random_below(60)));
+          end
+          2: begin
+            adjacency = random_below(14);
+            value = model.summary[10 + adjacency];
+            value[7:0] = random32();
+            value[42:32] = 64 + 4 * adjacency;
+            value[31:8] = '0;
+            if ($countones(value[7:0]) > 4) begin
+              value[7:4] = 4'h0;
+            end
+            summary_write(10 + adjacency, value);
+          end
+          default: begin
+            group_write(256 * random_below(8) + random_below(256), random_group(10, 16));
+          end
+        endcase
+        group_read(256 * random_below(8) + random_below(256));
+        summary_read(10 + random_below(16));
+        leaf_read(64 + random_below(64));
+
+        if (round % 4 == 3) begin
+          lookups_idle();
+          check_counters();
+        end
+      end
+      lookups_idle();
+      check_counters();
+      finish_bench();
+    endtask
+
+    // lookups racing rewrites
+
+    task test_races();
+      logic [255:0] lane_zero;
+      logic [255:0] lane_one;
+      int marked[$];
+      int bank_two[$];
+      longint cycles;
+      start_tables();
+
+      write_groups(40, 0, 4, 40, 4);
+      for (int n = 0; n < 4; n++) begin
+        leaf_write(300 + n, random_leaf(60));
+      end
+      summary_write(40, summary_word(32'h0000_000F, 300, 1'b1));
+      leaf_write(304, '1);
+      summary_write(41, summary_word(32'h0000_0001, 304, 1'b1));
+
+      // a sequential sweep on every port during a walk of four leaves
+      for (int p = 0; p < 8; p++) begin
+        lookup_mode[p] = MODE_SWEEP;
+        lookup_rate[p] = 100;
+        lookup_low[p] = 0;
+        lookup_high[p] = 127;
+        lookup_next[p] = p;
+      end
+      send_event(40, 42, OP_REPLACE);
+      wait_events(40000);
+      wait_core(300);
+
+      // a full-rate stream on bank 1 of lane 0 holds the event, a half-rate one lets it finish
+      lookups_random(50, 0, 31);
+      lookup_mode[0] = MODE_BANK;
+      lookup_bank[0] = 1;
+      lookup_rate[0] = 100;
+      send_event(41, 43, OP_REACTIVATE);
+      wait_core(1500);
+      if (model.outstanding.size() == 0) begin
+        fail("event completed while lookups took every cycle of a bank it rewrites");
+      end
+      lookup_rate[0] = 50;
+      wait_events(40000);
+      wait_core(200);
+
+      // the last slice is empty in most lanes while lookups hold one bank of lane 0
+      for (int i = 0; i < 256; i++) begin
+        lane_zero[i] = i % 8 == 0;
+        lane_one[i] = i == 9;
+      end
+      for (int n = 0; n < 32; n++) begin
+        group_write(256 * 4 + 8 * n, random_group(44, 2));
+      end
+      group_write(256 * 5 + 9, random_group(44, 2));
+      leaf_write(310, lane_zero);
+      leaf_write(311, lane_one);
+      summary_write(44, summary_word(32'h0000_0030, 310, 1'b1));
+      lookups_idle();
+      for (int n = 0; n < 32; n++) begin
+        marked.push_back(32 * 4 + n);
+        if (n % 4 == 2) begin
+          bank_two.push_back(32 * 4 + n);
+        end
+      end
+      lookup_list[0] = bank_two;
+      lookup_next[0] = 0;
+      lookup_rate[0] = 100;
+      lookup_mode[0] = MODE_LIST;
+      lookup_list[1].delete();
+      lookup_list[1].push_back(32 * 5 + 1);
+      lookup_next[1] = 0;
+      lookup_rate[1] = 30;
+      lookup_mode[1] = MODE_LIST;
+      send_event(44, 45, OP_REPLACE);
+      wait_core(800);
+      if (model.outstanding.size() == 0) begin
+        fail("event completed while lookups took every cycle of a bank holding its groups");
+      end
+      lookup_list[0] = marked;
+      wait_events(40000);
+      wait_core(300);
+      lookups_idle();
+
+      // every group of lane 0 and 1 in blocks 4 and 5 once more, after the completion
+      for (int x = 128; x < 192; x++) begin
+        lookup_queue[0].push_back(x);
+        lookup_queue[1].push_back(x);
+      end
+      wait_lookups();
+      run_event(44, 46, OP_DEACTIVATE, cycles);
+      check_counters();
+      finish_bench();
+    endtask
+
+    // error injection
+
+    task test_errors();
+      int group;
+      logic [111:0] data;
+      logic [127:0] clean;
+      logic [255:0] marks;
+      longint cycles;
+      int groups[$];
+      start_tables();
+
+      // held in the write buffer by lookups on the bank, then drained
+      group = 8 * 6;
+      group_write(group, random_group(60, 2));
+      data = random_group(60, 2);
+      clean = encode(data);
+      held_write(group, flip_bits(clean, 13, -1), 1'b1, 400);
+      lookup_groups('{group});
+      held_write(group, flip_bits(encode(random_group(60, 2)), 40, 97), 1'b1, 400);
+      lookup_groups('{group});
+      held_write(group + 8 * 4, flip_bits(encode(random_group(60, 2)), 120, -1), 1'b1, 400);
+      held_write(group + 8 * 8, flip_bits(encode(random_group(60, 2)), 58, 126), 1'b1, 400);
+      held_write(group + 8 * 12, flip_bits(encode(random_group(60, 2)), 70, 125), 1'b1, 400);
+      held_write(group + 8 * 16, encode(random_group(60, 2)), 1'b0, 400);
+      lookup_groups('{group, group + 32, group + 64, group + 96, group + 128});
+      for (int n = 0; n < 6; n++) begin
+        group_read(group + 32 * n);
+      end
+
+      // rewrites of corrected and uncorrectable groups
+      marks = '0;
+      for (int n = 0; n < 24; n++) begin
+        int i;
+        i = random_below(256);
+        marks[i] = 1'b1;
+        case (n % 4)
+          0: group_write_raw(256 * 2 + i, flip_bits(encode(random_group(60, 2)), random_below(56), -1));
+          1: group_write_raw(256 * 2 + i, flip_bits(encode(random_group(60, 2)), 56 + random_below(8), -1));
+          2: group_write(256 * 2 + i, random_group(60, 2));
+          default: group_write_raw(256 * 2 + i, flip_bits(encode(random_group(60, 2)), random_below(56),
+                                                          64 + random_below(56)));
+        endcase
+      end
+      leaf_write(700, marks);
+      summary_write(60, summary_word(32'h0000_0004, 700, 1'b1));
+      lookups_random(60, 64, 95);
+      run_event(60, 61, OP_REPLACE, cycles);
+      for (int i = 0; i < 256; i++) begin
+        if (marks[i]) begin
+          groups.push_back(256 * 2 + i);
+        end
+      end
+      lookups_idle();
+      lookup_groups(groups);
+      foreach (groups[n]) begin
+        if (n < 6) begin
+          group_read(groups[n]);
+        end
+      end
+      run_event(60, 62, OP_DEACTIVATE, cycles);
+      check_counters();
+      finish_bench();
+    endtask
+
+    // operations, matching and rejection
+
+    task test_operations();
+      logic [111:0] data;
+      logic [111:0] expected;
+      logic [255:0] marks;
+      longint cycles;
+      int first;
+      int disabled;
+      int unused;
+      int twice;
+      start_tables();
+
+      first = 256 * 0 + 3;
+      disabled = 256 * 0 + 12;
+      unused = 256 * 0 + 21;
+      twice = 256 * 0 + 30;
+
+      // member 3 uses adjacency 50 with every slot active
+      data = random_group(51, 5);
+      data[39:30] = 10'd50;
+      data[87:80] = 8'hFF;
+      data[95:88] = 8'hFF;
+      group_write(first, data);
+
+      // member 1 names adjacency 50 but its slot is not enabled
+      expected = random_group(51, 5);
+      expected[19:10] = 10'd50;
+      expected[95:88] = 8'hFD;
+      expected[87:80] = 8'h0F;
+      group_write(disabled, expected);
+
+      // unused slots at zero never match adjacency 0
+      group_write(unused, 112'h0);
+      data = random_group(51, 5);
+      data[9:0] = 10'd50;
+      data[79:70] = 10'd50;
+      data[95:88] = 8'h81;
+      data[87:80] = 8'h00;
+      group_write(twice, data);
+
+      marks = '0;
+      marks[3] = 1'b1;
+      marks[12] = 1'b1;
+      marks[21] = 1'b1;
+      marks[30] = 1'b1;
+      for (int i = 40; i < 256; i += 7) begin
+        marks[i] = 1'b1;
+      end
+      leaf_write(400, marks);
+      summary_write(50, summary_word(32'h0000_0001, 400, 1'b1));
+      summary_write(0, summary_word(32'h0000_0001, 400, 1'b1));
+      summary_write(60, summary_word(32'h0000_0001, 400, 1'b1));
+
+      // operation 0 then operation 1 on the same adjacency
+      run_event(50, 60, OP_DEACTIVATE, cycles);
+      data = model.latest(first).entry;
+      if (data[83] !== 1'b0) begin
+        fail("operation 0 left member 3 active");
+      end
+      run_event(50, 60, OP_REPLACE, cycles);
+      expected = data;
+      expected[39:30] = 10'd60;
+      expected[83] = 1'b1;
+      expect_entry(first, expected, "operation 1 after operation 0");
+      run_event(0, 61, OP_REPLACE, cycles);
+      expect_entry(unused, 112'h0, "unused slots after an event on adjacency 0");
+
+      // operation 2 brings back a member that operation 0 cleared
+      run_event(60, 0, OP_DEACTIVATE, cycles);
+      run_event(60, 0, OP_REACTIVATE, cycles);
+      expect_entry(first, expected, "operation 2 after operation 0");
+
+      // operation 3 is rejected and changes nothing
+      run_event(60, 70, OP_INVALID, cycles);
+      run_event(50, 70, OP_INVALID, cycles);
+      expect_entry(first, expected, "after operation 3");
+
+      // leaf ranges at the end of the leaf store
+      for (int n = 2040; n < 2048; n++) begin
+        leaf_write(n, random_leaf(20));
+      end
+      summary_write(70, summary_word(32'h0000_01FF, 2040, 1'b1));
+      summary_write(71, summary_word(32'h0000_00FF, 2040, 1'b1));
+      summary_write(72, summary_word(32'h8000_00FF, 2041, 1'b1));
+      run_event(70, 71, OP_REPLACE, cycles);
+      run_event(71, 72, OP_DEACTIVATE, cycles);
+      run_event(72, 73, OP_REPLACE, cycles);
+
+      // an invalid summary or an empty mask walks nothing
+      summary_write(80, summary_word(32'h0000_000F, 300, 1'b0));
+      summary_write(81, summary_word(32'h0000_0000, 300, 1'b1));
+      run_event(80, 1, OP_REPLACE, cycles);
+      run_event(81, 1, OP_DEACTIVATE, cycles);
+      run_event(80, 1, OP_INVALID, cycles);
+      check_counters();
+      finish_bench();
+    endtask
+
+    // completion back-pressure
+
+    task test_backpressure();
+      int taken;
+      start_tables();
+      write_groups(24, 0, 2, 90, 3);
+      for (int n = 0; n < 3; n++) begin
+        leaf_write(800 + n, random_leaf(30));
+        summary_write(90 + n, summary_word(32'h1 << n, 800 + n, 1'b1));
+      end
+      lookups_random(40, 0, 63);
+      wait_core(10);
+      if (evt_ready_seen !== 1'b1) begin
+        fail("evt_ready is low with no event held");
+      end
+
+      // completions refused until the block stops taking events
+      cpl_ready_percent = 0;
+      for (int n = 0; n < 16; n++) begin
+        send_event(90 + n % 3, 93, n % 3);
+      end
+      wait_core(6000);
+      taken = accepted_events;
+      if (evt_ready_seen !== 1'b0) begin
+        fail("evt_ready high with completions refused and events waiting");
+      end
+      wait_core(2000);
+      if (accepted_events != taken) begin
+        fail("an event was taken while every completion was refused");
+      end
+      note($sformatf("%0d events taken with completions refused", taken));
+
+      // long stretches of cpl_ready low and short ones high
+      for (int stretch = 0; stretch < 8; stretch++) begin
+        cpl_ready_percent = 100;
+        wait_core(2 + random_below(30));
+        cpl_ready_percent = 0;
+        wait_core(500 + random_below(1500));
+      end
+      cpl_ready_percent = 35;
+      for (int n = 0; n < 20; n++) begin
+        send_event(90 + random_below(3), 93, random_below(3));
+      end
+      wait_events(80000);
+      cpl_ready_percent = 100;
+      lookups_idle();
+      check_counters();
+      finish_bench();
+    endtask
+
+    // apb errors and register behaviour
+
+    task test_apb();
+      logic [31:0] value;
+      logic [31:0] status;
+      logic [31:0] words [8];
+      logic [11:0] unmapped [6];
+      logic error;
+      int group;
+      start_tables();
+
+      check_id();
+      apb_read(12'h001, value);
+      if (value !== ID_VALUE) begin
+        fail($sformatf("ID at offset 0x001 reads %h", value));
+      end
+
+      // refused transfers
+      apb_write(REG_ID, 32'h1234_5678, 1'b1);
+      apb_write(REG_STATUS, 32'hF, 1'b1);
+      check_id();
+      unmapped = '{12'h00C, 12'h010, 12'h01C, 12'h040, 12'h400, 12'hFFC};
+      foreach (unmapped[n]) begin
+        apb_write(unmapped[n], random32(), 1'b1);
+        apb_read(unmapped[n], value, 1'b1);
+        if (value !== 32'h0) begin
+          fail($sformatf("unmapped offset %h reads %h", unmapped[n], value));
+        end
+      end
+
+      // data and command registers read back
+      for (int w = 0; w < 8; w++) begin
+        words[w] = random32();
+        apb_write(REG_DATA + 12'(4 * w), words[w]);
+        data_shadow[w] = words[w];
+        data_shadow_valid[w] = 1'b1;
+      end
+      for (int w = 0; w < 8; w++) begin
+        apb_read(REG_DATA + 12'(4 * w), value);
+        if (value !== words[w]) begin
+          fail($sformatf("DATA%0d reads %h, expected %h", w, value, words[w]));
+        end
+      end
+      summary_write(5, {words[1], words[0]});
+      apb_read(REG_COMMAND, value);
+      if (value !== command_word(TABLE_SUMMARY, 1'b1, 1'b0, 5)) begin
+        fail($sformatf("COMMAND reads %h", value));
+      end
+      summary_read(5);
+
+      // commands refused with STATUS.error
+      table_command(TABLE_SUMMARY, 1'b0, 1'b0, 1024, status);
+      if (status[3:0] !== 4'b1000) begin
+        fail($sformatf("summary 1024 ended with status %b, expected error", status[3:0]));
+      end
+      table_command(TABLE_LEAF, 1'b1, 1'b0, 2048, status);
+      if (status[3:0] !== 4'b1000) begin
+        fail($sformatf("leaf 2048 ended with status %b, expected error", status[3:0]));
+      end
+      table_command(TABLE_COUNTER, 1'b0, 1'b0, 36, status);
+      if (status[3:0] !== 4'b1000) begin
+        fail($sformatf("counter 36 ended with status %b, expected error", status[3:0]));
+      end
+      table_command(TABLE_COUNTER, 1'b1, 1'b0, 3, status);
+      if (status[3:0] !== 4'b1000) begin
+        fail($sformatf("counter write ended with status %b, expected error", status[3:0]));
+      end
+      group_read(8191);
+      summary_read(1023);
+      leaf_read(2047);
+
+      // a command and data writes while a group write is held busy
+      group = 8 * 9;
+      group_write(group, random_group(1, 8));
+      lookup_list[1].delete();
+      lookup_list[1].push_back(1);
+      lookup_list[1].push_back(5);
+      lookup_next[1] = 0;
+      lookup_rate[1] = 100;
+      lookup_mode[1] = MODE_LIST;
+      wait_core(10);
+      set_data({128'h0, random32(), random32(), random32(), random32()}, 4);
+      model.write_group_raw(group, {data_shadow[3], data_shadow[2], data_shadow[1], data_shadow[0]});
+      start_command(TABLE_GROUP, 1'b1, 1'b1, group);
+      apb_read(REG_STATUS, status);
+      if (status[3:0] !== 4'b0001) begin
+        fail($sformatf("STATUS is %b right after a command was written, expected busy", status[3:0]));
+      end
+      apb_write(REG_COMMAND, command_word(TABLE_SUMMARY, 1'b1, 1'b0, 6), 1'b1);
+      apb_write(REG_DATA, ~data_shadow[0], 1'b1);
+      apb_read(REG_DATA, value);
+      if (value !== data_shadow[0]) begin
+        fail("a DATA write refused while busy changed DATA0");
+      end
+      apb_read(REG_COMMAND, value);
+      if (value !== command_word(TABLE_GROUP, 1'b1, 1'b1, group)) begin
+        fail($sformatf("COMMAND reads %h after a refused write", value));
+      end
+      lookup_mode[1] = MODE_IDLE;
+      wait_command(status);
+      expect_done(status, "held raw write");
+      model.commit_group(group);
+      lookup_groups('{group});
+      group_read(group);
+      if (model.summary_known[6]) begin
+        fail("bench error: summary 6 written");
+      end
+      check_counters();
+      finish_bench();
+    endtask
+
+    // resets
+
+    task reset_tables();
+      for (int b = 0; b < 4; b++) begin
+        leaf_write(500 + b, random_leaf(40));
+        summary_write(16 + b, summary_word(32'h1 << b, 500 + b, 1'b1));
+      end
+      leaf_write(531, random_leaf(40));
+      summary_write(31, summary_word(32'h8000_0000, 531, 1'b1));
+      write_groups(24, 0, 4, 16, 4);
+      write_groups(8, 31, 1, 28, 4);
+    endtask
+
+    // the last command before the reset writes a group, and DATA is changed after it without a command
+    task odd_commands(output int group, output logic [111:0] written);
+      group = 256 * 30 + 8 * random_below(32) + 2;
+      written = random_group(16, 4);
+      group_write(group, written);
+      if (command_count % 2 == 0) begin
+        group_write(group, written);
+      end
+      set_data({128'h0, ~data_shadow[3], ~data_shadow[2], ~data_shadow[1], ~data_shadow[0]}, 4);
+      note($sformatf("%0d commands before the reset", command_count));
+    endtask
+
+    task reset_traffic();
+      lookups_random(100, 0, 127);
+      lookup_mode[7] = MODE_RANDOM;
+      lookup_low[7] = 992;
+      lookup_high[7] = 1023;
+      cpl_ready_percent = 50;
+      for (int n = 0; n < 8; n++) begin
+        send_event(16 + random_below(4), 16 + random_below(4), random_below(3));
+      end
+    endtask
+
+    // events on block 31 that leave the same result however many of them run
+    task hold_events_block31();
+      event_queue.delete();
+      for (int n = 0; n < 4; n++) begin
+        send_event(31, 5, OP_REACTIVATE);
+      end
+    endtask
+
+    task drop_lost_events();
+      pic_ref_event item;
+      for (int n = model.outstanding.size() - 1; n >= 0; n--) begin
+        item = model.outstanding[n];
+        if (item.maybe_dropped) begin
+          note($sformatf("event with tag %0d was lost in the reset", item.data[31:24]));
+          model.drop_event(item);
+          model.outstanding.delete(n);
+        end
+      end
+    endtask
+
+    task after_reset(input int group, input logic [111:0] written);
+      wait_events(60000);
+      lookups_idle();
+      resolve_groups();
+      expect_entry(group, written, "last written group after the reset");
+      check_counters();
+      for (int n = 0; n < 4; n++) begin
+        send_event(16 + n, 17, OP_REPLACE);
+      end
+      wait_events(60000);
+      lookups_random(100, 0, 127);
+      wait_core(200);
+      lookups_idle();
+      check_counters();
+    endtask
+
+    task test_reset_core();
+      int group;
+      logic [111:0] written;
+      int pending_group;
+      int port;
+      logic [111:0] data;
+      logic [127:0] padded;
+      logic [31:0] status;
+      logic ready;
+      logic error;
+      start_tables();
+      reset_tables();
+      odd_commands(group, written);
+      reset_traffic();
+      wait_core(300 + random_below(300));
+
+      // a group write waiting behind the events when the reset comes
+      pending_group = 256 * 3 + 8 * random_below(32) + 5;
+      port = pic_ref_model::group_lane(pending_group);
+      lookup_list[port].delete();
+      lookup_list[port].push_back(pic_ref_model::group_local(pending_group));
+      lookup_list[port].push_back(pic_ref_model::group_local(pending_group) + 4);
+      lookup_next[port] = 0;
+      lookup_rate[port] = 100;
+      lookup_mode[port] = MODE_LIST;
+      data = random_group(16, 4);
+      padded = {16'h0, data};
+      model.write_group(pending_group, data);
+      set_data({128'h0, padded}, 4);
+      start_command(TABLE_GROUP, 1'b1, 1'b0, pending_group);
+      wait_core(100);
+      apb_write(REG_DATA, random32(), 1'b1);
+
+      wait_core(1);
+      #0.2ns;
+      core_reset_n = 1'b0;
+      core_reset_active = 1'b1;
+      core_fall_cycle = core_cycle;
+      core_fall_evt_edge = evt_edge_count;
+      ready_low_cycle = -1;
+      ready_high_cycle = -1;
+      foreach (model.outstanding[n]) begin
+        model.outstanding[n].maybe_dropped = 1'b1;
+      end
+      hold_events_block31();
+      #60ns;
+      apb_read(REG_STATUS, status);
+      if (status[3:0] !== 4'b0100) begin
+        fail($sformatf("STATUS is %b in the core reset, expected aborted", status[3:0]));
+      end
+      table_write_active = 1'b0;
+      model.mark_unresolved(pending_group);
+      lookup_mode[port] = MODE_RANDOM;
+      apb_write(REG_COMMAND, command_word(TABLE_GROUP, 1'b0, 1'b0, 3), 1'b1);
+      apb_read(REG_STATUS, status);
+      if (status[3:0] !== 4'b1000) begin
+        fail($sformatf("STATUS is %b after a command in the core reset, expected error", status[3:0]));
+      end
+
+      // release just before an access phase ends, so that the access ends at the first pclk edge after it
+      release_core_in_access(command_word(TABLE_GROUP, 1'b0, 1'b0, 3), ready, error);
+      model.clear_counters();
+      drop_lost_events();
+      if (ready !== 1'b1 || error !== 1'b1) begin
+        fail($sformatf("COMMAND write in the first pclk cycle after the core reset: pready %b pslverr %b", ready,
+                       error));
+      end
+      apb_read(REG_STATUS, status);
+      if (status[3:0] !== 4'b1000) begin
+        fail($sformatf("STATUS is %b after a command in the first cycle, expected error", status[3:0]));
+      end
+
+      // a command three pclk edges after evt_ready rises is taken
+      wait (!core_reset_active);
+      wait_pclk(3);
+      group_read(pending_group);
+      after_reset(group, written);
+      finish_bench();
+    endtask
+
+    task test_reset_evt();
+      int group;
+      logic [111:0] written;
+      start_tables();
+      reset_tables();
+      odd_commands(group, written);
+      reset_traffic();
+      cpl_ready_percent = 20;
+      wait_core(400 + random_below(300));
+
+      wait_core(1);
+      #0.3ns;
+      evt_reset_n = 1'b0;
+      evt_reset_active = 1'b1;
+      evt_fall_edge = evt_edge_count;
+      foreach (model.outstanding[n]) begin
+        model.outstanding[n].maybe_dropped = 1'b1;
+      end
+      hold_events_block31();
+      wait_core(12);
+      drop_lost_events();
+      completion_shown = 1'b0;
+      model.counters_known = 1'b0;
+      quiet_after = core_cycle + 100000;
+      #50ns;
+      wait_evt(1);
+      #0.1ns;
+      evt_reset_n = 1'b1;
+      evt_rise_edge = evt_edge_count;
+      drop_lost_events();
+      cpl_ready_percent = 100;
+      group_read(group);
+      wait_events(60000);
+      quiet_after = core_cycle + 2000;
+      wait_core(2000);
+      after_reset(group, written);
+      finish_bench();
+    endtask
+
+    task test_reset_apb();
+      int group;
+      logic [111:0] written;
+      int held_group;
+      int port;
+      logic [111:0] data;
+      logic [127:0] padded;
+      logic [31:0] status;
+      logic [31:0] value;
+      logic [31:0] first_word;
+      start_tables();
+      reset_tables();
+      odd_commands(group, written);
+      reset_traffic();
+      wait_events(60000);
+
+      // a group write held by lookups on its bank when presetn falls
+      held_group = 256 * 2 + 8 * 7 + 3;
+      port = pic_ref_model::group_lane(held_group);
+      lookup_list[port].delete();
+      lookup_list[port].push_back(pic_ref_model::group_local(held_group));
+      lookup_list[port].push_back(pic_ref_model::group_local(held_group) + 4);
+      lookup_next[port] = 0;
+      lookup_rate[port] = 100;
+      lookup_mode[port] = MODE_LIST;
+      data = random_group(16, 4);
+      padded = {16'h0, data};
+      model.write_group(held_group, data);
+      set_data({128'h0, padded}, 4);
+      start_command(TABLE_GROUP, 1'b1, 1'b0, held_group);
+      wait_core(300);
+
+      wait_pclk(1);
+      #1ns;
+      apb_reset_n = 1'b0;
+      apb_reset_active = 1'b1;
+      apb_fall_edge = pclk_cycle;
+      wait_pclk(6);
+      #1ns;
+      apb_reset_n = 1'b1;
+
+      // a transfer started in the first cycle waits for pready and then completes
+      first_word = random32();
+      apb_write(REG_DATA, first_word);
+      apb_reset_active = 1'b0;
+      apb_read(REG_DATA, value);
+      if (value !== first_word) begin
+        fail($sformatf("DATA0 reads %h after a write in the first cycle after presetn, expected %h", value,
+                       first_word));
+      end
+      data_shadow[0] = first_word;
+      apb_read(REG_STATUS, status);
+      if (status[3:1] !== 3'b000) begin
+        fail($sformatf("STATUS is %b after presetn", status[3:0]));
+      end
+      if (status[STATUS_BUSY] === 1'b1) begin
+        apb_write(REG_COMMAND, command_word(TABLE_GROUP, 1'b0, 1'b0, 0), 1'b1);
+      end
+
+      // once the bank is free the command runs to its end, if the core had taken it
+      lookup_mode[port] = MODE_IDLE;
+      wait_command(status);
+      if (status[3:0] !== 4'b0000) begin
+        fail($sformatf("STATUS is %b once the held command ended, expected 0", status[3:0]));
+      end
+      model.mark_unresolved(held_group);
+      wait_core(50);
+      after_reset(group, written);
+      finish_bench();
+    endtask
+
+    // the reset sequence alone, for the four-state simulation
+    task test_xprop();
+      start_bench();
+      check_reset_outputs();
+      wait_core(20);
+      check_reset_outputs();
+      check_id();
+      if (failures == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d checks failed in %s", failures, test_name);
+      end
+      $finish;
+    endtask
+
+    task run_test();
+      case (test_name)
+        "workload": test_workload();
+        "random": test_random();
+        "races": test_races();
+        "errors": test_errors();
+        "operations": test_operations();
+        "backpressure": test_backpressure();
+        "apb": test_apb();
+        "reset_core": test_reset_core();
+        "reset_evt": test_reset_evt();
+        "reset_apb": test_reset_apb();
+        "xprop": test_xprop();
+        default: begin
+          $display("BENCH FAIL unknown test %s", test_name);
+          $finish;
+        end
+      endcase
+    endtask
+
+  endclass
+
+endpackage
