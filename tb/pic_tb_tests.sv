@@ -1206,6 +1206,70 @@ package pic_tb_tests_pkg;
       check_counters();
     endtask
 
+    // a core reset of the given length, with the port windows the monitors check
+    task core_reset_pulse(input int cycles);
+      wait_core(1);
+      #0.2ns;
+      core_reset_n = 1'b0;
+      core_reset_active = 1'b1;
+      core_fall_cycle = core_cycle;
+      core_fall_evt_edge = evt_edge_count;
+      ready_low_cycle = -1;
+      ready_high_cycle = -1;
+      foreach (model.outstanding[n]) begin
+        model.outstanding[n].maybe_dropped = 1'b1;
+      end
+      wait_core(cycles);
+      #0.3ns;
+      core_reset_n = 1'b1;
+      core_rise_evt_edge = evt_edge_count;
+      model.clear_counters();
+      drop_lost_events();
+      wait (!core_reset_active);
+      wait_pclk(3);
+    endtask
+
+    // work that was reported finished just before a core reset is still there after it
+    task finished_then_reset();
+      int group;
+      logic [255:0] marks;
+      longint cycles;
+      int completed;
+      group = 256 * 29 + 8;
+      group_write(group, random_group(900, 1));
+      marks = '0;
+      marks[8] = 1'b1;
+      leaf_write(1000, marks);
+      summary_write(900, summary_word(32'h2000_0000, 1000, 1'b1));
+
+      // an event whose only write-back is held by lookups on its bank, reset in the cycle after cpl_valid
+      lookup_list[0].delete();
+      lookup_list[0].push_back(929);
+      lookup_list[0].push_back(933);
+      lookup_next[0] = 0;
+      lookup_rate[0] = 100;
+      lookup_mode[0] = MODE_LIST;
+      completed = completed_events;
+      send_event(900, 901, OP_REPLACE);
+      wait_core(400);
+      if (completed_events != completed) begin
+        fail("event completed while lookups held the bank of its only group");
+      end
+      lookup_mode[0] = MODE_IDLE;
+      while (completed_events == completed) begin
+        wait_core(1);
+      end
+      core_reset_pulse(60);
+      group_read(group);
+      lookup_groups('{group});
+
+      // a table write held in the write buffer, reset in the cycle after STATUS shows done
+      held_write(group + 16, encode(random_group(900, 1)), 1'b0, 300);
+      core_reset_pulse(60);
+      group_read(group + 16);
+      lookup_groups('{group + 16});
+    endtask
+
     task test_reset_core();
       int group;
       logic [111:0] written;
@@ -1217,6 +1281,8 @@ package pic_tb_tests_pkg;
       logic ready;
       logic error;
       start_tables();
+      finished_then_reset();
+      check_counters();
       reset_tables();
       odd_commands(group, written);
       reset_traffic();
@@ -1259,6 +1325,7 @@ package pic_tb_tests_pkg;
       table_write_active = 1'b0;
       model.mark_unresolved(pending_group);
       lookup_mode[port] = MODE_RANDOM;
+      set_data({random32(), random32(), random32(), random32(), random32(), random32(), random32(), random32()}, 4);
       apb_write(REG_COMMAND, command_word(TABLE_GROUP, 1'b0, 1'b0, 3), 1'b1);
       apb_read(REG_STATUS, status);
       if (status[3:0] !== 4'b1000) begin
@@ -1393,6 +1460,30 @@ package pic_tb_tests_pkg;
       model.mark_unresolved(held_group);
       wait_core(50);
       after_reset(group, written);
+
+      // presetn in the pclk cycle after a COMMAND write: the command runs once or not at all, and nothing else
+      held_group = 256 * 28 + 8 * random_below(32) + 6;
+      data = random_group(16, 4);
+      model.write_group(held_group, data);
+      set_data({144'h0, data}, 4);
+      start_command(TABLE_GROUP, 1'b1, 1'b0, held_group);
+      #1ns;
+      apb_reset_n = 1'b0;
+      apb_reset_active = 1'b1;
+      apb_fall_edge = pclk_cycle;
+      wait_pclk(5);
+      #1ns;
+      apb_reset_n = 1'b1;
+      set_data({144'h0, random_group(16, 4)}, 1);
+      apb_reset_active = 1'b0;
+      wait_command(status);
+      if (status[3:0] !== 4'b0000) begin
+        fail($sformatf("STATUS is %b after presetn cut a command short, expected 0", status[3:0]));
+      end
+      model.mark_unresolved(held_group);
+      resolve_groups();
+      sweep_all();
+      check_counters();
       finish_bench();
     endtask
 
