@@ -62,7 +62,8 @@ export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 
-# placement
+# placement, with setup repair once it is legal
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_repair.tcl
 export PLACE_DENSITY = 0.70
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
@@ -71,5 +72,6 @@ export HOLD_SLACK_MARGIN = 10
 export FLOORPLAN_SCRIPTS = $(LANE_FLOW)/macros.tcl $(LANE_FLOW)/pdn.tcl $(LANE_FLOW)/pins.tcl \
 	$(LANE_FLOW)/pin_order.tcl $(COMMON_FLOW)/edge_pins.tcl $(COMMON_FLOW)/scan_swap.tcl \
 	$(COMMON_FLOW)/netlist_edit.tcl
-export PLACE_SCRIPTS = $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/netlist_edit.tcl
+export PLACE_SCRIPTS = $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/netlist_edit.tcl \
+	$(COMMON_FLOW)/place_repair.tcl
 export LATE_SCRIPTS =

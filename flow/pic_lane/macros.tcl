@@ -24,7 +24,7 @@ set height [expr {[$master getHeight] / double($dbu)}]
 # a stack is centred in height, its origin on a multiple of both the M4 pitch
 # (pins on track) and two rows (rails in step)
 set grid 2.16
-set stack_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - 2 * $height) / 2 / $grid) * $grid}]
+set stack_y [expr {$core_y0 + round(($core_y1 - $core_y0 - 2 * $height) / 2 / $grid) * $grid}]
 set west_x $core_x0
 set east_x [expr {floor(($core_x1 - $width) / 0.048) * 0.048}]
 
@@ -39,6 +39,8 @@ set places [list \
 
 foreach inst $banks place $places {
   lassign $place x y orient
+  set x [format %.3f $x]
+  set y [format %.3f $y]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   puts "placed [$inst getName] at $x $y $orient"

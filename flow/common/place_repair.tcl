@@ -1,0 +1,8 @@
+# setup repair on the legal placement, legalized again after it
+log_cmd estimate_parasitics -placement
+log_cmd repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+log_cmd detailed_placement
+utl::info FLW 940 "placement violations after setup repair: [check_placement -verbose]"
+log_cmd estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
