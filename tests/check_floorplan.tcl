@@ -218,7 +218,7 @@ proc repeater {inst} {
 proc next_links {net} {
   set found {}
   set frontier [list $net]
-  for {set depth 0} {$depth < 6 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
     set following {}
     foreach net $frontier {
       foreach bterm [$net getBTerms] {
