@@ -618,6 +618,18 @@ package pic_tb_tests_pkg;
 
     // random events and table writes
 
+    // members drawn mostly from the adjacencies 64k + 10 that the random run names
+    function logic [111:0] spread_group();
+      logic [111:0] data;
+      data = random_group(0, 1);
+      for (int m = 0; m < 8; m++) begin
+        if (random_below(3) != 0) begin
+          data[10*m +: 10] = 64 * random_below(16) + 10;
+        end
+      end
+      return data;
+    endfunction
+
     task test_random();
       int adjacency;
       int rounds;
@@ -629,7 +641,7 @@ package pic_tb_tests_pkg;
       logic [31:0] status;
       start_tables();
 
-      // sixteen adjacencies over blocks 0 to 7, one with an invalid summary and one with an empty mask
+      // sixteen adjacencies spread over the four summary memories, with groups over blocks 0 to 7, one with an invalid summary and one with an empty mask
       for (int a = 0; a < 16; a++) begin
         logic [31:0] mask;
         mask = 32'h0;
@@ -640,15 +652,17 @@ package pic_tb_tests_pkg;
           mask = 32'h0;
         end
         value = summary_word(mask, 64 + 4 * a, a != 15);
-        summary_write(10 + a, value);
+        summary_write(64 * a + 10, value);
         for (int k = 0; k < 4; k++) begin
           leaf_write(64 + 4 * a + k, random_leaf(10 + random_below(40)));
         end
       end
-      write_groups(40, 0, 8, 10, 16);
+      for (int n = 0; n < 40; n++) begin
+        group_write(256 * random_below(8) + random_below(256), spread_group());
+      end
       for (int n = 0; n < 6; n++) begin
         group = 256 * random_below(8) + random_below(256);
-        group_write_raw(group, flip_bits(encode(random_group(10, 16)), random_below(128),
+        group_write_raw(group, flip_bits(encode(spread_group()), random_below(128),
                                          random_below(2) ? random_below(128) : -1));
       end
 
@@ -662,18 +676,18 @@ package pic_tb_tests_pkg;
         // events, with group writes beside them that cannot meet them
         burst = 1 + random_below(6);
         for (int n = 0; n < burst; n++) begin
-          adjacency = 10 + random_below(16);
+          adjacency = 64 * random_below(16) + 10;
           operation = random_below(3);
           if (random_below(12) == 0) begin
             operation = 3;
           end
-          send_event(adjacency, 10 + random_below(20), operation);
+          send_event(adjacency, 64 * random_below(16) + 10, operation);
         end
         for (int n = 0; n < 2; n++) begin
           busy_groups(marked);
           group = 256 * random_below(8) + random_below(256);
           if (!marked[group]) begin
-            group_write(group, random_group(10, 16));
+            group_write(group, spread_group());
           end
         end
         wait_events(60000);
@@ -682,7 +696,7 @@ package pic_tb_tests_pkg;
         case (random_below(4))
           0: begin
             group = 256 * random_below(8) + random_below(256);
-            group_write_raw(group, flip_bits(encode(random_group(10, 16)), random_below(128), -1));
+            group_write_raw(group, flip_bits(encode(spread_group()), random_below(128), -1));
           end
           1: begin
             adjacency = random_below(16);
@@ -690,21 +704,21 @@ package pic_tb_tests_pkg;
           end
           2: begin
             adjacency = random_below(14);
-            value = model.summary[10 + adjacency];
+            value = model.summary[64 * adjacency + 10];
             value[7:0] = random32();
             value[42:32] = 64 + 4 * adjacency;
             value[31:8] = '0;
             if ($countones(value[7:0]) > 4) begin
               value[7:4] = 4'h0;
             end
-            summary_write(10 + adjacency, value);
+            summary_write(64 * adjacency + 10, value);
           end
           default: begin
-            group_write(256 * random_below(8) + random_below(256), random_group(10, 16));
+            group_write(256 * random_below(8) + random_below(256), spread_group());
           end
         endcase
         group_read(256 * random_below(8) + random_below(256));
-        summary_read(10 + random_below(16));
+        summary_read(64 * random_below(16) + 10);
         leaf_read(64 + random_below(64));
 
         if (round % 4 == 3) begin
@@ -799,6 +813,39 @@ package pic_tb_tests_pkg;
       wait_core(300);
       lookups_idle();
 
+      // every lane holds one bank while a full leaf rewrites its groups, so that several write-backs wait in
+      // each buffer and lookups of them are forwarded
+      write_groups(24, 6, 1, 47, 1);
+      leaf_write(312, '1);
+      summary_write(47, summary_word(32'h0000_0040, 312, 1'b1));
+      for (int round = 0; round < 2; round++) begin
+        for (int p = 0; p < 8; p++) begin
+          lookup_list[p].delete();
+          for (int j = (p + 2 * round) % 4; j < 32; j += 4) begin
+            lookup_list[p].push_back(32 * 6 + j);
+          end
+          lookup_next[p] = 0;
+          lookup_rate[p] = 100;
+          lookup_mode[p] = MODE_LIST;
+        end
+        send_event(47, 48 + round, round == 0 ? OP_REPLACE : OP_DEACTIVATE);
+        wait_core(600);
+        if (model.outstanding.size() == 0) begin
+          fail("event completed while every lane held a bank that it rewrites");
+        end
+        for (int p = 0; p < 8; p++) begin
+          lookup_rate[p] = 50;
+        end
+        wait_events(40000);
+        lookups_idle();
+        for (int p = 0; p < 8; p++) begin
+          for (int j = 0; j < 32; j++) begin
+            lookup_queue[p].push_back(32 * 6 + j);
+          end
+        end
+        wait_lookups();
+      end
+
       // every group of lane 0 and 1 in blocks 4 and 5 once more, after the completion
       for (int x = 128; x < 192; x++) begin
         lookup_queue[0].push_back(x);
@@ -839,16 +886,23 @@ package pic_tb_tests_pkg;
         group_read(group + 32 * n);
       end
 
-      // rewrites of corrected and uncorrectable groups
+      // rewrites of corrected and uncorrectable groups, in every lane and both halves
       marks = '0;
-      for (int n = 0; n < 24; n++) begin
+      for (int n = 0; n < 64; n++) begin
         int i;
-        i = random_below(256);
+        int first;
+        i = 8 * (n / 8) + n % 8;
+        i = i + 64 * random_below(4);
         marks[i] = 1'b1;
-        case (n % 4)
-          0: group_write_raw(256 * 2 + i, flip_bits(encode(random_group(60, 2)), random_below(56), -1));
-          1: group_write_raw(256 * 2 + i, flip_bits(encode(random_group(60, 2)), 56 + random_below(8), -1));
-          2: group_write(256 * 2 + i, random_group(60, 2));
+        first = random_below(55);
+        case ((n / 8) % 8)
+          0: group_write_raw(256 * 2 + i, flip_bits(encode(random_group(60, 2)), first, first + 1));
+          1: group_write_raw(256 * 2 + i, flip_bits(encode(random_group(60, 2)), 64 + first, 64 + first + 1));
+          2: group_write_raw(256 * 2 + i, flip_bits(encode(random_group(60, 2)), first, -1));
+          3: group_write_raw(256 * 2 + i, flip_bits(encode(random_group(60, 2)), 120 + random_below(8), -1));
+          4: group_write_raw(256 * 2 + i, flip_bits(encode(random_group(60, 2)), first, 56 + random_below(8)));
+          5: group_write_raw(256 * 2 + i, flip_bits(encode(random_group(60, 2)), 64 + first, -1));
+          6: group_write(256 * 2 + i, random_group(60, 2));
           default: group_write_raw(256 * 2 + i, flip_bits(encode(random_group(60, 2)), random_below(56),
                                                           64 + random_below(56)));
         endcase
@@ -969,6 +1023,10 @@ package pic_tb_tests_pkg;
       run_event(80, 1, OP_REPLACE, cycles);
       run_event(81, 1, OP_DEACTIVATE, cycles);
       run_event(80, 1, OP_INVALID, cycles);
+      for (int n = 0; n < 6; n++) begin
+        send_event(n % 2 ? 70 : 50, n, OP_INVALID);
+      end
+      wait_events(20000);
       check_counters();
       finish_bench();
     endtask
