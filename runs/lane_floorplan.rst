@@ -1,0 +1,93 @@
+==============
+Lane floorplan
+==============
+
+The lane's outline follows from its first synthesis (run lane-synth-L2), as
+the specification, section Floorplan, asks: the four SRAMs with their halos,
+plus the standard cells at 62% utilization, in an aspect that gives a 2:1 die
+for eight lanes, seven 10 um channels and a band tall enough for the leaf
+SRAMs.
+
+Size
+====
+
+============================================================  ==============
+item                                                          value
+============================================================  ==============
+standard cells after the scan swap, at the floorplan          2,931 um2
+rows at 62% utilization (2,931 / 0.62)                        4,728 um2
+one SRAM stack with halos, (16.72 + 2.5) x (168 + 2 x 2.16)   3,312 um2
+two stacks                                                    6,624 um2
+core                                                          11,352 um2
+============================================================  ==============
+
+Each stack stands flush against the core's west or east edge, so its halo of
+2.5 um is kept only on the side facing the logic column, and 2.16 um (eight
+rows) above and below. The die keeps 0.864 um (two sites) east and west of
+the core and 1.08 um (four rows) north and south.
+
+The top's die is ``8 w + 7 x 10 + 2 x 8`` um wide, with 8 um end margins,
+and ``1.08 + h + b`` um tall, with the 1.08 um north strip and a band ``b``
+under the lanes. The least band is 106 um (the 10 um channel, an 84 um leaf
+SRAM and a 12 um south strip). The lane was sized for a band of 116 um, which
+leaves 10 um for the summary SRAM pairs' halos and the repeaters of the
+slices. A 2:1 die then gives ``h = 4 w - 74.1``. With
+``(w - 1.728) (h - 2.16) = 11,352`` this is ``w = 64.4`` and ``h = 183.5``
+um. Snapped to 0.432 um in x (a multiple of the site and of the M5 pitch)
+and to two rows (0.54 um) in y, the lane is 64.80 x 183.06 um
+(11,862 um2), and the top's die about 604 x 302 um. The specification's
+estimate was 68 x 204 um for 30,000 cells at 0.15 um2.
+
+The core is 180.90 um tall, so the stacks (168 um) leave 6.48 um of rows
+south of them and 6.42 um north, each less the 2.16 um halo. The logic
+column between the stacks is 29.6 um wide, 24.6 um inside the halos.
+
+At L = 4 (run lane-synth-L4, 4,319 um2 before the scan swap, about
+4,714 um2 after it) the same steps give rows of 7,603 um2, a core of
+14,227 um2 and a lane of about 70.7 x 208.5 um.
+
+Layout
+======
+
+============  ============================================================
+object        place
+============  ============================================================
+banks 0, 1    west stack, north to south, mirrored (MY) so that the pins
+              face east; origin x = 0.864 um, y = 91.56 and 7.56 um
+banks 2, 3    east stack, north to south, R0; origin x = 47.184 um
+pins          M5, on free tracks between the supply straps; lookups spread
+              over the north edge, west to east lookup_req_valid,
+              lookup_req_index[0] to [9], lookup_rsp_valid,
+              lookup_rsp_entry[0] to [111], lookup_rsp_flags[0] to [2]; the
+              clock at the middle of the south edge (x = 31.93 um), the rest
+              south in two halves on either side of it
+grid          M1 and M2 rails in every row; M5 straps 0.12 um wide, 0.072 um
+              apart, 5.4 um pitch, which are the supply pins; the straps
+              cross the SRAMs' M4 bars and are joined to them
+layers        signals on M2 to M5
+============  ============================================================
+
+The stack origins are multiples of 2.16 um from the core's south edge, so the
+SRAM pins lie on M4 tracks and the rails stay in step.
+
+Check
+=====
+
+``make check-floorplan`` runs the floorplan check on the floorplan DEF and on
+the placed DEF. Both passed (12 and 16 checks). Starting utilization was
+61.5% of the rows, against 62%.
+
+The check was run once on a copy of the placed DEF in which bank 0 was turned
+from ``FN`` (MY) to ``N``, so that its pins face the die's west edge:
+
+::
+
+  FAIL orientation: g_bank\[0\].u_bank.u_sram.u_ram R0, pins at x 0.88 um, macro centre 9.22 um
+  15 passed, 1 failed
+
+It exited with 1. A missing DEF also fails (``FAIL inputs: /nonexistent
+cannot be read``, exit 1).
+
+The first check of a placed lane failed on a chain that was whole: setup
+repair had hung the next flop's SI at the end of a chain of six functional
+repeaters, and the check followed only five. It now follows sixteen.
