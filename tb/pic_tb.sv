@@ -193,6 +193,9 @@ module pic_tb;
     if (random_below(100) >= lookup_rate[port]) begin
       return -1;
     end
+    if (core_cycle % 32 < lookup_gap[port]) begin
+      return -1;
+    end
     case (lookup_mode[port])
       MODE_RANDOM: begin
         index = lookup_low[port] + random_below(lookup_high[port] - lookup_low[port] + 1);

@@ -86,6 +86,7 @@ package pic_tb_pkg;
   int           lookup_high [8];
   int           lookup_bank [8];
   int           lookup_next [8];
+  int           lookup_gap [8];
   longint       lookup_responses;
   longint       lookup_forwarded;
   longint       lookup_lost;

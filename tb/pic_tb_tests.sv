@@ -344,6 +344,7 @@ package pic_tb_tests_pkg;
         lookup_high[p] = 1023;
         lookup_bank[p] = 0;
         lookup_next[p] = 0;
+        lookup_gap[p] = 0;
       end
       desc_random = 1'b1;
       desc_value = '0;
@@ -402,10 +403,11 @@ package pic_tb_tests_pkg;
     endtask
 
     task finish_bench();
-      int pending_lookups;
       lookups_idle();
       wait_events(100000);
       wait_core(20);
+      resolve_groups();
+      sweep_all();
       note($sformatf("%0d events accepted, %0d completed, %0d lookup responses, %0d forwarded, %0d clk_core cycles",
                      accepted_events, completed_events, lookup_responses, lookup_forwarded, core_cycle));
       if (failures == 0) begin
@@ -618,13 +620,13 @@ package pic_tb_tests_pkg;
 
     // random events and table writes
 
-    // members drawn mostly from the adjacencies 64k + 10 that the random run names
+    // members drawn mostly from the adjacencies 61k + 10 that the random run names
     function logic [111:0] spread_group();
       logic [111:0] data;
       data = random_group(0, 1);
       for (int m = 0; m < 8; m++) begin
         if (random_below(3) != 0) begin
-          data[10*m +: 10] = 64 * random_below(16) + 10;
+          data[10*m +: 10] = 61 * random_below(16) + 10;
         end
       end
       return data;
@@ -652,7 +654,7 @@ package pic_tb_tests_pkg;
           mask = 32'h0;
         end
         value = summary_word(mask, 64 + 4 * a, a != 15);
-        summary_write(64 * a + 10, value);
+        summary_write(61 * a + 10, value);
         for (int k = 0; k < 4; k++) begin
           leaf_write(64 + 4 * a + k, random_leaf(10 + random_below(40)));
         end
@@ -676,12 +678,12 @@ package pic_tb_tests_pkg;
         // events, with group writes beside them that cannot meet them
         burst = 1 + random_below(6);
         for (int n = 0; n < burst; n++) begin
-          adjacency = 64 * random_below(16) + 10;
+          adjacency = 61 * random_below(16) + 10;
           operation = random_below(3);
           if (random_below(12) == 0) begin
             operation = 3;
           end
-          send_event(adjacency, 64 * random_below(16) + 10, operation);
+          send_event(adjacency, 61 * random_below(16) + 10, operation);
         end
         for (int n = 0; n < 2; n++) begin
           busy_groups(marked);
@@ -704,21 +706,21 @@ package pic_tb_tests_pkg;
           end
           2: begin
             adjacency = random_below(14);
-            value = model.summary[64 * adjacency + 10];
+            value = model.summary[61 * adjacency + 10];
             value[7:0] = random32();
             value[42:32] = 64 + 4 * adjacency;
             value[31:8] = '0;
             if ($countones(value[7:0]) > 4) begin
               value[7:4] = 4'h0;
             end
-            summary_write(64 * adjacency + 10, value);
+            summary_write(61 * adjacency + 10, value);
           end
           default: begin
             group_write(256 * random_below(8) + random_below(256), spread_group());
           end
         endcase
         group_read(256 * random_below(8) + random_below(256));
-        summary_read(64 * random_below(16) + 10);
+        summary_read(61 * random_below(16) + 10);
         leaf_read(64 + random_below(64));
 
         if (round % 4 == 3) begin
@@ -818,23 +820,30 @@ package pic_tb_tests_pkg;
       write_groups(24, 6, 1, 47, 1);
       leaf_write(312, '1);
       summary_write(47, summary_word(32'h0000_0040, 312, 1'b1));
-      for (int round = 0; round < 2; round++) begin
+      for (int round = 0; round < 4; round++) begin
         for (int p = 0; p < 8; p++) begin
           lookup_list[p].delete();
-          for (int j = (p + 2 * round) % 4; j < 32; j += 4) begin
+          for (int j = (p + round) % 4; j < 32; j += 4) begin
             lookup_list[p].push_back(32 * 6 + j);
           end
           lookup_next[p] = 0;
           lookup_rate[p] = 100;
+          lookup_gap[p] = 0;
           lookup_mode[p] = MODE_LIST;
         end
-        send_event(47, 48 + round, round == 0 ? OP_REPLACE : OP_DEACTIVATE);
+        send_event(47, 48 + round, round % 2 == 0 ? OP_REPLACE : OP_DEACTIVATE);
         wait_core(600);
         if (model.outstanding.size() == 0) begin
           fail("event completed while every lane held a bank that it rewrites");
         end
+
+        // short openings let groups be read, and their write-backs then wait in the buffer
         for (int p = 0; p < 8; p++) begin
-          lookup_rate[p] = 50;
+          lookup_gap[p] = 3 + p % 4;
+        end
+        wait_events(40000);
+        for (int p = 0; p < 8; p++) begin
+          lookup_gap[p] = 0;
         end
         wait_events(40000);
         lookups_idle();
@@ -888,11 +897,10 @@ package pic_tb_tests_pkg;
 
       // rewrites of corrected and uncorrectable groups, in every lane and both halves
       marks = '0;
-      for (int n = 0; n < 64; n++) begin
+      for (int n = 0; n < 128; n++) begin
         int i;
         int first;
-        i = 8 * (n / 8) + n % 8;
-        i = i + 64 * random_below(4);
+        i = n + 128 * random_below(2);
         marks[i] = 1'b1;
         first = random_below(55);
         case ((n / 8) % 8)
