@@ -292,11 +292,9 @@ module pic_tb;
                            group));
           end
         end
-        if (group == watch_group && model.returned_floor[group] == model.latest_version(group)) begin
-          watch_new++;
-          if (lookup_rsp_flags[port][FLAG_FORWARDED] === 1'b1) begin
-            watch_forwarded++;
-          end
+        if (group == watch_group && model.returned_floor[group] == model.latest_version(group)
+            && lookup_rsp_flags[port][FLAG_FORWARDED] === 1'b1) begin
+          watch_forwarded++;
         end
         model.count_lookup(port, lookup_rsp_flags[port]);
       end

@@ -15,9 +15,6 @@ package pic_tb_pkg;
   localparam int TABLE_COUNTER = 3;
 
   localparam int STATUS_BUSY = 0;
-  localparam int STATUS_DONE = 1;
-  localparam int STATUS_ABORTED = 2;
-  localparam int STATUS_ERROR = 3;
 
   localparam int LOOKUP_LATENCY = 5;
   localparam int DESC_LATENCY = 2;
@@ -91,7 +88,6 @@ package pic_tb_pkg;
   longint       lookup_forwarded;
   longint       lookup_lost;
   int           watch_group;
-  int           watch_new;
   int           watch_forwarded;
 
   logic [31:0]  event_queue [$];

@@ -358,7 +358,6 @@ package pic_tb_tests_pkg;
       lookup_forwarded = 0;
       lookup_lost = 0;
       watch_group = -1;
-      watch_new = 0;
       watch_forwarded = 0;
       taken_completions = 0;
       evt_edge_count = 0;
@@ -408,8 +407,9 @@ package pic_tb_tests_pkg;
       wait_core(20);
       resolve_groups();
       sweep_all();
-      note($sformatf("%0d events accepted, %0d completed, %0d lookup responses, %0d forwarded, %0d clk_core cycles",
-                     accepted_events, completed_events, lookup_responses, lookup_forwarded, core_cycle));
+      note($sformatf("%0d events accepted, %0d completed, %0d completions taken, %0d lookup responses, %0d forwarded, %0d lost in resets, %0d clk_core cycles",
+                     accepted_events, completed_events, taken_completions, lookup_responses, lookup_forwarded,
+                     lookup_lost, core_cycle));
       if (failures == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -492,7 +492,6 @@ package pic_tb_tests_pkg;
         model.write_group(group, codeword[111:0]);
       end
       watch_group = group;
-      watch_new = 0;
       watch_forwarded = 0;
       start_command(TABLE_GROUP, 1'b1, raw, group);
       wait_core(hold_cycles);
@@ -730,6 +729,7 @@ package pic_tb_tests_pkg;
       end
       lookups_idle();
       check_counters();
+      read_back_index();
       finish_bench();
     endtask
 
@@ -897,13 +897,13 @@ package pic_tb_tests_pkg;
 
       // rewrites of corrected and uncorrectable groups, in every lane and both halves
       marks = '0;
-      for (int n = 0; n < 128; n++) begin
+      for (int n = 0; n < 256; n++) begin
         int i;
         int first;
-        i = n + 128 * random_below(2);
+        i = n;
         marks[i] = 1'b1;
         first = random_below(55);
-        case ((n / 8) % 8)
+        case ((n / 8 + n / 64) % 8)
           0: group_write_raw(256 * 2 + i, flip_bits(encode(random_group(60, 2)), first, first + 1));
           1: group_write_raw(256 * 2 + i, flip_bits(encode(random_group(60, 2)), 64 + first, 64 + first + 1));
           2: group_write_raw(256 * 2 + i, flip_bits(encode(random_group(60, 2)), first, -1));
@@ -1089,6 +1089,20 @@ package pic_tb_tests_pkg;
       finish_bench();
     endtask
 
+    // every summary and leaf that the bench has written, read back
+    task read_back_index();
+      for (int a = 0; a < 1024; a++) begin
+        if (model.summary_known[a]) begin
+          summary_read(a);
+        end
+      end
+      for (int n = 0; n < 2048; n++) begin
+        if (model.leaf_known[n]) begin
+          leaf_read(n);
+        end
+      end
+    endtask
+
     // apb errors and register behaviour
 
     task test_apb();
@@ -1159,6 +1173,26 @@ package pic_tb_tests_pkg;
       group_read(8191);
       summary_read(1023);
       leaf_read(2047);
+
+      // a group in every bank of every lane, and index entries whose addresses differ in one bit each
+      for (int lane = 0; lane < 8; lane++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          group = 8 * (4 * random_below(256) + bank) + lane;
+          group_write(group, random_group(1, 8));
+          group_read(group);
+        end
+      end
+      for (int memory = 0; memory < 4; memory++) begin
+        summary_write(256 * memory, summary_word(random32(), random_below(2048), random_below(2)));
+        for (int k = 0; k < 8; k++) begin
+          summary_write(256 * memory + (1 << k), summary_word(random32(), random_below(2048), random_below(2)));
+        end
+      end
+      leaf_write(0, random_leaf(50));
+      for (int k = 0; k < 11; k++) begin
+        leaf_write(1 << k, random_leaf(50));
+      end
+      read_back_index();
 
       // a command and data writes while a group write is held busy
       group = 8 * 9;
