@@ -63,4 +63,25 @@ package pic_pkg;
   localparam int FLAG_UNCORRECTABLE = 1;
   localparam int FLAG_FORWARDED = 2;
 
+  // lane bank addressing
+  localparam int BANK_W = 2;
+  localparam int ROW_W = 8;
+
+  // lane write buffer, entries in each bank
+  localparam int BANK_BUFFER_ENTRIES = REWRITE_PIPELINES + 1;
+  localparam int PIPELINE_ID_W = 2;
+
+  // Check bit k of a codeword half covers data bit j where CHECK_MASKS[k][j] is set. Column j of the
+  // shortened Hsiao matrix is the j-th byte of weight three in increasing order.
+  localparam logic [CHECK_W-1:0][HALF_DATA_W-1:0] CHECK_MASKS = {
+    56'hfffff800000000,
+    56'hfc0007fff00000,
+    56'h83e007c00ffc00,
+    56'h421e043c0f03f0,
+    56'h2111c22388e38e,
+    56'h10893112649a6d,
+    56'h0844a88952555b,
+    56'h04225844b12cb7
+  };
+
 endpackage
