@@ -14,12 +14,13 @@ include $(ROOT)/tools/flow.mk
 .PHONY: all synth floorplan place cts route final sweep-pipelines model check-floorplan image clean
 all: place
 
-# the stock flow's settings for this level, read again only when the
-# configuration or the command line changes
+# The stock flow's settings for this level, read again only when the
+# configuration, the command line or the list of source files changes.
 ORFS_NAMES := RESULTS_DIR REPORTS_DIR LOG_DIR VERILOG_FILES SDC_FILE \
 	WC_LIB_FILES BC_LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS \
 	SYNTH_DONT_USE SET_RC_TCL FLOORPLAN_SCRIPTS PLACE_SCRIPTS LATE_SCRIPTS
-ORFS_KEY := $(shell cat $(CONFIG) $(ROOT)/tools/flow.mk | sha256sum | cut -c1-12)-$(shell echo '$(MAKEOVERRIDES)' | sha256sum | cut -c1-12)
+ORFS_KEY := $(shell cat $(CONFIG) $(ROOT)/tools/flow.mk | sha256sum | cut -c1-12)-$(shell echo '$(MAKEOVERRIDES) \
+	$(wildcard $(or $(RTL_DIR),$(ROOT)/rtl)/*)' | sha256sum | cut -c1-12)
 ORFS_VARS := $(BUILD)/settings/orfs-$(ORFS_KEY).mk
 ORFS_RESULTS = $(ORFS_RESULTS_DIR)
 
@@ -36,6 +37,23 @@ SYNTH_INPUTS = $(ORFS_VERILOG_FILES) $(ORFS_SDC_FILE) $(CONFIG) \
 	$(ROOT)/tools/flow.mk $(ROOT)/tools/synth.tcl
 LAYOUT_INPUTS = $(ORFS_SDC_FILE) $(CONFIG) $(ROOT)/tools/flow.mk
 
+# Stages after each stage, with their outputs. They are stale once the stage
+# gives another database, so that nothing reads a database of an older layout.
+LATER_synth := floorplan place cts route final
+LATER_floorplan := place cts route final
+LATER_place := cts route final
+LATER_cts := route final
+LATER_route := final
+ORFS_CLEAN_floorplan := clean_floorplan
+ORFS_CLEAN_place := clean_place
+ORFS_CLEAN_cts := clean_cts
+ORFS_CLEAN_route := clean_route
+ORFS_CLEAN_final := clean_finish
+EXPORTS_floorplan := floorplan.def
+EXPORTS_place := placed.def
+EXPORTS_cts := cts.def
+EXPORTS_final := final.def final.v final.gds
+
 # A stage runs again only when the content of its inputs, or of the database
 # that it starts from, differs from its last run. File dates do not count.
 # Arguments: stage, input files, upstream stage, output files.
@@ -45,9 +63,16 @@ define staged
 	if [ -s $(STAMPS)/$(1).out ] && [ "$$key" = "$$(cat $(STAMPS)/$(1).in 2>/dev/null)" ]; then \
 		echo "$(LEVEL) $(1): inputs unchanged"; \
 	else \
+		old=$$(cat $(STAMPS)/$(1).out 2>/dev/null); \
 		rm -f $(STAMPS)/$(1).in $(STAMPS)/$(1).out && \
 		$(MAKE) --no-print-directory run-$(1) && \
-		cat $(4) | sha256sum | cut -d' ' -f1 > $(STAMPS)/$(1).out && \
+		new=$$(cat $(4) | sha256sum | cut -d' ' -f1) && \
+		if [ "$$new" != "$$old" ]; then \
+			rm -f $(foreach later,$(LATER_$(1)),$(STAMPS)/$(later).in $(STAMPS)/$(later).out \
+				$(addprefix $(OUT)/,$(EXPORTS_$(later)))) && \
+			$(if $(LATER_$(1)),$(ORFS_MAKE) $(foreach later,$(LATER_$(1)),$(ORFS_CLEAN_$(later))) > /dev/null,true); \
+		fi && \
+		echo $$new > $(STAMPS)/$(1).out && \
 		echo $$key > $(STAMPS)/$(1).in; \
 	fi
 endef
