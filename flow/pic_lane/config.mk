@@ -32,8 +32,8 @@ export SYNTH_DONT_USE = $(DONT_USE_CELLS) SDF*
 
 # floorplan, in um: the die follows from the first synthesis as derived in
 # the floorplan run record, the core keeps two rows and two sites clear
-export DIE_AREA = 0 0 64.8 183.06
-export CORE_AREA = 0.864 1.08 63.936 181.98
+export DIE_AREA = 0 0 64.8 184.14
+export CORE_AREA = 0.864 1.08 63.936 183.06
 export LANE_UTILIZATION = 62
 export LANE_MACRO = fakeram_256x128
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
