@@ -47,6 +47,7 @@ module pic_lane_bank
   logic                  access_read;
   logic [ROW_W-1:0]      access_row;
 
+  logic                  offer;
   logic                  insert;
   logic [ROW_W-1:0]      drain_row;
   logic [CODEWORD_W-1:0] drain_codeword;
@@ -93,11 +94,13 @@ module pic_lane_bank
   assign read_data = read_hit ? buffer_codeword : sram_data;
 
   // write buffer
+  assign offer = finish_valid || table_insert;
   assign insert = (finish_valid && !grant_through) || table_insert;
 
   pic_lane_write_buffer u_buffer (
     .clk_core        (clk_core),
     .rst_n           (rst_n),
+    .offer           (offer),
     .insert          (insert),
     .insert_table    (table_insert),
     .insert_owner    (finish_owner),

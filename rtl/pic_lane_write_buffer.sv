@@ -5,6 +5,7 @@ module pic_lane_write_buffer
   input  logic                                rst_n,
 
   // new codeword, merged into the entry of its row if there is one
+  input  logic                                offer,
   input  logic                                insert,
   input  logic                                insert_table,
   input  logic [PIPELINE_ID_W-1:0]            insert_owner,
@@ -47,6 +48,7 @@ module pic_lane_write_buffer
   logic [ROW_W-1:0]                      insert_row;
   logic [ENTRIES-1:0]                    free_first;
   logic [ENTRIES-1:0]                    drain_select;
+  logic [ENTRIES-1:0]                    target;
   logic [ENTRIES-1:0]                    load;
   logic [ENTRIES-1:0]                    retire;
   logic                                  free_found;
@@ -112,7 +114,8 @@ module pic_lane_write_buffer
   // one. A write-through retires an older entry of its row.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      load[i] = insert && ((|insert_match) ? insert_match[i] : free_first[i]);
+      target[i] = (|insert_match) ? insert_match[i] : free_first[i];
+      load[i] = insert && target[i];
       retire[i] = ((drain && drain_select[i]) || (supersede && finish_match[i])) && !load[i];
     end
   end
@@ -125,9 +128,12 @@ module pic_lane_write_buffer
     end
   end
 
+  // The codeword on offer is stored before the grant decides whether it stays, which keeps the bank
+  // arbiter off the enables. The target is a free entry or one of the same row, which a write-through
+  // retires anyway.
   always_ff @(posedge clk_core) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (load[i]) begin
+      if (offer && target[i]) begin
         table_owned[i] <= insert_table;
         owner[i] <= insert_owner;
         row[i] <= insert_row;
@@ -140,7 +146,7 @@ module pic_lane_write_buffer
   assign rewrite_busy = |(valid & ~table_owned);
 
   a_no_overflow : assert property (@(posedge clk_core) disable iff (!rst_n)
-    insert |-> ((|insert_match) || free_found));
+    offer |-> ((|insert_match) || free_found));
 
   a_drain_valid : assert property (@(posedge clk_core) disable iff (!rst_n)
     drain |-> drain_found);
