@@ -9,27 +9,36 @@ with the flow's placement estimate of the wires. Hold is the worst of the SS
 and FF corners. Synthesis runs give the synthesis tool's own estimate. No
 run has been routed yet, so overflow and router DRC counts do not exist.
 
-The lane's RTL was taken from the working tree, before it was committed,
-with a SHA-256 of ``a3168e7e069c67a6`` over ``pic_pkg.sv``, the
+The first runs took the lane's RTL from the working tree before it was
+committed (SHA-256 ``a3168e7e069c67a6`` over ``pic_pkg.sv``, the
 ``pic_lane*.sv`` and ``pic_secded_*.sv`` units, ``pic_sram_256x128.sv`` and
-``pic_clock_gate.sv``, in that order.
+``pic_clock_gate.sv``). The runs marked 243c2ed took the committed lane.
 
-==============  ==============================  =========  ============  =========  ==========  =====  =========  =========================
-run             stage reached                   WNS (ps)   TNS (ps)      hold (ps)  overflow    DRC    cells      standard-cell area (um2)
-==============  ==============================  =========  ============  =========  ==========  =====  =========  =========================
-lane-synth-L1   synthesis, L = 1                -45 est.                                               13,245     1,856
-lane-synth-L2   synthesis, L = 2                -63 est.                                               18,884     2,675
-lane-synth-L3   synthesis, L = 3                -332 est.                                              23,419     3,484
-lane-synth-L4   synthesis, L = 4                -242 est.                                              30,750     4,319
-lane-place-1    placement, no setup repair      -309.5     -293,722.9    +3.5       not routed  none   21,385     3,143
-lane-place-2    placement with setup repair     +6.5       0.0           +0.5       not routed  none   22,501     3,109
-lane-place-3    placement, stacks centred       +30.2      0.0           +1.1       not routed  none   21,596     3,040
-==============  ==============================  =========  ============  =========  ==========  =====  =========  =========================
+==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
+run             RTL      stage reached               WNS (ps)   TNS (ps)      hold (ps)  overflow    DRC    cells   area (um2)
+==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
+lane-synth-L1   working  synthesis, L = 1            -45 est.                                               13,245  1,856
+lane-synth-L2   working  synthesis, L = 2            -63 est.                                               18,884  2,675
+lane-synth-L3   working  synthesis, L = 3            -332 est.                                              23,419  3,484
+lane-synth-L4   working  synthesis, L = 4            -242 est.                                              30,750  4,319
+lane-place-1    working  placement, no setup repair  -309.5     -293,722.9    +3.5       not routed  none   21,385  3,143
+lane-place-2    working  placement, setup repair     +6.5       0.0           +0.5       not routed  none   22,501  3,109
+lane-place-3    working  placement, stacks centred   +30.2      0.0           +1.1       not routed  none   21,596  3,040
+lane-synth2-L1  243c2ed  synthesis, L = 1            -56 est.                                               14,197  1,972
+lane-synth2-L2  243c2ed  synthesis, L = 2            -67 est.                                               20,157  2,732
+lane-synth2-L3  243c2ed  synthesis, L = 3            -69 est.                                               25,668  3,499
+lane-synth2-L4  243c2ed  synthesis, L = 4            -64 est.                                               29,878  4,200
+lane-place-4    243c2ed  placement, 183.06 um tall   +40.8      0.0           +4.4       not routed  none   21,818  3,057
+lane-place-5    243c2ed  placement, 184.14 um tall   +48.0      0.0           +0.4       not routed  none   21,350  3,040
+==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
-Cell counts of synthesis runs include the four SRAMs. Those of placement
-runs leave out the 1,375 tap cells.
+Cell counts of synthesis runs include the four SRAMs, and areas are those of
+the standard cells. Placement runs leave out the tap cells (1,375 in a lane
+183.06 um tall, 1,387 in one 184.14 um tall). lane-place-5 is the lane's
+current layout.
 
 Each of these runs has a record of its own: Lane synthesis (the cell counts
 for each count of rewrite pipelines), Lane floorplan (the lane's size, its
 check, and the check failing on a mirrored SRAM) and Lane placement (the
-first placement, its worst paths and the repair that closed them).
+first placement, its worst paths, the repair that closed them, and the
+margins at the SRAM inputs).

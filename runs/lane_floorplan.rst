@@ -2,11 +2,11 @@
 Lane floorplan
 ==============
 
-The lane's outline follows from its first synthesis (run lane-synth-L2), as
-the specification, section Floorplan, asks: the four SRAMs with their halos,
-plus the standard cells at 62% utilization, in an aspect that gives a 2:1 die
-for eight lanes, seven 10 um channels and a band tall enough for the leaf
-SRAMs.
+The lane's outline follows from its synthesis at L = 2 (run lane-synth2-L2,
+the committed lane), as the specification, section Floorplan, asks: the four
+SRAMs with their halos, plus the standard cells at 62% utilization, in an
+aspect that gives a 2:1 die for eight lanes, seven 10 um channels and a band
+tall enough for the leaf SRAMs.
 
 Size
 ====
@@ -14,37 +14,42 @@ Size
 ============================================================  ==============
 item                                                          value
 ============================================================  ==============
-standard cells after the scan swap, at the floorplan          2,931 um2
-rows at 62% utilization (2,931 / 0.62)                        4,728 um2
-one SRAM stack with halos, (16.72 + 2.5) x (168 + 2 x 2.16)   3,312 um2
-two stacks                                                    6,624 um2
-core                                                          11,352 um2
+standard cells after the scan swap, at the floorplan          2,995.5 um2
+rows at 62% utilization (2,995.5 / 0.62)                      4,831.5 um2
+one SRAM stack with halos, (16.72 + 2.5) x (168 + 2 x 2.16)   3,312.0 um2
+two stacks                                                    6,624.0 um2
+core                                                          11,455.5 um2
 ============================================================  ==============
 
 Each stack stands flush against the core's west or east edge, so its halo of
 2.5 um is kept only on the side facing the logic column, and 2.16 um (eight
 rows) above and below. The die keeps 0.864 um (two sites) east and west of
-the core and 1.08 um (four rows) north and south.
+the core and 1.08 um (four rows) north and south, so the core is
+``(w - 1.728) x (h - 2.16)``.
 
 The top's die is ``8 w + 7 x 10 + 2 x 8`` um wide, with 8 um end margins,
 and ``1.08 + h + b`` um tall, with the 1.08 um north strip and a band ``b``
 under the lanes. The least band is 106 um (the 10 um channel, an 84 um leaf
 SRAM and a 12 um south strip). The lane was sized for a band of 116 um, which
 leaves 10 um for the summary SRAM pairs' halos and the repeaters of the
-slices. A 2:1 die then gives ``h = 4 w - 74.1``. With
-``(w - 1.728) (h - 2.16) = 11,352`` this is ``w = 64.4`` and ``h = 183.5``
-um. Snapped to 0.432 um in x (a multiple of the site and of the M5 pitch)
-and to two rows (0.54 um) in y, the lane is 64.80 x 183.06 um
-(11,862 um2), and the top's die about 604 x 302 um. The specification's
-estimate was 68 x 204 um for 30,000 cells at 0.15 um2.
+slices. A 2:1 die then gives ``h = 4 w - 74.1``, and with the core above
+``4 w^2 - 83.17 w - 11,324 = 0``, so ``w = 64.61`` and ``h = 184.34`` um.
+Snapped to 0.432 um in x (a multiple of the site and of the M5 pitch) and to
+two rows (0.54 um) in y, the lane is 64.80 x 184.14 um (11,932 um2), and the
+top's die 604.4 um wide and about 302 um tall. The specification's estimate
+was 68 x 204 um, for 30,000 cells at 0.15 um2.
 
-The core is 180.90 um tall, so the stacks (168 um) leave 6.48 um of rows
-south of them and 6.42 um north, each less the 2.16 um halo. The logic
-column between the stacks is 29.6 um wide, 24.6 um inside the halos.
+The first floorplan took 183.06 um, from the working copy of the RTL
+(2,931 um2 after the swap). The committed lane then filled 62.8% of its rows,
+and one more row pair (184.14 um) brought it to 62.1%.
 
-At L = 4 (run lane-synth-L4, 4,319 um2 before the scan swap, about
-4,714 um2 after it) the same steps give rows of 7,603 um2, a core of
-14,227 um2 and a lane of about 70.7 x 208.5 um.
+The core is 181.98 um tall, so the stacks (168 um) leave 6.48 um of rows
+south of them and 7.50 um north, each less the 2.16 um halo. The logic column
+between the stacks is 29.6 um wide, 24.6 um inside the halos.
+
+At L = 4 (run lane-synth2-L4, 4,200 um2 before the scan swap, about
+4,600 um2 after it) the same steps give rows of about 7,430 um2, a core of
+about 14,050 um2 and a lane of about 70.4 x 206.8 um.
 
 Layout
 ======
@@ -74,8 +79,9 @@ Check
 =====
 
 ``make check-floorplan`` runs the floorplan check on the floorplan DEF and on
-the placed DEF. Both passed (12 and 16 checks). Starting utilization was
-61.5% of the rows, against 62%.
+the placed DEF. For run lane-place-5 both passed (12 and 16 checks), with a
+starting utilization of 62.1% of the rows against 62%, and the four chains
+of 904 and 905 flops holding all 3,619 scan flops.
 
 The check was run once on a copy of the placed DEF in which bank 0 was turned
 from ``FN`` (MY) to ``N``, so that its pins face the die's west edge:

@@ -2,10 +2,11 @@
 Lane placement
 ==============
 
-The lane (L = 2, run lane-synth-L2) was placed in the floorplan of record
-Lane floorplan, with scan flops swapped in and four chains stitched, and
-timed at SS with the functional constraints and ideal clocks. The target is
-a WNS no worse than -42 ps on clk_core.
+The lane (L = 2) was placed in the floorplan of record Lane floorplan, with
+scan flops swapped in and four chains stitched, and timed at SS with the
+functional constraints and ideal clocks. The target is a WNS no worse than
+-42 ps on clk_core. The first three runs placed the working copy of the RTL,
+the last two the committed lane (243c2ed).
 
 First placement
 ===============
@@ -52,51 +53,70 @@ another threshold voltage) and swapped pins on 519, for 1.0% less area, and
 ended at +30.2 ps. The repair log is kept with the tool notes, under
 ``tools/logs``.
 
-==========================  ============  ============  ============
-figure                      lane-place-1  lane-place-2  lane-place-3
-==========================  ============  ============  ============
-setup WNS (ps)              -309.5        +6.5          +30.2
-setup TNS (ps)              -293,722.9    0.0           0.0
-hold WNS (ps)               +3.5          +0.5          +1.1
-cells, taps aside           21,385        22,501        21,596
-standard-cell area (um2)    3,143         3,109         3,040
-LVT / RVT / SLVT cells      7,944 /       11,704 /      11,865 /
-                            13,441 / 0    10,797 / 0    9,731 / 0
-==========================  ============  ============  ============
+Committed lane
+==============
 
-In lane-place-3 the worst path runs from
-``g_pipeline[1].u_rewrite.match_valid`` to ``g_bank[1].u_bank.access_read``
-(+30.2 ps). SLVT is not used, against the specification's limit of 32% of
-the cells.
+Run lane-place-4 placed the committed lane in the first outline (64.80 x
+183.06 um). It came to the repair at -15.3 ps on 3 endpoints and ended at
++40.8 ps. Run lane-place-5, in the outline resized for the committed lane
+(64.80 x 184.14 um), came to the repair at -54.7 ps on 7 endpoints, all
+``table_rsp_data`` outputs, and ended at +48.0 ps. Its repair removed 378
+buffers, inserted 413 and resized 16,987 cells (8,282 of them to another
+threshold voltage), for 1.4% less area.
+
+==========================  ============  ============  ============  ============
+figure                      lane-place-1  lane-place-3  lane-place-4  lane-place-5
+==========================  ============  ============  ============  ============
+setup WNS before repair     -309.5        -79.6         -15.3         -54.7
+setup WNS (ps)              -309.5        +30.2         +40.8         +48.0
+setup TNS (ps)              -293,722.9    0.0           0.0           0.0
+hold WNS (ps)               +3.5          +1.1          +4.4          +0.4
+cells, taps aside           21,385        21,596        21,818        21,350
+standard-cell area (um2)    3,143         3,040         3,057         3,040
+LVT / RVT cells             7,944 /       11,865 /      7,870 /       6,599 /
+                            13,441        9,731         13,948        14,751
+==========================  ============  ============  ============  ============
+
+Run lane-place-1 had no setup repair, so its first figure is its last. No run
+uses SLVT, against the specification's limit of 32% of the cells.
+
+In lane-place-5 the worst path runs from ``g_bank[2].u_bank.u_buffer.valid[1]``
+to ``g_pipeline[1].u_rewrite.read_index_q[9]`` (+48.0 ps).
 
 SRAM inputs
 ===========
 
-The SRAM input paths are the tightest group after the repair. The worst is
-``g_bank[2].u_bank.u_sram.u_ram/addr_in[2]`` from
-``g_pipeline[0].u_rewrite.match_index[0]``, at +33.4 ps, with ``ce_in`` at
-+47.7 ps, ``we_in`` at +54.3 ps and ``wd_in[0]`` at +72.7 ps. Each runs from a
-pipeline's match register through the bank claim and the bank's input select
-(pic_lane_arbiter and pic_lane_bank) to the SRAM pin in one cycle.
+The SRAM input paths stay among the tightest after the repair. In
+lane-place-5 the worst is ``g_bank[1].u_bank.u_sram.u_ram/wd_in[126]`` from
+``g_pipeline[0].u_rewrite.match_data[109]``, at +48.5 ps. In bank 2,
+``addr_in[2]`` has +90.4 ps, ``ce_in`` +85.3 ps and ``we_in`` +143.6 ps,
+each from a write buffer valid bit through the arbiter's grants
+(pic_lane_arbiter) and the bank's input select (pic_lane_bank, a
+combinational choice of address, data and enable by grant) to the pin in one
+cycle.
 
 The specification (section Timing budgets, Clock insertion) clocks the SRAMs
 about 100 ps ahead of their registers at SS to meet the SRAMs' 50 ps input
 hold by the tree, and takes that from the SRAM input paths' setup margin. At
-these margins the lead would leave the address paths about 67 ps short. Either
-the claim and the select must move a cycle earlier in the RTL, so that SRAM
-pins are driven from registers, or the SRAM input hold must be met by delay
-cells in place of the lead. This is open.
+these margins the lead would leave the write data about 52 ps short and the
+address about 10 ps short. Either the claim and the select move a cycle
+earlier in the RTL, so that registers drive the SRAM pins, or the lead is
+cut and the rest of the SRAM input hold is met by delay cells. This is open.
 
 Run time
 ========
 
-On 8 threads, synthesis took 5 s (peak 300 MB), and the flow from the
-netlist to the placed database 20 s of step time (peak 723 MB, at the repair).
-``make place`` from a clean build took about 45 s.
+On 8 threads, ``make place`` from the synthesized netlist took 38.8 s of
+wall time at a peak of 663 MB (lane-place-5); the flow's own steps took 15 s,
+of which global placement 5 s and detailed placement with setup repair 5 s.
+Synthesis took 3.9 s at a peak of 297 MB.
 
 Not checked
 ===========
 
 Nothing here is routed, and the clocks are ideal. The SRAM model has one
 typical view for every corner, so every figure that includes an SRAM delay is
-an estimate. The RTL was an uncommitted working copy (see Runs).
+an estimate. The stock clock tree stage was tried once on lane-place-3: the
+output ports then missed by 155 ps, because the port delays were taken before
+the tree and not read again after it. The clock tree stage still needs the
+constraints read again once the tree is built.

@@ -14,40 +14,51 @@ Counts
 ======
 
 Logic cells are all cells but buffers, ties and the four SRAMs. Area is that
-of the standard cells, before the scan swap.
+of the standard cells, before the scan swap. Gates are clock gates.
 
-=============  =====  ======  =======  ====  =========  =====  ==============  ===================
-run            L      all     logic    ties  registers  gates  area (um2)      slack by estimate
-=============  =====  ======  =======  ====  =========  =====  ==============  ===================
-lane-synth-L1  1      13,245  13,236   1     2,540      0      1,856           -45 ps
-lane-synth-L2  2      18,884  18,875   1     3,498      0      2,675           -63 ps
-lane-synth-L3  3      23,419  23,246   1     4,456      0      3,484           -332 ps
-lane-synth-L4  4      30,750  30,596   1     5,414      0      4,319           -242 ps
-=============  =====  ======  =======  ====  =========  =====  ==============  ===================
+The committed lane (243c2ed):
 
-Buffers are 4 at L = 1 and 2, 168 at L = 3 and 149 at L = 4. The RTL
-instantiates no clock gate in the lane.
+==============  =====  ======  =======  =======  ====  =========  =====  ==========  =================
+run             L      all     logic    buffers  ties  registers  gates  area (um2)  slack, estimate
+==============  =====  ======  =======  =======  ====  =========  =====  ==========  =================
+lane-synth2-L1  1      14,197  14,188   4        1     2,661      0      1,972       -56 ps
+lane-synth2-L2  2      20,157  20,148   4        1     3,619      0      2,732       -67 ps
+lane-synth2-L3  3      25,668  25,659   4        1     4,577      0      3,499       -69 ps
+lane-synth2-L4  4      29,878  29,869   4        1     5,535      0      4,200       -64 ps
+==============  =====  ======  =======  =======  ====  =========  =====  ==========  =================
+
+The working copy before the commit:
+
+=============  =====  ======  =======  =======  ====  =========  =====  ==========  =================
+run            L      all     logic    buffers  ties  registers  gates  area (um2)  slack, estimate
+=============  =====  ======  =======  =======  ====  =========  =====  ==========  =================
+lane-synth-L1  1      13,245  13,236   4        1     2,540      0      1,856       -45 ps
+lane-synth-L2  2      18,884  18,875   4        1     3,498      0      2,675       -63 ps
+lane-synth-L3  3      23,419  23,246   168      1     4,456      0      3,484       -332 ps
+lane-synth-L4  4      30,750  30,596   149      1     5,414      0      4,319       -242 ps
+=============  =====  ======  =======  =======  ====  =========  =====  ==========  =================
+
+The RTL instantiates no clock gate in the lane.
 
 Finding
 =======
 
-L = 4 is nearest 30,000 cells (750 over), and L = 2, the package's value, is
-11,116 under. The package is left at 2.
+L = 4 is nearest 30,000 cells (29,878, 122 under), and L = 2, the package's
+value, is 9,843 under. The package is left at 2, and the lane is laid out at
+L = 2. Record Lane floorplan gives the lane's size at L = 4 too.
 
-L = 3 and 4 come with a timing risk that L = 2 does not have. Their latest
-path by the estimate runs from a pipeline's read index register
+In the committed lane every count has the same latest path by the estimate, a
+lookup response register to its output port, whose budget of 610 ps leaves
+about 200 ps before port buffers are sized. Placement closes it at L = 2
+(record Lane placement). In the working copy, L = 3 and 4 missed the clock by
+332 ps and 242 ps on a path from a pipeline's read index register
 (``g_pipeline[0].u_rewrite.read_index_q[1]``) through the bank claim logic to
-an SRAM address pin (``g_bank[0].u_bank.u_sram.u_ram/addr_in[7]`` at L = 4),
-and misses the clock by 332 ps (L = 3) and 242 ps (L = 4). The synthesis
+an SRAM address pin, which the committed lane no longer has. The synthesis
 log lines behind these figures are kept with the tool notes, under
 ``tools/logs``.
-
-At L = 1 and 2 the latest path is a lookup response register to its output
-port, which the output budget of 610 ps leaves short before port buffers are
-sized. Placement closed that path at L = 2 (record Lane placement).
 
 Run time
 ========
 
-Each synthesis took 3.4 s (L = 1) to 12.3 s (L = 4) on 8 threads, with a
-peak of 264 MB to 386 MB.
+Each synthesis of the committed lane took 2.5 s (L = 1) to 7.0 s (L = 4) on 8
+threads, with a peak of 269 MB to 347 MB.
