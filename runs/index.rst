@@ -12,7 +12,9 @@ run has been routed yet, so overflow and router DRC counts do not exist.
 The first runs took the lane's RTL from the working tree before it was
 committed (SHA-256 ``a3168e7e069c67a6`` over ``pic_pkg.sv``, the
 ``pic_lane*.sv`` and ``pic_secded_*.sv`` units, ``pic_sram_256x128.sv`` and
-``pic_clock_gate.sv``). The runs marked 243c2ed took the committed lane.
+``pic_clock_gate.sv``). The others took the lane as committed in 243c2ed,
+or in d555aaf, which stores a write buffer entry's codeword before the bank
+grant decides whether the entry stays.
 
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 run             RTL      stage reached               WNS (ps)   TNS (ps)      hold (ps)  overflow    DRC    cells   area (um2)
@@ -24,12 +26,12 @@ lane-synth-L4   working  synthesis, L = 4            -242 est.                  
 lane-place-1    working  placement, no setup repair  -309.5     -293,722.9    +3.5       not routed  none   21,385  3,143
 lane-place-2    working  placement, setup repair     +6.5       0.0           +0.5       not routed  none   22,501  3,109
 lane-place-3    working  placement, stacks centred   +30.2      0.0           +1.1       not routed  none   21,596  3,040
-lane-synth2-L1  243c2ed  synthesis, L = 1            -56 est.                                               14,197  1,972
-lane-synth2-L2  243c2ed  synthesis, L = 2            -67 est.                                               20,157  2,732
-lane-synth2-L3  243c2ed  synthesis, L = 3            -69 est.                                               25,668  3,499
-lane-synth2-L4  243c2ed  synthesis, L = 4            -64 est.                                               29,878  4,200
 lane-place-4    243c2ed  placement, 183.06 um tall   +40.8      0.0           +4.4       not routed  none   21,818  3,057
-lane-place-5    243c2ed  placement, 184.14 um tall   +48.0      0.0           +0.4       not routed  none   21,350  3,040
+lane-synth2-L1  d555aaf  synthesis, L = 1            -46 est.                                               14,065  1,971
+lane-synth2-L2  d555aaf  synthesis, L = 2            -63 est.                                               19,537  2,738
+lane-synth2-L3  d555aaf  synthesis, L = 3            -69 est.                                               25,668  3,499
+lane-synth2-L4  d555aaf  synthesis, L = 4            -64 est.                                               29,878  4,200
+lane-place-5    d555aaf  placement, 184.14 um tall   +48.0      0.0           +0.4       not routed  none   21,350  3,040
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of

@@ -3,7 +3,7 @@ Lane floorplan
 ==============
 
 The lane's outline follows from its synthesis at L = 2 (run lane-synth2-L2,
-the committed lane), as the specification, section Floorplan, asks: the four
+the lane as committed in d555aaf), as the specification, section Floorplan, asks: the four
 SRAMs with their halos, plus the standard cells at 62% utilization, in an
 aspect that gives a 2:1 die for eight lanes, seven 10 um channels and a band
 tall enough for the leaf SRAMs.
@@ -14,11 +14,11 @@ Size
 ============================================================  ==============
 item                                                          value
 ============================================================  ==============
-standard cells after the scan swap, at the floorplan          2,995.5 um2
-rows at 62% utilization (2,995.5 / 0.62)                      4,831.5 um2
+standard cells after the scan swap, at the floorplan          3,001.9 um2
+rows at 62% utilization (3,001.9 / 0.62)                      4,841.8 um2
 one SRAM stack with halos, (16.72 + 2.5) x (168 + 2 x 2.16)   3,312.0 um2
 two stacks                                                    6,624.0 um2
-core                                                          11,455.5 um2
+core                                                          11,465.8 um2
 ============================================================  ==============
 
 Each stack stands flush against the core's west or east edge, so its halo of
@@ -33,15 +33,16 @@ under the lanes. The least band is 106 um (the 10 um channel, an 84 um leaf
 SRAM and a 12 um south strip). The lane was sized for a band of 116 um, which
 leaves 10 um for the summary SRAM pairs' halos and the repeaters of the
 slices. A 2:1 die then gives ``h = 4 w - 74.1``, and with the core above
-``4 w^2 - 83.17 w - 11,324 = 0``, so ``w = 64.61`` and ``h = 184.34`` um.
-Snapped to 0.432 um in x (a multiple of the site and of the M5 pitch) and to
-two rows (0.54 um) in y, the lane is 64.80 x 184.14 um (11,932 um2), and the
-top's die 604.4 um wide and about 302 um tall. The specification's estimate
-was 68 x 204 um, for 30,000 cells at 0.15 um2.
+``4 w^2 - 83.17 w - 11,334 = 0``, so ``w = 64.63`` um. Rounded up to a
+multiple of 0.432 um (the site and the M5 pitch), the width is 64.80 um; the
+core area then needs ``h = 11,465.8 / 63.072 + 2.16 = 183.95`` um, rounded up
+to two rows (0.54 um): 184.14 um. The lane is 64.80 x 184.14 um (11,932 um2),
+and the top's die 604.4 um wide and about 302 um tall, with a band of 117 um.
+The specification's estimate was 68 x 204 um, for 30,000 cells at 0.15 um2.
 
 The first floorplan took 183.06 um, from the working copy of the RTL
-(2,931 um2 after the swap). The committed lane then filled 62.8% of its rows,
-and one more row pair (184.14 um) brought it to 62.1%.
+(2,931 um2 after the swap). The lane of 243c2ed filled 62.8% of its rows
+(2,995.5 um2), and that of d555aaf fills 62.1% at 184.14 um.
 
 The core is 181.98 um tall, so the stacks (168 um) leave 6.48 um of rows
 south of them and 7.50 um north, each less the 2.16 um halo. The logic column
@@ -49,7 +50,7 @@ between the stacks is 29.6 um wide, 24.6 um inside the halos.
 
 At L = 4 (run lane-synth2-L4, 4,200 um2 before the scan swap, about
 4,600 um2 after it) the same steps give rows of about 7,430 um2, a core of
-about 14,050 um2 and a lane of about 70.4 x 206.8 um.
+about 14,050 um2 and a lane of about 70.42 x 206.82 um.
 
 Layout
 ======

@@ -6,7 +6,8 @@ The lane (L = 2) was placed in the floorplan of record Lane floorplan, with
 scan flops swapped in and four chains stitched, and timed at SS with the
 functional constraints and ideal clocks. The target is a WNS no worse than
 -42 ps on clk_core. The first three runs placed the working copy of the RTL,
-the last two the committed lane (243c2ed).
+lane-place-4 the lane as committed in 243c2ed, and lane-place-5 that of
+d555aaf (19,537 cells from synthesis).
 
 First placement
 ===============
@@ -56,11 +57,11 @@ ended at +30.2 ps. The repair log is kept with the tool notes, under
 Committed lane
 ==============
 
-Run lane-place-4 placed the committed lane in the first outline (64.80 x
+Run lane-place-4 placed the lane of 243c2ed in the first outline (64.80 x
 183.06 um). It came to the repair at -15.3 ps on 3 endpoints and ended at
-+40.8 ps. Run lane-place-5, in the outline resized for the committed lane
-(64.80 x 184.14 um), came to the repair at -54.7 ps on 7 endpoints, all
-``table_rsp_data`` outputs, and ended at +48.0 ps. Its repair removed 378
++40.8 ps. Run lane-place-5 placed the lane of d555aaf in the outline
+resized for it (64.80 x 184.14 um). It came to the repair at -54.7 ps on 7
+endpoints, all ``table_rsp_data`` outputs, and ended at +48.0 ps. Its repair removed 378
 buffers, inserted 413 and resized 16,987 cells (8,282 of them to another
 threshold voltage), for 1.4% less area.
 

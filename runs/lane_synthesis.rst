@@ -16,16 +16,20 @@ Counts
 Logic cells are all cells but buffers, ties and the four SRAMs. Area is that
 of the standard cells, before the scan swap. Gates are clock gates.
 
-The committed lane (243c2ed):
+The committed lane (d555aaf):
 
 ==============  =====  ======  =======  =======  ====  =========  =====  ==========  =================
 run             L      all     logic    buffers  ties  registers  gates  area (um2)  slack, estimate
 ==============  =====  ======  =======  =======  ====  =========  =====  ==========  =================
-lane-synth2-L1  1      14,197  14,188   4        1     2,661      0      1,972       -56 ps
-lane-synth2-L2  2      20,157  20,148   4        1     3,619      0      2,732       -67 ps
+lane-synth2-L1  1      14,065  14,056   4        1     2,661      0      1,971       -46 ps
+lane-synth2-L2  2      19,537  19,528   4        1     3,619      0      2,738       -63 ps
 lane-synth2-L3  3      25,668  25,659   4        1     4,577      0      3,499       -69 ps
 lane-synth2-L4  4      29,878  29,869   4        1     5,535      0      4,200       -64 ps
 ==============  =====  ======  =======  =======  ====  =========  =====  ==========  =================
+
+At L = 2 the lane as first committed (243c2ed) had 20,157 cells (20,148
+logic cells, 2,732 um2); storing the write buffer's codeword ahead of the
+grant removed 620 of them.
 
 The working copy before the commit:
 
@@ -44,7 +48,7 @@ Finding
 =======
 
 L = 4 is nearest 30,000 cells (29,878, 122 under), and L = 2, the package's
-value, is 9,843 under. The package is left at 2, and the lane is laid out at
+value, is 10,463 under. The package is left at 2, and the lane is laid out at
 L = 2. Record Lane floorplan gives the lane's size at L = 4 too.
 
 In the committed lane every count has the same latest path by the estimate, a
@@ -60,5 +64,5 @@ log lines behind these figures are kept with the tool notes, under
 Run time
 ========
 
-Each synthesis of the committed lane took 2.5 s (L = 1) to 7.0 s (L = 4) on 8
-threads, with a peak of 269 MB to 347 MB.
+Each synthesis of the committed lane took 2.4 s (L = 1) to 7.0 s (L = 4) on 8
+threads, with a peak of 271 MB to 351 MB.
