@@ -1,7 +1,7 @@
 package pic_pkg;
 
   // sizing
-  localparam int REWRITE_PIPELINES = 2;
+  localparam int REWRITE_PIPELINES = 4;
   localparam int LANES = 8;
   localparam int BANKS = 4;
   localparam int BANK_ROWS = 256;
