@@ -15,6 +15,7 @@
     "rtl/pic_lane_bank.sv",
     "rtl/pic_lane_counters.sv",
     "rtl/pic_lane_dispatch.sv",
+    "rtl/pic_lane_pick.sv",
     "rtl/pic_lane_lookup.sv",
     "rtl/pic_lane_match.sv",
     "rtl/pic_lane_rewrite.sv",
