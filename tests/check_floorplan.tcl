@@ -44,6 +44,11 @@ foreach path [concat $::env(CONFIG) $::env(DEF_FILE) $::env(LEF_FILES)] {
   }
 }
 set settings [read_settings $::env(CONFIG)]
+
+# the top has checks of its own
+if {[dict exists $settings DESIGN_NAME] && [dict get $settings DESIGN_NAME] eq "pic_top"} {
+  source [file join [file dirname [info script]] check_top_floorplan.tcl]
+}
 foreach name {MAX_ROUTING_LAYER LANE_MACRO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y LANE_UTILIZATION SCAN_CHAINS SCAN_IN SCAN_OUT} {
   if {![dict exists $settings $name]} {
     result 0 settings "$name is missing from $::env(CONFIG)"

@@ -53,6 +53,16 @@ export MAX_ROUTING_LAYER = M7
 # the north edge, so a port buffer would stand 200 um away.
 export DONT_BUFFER_PORTS = 1
 
+# scan: swap with the fences, stitch after a first global placement
+# Chains 0 to 15 continue the lane pairs' chains with the top's clk_core
+# flops, 16 and 17 take the clk_fab flops, 18 clk_evt and 19 pclk.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = 20
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_NOT_LAST = *_sync.meta*
+
 # placement
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export PLACE_DENSITY = 0.60
@@ -61,6 +71,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # scripts whose content decides each stage
 export FLOORPLAN_SCRIPTS = $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/macro_place.tcl \
-	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/north_pins.tcl $(TOP_FLOW)/pdn.tcl
-export PLACE_SCRIPTS = $(TOP_FLOW)/place_repair.tcl
+	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/north_pins.tcl $(TOP_FLOW)/pdn.tcl \
+	$(COMMON_FLOW)/scan_swap.tcl $(COMMON_FLOW)/netlist_edit.tcl
+export PLACE_SCRIPTS = $(TOP_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/netlist_edit.tcl \
+	$(TOP_FLOW)/place_repair.tcl
 export LATE_SCRIPTS =

@@ -11,6 +11,11 @@ foreach row [$block getRows] {
   }
 }
 
+# scan flops
+# The swap makes new instances, which no fence group would hold, so it runs
+# ahead of the fences.
+source $::env(PROJECT_ROOT)/flow/common/scan_swap.tcl
+
 # fences for the descriptor stages and the sequencer
 # a flat netlist may escape the separator after the unit's name
 proc unit_cells { unit } {
