@@ -40,8 +40,9 @@ module pic_lane_table
   logic [CODEWORD_W-1:0] data;
   logic [CODEWORD_W-1:0] encoded;
 
+  // The fields are loaded in every idle cycle, which keeps the request valid off their 140 enables.
   always_ff @(posedge clk_core) begin
-    if (table_req_valid && (state == IDLE)) begin
+    if (state == IDLE) begin
       operation <= table_req_op;
       index <= table_req_index;
       data <= table_req_data;
