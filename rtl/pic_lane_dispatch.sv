@@ -75,6 +75,8 @@ module pic_lane_dispatch
   logic [BANKS-1:0]                 pending_next;
   logic [BANKS-1:0][SLOT_W-1:0]     pending_slot_next;
   logic [BANKS-1:0][GROUP_W-1:0]    pending_group_next;
+  logic [BANKS-1:0][ROW_W-1:0]      kept_row;
+  logic [BANKS-1:0][ROW_W-1:0]      taken_row;
   logic [BANKS-1:0][SLOT_W-1:0]     pending_slot;
   logic [BANKS-1:0][GROUP_W-1:0]    pending_group;
   logic [SLOTS-1:0][SLICE_W-1:0]    taken_bits;
@@ -144,8 +146,10 @@ module pic_lane_dispatch
 
   // The next group of each bank is picked a cycle ahead from the state after this edge, so that the
   // arbiter starts from registers. Both picks are formed before the grant, which only selects one.
+  // Slots are matched against the event of this cycle, which keeps the completion logic out of the picks.
+  // Slices that arrived before the previous event's lane_done are then picked a cycle after it.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    assign slot_active_next[s] = slot_valid_next[s] && (slot_phase_next[s] == event_phase_next);
+    assign slot_active_next[s] = slot_valid_next[s] && (slot_phase_next[s] == event_phase);
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       for (genvar i = 0; i < BANK_GROUPS; i++) begin : g_group
@@ -173,6 +177,10 @@ module pic_lane_dispatch
       .group  (taken_group[b])
     );
 
+    // both rows are formed before the grant, which arrives late
+    assign kept_row[b] = {slot_block_next[kept_slot[b]], kept_group[b]};
+    assign taken_row[b] = {slot_block_next[taken_slot[b]], taken_group[b]};
+
     assign pending_next[b] = take[b] ? taken_found[b] : kept_found[b];
     assign pending_slot_next[b] = take[b] ? taken_slot[b] : kept_slot[b];
     assign pending_group_next[b] = take[b] ? taken_group[b] : kept_group[b];
@@ -182,24 +190,24 @@ module pic_lane_dispatch
     if (!rst_n) begin
       slot_valid <= '0;
       slot_phase <= '0;
-      slot_bits <= '0;
       pending <= '0;
       slice_credit <= 1'b0;
     end else begin
       slot_valid <= slot_valid_next;
       slot_phase <= slot_phase_next;
-      slot_bits <= slot_bits_next;
       pending <= pending_next;
       slice_credit <= release_found;
     end
   end
 
+  // the bits of a slot count only while it is valid, so they have no reset
   always_ff @(posedge clk_core) begin
+    slot_bits <= slot_bits_next;
     slot_block <= slot_block_next;
     pending_slot <= pending_slot_next;
     pending_group <= pending_group_next;
     for (int b = 0; b < BANKS; b++) begin
-      pending_row[b] <= {slot_block_next[pending_slot_next[b]], pending_group_next[b]};
+      pending_row[b] <= take[b] ? taken_row[b] : kept_row[b];
     end
   end
 
