@@ -39,7 +39,9 @@ module pic_lane
 
   localparam int L = REWRITE_PIPELINES;
   localparam int STAGES = 4;
-  localparam int RESERVE_W = $clog2(BANK_BUFFER_ENTRIES + L * STAGES + 1);
+  localparam int HOLDERS = BANK_BUFFER_ENTRIES + L * STAGES;
+  localparam int LEVELS = $clog2(HOLDERS);
+  localparam int LIMIT = BANK_BUFFER_ENTRIES;
 
   // lookup path
   logic                                  lookup_access;
@@ -78,21 +80,22 @@ module pic_lane
 
   // banks and write buffer
   logic [BANKS-1:0]                      bank_finish_valid;
-  logic [BANKS-1:0][PIPELINE_ID_W-1:0]   bank_finish_owner;
+  logic [BANKS-1:0][L-1:0]               bank_finish_owner;
   logic [BANKS-1:0][ROW_W-1:0]           bank_finish_row;
   logic [BANKS-1:0][CODEWORD_W-1:0]      bank_finish_codeword;
   logic [BANKS-1:0]                      table_insert;
   logic [BANKS-1:0]                      table_hit;
+  logic [BANKS-1:0][ROW_W-1:0]           bank_row;
   logic [BANKS-1:0][CODEWORD_W-1:0]      bank_data;
   logic [BANKS-1:0]                      bank_hit;
   logic [BANKS-1:0][BANK_BUFFER_ENTRIES-1:0] entry_valid;
   logic [BANKS-1:0]                      drain_valid;
   logic [BANKS-1:0]                      drain_ready;
-  logic [BANKS-1:0]                      drain_table;
-  logic [BANKS-1:0][PIPELINE_ID_W-1:0]   drain_owner;
+  logic [BANKS-1:0][L-1:0]               drain_owner;
   logic [BANKS-1:0]                      rewrite_busy;
   logic [BANKS-1:0]                      bank_idle;
-  logic [BANKS-1:0][RESERVE_W-1:0]       reserved;
+  logic [BANKS-1:0][HOLDERS-1:0]        holder;
+  logic [BANKS-1:0][LIMIT-1:0]           reserved;
   logic [BANKS-1:0]                      reserve_ok;
 
   // table port
@@ -150,7 +153,8 @@ module pic_lane
       .clk_core        (clk_core),
       .rst_n           (rst_n),
       .read_grant      (pipeline_read[k]),
-      .read_index      ({pending_row[pipeline_bank[k]], pipeline_bank[k]}),
+      .read_bank       (pipeline_bank[k]),
+      .bank_row        (bank_row),
       .bank_data       (bank_data),
       .adjacency       (adjacency),
       .replacement     (replacement),
@@ -176,7 +180,7 @@ module pic_lane
       for (int k = 0; k < L; k++) begin
         if (finish_valid[k] && (finish_index[k][BANK_W-1:0] == BANK_W'(b))) begin
           bank_finish_valid[b] = 1'b1;
-          bank_finish_owner[b] = PIPELINE_ID_W'(k);
+          bank_finish_owner[b][k] = 1'b1;
           bank_finish_row[b] = finish_index[k][LOCAL_INDEX_W-1:BANK_W];
           bank_finish_codeword[b] = finish_codeword[k];
         end
@@ -190,7 +194,7 @@ module pic_lane
     for (int k = 0; k < L; k++) begin
       for (int b = 0; b < BANKS; b++) begin
         through_ready[k][b] = finish_valid[k] && (finish_index[k][BANK_W-1:0] == BANK_W'(b));
-        own_ready[k][b] = drain_ready[b] && !drain_table[b] && (drain_owner[b] == PIPELINE_ID_W'(k));
+        own_ready[k][b] = drain_ready[b] && drain_owner[b][k];
       end
     end
   end
@@ -201,16 +205,16 @@ module pic_lane
   // is registered so that the arbiter starts from registers. Entries and groups that leave at this edge are
   // still counted, which can only delay a read by a cycle.
   always_comb begin
-    reserved = '0;
+    holder = '0;
     bank_idle = '1;
     for (int b = 0; b < BANKS; b++) begin
       for (int e = 0; e < BANK_BUFFER_ENTRIES; e++) begin
-        reserved[b] = reserved[b] + RESERVE_W'(entry_valid[b][e]);
+        holder[b][e] = entry_valid[b][e];
       end
       for (int k = 0; k < L; k++) begin
         for (int s = 0; s < STAGES; s++) begin
           if (stage_valid[k][s] && (stage_bank[k][s] == BANK_W'(b))) begin
-            reserved[b] = reserved[b] + 1'b1;
+            holder[b][BANK_BUFFER_ENTRIES + k * STAGES + s] = 1'b1;
             bank_idle[b] = 1'b0;
           end
         end
@@ -218,13 +222,49 @@ module pic_lane
     end
   end
 
+  // Only counts up to the entry count matter, so each bank adds its holders as unary counts that saturate
+  // there, in a tree. An adder tree of the same width missed the clock at L = 4.
+  for (genvar b = 0; b < BANKS; b++) begin : g_reserve
+    logic [LEVELS:0][2**LEVELS-1:0][LIMIT-1:0] level;
+
+    for (genvar i = 0; i < 2**LEVELS; i++) begin : g_leaf
+      assign level[0][i] = (i < HOLDERS) ? LIMIT'(holder[b][i % HOLDERS]) : '0;
+    end
+
+    for (genvar d = 1; d <= LEVELS; d++) begin : g_level
+      for (genvar i = 0; i < 2**(LEVELS-d); i++) begin : g_node
+        assign level[d][i] = unary_sum(level[d-1][2*i], level[d-1][2*i+1]);
+      end
+      for (genvar i = 2**(LEVELS-d); i < 2**LEVELS; i++) begin : g_unused
+        assign level[d][i] = '0;
+      end
+    end
+
+    assign reserved[b] = level[LEVELS][0];
+  end
+
+  // bit j of a unary count is set when the count exceeds j
+  function automatic logic [LIMIT-1:0] unary_sum(input logic [LIMIT-1:0] x, input logic [LIMIT-1:0] y);
+    logic [LIMIT:0] a;
+    logic [LIMIT:0] c;
+    logic [LIMIT-1:0] sum;
+    a = {x, 1'b1};
+    c = {y, 1'b1};
+    sum = '0;
+    for (int j = 1; j <= LIMIT; j++) begin
+      for (int i = 0; i <= j; i++) begin
+        sum[j-1] = sum[j-1] | (a[i] & c[j-i]);
+      end
+    end
+    return sum;
+  endfunction
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       reserve_ok <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        reserve_ok[b] <= grant_read[b] ? (reserved[b] < RESERVE_W'(BANK_BUFFER_ENTRIES - 1))
-                                       : (reserved[b] < RESERVE_W'(BANK_BUFFER_ENTRIES));
+        reserve_ok[b] <= grant_read[b] ? !reserved[b][LIMIT-2] : !reserved[b][LIMIT-1];
       end
     end
   end
@@ -275,11 +315,11 @@ module pic_lane
       .table_insert    (table_insert[b]),
       .table_codeword  (table_codeword),
       .table_hit       (table_hit[b]),
+      .access_row      (bank_row[b]),
       .read_data       (bank_data[b]),
       .read_hit        (bank_hit[b]),
       .entry_valid     (entry_valid[b]),
       .drain_valid     (drain_valid[b]),
-      .drain_table     (drain_table[b]),
       .drain_owner     (drain_owner[b]),
       .rewrite_busy    (rewrite_busy[b])
     );

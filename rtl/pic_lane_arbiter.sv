@@ -25,6 +25,7 @@ module pic_lane_arbiter
 );
 
   logic [BANK_W-1:0]                              rotation;
+  logic [REWRITE_PIPELINES-1:0][BANKS-1:0]        claim_bank;
   logic [BANKS-1:0]                               lookup_taken;
   logic [BANKS-1:0]                               claimed;
   logic [BANKS-1:0]                               used;
@@ -39,11 +40,18 @@ module pic_lane_arbiter
   logic                                           chosen;
   logic [BANKS-1:0]                               fallback_taken;
 
+  // the claims of the next cycle are decoded into registers
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       rotation <= '0;
+      for (int k = 0; k < REWRITE_PIPELINES; k++) begin
+        claim_bank[k] <= BANKS'(1) << k;
+      end
     end else begin
       rotation <= rotation + 1'b1;
+      for (int k = 0; k < REWRITE_PIPELINES; k++) begin
+        claim_bank[k] <= {claim_bank[k][BANKS-2:0], claim_bank[k][BANKS-1]};
+      end
     end
   end
 
@@ -55,9 +63,9 @@ module pic_lane_arbiter
     for (int k = 0; k < REWRITE_PIPELINES; k++) begin
       claim[k] = rotation + BANK_W'(k);
       work[k] = through_ready[k] | own_ready[k] | read_ready;
-      claim_granted[k] = !lookup_taken[claim[k]] && work[k][claim[k]];
+      claim_granted[k] = (claim_bank[k] & work[k] & ~lookup_taken) != '0;
       if (claim_granted[k]) begin
-        claimed[claim[k]] = 1'b1;
+        claimed = claimed | claim_bank[k];
       end
     end
   end

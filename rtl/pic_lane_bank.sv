@@ -17,7 +17,7 @@ module pic_lane_bank
 
   // finished rewrite of this bank
   input  logic                                finish_valid,
-  input  logic [PIPELINE_ID_W-1:0]            finish_owner,
+  input  logic [REWRITE_PIPELINES-1:0]        finish_owner,
   input  logic [ROW_W-1:0]                    finish_row,
   input  logic [CODEWORD_W-1:0]               finish_codeword,
 
@@ -26,15 +26,15 @@ module pic_lane_bank
   input  logic [CODEWORD_W-1:0]               table_codeword,
   output logic                                table_hit,
 
-  // read data, one cycle after the grant
+  // row and data of the read, one cycle after the grant
   output logic [CODEWORD_W-1:0]               read_data,
   output logic                                read_hit,
+  output logic [ROW_W-1:0]                    access_row,
 
   // write buffer state
   output logic [BANK_BUFFER_ENTRIES-1:0]      entry_valid,
   output logic                                drain_valid,
-  output logic                                drain_table,
-  output logic [PIPELINE_ID_W-1:0]            drain_owner,
+  output logic [REWRITE_PIPELINES-1:0]        drain_owner,
   output logic                                rewrite_busy
 );
 
@@ -45,7 +45,6 @@ module pic_lane_bank
   logic [CODEWORD_W-1:0] sram_data;
 
   logic                  access_read;
-  logic [ROW_W-1:0]      access_row;
 
   logic                  offer;
   logic                  insert;
@@ -114,7 +113,6 @@ module pic_lane_bank
     .access_codeword (buffer_codeword),
     .drain           (grant_drain),
     .drain_valid     (drain_valid),
-    .drain_table     (drain_table),
     .drain_owner     (drain_owner),
     .drain_row       (drain_row),
     .drain_codeword  (drain_codeword),

@@ -6,7 +6,8 @@ module pic_lane_rewrite
 
   // bank access
   input  logic                             read_grant,
-  input  logic [LOCAL_INDEX_W-1:0]         read_index,
+  input  logic [BANK_W-1:0]                read_bank,
+  input  logic [BANKS-1:0][ROW_W-1:0]      bank_row,
   input  logic [BANKS-1:0][CODEWORD_W-1:0] bank_data,
 
   // operation of the current event
@@ -29,7 +30,7 @@ module pic_lane_rewrite
 );
 
   logic                     read_valid;
-  logic [LOCAL_INDEX_W-1:0] read_index_q;
+  logic [BANK_W-1:0]        read_bank_q;
 
   logic                     fetch_valid;
   logic [LOCAL_INDEX_W-1:0] fetch_index;
@@ -60,8 +61,9 @@ module pic_lane_rewrite
     end
   end
 
+  // only the bank is taken from the arbiter, the row comes from the bank's own address register
   always_ff @(posedge clk_core) begin
-    read_index_q <= read_index;
+    read_bank_q <= read_bank;
   end
 
   // read register, from the bank or its write buffer
@@ -74,8 +76,8 @@ module pic_lane_rewrite
   end
 
   always_ff @(posedge clk_core) begin
-    fetch_index <= read_index_q;
-    fetch_codeword <= bank_data[read_index_q[BANK_W-1:0]];
+    fetch_index <= {bank_row[read_bank_q], read_bank_q};
+    fetch_codeword <= bank_data[read_bank_q];
   end
 
   // error correction
@@ -141,7 +143,7 @@ module pic_lane_rewrite
   assign finish_index = match_index;
 
   assign stage_valid = {match_valid, correct_valid, fetch_valid, read_valid};
-  assign stage_bank[0] = read_index_q[BANK_W-1:0];
+  assign stage_bank[0] = read_bank_q;
   assign stage_bank[1] = fetch_index[BANK_W-1:0];
   assign stage_bank[2] = correct_index[BANK_W-1:0];
   assign stage_bank[3] = match_index[BANK_W-1:0];

@@ -8,7 +8,7 @@ module pic_lane_write_buffer
   input  logic                                offer,
   input  logic                                insert,
   input  logic                                insert_table,
-  input  logic [PIPELINE_ID_W-1:0]            insert_owner,
+  input  logic [REWRITE_PIPELINES-1:0]        insert_owner,
   input  logic [CODEWORD_W-1:0]               insert_codeword,
 
   // row searches
@@ -23,8 +23,7 @@ module pic_lane_write_buffer
   // next entry to write back
   input  logic                                drain,
   output logic                                drain_valid,
-  output logic                                drain_table,
-  output logic [PIPELINE_ID_W-1:0]            drain_owner,
+  output logic [REWRITE_PIPELINES-1:0]        drain_owner,
   output logic [ROW_W-1:0]                    drain_row,
   output logic [CODEWORD_W-1:0]               drain_codeword,
 
@@ -37,7 +36,7 @@ module pic_lane_write_buffer
 
   logic [ENTRIES-1:0]                    valid;
   logic [ENTRIES-1:0]                    table_owned;
-  logic [ENTRIES-1:0][PIPELINE_ID_W-1:0] owner;
+  logic [ENTRIES-1:0][REWRITE_PIPELINES-1:0] owner;
   logic [ENTRIES-1:0][ROW_W-1:0]         row;
   logic [ENTRIES-1:0][CODEWORD_W-1:0]    codeword;
 
@@ -92,13 +91,11 @@ module pic_lane_write_buffer
   end
 
   always_comb begin
-    drain_table = 1'b0;
     drain_owner = '0;
     drain_row = '0;
     drain_codeword = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      drain_table = drain_table | (drain_select[i] & table_owned[i]);
-      drain_owner = drain_owner | ({PIPELINE_ID_W{drain_select[i]}} & owner[i]);
+      drain_owner = drain_owner | ({REWRITE_PIPELINES{drain_select[i]}} & owner[i]);
       drain_row = drain_row | ({ROW_W{drain_select[i]}} & row[i]);
       drain_codeword = drain_codeword | ({CODEWORD_W{drain_select[i]}} & codeword[i]);
     end
@@ -135,7 +132,7 @@ module pic_lane_write_buffer
     for (int i = 0; i < ENTRIES; i++) begin
       if (offer && target[i]) begin
         table_owned[i] <= insert_table;
-        owner[i] <= insert_owner;
+        owner[i] <= insert_table ? '0 : insert_owner;
         row[i] <= insert_row;
         codeword[i] <= insert_codeword;
       end
