@@ -1,0 +1,53 @@
+# The project's checks of the targets that sign-off does not measure.
+# Run from the root: make -f tests/targets.mk targets LEVEL=pic_lane
+ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LEVEL ?= pic_lane
+ifndef CHECK_CMD
+include $(ROOT)/tools/flow.mk
+endif
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+TARGETS_CMD ?= $(CHECK_CMD)
+TARGETS_OUT := $(ROOT)/build/targets/$(LEVEL)
+LEVEL_OUT := $(ROOT)/build/$(LEVEL)/out
+SIGNOFF_OUT = $(ROOT)/build/signoff/$(1)/parasitics
+
+# the latest layout of the level, and the extracted parasitics once it is final
+TARGET_DEF ?= $(firstword $(wildcard $(LEVEL_OUT)/final.def $(LEVEL_OUT)/cts.def $(LEVEL_OUT)/placed.def))
+TARGET_SPEF = $(if $(filter %/final.def,$(TARGET_DEF)),$(call SIGNOFF_OUT,$(LEVEL))/$(1).spef)
+TARGET_ENV = LEVEL=$(LEVEL) DEF_FILE=$(TARGET_DEF)
+
+.PHONY: targets clock-targets vt-share hold-report flat-timing scan-shift
+targets: clock-targets vt-share hold-report scan-shift $(if $(filter pic_top,$(LEVEL)),flat-timing)
+
+clock-targets:
+	@status=0; for corner in SS FF; do \
+		$(TARGET_ENV) CORNER=$$corner SPEF_FILE=$(call TARGET_SPEF,$$corner) \
+			$(TARGETS_CMD) $(ROOT)/tests/clock_targets.tcl || status=1; \
+	done; exit $$status
+
+vt-share:
+	$(TARGET_ENV) $(TARGETS_CMD) $(ROOT)/tests/vt_share.tcl
+
+hold-report:
+	$(TARGET_ENV) REPORT=$(TARGETS_OUT)/hold_fix.csv $(TARGETS_CMD) $(ROOT)/tests/hold_report.tcl
+
+# one session for each mode and corner
+LANE_FINAL ?= $(ROOT)/build/pic_lane/out/final.v
+TOP_FINAL ?= $(ROOT)/build/pic_top/out/final.v
+flat-timing:
+	@status=0; for mode in func shift; do for corner in SS TT FF; do \
+		MODE=$$mode CORNER=$$corner LANE_NETLIST=$(LANE_FINAL) TOP_NETLIST=$(TOP_FINAL) \
+		LANE_SPEF=$(call SIGNOFF_OUT,pic_lane)/$$corner.spef TOP_SPEF=$(call SIGNOFF_OUT,pic_top)/$$corner.spef \
+			$(TARGETS_CMD) $(ROOT)/tests/flat_timing.tcl || status=1; \
+	done; done; exit $$status
+
+# the final netlists, or else netlists written from the placed layouts
+SCAN_NETLIST = $(or $(wildcard $(ROOT)/build/$(1)/out/final.v),$(ROOT)/build/targets/$(1)/placed.v)
+$(ROOT)/build/targets/%/placed.v: $(ROOT)/build/%/out/placed.def
+	LEVEL=$* DEF_FILE=$< NETLIST_OUT=$@ $(TARGETS_CMD) $(ROOT)/tests/write_netlist.tcl
+
+scan-shift: $(call SCAN_NETLIST,pic_lane) $(if $(filter pic_top,$(LEVEL)),$(call SCAN_NETLIST,pic_top))
+	LANE_NETLIST=$(call SCAN_NETLIST,pic_lane) TOP_NETLIST=$(call SCAN_NETLIST,pic_top) \
+		$(ROOT)/tests/scan_shift $(LEVEL)
