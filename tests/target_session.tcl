@@ -22,6 +22,14 @@ proc setting {name default} {
   return $default
 }
 
+# a tool error while reading is a miss like any other
+proc attempt {what script} {
+  if {[catch {uplevel 1 $script} error]} {
+    miss "$what: [lindex [split $error \n] 0]"
+    finish $::check
+  }
+}
+
 proc readable {path what} {
   if {$path eq "" || ![file readable $path]} {
     miss "$what cannot be read ($path)"
@@ -72,17 +80,19 @@ proc sram_names {level} {
 # unless the lane is read as a netlist
 proc read_libraries {level corner {lane_view 1}} {
   foreach path [cell_libraries $corner] {
-    read_liberty $path
+    attempt "reading $path" {read_liberty $path}
   }
   set srams [sram_names $level]
   if {$level eq "pic_top" && !$lane_view} {
     lappend srams fakeram_256x128
   }
   foreach name $srams {
-    read_liberty [readable $::platform/lib/NLDM/$name.lib "SRAM library"]
+    set path [readable $::platform/lib/NLDM/$name.lib "SRAM library"]
+    attempt "reading $path" {read_liberty $path}
   }
   if {$level eq "pic_top" && $lane_view} {
-    read_liberty [readable $::lane_out/pic_lane_$corner.lib "lane timing view"]
+    set path [readable $::lane_out/pic_lane_$corner.lib "lane timing view"]
+    attempt "reading $path" {read_liberty $path}
   }
 }
 
@@ -101,12 +111,14 @@ proc read_layout {level} {
     if {$level eq "pic_top"} {
       read_lef [readable $::lane_out/pic_lane.lef "lane LEF"]
     }
-    read_def [readable $def "DEF_FILE"]
+    attempt "reading $def" {read_def [readable $def "DEF_FILE"]}
     return $def
   }
   if {$netlist ne ""} {
-    read_verilog [readable $netlist "NETLIST_FILE"]
-    link_design $level
+    attempt "reading $netlist" {
+      read_verilog [readable $netlist "NETLIST_FILE"]
+      link_design $level
+    }
     return $netlist
   }
   miss "neither DEF_FILE nor NETLIST_FILE is set"
@@ -117,7 +129,7 @@ proc read_layout {level} {
 proc read_parasitics {} {
   set spef [setting SPEF_FILE ""]
   if {$spef ne ""} {
-    read_spef [readable $spef "SPEF_FILE"]
+    attempt "reading $spef" {read_spef [readable $spef "SPEF_FILE"]}
     return "extracted ([file tail $spef])"
   }
   if {[info commands estimate_parasitics] eq ""} {
@@ -131,7 +143,7 @@ proc read_parasitics {} {
 
 proc read_constraints {level mode} {
   set sdc [setting SDC_FILE $::root/constraints/$level.$mode.sdc]
-  read_sdc [readable $sdc "SDC_FILE"]
+  attempt "reading $sdc" {read_sdc [readable $sdc "SDC_FILE"]}
 }
 
 proc ps {value} {

@@ -36,10 +36,12 @@ hold-report:
 # one session for each mode and corner
 LANE_FINAL ?= $(ROOT)/build/pic_lane/out/final.v
 TOP_FINAL ?= $(ROOT)/build/pic_top/out/final.v
+LANE_PARASITICS ?= $(call SIGNOFF_OUT,pic_lane)
+TOP_PARASITICS ?= $(call SIGNOFF_OUT,pic_top)
 flat-timing:
 	@status=0; for mode in func shift; do for corner in SS TT FF; do \
 		MODE=$$mode CORNER=$$corner LANE_NETLIST=$(LANE_FINAL) TOP_NETLIST=$(TOP_FINAL) \
-		LANE_SPEF=$(call SIGNOFF_OUT,pic_lane)/$$corner.spef TOP_SPEF=$(call SIGNOFF_OUT,pic_top)/$$corner.spef \
+		LANE_SPEF=$(LANE_PARASITICS)/$$corner.spef TOP_SPEF=$(TOP_PARASITICS)/$$corner.spef \
 			$(TARGETS_CMD) $(ROOT)/tests/flat_timing.tcl || status=1; \
 	done; done; exit $$status
 
