@@ -48,10 +48,11 @@ foreach line [split $annotation \n] {
     continue
   }
   set driver [get_pins -quiet $name]
-  if {[llength $driver] == 0} {
-    set driver [get_ports -quiet $name]
+  if {[llength $driver] > 0} {
+    set net [get_nets -quiet -of_objects $driver]
+  } else {
+    set net [get_nets -quiet $name]
   }
-  set net [get_nets -quiet -of_objects $driver]
   if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
     lappend bare $name
   }

@@ -105,7 +105,7 @@ proc cause {buffer} {
   }
   set clocks [lsort -unique [concat $start_clocks $end_clocks]]
   if {[llength $clocks] > 1} {
-    return [list "clock crossing" [join $clocks " to "]]
+    return [list "clock crossing" [join $clocks " and "]]
   }
   foreach pin $ends {
     if {[get_property $pin name] eq "SI"} {
