@@ -106,7 +106,7 @@ def parse(path, modules):
             for word, _ in stream:
                 if word == ";":
                     break
-                if word not in "(),":
+                if word not in ("(", ")", ","):
                     module.ports.append(word)
         elif word == "endmodule" and not escaped:
             module = None
