@@ -40,25 +40,32 @@ attempt "reading $top_spef" {read_spef $top_spef}
 set_propagated_clock [all_clocks]
 
 # A SPEF read under the wrong path annotates nothing and raises no error,
-# so every driver that has loads must have parasitics.
+# so every driver that has loads must have parasitics. Drivers of nets that
+# cross into a lane are only partly annotated in some timers, and are not
+# counted.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set bare {}
+set section ""
 foreach line [split $annotation \n] {
-  if {![regexp {^\s+(\S+)$} $line -> name]} {
+  if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} {
     continue
   }
-  set driver [get_pins -quiet $name]
+  if {$section ne "unannotated" || ![regexp {^\s(\S+)$} $line -> name]} {
+    continue
+  }
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set driver [get_pins -quiet $pattern]
   if {[llength $driver] > 0} {
     set net [get_nets -quiet -of_objects $driver]
   } else {
-    set net [get_nets -quiet $name]
+    set net [get_nets -quiet $pattern]
   }
   if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
     lappend bare $name
   }
 }
 if {[llength $bare] > 0} {
-  miss "[llength $bare] loaded nets have no parasitics, such as [lrange $bare 0 4]"
+  miss "[llength $bare] loaded nets have no parasitics, such as [join [lrange $bare 0 4] {, }]"
 }
 puts "$check: $mode mode at $corner; netlists $lane_netlist, $top_netlist; parasitics $lane_spef, $top_spef"
 
