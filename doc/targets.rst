@@ -154,6 +154,12 @@ insertion through both levels. Sign-off times the top with the lane's timing
 view, which leaves out the paths inside the lanes, so this check is the one
 that sees the lanes' flops against the top's.
 
+The check links the hierarchy from netlists alone. The place-and-route tool
+does that in about 20 s and 1.5 GB for one session. ``sta`` needs more than
+11 GB at this size, and ``openroad`` links only with a technology LEF and
+then flattens the lanes, so that their parasitics cannot be read by
+instance.
+
 Scan shift
 ----------
 
