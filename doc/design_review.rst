@@ -8,9 +8,9 @@ concrete failing case and fixed in the plan. Rows R1 to R17 come from the
 first review and rows S1 to S4 from a second review of the fixed plan. The
 specification and the interface state every fix as it now stands.
 
-Layout checks in the last column (lane and top timing runs, hold-fix report,
-insertion report, floorplan check, top global route, the top's IR run) are to
-be confirmed when those runs exist.
+The last column names the testbench runs and the protocol model checks that
+cover each case. Layout items marked open are shown by the run named, once it
+exists.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,8 @@ be confirmed when those runs exist.
      - Each lane counts the event's groups that are queued or in a pipeline,
        and raises ``lane_done`` only once ``slice_last`` is taken and the count
        is zero (tightened further by S1).
-     - +test=races, message model
+     - +test=races (an empty last slice in most lanes), +test=random (+seed=1,
+       +seed=2); message model
    * - R2
      - The rotating bank slots were fixed. A sequential lookup sweep at L = 1
        took every slot of the only pipeline, so the lane never finished; at
@@ -39,7 +40,8 @@ be confirmed when those runs exist.
      - The rotation is only a first claim. A pipeline without an access in its
        claimed bank takes another free bank where it has work, and table
        writes drain in unused bank cycles.
-     - +test=races, pipeline model deadlock check
+     - +test=races (sequential sweep, full-rate stream on one bank); lane
+       model, bounded wait and the no-fallback fault
    * - R3
      - Operation 0 then operation 1 left the replacement inactive, and no
        later event could reach it because the replacement's summary does not
@@ -47,7 +49,7 @@ be confirmed when those runs exist.
      - serious
      - Operation 1 sets the active bit of each member it overwrites. Software
        adds rebound groups to the replacement's summary and leaves.
-     - +test=operations
+     - +test=operations (operation 0 then 1, operation 2 after 0)
    * - R4
      - A codeword forwarded from the write buffer bypassed SEC-DED, so a raw
        write with one flipped bit returned a wrong member, and a double-bit
@@ -55,7 +57,8 @@ be confirmed when those runs exist.
      - serious
      - A buffer hit loads the codeword into the read register in place of the
        SRAM data, so one decoder serves both.
-     - +test=errors
+     - +test=errors (raw writes held in the buffer by lookups, then events);
+       lane model, the no-forwarding fault
    * - R5
      - The APB toggle handshake ran the last command again after a core reset
        following an odd number of commands, and ran a command from reset
@@ -64,13 +67,15 @@ be confirmed when those runs exist.
      - A four-phase request and acknowledge, idle after either reset. The core
        copies the command when it takes it, and each side's reset state is
        synchronized into the other, so a cut-off command ends aborted.
-     - +test=reset_core, +test=reset_apb, message model
+     - +test=reset_core (reset during a group write after an odd number of
+       commands), +test=reset_apb (presetn after a COMMAND write); message
+       model
    * - R6
      - With ``pready`` tied high, an APB transfer in the first cycle after
        ``presetn`` rose completed while the registers were still in reset.
      - serious
      - ``pready`` is a register held low by the synchronized APB reset.
-     - +test=reset_apb
+     - +test=reset_apb (a transfer in the first cycle waits for pready)
    * - R7
      - A scan chain from a lane into clk_fab flip-flops made a clk_core to
        clk_fab path to an SI pin that failed functional setup by about 300 ps
@@ -78,7 +83,8 @@ be confirmed when those runs exist.
      - serious
      - No chain crosses between functional clock trees. clk_fab, clk_evt and
        pclk flip-flops have chains of their own.
-     - lane and top timing runs, scan shift simulation
+     - open: the top timing run in shift mode and a scan shift simulation,
+       after scan insertion
    * - R8
      - In shift mode the 270 bits crossing from pclk to clk_core became
        single-clock paths needing 200 to 310 um2 of hold buffers, above the
@@ -87,64 +93,66 @@ be confirmed when those runs exist.
      - A generated clock on each clock mux output in shift mode, and paths
        between trees bounded by a max delay and excluded from hold, because
        shift never captures a D input.
-     - lane and top timing runs, hold-fix report
+     - open: the top timing run in shift mode and the hold-fix report
    * - R9
      - Leaf base 2,040 with nine mask bits wrapped to leaf 0 and completed
        without a flag.
      - lesser
      - Such an event is rejected with an error completion.
-     - +test=operations
+     - +test=operations (leaf ranges at the end of the leaf store)
    * - R10
      - A registered ``evt_ready`` fell one clk_evt edge late at a core reset,
        so an event could be taken and then dropped.
      - lesser
      - Gating ``evt_ready`` with the core reset in the same cycle, replaced by
        the fix of S4.
-     - +test=reset_core
+     - +test=reset_core (no event taken and then dropped)
    * - R11
      - Descriptor stages at the die's ends put about 420 ps of clk_fab
        insertion against 380 ps.
      - lesser
      - The stages stand a quarter of the die's width from each end.
-     - insertion report
+     - open: the top clock tree run (insertion report)
    * - R12
      - An SRAM clock lead of 60 ps at SS shrank to 30 to 36 ps at FF, below
        the SRAM's 50 ps input hold.
      - lesser
      - The lead is sized at FF, about 100 ps at SS.
-     - lane and top timing runs, hold-fix report (macro pins)
+     - open: the lane and top clock tree runs and the hold-fix report (macro
+       pins); run lane-place-5 gives the SRAM input margins without a tree
    * - R13
      - The descriptor bus could not use M4 over the leaf SRAMs, whose
        obstructions cover M1 to M4.
      - lesser
      - The bus runs on M6.
-     - top global route
+     - open: the top global route
    * - R14
      - The summary SRAMs did not fit in the centre gap together with a pin
        channel.
      - lesser
      - They stand as stacked pairs in the gaps beside the centre, pins facing
        it.
-     - floorplan check
+     - open: the top's floorplan check, which run pic_top: first placement
+       did not yet include
    * - R15
      - The kit's SRAM model ORs each write into the old word, so operation 0
        could never clear an active bit in simulation.
      - lesser
      - A simulation model that writes the data as given, named to sign-off.
-     - +test=operations
+     - +test=operations (operation 0 clears an active bit)
    * - R16
      - ``leaf_cycles`` counted at the clk_evt ports read 16 at L = 2 instead
        of 32.
      - lesser
      - The figure is counted in clk_core cycles.
-     - +test=workload
+     - +test=workload (leaf_cycles in clk_core cycles)
    * - R17
      - clk_core insertion at the end lanes was estimated at 615 to 665 ps
        against 650 ps.
      - lesser
      - 250 ps inside a lane and 400 ps in the top, with the top's trunk on M6
        and M7 to each lane's south-edge clock pin.
-     - insertion report
+     - open: the top clock tree run (insertion report)
    * - S1
      - A core reset undid rewrites whose completion had been sent: a new
        codeword waited in the write buffer while lookups kept its bank busy,
@@ -154,7 +162,9 @@ be confirmed when those runs exist.
        is in its SRAM, and a table write is reported done only after its SRAM
        write. A completed event and a finished table write survive a core
        reset.
-     - +test=reset_core, +test=races, pipeline model
+     - +test=reset_core (reset after cpl_valid with the write-back held, and
+       after STATUS.done with the table write held), +test=races; message
+       model, the drain and table-done faults; lane model
    * - S2
      - Operations 1 and 2 could activate unused member slots, which hold
        adjacency 0 with the active bit clear, in an event for adjacency 0.
@@ -162,7 +172,7 @@ be confirmed when those runs exist.
      - Data bits 95:88 are a slot-enable mask that only software writes, and
        an event matches only enabled members. The backup pointer shrinks to
        16 bits (111:96), which the requirements allow.
-     - +test=operations
+     - +test=operations (disabled slots, unused slots at zero)
    * - S3
      - The top's 1.0% IR-drop share did not account for the lanes' current,
        which flows through the top's M6 and M7 straps. Sign-off counts each
@@ -170,7 +180,7 @@ be confirmed when those runs exist.
      - serious
      - The top's M6 and M7 straps are sized to carry all eight lanes' current
        within the top's 1.0%.
-     - the top's IR run
+     - open: the top's IR run
    * - S4
      - Gating ``evt_ready`` by the core reset in the same cycle could not meet
        the port's output budget.
@@ -179,4 +189,5 @@ be confirmed when those runs exist.
        synchronized into clk_evt. The core enters reset only after
        ``evt_ready`` has been low for one clk_evt edge, and on release the
        core leaves reset before ``evt_ready`` rises.
-     - +test=reset_core, lane and top timing runs
+     - +test=reset_core (evt_ready low before the core reset, lookups
+       unanswered); open: the top timing run for the evt_ready budget

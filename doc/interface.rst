@@ -242,13 +242,13 @@ Descriptor bus, clocks, resets and scan
      - 20
      - in
      - scan_clk
-     - 2.0 / 0 ns (shift)
+     - 1.0 / 0 ns (shift)
      - chain inputs (section Scan)
    * - ``scan_out``
      - 20
      - out
      - scan_clk
-     - 2.0 / 0 ns (shift)
+     - 1.0 / 0 ns (shift)
      - chain outputs
 
 The functional mode has ``scan_mode`` = 0 and ``scan_en`` = 0. The shift mode
@@ -418,13 +418,13 @@ configuration, derived in the specification, section Timing budgets.
      - 4
      - in
      - scan_clk
-     - 3.0 / 0.025 ns (shift)
+     - 1.0 / 0.025 ns (shift)
      - chain inputs
    * - ``scan_out``
      - 4
      - out
      - scan_clk
-     - 3.0 / 0 ns (shift)
+     - 1.0 / 0 ns (shift)
      - chain outputs, tied low until scan insertion
 
 The lane's protocol at its own ports is as follows.
@@ -615,7 +615,7 @@ bits     field
 A completion is sent only after every rewritten group of the event has been
 written to its SRAM, so every lookup sampled after ``cpl_valid`` has risen for
 it returns the event's result or a later one. With the lookups idle, a leaf whose 256 bits
-are all set is rewritten in 64/L clk_core cycles (32 at L = 2).
+are all set is rewritten in 64/L clk_core cycles (16 at L = 4).
 
 The block holds at most ten events that it has taken and whose completions
 have not been taken: four on the event side, one in the sequencer, four in the
@@ -715,7 +715,7 @@ read or write of an unmapped offset            1            none; ``prdata``
                                                             is 0
 write of ID or STATUS                          1            none
 write of COMMAND while busy                    1            none
-write of DATA0 to DATA7 while busy             1            none
+write of DATA0 to DATA7, own command open      1            none
 write of COMMAND while the core is in reset    1            STATUS shows
                                                             error alone
 write of COMMAND, index out of range, or a     0            STATUS shows
@@ -723,8 +723,9 @@ counter write                                               error alone
 any other transfer                             0            as above
 =============================================  ===========  =================
 
-Reads of STATUS, COMMAND and DATA are allowed at any time. DATA read while
-busy returns the registers' current content, not a result.
+An own command is one written since the last APB reset. Reads of STATUS, COMMAND and DATA are allowed at any time. DATA read while
+busy returns the registers' current content, not a result. The outcome of a
+transfer is decided in its setup cycle.
 
 Table commands
 ==============
@@ -778,8 +779,8 @@ index      counts
 0 to 31    lane ``index[2:0]``, counter ``index[4:3]`` of that lane
 32         events taken by the sequencer, rejected ones included
 33         events rejected
-34         completions issued by the sequencer (a reset of the event
-           interface can drop one after it is counted)
+34         completions pushed by the sequencer; one dropped by a reset of
+           the event interface is counted only if it had been pushed
 35         leaves walked, summed over the events
 =========  ==================================================================
 
@@ -828,9 +829,12 @@ Where requests meet
    * - two events naming the same group
      - They run in the order taken. The second reads the group after the
        first has written it, so it sees the first's result.
-   * - an event and a later summary or leaf write
-     - The event uses the tables as they were when it was taken, because the
-       write runs after it.
+   * - an event and a summary or leaf write
+     - An event uses the tables as they are when the sequencer starts it. A
+       command that the core can take goes ahead of events waiting in the
+       event FIFO, so a write made while events are queued can apply to
+       them. Software that needs an order waits for the completion, or for
+       STATUS.done, before the other.
    * - an uncorrectable group in an event
      - The group is not written; lookups keep returning it with the
        uncorrectable flag; the completion has bit 9 set; the other groups are
@@ -867,8 +871,11 @@ clk_evt edges of ``rst_core_n`` rising.
      - Events waiting on the event side, and the event in progress, which gets
        no completion. Each group that the lost event marks holds either its
        old or its new entry, never a mix. Lookups in flight. A table command in
-       progress, which ends with STATUS.aborted; its entry is old or new. Every
-       counter.
+       progress, which ends with STATUS.aborted; its entry is old or new. A
+       lookup before the reset may return the new entry forwarded from the
+       write buffer, and a lookup after it the old entry from the SRAM, when
+       the reset drops the write; this is allowed, because the command ends
+       aborted. Every counter.
    * - kept
      - Every completed event (its completion has been issued, and every group
        it rewrote is in the SRAM) and every table write that STATUS has shown
@@ -905,7 +912,8 @@ Event interface reset alone
        rewritten, but its completion is discarded even when the reset ends
        first.
    * - kept
-     - The core, lookups, table commands and counters.
+     - The core, lookups, table commands and counters (counters 32 to 35
+       are clk_core registers).
    * - ports
      - ``evt_ready`` and ``cpl_valid`` low from at most four clk_evt edges after
        ``rst_evt_n`` falls until after the release. Lookups are answered as
@@ -937,7 +945,8 @@ APB reset alone
        the APB logic leaves reset (at most four pclk edges after ``presetn``
        rises) and then completes normally. STATUS reads 0, except that busy
        reads 1 until a command that the core took before the reset has ended;
-       a COMMAND write in that time is refused as a write while busy.
+       a COMMAND write in that time is refused as a write while busy, and DATA
+       writes are accepted.
 
 A command in progress at any reset therefore runs once or not at all, and
 never from registers that changed after it was written. Resets that overlap

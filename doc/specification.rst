@@ -21,21 +21,36 @@ Levels and names
 ================
 
 =========  ==========  ====================  ===========================  ==================================================
-level      module      instances             clocks                       planned size
+level      module      instances             clocks                       size
 =========  ==========  ====================  ===========================  ==================================================
-top        pic_top     1                     clk_core, clk_evt, clk_fab,  30,000 own cells, 4 fakeram_256x64,
-                                             pclk, scan_clk               8 fakeram7_256x256
-lane       pic_lane    u_lane0 to u_lane7    clk_core (scan_clk in        30,000 cells, 4 fakeram_256x128
+top        pic_top     1                     clk_core, clk_evt, clk_fab,  30,000 own cells planned, about 11,500 after
+                                             pclk, scan_clk               synthesis; 4 fakeram_256x64, 8 fakeram7_256x256
+lane       pic_lane    u_lane0 to u_lane7    clk_core (scan_clk in        30,000 cells planned; 4 fakeram_256x128
                                              shift)
 =========  ==========  ====================  ===========================  ==================================================
 
 Both levels have two modes, func (``scan_mode`` and ``scan_en`` at 0) and
 shift (both at 1). The sizing parameter L is ``REWRITE_PIPELINES`` in the
-package ``pic_pkg``. Its range is 1 to 4 and its value is 2. It is set in the
+package ``pic_pkg``. Its range is 1 to 4 and its value is 4. It is set in the
 package and never by an instance override, because the hardened lane must be
-instantiated as written. It is chosen after the first synthesis to bring the
-lane nearest 30,000 cells. Trial synthesis may take it below 1 to 4 only if a
-level would exceed the sign-off command's capacity of about 110,000 cells.
+instantiated as written. It was chosen after the first synthesis as the value
+that brings the lane nearest 30,000 cells.
+
+=====  ===============================  ===============================
+L      lane cells, synthesis of the     lane cells, flow sweep
+       lane RTL                         (record Lane synthesis, d555aaf)
+=====  ===============================  ===============================
+1      13,366                           14,065
+2      17,782                           19,537
+3      23,269                           25,668
+4      25,729                           29,878
+=====  ===============================  ===============================
+
+The two columns come from different runs of the same RTL and agree on the
+choice. The top's own logic is about 11,500 cells after synthesis (record pic_top:
+first placement), far below the estimate of 30,000. Nothing is added to reach
+the estimate, and the top's outline is set by the lane row, not by its own
+cells.
 
 Function
 ========
@@ -170,25 +185,39 @@ and replace, and re-encode. A group read at edge ``t`` is ready for write-back
 at edge ``t+4``. A pipeline makes at most one bank access a cycle, either the
 read of a pending group or the write-back of one of its own finished groups,
 so it finishes a group every second cycle, and a lane finishes a full slice of
-32 groups in 64/L cycles with the lookups idle. Bit ``j`` of a slice goes to
-pipeline ``(j / 4) mod L``, which gives each pipeline groups in every bank.
+32 groups in 64/L cycles (16 at L = 4) with the lookups idle.
+
+Groups are not assigned to pipelines. The dispatcher keeps, for each bank, the
+next pending group of the current event in that bank, taken from the lowest
+queue entry that still has a marked group there. Whichever pipeline is granted
+the bank for a read takes that group, and the next one is picked a cycle
+ahead. A read starts only when the bank's buffer entries and its groups in
+flight leave room for the group's write-back, and not while a table write
+waits for that bank.
 
 Bank arbitration
 ----------------
 
-Pipeline ``k`` has first claim on bank ``(k + t) mod 4`` in cycle ``t``. A
-group read in its claimed bank at ``t`` is ready just as the claim returns to
-that bank at ``t+4``, so a pipeline alternates four reads and four
-write-backs without meeting another pipeline. In each bank and cycle the
-access goes to the first of:
+Pipeline ``k`` has first claim on bank ``(k + t) mod 4`` in cycle ``t``, so
+at L = 4 every bank is claimed in every cycle. A pipeline has work in a bank
+when it finishes a group of that bank in this cycle, when it owns a buffered
+write-back there, or when the bank has a pending group that may be read. In
+each bank and cycle the access goes to the first of:
 
 #. a lookup of that bank;
-#. the pipeline whose first claim it is, with its write-back for that bank if
-   it has one, else a read of a pending group in that bank;
-#. a pipeline that got no access in its own claimed bank (taken by a lookup,
-   or no work there) and has work in this bank, lowest ``k`` first, a
-   write-back before a read;
-#. a table read, or the drain of a table write from the write buffer.
+#. the pipeline whose first claim it is, if it has work there;
+#. a pipeline without an access in its own claimed bank (taken by a lookup,
+   or no work there). Each such pipeline picks one free bank, the bank of its
+   finished group first, else the first bank after its claim in rotation
+   order where it has work. A bank picked by several goes to the one with a
+   finished group, else to the lowest ``k``;
+#. a table read, then the write-back of any buffered entry of that bank,
+   table write or rewrite alike.
+
+In its granted bank a pipeline writes its finished group straight to the
+SRAM, else writes back its own oldest buffered entry, else reads the pending
+group. A finished group that gets no access enters the write buffer. A bank in
+which a group finishes in this cycle takes no other buffered write-back.
 
 A bank's rewrites stop only while lookups take every one of its cycles, and
 the event's completion then waits. A sequential lookup sweep takes each bank
@@ -200,9 +229,10 @@ Write buffer and ordering
 
 Every re-encoded group and every table write enters the write buffer, which
 holds the local index, the 128-bit codeword and the owner (a pipeline or the
-table path). It has L + 1 entries for each bank (3 at L = 2). A pipeline
-whose bank's entries are all taken waits. An entry for an index already in
-the buffer replaces that entry's codeword. Lookups, rewrite reads and table
+table path). It has L + 1 entries for each bank (5 at L = 4). Reads are held
+back so that a bank's entries can never run out, as above. An entry for an
+index already in the buffer replaces that entry's codeword, and a
+write-through of an index retires its older entry. Lookups, rewrite reads and table
 reads search the buffer and take its codeword on a hit. An entry leaves only
 after its SRAM write.
 
@@ -222,11 +252,15 @@ These rules keep a lookup consistent with the rewrites.
 Slice queue and lane_done
 -------------------------
 
-The slice queue has four entries. A pipeline takes its share of the head
-slice when it has no pending group left, and the entry frees, with a
-``slice_credit`` pulse, once every pipeline has taken its share. An all-zero
-slice frees at once. The lane counts the groups of the current event that are
-queued or in a pipeline. ``lane_done`` is a one-cycle pulse raised once the
+Each slice is registered at the lane's south edge and then enters the slice
+queue of four entries. Every entry of the current event feeds the per-bank
+picks, so a bank's groups are read from later slices while an earlier slice
+still waits for a busy bank. An entry frees, with a ``slice_credit`` pulse a
+cycle later, once its last marked group has been taken. One entry frees in a
+cycle at most, and an all-zero slice frees at once. Slices of the next event
+can be queued but are not picked from until ``lane_done`` of the current one.
+The lane tracks the groups of the current event that are queued or in a
+pipeline. ``lane_done`` is a one-cycle pulse raised once the
 slice with ``slice_last`` has been taken, that count is zero, and the write
 buffer holds no entry written by the event. A completed event therefore
 survives a later core reset, which clears the buffer. ``lane_uncorrectable``
@@ -287,21 +321,25 @@ output budget of ``evt_ready``. The order, in clk_evt edges after the
 synchronizer's output falls at edge E, is:
 
 ======  =====================================================================
-edge    assertion
+edge    action
 ======  =====================================================================
-E+1     ``evt_ready`` (a register) cleared
-E+2     the clk_evt core-reset register set; the event FIFO is emptied
-E+2.5   the clk_core core-reset register set: sequencer, index, table side of
-        the command crossing, counters 32 to 35
-E+3     each lane's own reset register set; the lane clears its queue,
-        pipelines, buffer, lookup path and counters at the next clk_core edge
+E+1     ``evt_ready`` (a register) cleared, with the first clk_evt stage of
+        the core reset
+E+2     ``core_run``, the second clk_evt stage, cleared
+E+2.5   the clk_core core reset register cleared
+E+3     sequencer, index, counters 32 to 35 and the core side of the command
+        crossing take their reset values, and the event FIFO is emptied; each
+        lane's reset register is cleared
+E+3.5   the lanes clear their queue, pipelines, buffer, lookup path and
+        counters
 ======  =====================================================================
 
-Release runs the same chain. The core leaves reset first and the lanes'
-reset registers clear half a clk_evt cycle later. ``evt_ready`` is set at
-that same edge, so the first event is taken one clk_evt cycle later, after
-the lanes have left reset. No event is taken while any part of the core is in
-reset.
+Release runs the same chain, with the lanes a clk_core cycle behind the core.
+After the synchronizer's output rises at edge R, ``core_run`` is set at R+2,
+the core reset register at R+2.5, and the core runs from R+3. ``evt_ready``
+is set at R+3, and the lanes' reset registers at R+3.5, so the lanes leave
+reset after ``evt_ready`` has risen and before any event can reach them. A
+lookup sampled before the first clk_core edge after R+3.5 gets no answer.
 
 The event in progress is dropped without a completion. Completions already in
 the completion FIFO or output register are kept and delivered, because their
@@ -327,33 +365,51 @@ COMMAND and DATA are not reset, so a command already being copied by the core
 keeps its data. A command that the core has taken runs to its end. One that
 it has not taken never runs, because the core takes a request only while the
 APB side is seen out of reset. After the release, busy reads 1 until the
-core's acknowledge, seen through its synchronizer, is low.
+core's busy level, seen through its synchronizer, is low.
 
 APB command crossing
 ====================
 
-The crossing is a four-phase request and acknowledge, idle after a reset of
-either side.
+The crossing is a four-phase request with three core levels (busy, ack and
+wait), each on its own pic_sync into pclk. The request and the APB side's
+reset state (live) each cross into clk_core on a pic_sync.
 
-#. A COMMAND write sets busy and raises the request.
-#. The core sees the request through pic_sync, copies COMMAND and the DATA
-   registers that the table uses into its own registers, and runs the command
-   between events.
-#. When the command has finished, the core raises its acknowledge and holds a
-   read's result stable.
-#. The APB side sees the acknowledge, loads a read's result into DATA and
-   lowers the request.
-#. The core sees the request low and lowers the acknowledge. The APB side
-   sees it low, sets done and clears busy.
+#. A COMMAND write that is accepted stores COMMAND and, unless the index is
+   out of range, opens the command.
+#. The APB side raises the request once it sees busy and ack low.
+#. The core takes the command in its idle state, between events, when it sees
+   the request high and the APB side live, and busy and wait are low. It
+   copies COMMAND and the DATA registers into its own registers in that cycle
+   and raises busy. A command that can be taken goes ahead of a waiting event.
+#. When the command has finished, the core raises ack and holds a read's
+   result stable.
+#. The APB side sees ack, loads a read's result into DATA and lowers the
+   request.
+#. The core lowers ack when it sees the request low, and busy one cycle later.
+   The APB side sees both low and sets done.
 
-DATA writes are refused while busy, so the data stays stable while the core
-copies it, and the result is stable while the APB side loads it.
+A core reset clears busy and ack and sets wait. Wait falls once the core sees
+the request low, so the core takes a command only after it has seen the
+request low since its own reset, and a request raised before the reset is
+never run again. An open request that sees wait drops and ends aborted, and
+a command that is accepted but not yet requested ends with error. A COMMAND
+write is refused while wait is seen.
 
-The core's reset state is synchronized into pclk and the APB side's reset
-state into clk_core. A command cut off by a reset of the core ends with
-aborted. Because a reset is at least 40 ns long (the interface, section
-Resets), each side sees the other's reset. The message model checks this
-handshake with a reset of either side.
+A pclk reset lowers the request and clears STATUS but not COMMAND and DATA,
+which the core may be copying. The core takes no request while it sees the
+APB side in reset. After the release, busy reads 1 until a command that the
+core took before the reset has ended, and COMMAND writes are refused in that
+time. DATA writes are refused only while this side's own command is open.
+
+pslverr, prdata and the write enables are decided in the setup cycle (and in
+each wait cycle) and driven from registers in the access cycle, because the
+5 ns budgets leave no time for a path from ``paddr`` to ``prdata``.
+
+The crossing relies on two timing facts. Each pic_sync stage of clk_core is
+833 ps, so the core sees a level of the request within a pclk cycle, before
+pclk can change it again. A reset lasts at least 40 ns, four pclk cycles, so
+each side sees the other's reset and acts on it. The message model checks
+this crossing under both facts (Protocol models).
 
 Scan
 ====
@@ -378,9 +434,12 @@ at FF.
 Floorplan
 =========
 
-The die is about 2:1, long east-west, and its outline is fixed at RTL
-freeze, which has not yet happened. Every size below is an estimate until
-the first synthesis gives the cell areas.
+The die is about 2:1, long east-west. The lane's size and the die's outline
+are fixed only at RTL freeze, which has not been declared. The figures below
+are the plan's estimates. The current figures are those of the floorplan
+document and of the lane's latest layout (record Lane floorplan, run
+lane-place-5): a lane of 64.80 x 184.14 um, laid out at L = 2, and a die of
+604.584 x 302.400 um. Both change when the lane is laid out at L = 4.
 
 Lane size
 ---------
@@ -540,13 +599,12 @@ lookup_rsp_*                                                      610 ps
 slice_*, table_req_*, rst_n               500 ps      25 ps
 slice_credit, lane_done,                                          500 ps
 lane_uncorrectable, table_rsp_*
-scan_in (shift)                           3.0 ns      25 ps
-scan_out (shift)                                                  3.0 ns
+scan_in (shift)                           1000 ps     25 ps
+scan_out (shift)                                                  1000 ps
 ========================================  ==========  ==========  =========
 
-The scan budgets leave each lane 2.0 ns of the 5 ns shift cycle and the top
-1.0 ns between two lanes. The top's own scan ports take 2.0 ns in and out.
-The event interface (800 ps of 1666.6 ps) and APB (5 ns of 10 ns) stay
+The scan ports of both levels take 1000 ps in and out on the 5 ns shift
+clock, as the shift constraints of each level set them. The event interface (800 ps of 1666.6 ps) and APB (5 ns of 10 ns) stay
 inside the top and are not split.
 
 Hold
@@ -610,10 +668,10 @@ run                        content
 =====================  ===============================================  =================
 figure                 definition                                       target
 =====================  ===============================================  =================
-leaf_cycles            (event-to-completion time of the 32-leaf event   64/L at most
-                       minus that of the 4-leaf event) / 28, in
+leaf_cycles            (event-to-completion time of the 32-leaf event   64/L at most,
+                       minus that of the 4-leaf event) / 28, in         16 at L = 4
                        clk_core cycles
-rewrite_pipelines      L                                                2
+rewrite_pipelines      L                                                4
 lookup_cycles          clk_core edges from the edge that samples a      5
                        request to the edge that samples its response
 desc_cycles            clk_fab edges from ``desc_in`` to ``desc_out``   2
@@ -624,15 +682,10 @@ Every figure is to be measured by the workload run.
 Protocol models
 ---------------
 
-The ordering between lookups, rewrites, table writes and the write buffer is
-the block's main hazard, and is model-checked in Murphi before the lane RTL
-is written. One model works at message level (event, slice, credit,
-``lane_done``, completion, table command, and the APB handshake with a reset
-of either side). The other is the lane pipeline cycle by cycle with two
-pipelines, two banks and a two-entry buffer, with only the stalls and
-bypasses given here. They check that a lookup never returns a torn entry or
-one older than an entry already returned, that every marked group is
-rewritten exactly once for each event and before its completion, that a
-command is never run twice, and that no state deadlocks. Their results, what
-they leave out, and the decisions they forced are added here once they have
-run, and each counterexample becomes a testbench case.
+The ordering between lookups, rewrites, table writes and the write buffer,
+and the APB command crossing, are model-checked in Murphi. One model works at
+message level (event, slice, credit, ``lane_done``, completion, table
+command, and the command crossing as built, with a reset of each domain). The
+other is one lane cycle by cycle. Their rules, results and counterexamples
+are in the protocol models document, and each counterexample is a testbench
+case.
