@@ -9,7 +9,8 @@ MODEL_CFLAGS = -O2 -mcx16
 
 MODELS = messages lane
 
-# each fault is a sed edit of one model, which that model must catch
+# each fault is a sed edit of one model, which that model must catch with the
+# message named on the edit's "# expect:" line
 FAULTS_messages = lane_done_without_drain reset_request_taken_as_new table_done_before_write
 FAULTS_lane = no_fallback_bank lookup_without_forwarding
 
@@ -39,6 +40,7 @@ $(OUT)/$(1)-%.caught: $(1).m faults/%.sed
 	$(CC) $(MODEL_CFLAGS) -o $(OUT)/$(1)-$$* $(OUT)/$(1)-$$*.c -lpthread
 	timeout $(LIMIT) $(OUT)/$(1)-$$* > $(OUT)/$(1)-$$*.log 2>&1; test $$$$? -eq 1
 	grep -q "error trace for the error" $(OUT)/$(1)-$$*.log
+	grep -qF "$$$$(sed -n 's/^# expect: //p' faults/$$*.sed)" $(OUT)/$(1)-$$*.log
 	grep -A2 "error trace for the error" $(OUT)/$(1)-$$*.log | tail -1 | tee $$@
 endef
 $(foreach m,$(MODELS),$(eval $(call fault_rule,$(m))))

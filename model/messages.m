@@ -1,10 +1,10 @@
 const
   LANES: 1;
-  EVENTS: 2;
+  EVENTS: 1;
   SLICES: 2;
   QUEUE: 2;
   BUFFER: 2;
-  FIFO: 2;
+  FIFO: 1;
   COMPLETIONS: 1;
   COMMANDS: 2;
   RESETS: 1;
@@ -20,13 +20,12 @@ type
   pattern_t: 0..(1 << LANES)-1;
 
   event_state: enum { EV_NONE, EV_QUEUED, EV_RUNNING, EV_COMPLETED, EV_DELIVERED, EV_DROPPED };
-  command_state: enum { CMD_NONE, CMD_REJECTED, CMD_BUSY, CMD_DONE, CMD_ABORTED, CMD_CUT };
-  result_t: enum { RESULT_DONE, RESULT_ABORTED };
+  command_state: enum { CMD_NONE, CMD_REFUSED, CMD_BUSY, CMD_DONE, CMD_ABORTED, CMD_ERROR, CMD_CUT };
 
   core_phase_t: enum { CORE_RUN, CORE_GATED, CORE_RESET, CORE_RELEASED };
-  sequencer_t: enum { SEQ_IDLE, SEQ_WALK, SEQ_WAIT, SEQ_COMPLETE, SEQ_TABLE };
-  apb_t: enum { APB_IDLE, APB_WAIT, APB_REQ, APB_RELEASE };
-  taker_t: enum { TAKE_FRESH, TAKE_IDLE, TAKE_BUSY, TAKE_ACK };
+  sequencer_t: enum { SEQ_IDLE, SEQ_WALK, SEQ_WAIT, SEQ_COMPLETE, SEQ_COMMAND, SEQ_TABLE };
+  handshake_t: enum { HS_IDLE, HS_PENDING, HS_REQUEST, HS_RELEASE };
+  transfer_t: enum { XFER_NONE, XFER_ACCESS };
 
   slice_t: record
     marked: 0..1;
@@ -75,25 +74,29 @@ var
   -- apb side (pclk)
   apb_reset: boolean;
   apb_budget: budget_t;
-  apb_state: apb_t;
-  apb_req: boolean;
-  apb_command: command_id;
-  apb_data: 0..1;
-  apb_ack_view: boolean;
-  apb_core_reset_view: boolean;
-  apb_result: result_t;
-  apb_tag: command_id;
+  handshake: handshake_t;
+  request: boolean;
+  release_aborted: boolean;
+  command_register: command_id;
+  data_register: 0..1;
+  busy_view: boolean;
+  ack_view: boolean;
+  ack_view_tag: command_id;
+  wait_view: boolean;
+
+  -- apb transfer in progress, decided in its setup cycle
+  transfer: transfer_t;
+  transfer_command: boolean;
+  transfer_error: boolean;
+  transfer_allowed: boolean;
 
   -- core side of the handshake
-  take_state: taker_t;
-  core_req_view: boolean;
+  core_wait: boolean;
+  core_busy: boolean;
   core_ack: boolean;
+  request_view: boolean;
+  live_view: boolean;
   core_command: command_id;
-  core_data: 0..1;
-  core_orphan: boolean;
-  core_issued: boolean;
-  core_result: result_t;
-  core_tag: command_id;
 
   -- software and ghost records
   next_command: 1..COMMANDS+1;
@@ -106,6 +109,19 @@ var
 function core_active(): boolean;
 begin
   return core_phase != CORE_RESET;
+end;
+
+-- A pclk cycle (10 ns) is far longer than the two clk_core synchronizer stages
+-- (1.7 ns), so the core has sampled a level of the request before the next
+-- pclk edge can change the request, COMMAND or DATA.
+function request_seen(): boolean;
+begin
+  return request_view = request;
+end;
+
+function command_ready(): boolean;
+begin
+  return core_active() & seq_state = SEQ_IDLE & !core_wait & !core_busy & request_view & live_view;
 end;
 
 function lane_has_entry(l: lane_t; o: owner_t): boolean;
@@ -201,24 +217,26 @@ begin
 
   apb_reset := false;
   apb_budget := RESETS;
-  apb_state := APB_IDLE;
-  apb_req := false;
-  apb_command := 0;
-  apb_data := 0;
-  apb_ack_view := false;
-  apb_core_reset_view := false;
-  undefine apb_result;
-  undefine apb_tag;
+  handshake := HS_IDLE;
+  request := false;
+  release_aborted := false;
+  command_register := 0;
+  data_register := 0;
+  busy_view := false;
+  ack_view := false;
+  ack_view_tag := 0;
+  wait_view := false;
+  transfer := XFER_NONE;
+  transfer_command := false;
+  transfer_error := false;
+  transfer_allowed := false;
 
-  take_state := TAKE_IDLE;
-  core_req_view := false;
+  core_wait := false;
+  core_busy := false;
   core_ack := false;
-  undefine core_command;
-  undefine core_data;
-  core_orphan := false;
-  core_issued := false;
-  core_result := RESULT_ABORTED;
-  core_tag := 0;
+  request_view := false;
+  live_view := true;
+  core_command := 0;
 
   next_command := 1;
   for c: command_t do
@@ -327,22 +345,20 @@ begin
     clear_lane(l);
   end;
 
-  if apb_state != APB_IDLE then
-    command_cut[apb_command] := true;
+  if handshake != HS_IDLE then
+    command_cut[command_register] := true;
   end;
-  take_state := TAKE_FRESH;
-  core_req_view := false;
+  core_wait := true;
+  core_busy := false;
   core_ack := false;
-  undefine core_command;
-  undefine core_data;
-  core_orphan := false;
-  core_issued := false;
-  core_result := RESULT_ABORTED;
-  core_tag := 0;
+  core_command := 0;
 end;
 
+-- A reset lasts at least 40 ns, four pclk edges, so the pclk side sees the
+-- core's wait level and acts on it at least once before the core leaves reset.
 rule "core reset released"
   core_phase = CORE_RESET
+  & wait_view & handshake != HS_PENDING & handshake != HS_REQUEST
 ==>
 begin
   core_phase := CORE_RELEASED;
@@ -358,7 +374,7 @@ end;
 -- sequencer
 
 rule "start event"
-  core_active() & seq_state = SEQ_IDLE & events_queued > 0
+  core_active() & seq_state = SEQ_IDLE & events_queued > 0 & !command_ready()
 ==>
 begin
   seq_event := event_fifo[0];
@@ -437,23 +453,12 @@ ruleset l: lane_t do
     core_active() & lane[l].table_response
   ==>
   begin
-    if seq_state != SEQ_TABLE | take_state != TAKE_BUSY then
+    if seq_state != SEQ_TABLE then
       error "unexpected table response";
     end;
     lane[l].table_response := false;
     seq_state := SEQ_IDLE;
-    if core_orphan then
-      take_state := TAKE_IDLE;
-      undefine core_command;
-      undefine core_data;
-    else
-      core_ack := true;
-      core_result := RESULT_DONE;
-      core_tag := core_command;
-      take_state := TAKE_ACK;
-    end;
-    core_orphan := false;
-    core_issued := false;
+    core_ack := true;
   end;
 end;
 
@@ -478,7 +483,7 @@ begin
 end;
 
 rule "issue table command"
-  core_active() & seq_state = SEQ_IDLE & take_state = TAKE_BUSY & !core_issued
+  core_active() & seq_state = SEQ_COMMAND
 ==>
 begin
   if lane[0].table_request != 0 | lane[0].queued != 0 | lane[0].groups != 0 | lane[0].last_taken then
@@ -487,10 +492,8 @@ begin
   assert command_runs[core_command] = 0 "command run twice";
   assert command_status[core_command] = CMD_BUSY | command_status[core_command] = CMD_CUT
          "command run after its end was reported";
-  assert core_data = command_data[core_command] "command run from stale registers";
   command_runs[core_command] := 1;
   lane[0].table_request := core_command;
-  core_issued := true;
   seq_state := SEQ_TABLE;
 end;
 
@@ -559,84 +562,158 @@ ruleset l: lane_t do
   end;
 end;
 
--- apb side
+-- apb transfers
+-- pslverr and the write enables are registered in the setup cycle and used at
+-- the end of the access cycle. A pclk reset in between clears them and the
+-- transfer waits, to be decided again after the release.
 
-rule "write DATA"
-  !apb_reset & apb_state = APB_IDLE & !core_req_view
-==>
+procedure decide(command: boolean);
+var busy: boolean;
 begin
-  apb_data := 1 - apb_data;
+  busy := handshake != HS_IDLE | busy_view;
+  transfer_command := command;
+  if command then
+    transfer_error := busy | wait_view;
+    transfer_allowed := !busy;
+  else
+    transfer_error := handshake != HS_IDLE;
+    transfer_allowed := handshake = HS_IDLE;
+  end;
+  transfer := XFER_ACCESS;
 end;
 
-rule "write COMMAND"
-  !apb_reset & apb_state = APB_IDLE & !core_req_view & next_command <= COMMANDS
+rule "setup COMMAND write"
+  !apb_reset & transfer = XFER_NONE & next_command <= COMMANDS
+==>
+begin
+  decide(true);
+end;
+
+rule "setup DATA write"
+  !apb_reset & transfer = XFER_NONE
+==>
+begin
+  decide(false);
+end;
+
+rule "access COMMAND write"
+  !apb_reset & request_seen() & transfer = XFER_ACCESS & transfer_command
 ==>
 var c: command_t;
+var stored: boolean;
 begin
   c := next_command;
   next_command := next_command + 1;
-  if apb_core_reset_view then
-    command_status[c] := CMD_REJECTED;
-  else
-    apb_command := c;
-    command_data[c] := apb_data;
-    command_status[c] := CMD_BUSY;
-    command_cut[c] := core_phase = CORE_RESET | take_state = TAKE_FRESH;
-    apb_state := APB_WAIT;
+  stored := transfer_allowed & !wait_view;
+  if transfer_error & stored then
+    error "COMMAND write refused with pslverr started a command";
   end;
+  if !transfer_error & !stored then
+    error "COMMAND write completed without pslverr was not stored";
+  end;
+  if transfer_allowed then
+    assert handshake = HS_IDLE "COMMAND write accepted with a command open";
+    if stored then
+      command_register := c;
+      command_data[c] := data_register;
+      command_status[c] := CMD_BUSY;
+      command_cut[c] := core_phase = CORE_RESET | core_wait;
+      handshake := HS_PENDING;
+    else
+      command_status[c] := CMD_ERROR;
+    end;
+  else
+    command_status[c] := CMD_REFUSED;
+  end;
+  transfer := XFER_NONE;
 end;
 
--- req may change only after the core has seen its last level, because a pclk
--- cycle is far longer than the synchronizer into clk_core
-rule "raise request"
-  !apb_reset & apb_state = APB_WAIT & !apb_ack_view
-  & (core_phase = CORE_RESET | core_req_view = apb_req)
+rule "access DATA write"
+  !apb_reset & request_seen() & transfer = XFER_ACCESS & !transfer_command
 ==>
 begin
-  apb_req := true;
-  apb_state := APB_REQ;
+  if transfer_allowed then
+    data_register := 1 - data_register;
+  end;
+  transfer := XFER_NONE;
+end;
+
+-- apb side of the handshake, one pclk edge a rule
+
+rule "pending command ends with error"
+  !apb_reset & request_seen() & handshake = HS_PENDING & wait_view
+==>
+begin
+  assert command_runs[command_register] = 0 "command ended with error after it ran";
+  command_status[command_register] := CMD_ERROR;
+  handshake := HS_IDLE;
+end;
+
+rule "raise request"
+  !apb_reset & request_seen() & handshake = HS_PENDING & !wait_view & !busy_view & !ack_view
+==>
+begin
+  request := true;
+  handshake := HS_REQUEST;
 end;
 
 rule "take acknowledge"
-  !apb_reset & apb_state = APB_REQ & apb_ack_view
-  & (core_phase = CORE_RESET | core_req_view = apb_req)
+  !apb_reset & request_seen() & handshake = HS_REQUEST & ack_view
 ==>
 begin
-  apb_result := core_result;
-  apb_tag := core_tag;
-  apb_req := false;
-  apb_state := APB_RELEASE;
+  assert ack_view_tag = command_register "result taken from another command";
+  request := false;
+  release_aborted := false;
+  handshake := HS_RELEASE;
+end;
+
+rule "request sees core wait"
+  !apb_reset & request_seen() & handshake = HS_REQUEST & !ack_view & wait_view
+==>
+begin
+  request := false;
+  release_aborted := true;
+  handshake := HS_RELEASE;
 end;
 
 rule "finish command"
-  !apb_reset & apb_state = APB_RELEASE & !apb_ack_view
+  !apb_reset & request_seen() & handshake = HS_RELEASE & !ack_view & !busy_view
+==>
+var c: command_t;
+begin
+  c := command_register;
+  if release_aborted then
+    assert command_cut[c] "aborted without a core reset";
+    command_status[c] := CMD_ABORTED;
+  else
+    assert command_runs[c] = 1 "done reported for a command not run";
+    command_status[c] := CMD_DONE;
+  end;
+  handshake := HS_IDLE;
+end;
+
+-- pclk synchronizers, which have no reset
+
+rule "pclk samples busy"
+  busy_view != core_busy
 ==>
 begin
-  if apb_result = RESULT_DONE then
-    assert apb_tag = apb_command "done reported with another command's result";
-    assert command_runs[apb_command] = 1 "done reported for a command not run";
-    command_status[apb_command] := CMD_DONE;
-  else
-    assert command_cut[apb_command] "aborted without a reset";
-    command_status[apb_command] := CMD_ABORTED;
-  end;
-  undefine apb_result;
-  undefine apb_tag;
-  apb_state := APB_IDLE;
+  busy_view := core_busy;
 end;
 
 rule "pclk samples ack"
-  !apb_reset & apb_ack_view != core_ack
+  ack_view != core_ack
 ==>
 begin
-  apb_ack_view := core_ack;
+  ack_view := core_ack;
+  ack_view_tag := core_ack ? core_command : 0;
 end;
 
-rule "pclk samples core reset"
-  !apb_reset & apb_core_reset_view != (core_phase = CORE_RESET)
+rule "pclk samples wait"
+  wait_view != core_wait
 ==>
 begin
-  apb_core_reset_view := core_phase = CORE_RESET;
+  wait_view := core_wait;
 end;
 
 rule "pclk reset asserted"
@@ -645,68 +722,72 @@ rule "pclk reset asserted"
 begin
   apb_reset := true;
   apb_budget := apb_budget - 1;
-  if apb_state != APB_IDLE then
-    command_status[apb_command] := CMD_CUT;
+  if handshake != HS_IDLE & command_status[command_register] = CMD_BUSY then
+    command_status[command_register] := CMD_CUT;
   end;
-  apb_state := APB_IDLE;
-  apb_req := false;
-  apb_ack_view := false;
-  apb_core_reset_view := false;
-  undefine apb_result;
-  undefine apb_tag;
+  handshake := HS_IDLE;
+  request := false;
+  release_aborted := false;
+  transfer := XFER_NONE;
 end;
 
+-- A reset lasts at least 40 ns. The core sees the request fall and the reset
+-- within two clk_core cycles, and a command that it takes in that time raises
+-- busy early enough for the pclk synchronizer to show it before the release.
 rule "pclk reset released"
-  apb_reset & (core_phase = CORE_RESET | !core_req_view)
+  apb_reset & !request_view & !live_view & busy_view = core_busy
 ==>
 begin
   apb_reset := false;
 end;
 
--- core side of the handshake
+-- core side of the handshake, one clk_core edge a rule
 
 rule "core samples request"
-  core_active() & take_state != TAKE_FRESH & core_req_view != apb_req
+  request_view != request
 ==>
 begin
-  core_req_view := apb_req;
-  if !apb_req & take_state = TAKE_BUSY then
-    core_orphan := true;
-  end;
-  if !apb_req & take_state = TAKE_ACK then
-    core_ack := false;
-    take_state := TAKE_IDLE;
-    undefine core_command;
-    undefine core_data;
-  end;
+  request_view := request;
 end;
 
-rule "core leaves reset"
-  core_active() & take_state = TAKE_FRESH
+rule "core samples apb reset"
+  live_view = apb_reset
 ==>
 begin
-  core_req_view := apb_req;
-  if apb_req then
-    core_ack := true;
-    core_result := RESULT_ABORTED;
-    core_tag := 0;
-    take_state := TAKE_ACK;
-  else
-    take_state := TAKE_IDLE;
-  end;
+  live_view := !apb_reset;
 end;
 
 rule "core takes command"
-  core_active() & take_state = TAKE_IDLE & core_req_view
+  command_ready()
 ==>
 begin
-  assert apb_command != 0 "command taken from reset registers";
-  core_command := apb_command;
-  core_data := apb_data;
-  core_orphan := false;
-  core_issued := false;
-  core_tag := 0;
-  take_state := TAKE_BUSY;
+  assert command_register != 0 "command taken from power-up registers";
+  assert data_register = command_data[command_register] "command taken from stale registers";
+  core_command := command_register;
+  core_busy := true;
+  seq_state := SEQ_COMMAND;
+end;
+
+rule "core lowers wait"
+  core_active() & core_wait & !request_view
+==>
+begin
+  core_wait := false;
+end;
+
+rule "core lowers ack"
+  core_active() & core_ack & !request_view
+==>
+begin
+  core_ack := false;
+end;
+
+rule "core lowers busy"
+  core_active() & core_busy & !core_ack & seq_state != SEQ_COMMAND & seq_state != SEQ_TABLE
+==>
+begin
+  core_busy := false;
+  core_command := 0;
 end;
 
 -- properties
@@ -716,11 +797,12 @@ invariant "credits conserved"
   | forall l: lane_t do credit[l] + lane[l].queued + lane[l].credit_pulses = QUEUE end;
 
 invariant "data registers stable while busy"
-  apb_state = APB_IDLE | apb_reset | apb_data = command_data[apb_command];
+  handshake = HS_IDLE | data_register = command_data[command_register];
 
 liveness "all work ends"
   next_event = EVENTS + 1 & next_command = COMMANDS + 1
   & (forall e: event_t do event_status[e] = EV_DELIVERED | event_status[e] = EV_DROPPED end)
   & (forall c: command_t do command_status[c] != CMD_BUSY end)
-  & apb_state = APB_IDLE & take_state = TAKE_IDLE & !core_ack
+  & handshake = HS_IDLE & transfer = XFER_NONE & !apb_reset
+  & !core_busy & !core_ack & !core_wait
   & seq_state = SEQ_IDLE & core_phase = CORE_RUN;

@@ -1,1 +1,2 @@
+# expect: core reset loses groups of a completed event
 s/^    & !lane_has_entry(l, lane\[l\].event)$/    \& true/

@@ -1,1 +1,2 @@
+# expect: lookup returned an old entry
 s/^      value := buffer\[hit(i)\].version;$/      value := lookup_read.version;/

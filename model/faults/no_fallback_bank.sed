@@ -1,1 +1,2 @@
+# expect: rewrite pipeline starved
 s/^    if choice\[k\] = BANKS then$/    if false then/

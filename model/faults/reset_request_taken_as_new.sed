@@ -1,1 +1,2 @@
-s/^  if apb_req then$/  if false then/
+# expect: command run after its end was reported
+s/^  return core_active() & seq_state = SEQ_IDLE & !core_wait & /  return core_active() \& seq_state = SEQ_IDLE \& /
