@@ -6,7 +6,7 @@ Sheffield-PIC is built as one top (``pic_top``) and eight copies of one
 hardened lane (``pic_lane``, instances ``u_lane0`` to ``u_lane7``) in ASAP7 at
 1.2 GHz. The sign-off command judges slack, electrical rules, the layout and
 the decks at each level. The targets of the specification that it does not
-measure are judged by five checks of the project's own in ``tests/``. Each
+measure are judged by five of the project's own checks in ``tests/``. Each
 one reads the layout, netlist and constraints that the flow and sign-off
 write, prints its figures, gives one ``FAIL`` line for each miss, and ends
 with ``NAME: PASS`` or ``NAME: FAIL``. The exit status is nonzero on a miss,

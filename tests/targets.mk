@@ -14,7 +14,7 @@ LEVEL_OUT := $(ROOT)/build/$(LEVEL)/out
 SIGNOFF_OUT = $(ROOT)/build/signoff/$(1)/parasitics
 
 # the latest layout of the level, and the extracted parasitics once it is final
-TARGET_DEF ?= $(firstword $(wildcard $(LEVEL_OUT)/final.def $(LEVEL_OUT)/cts.def $(LEVEL_OUT)/placed.def))
+TARGET_DEF ?= $(firstword $(wildcard $(LEVEL_OUT)/final.def $(LEVEL_OUT)/route.def $(LEVEL_OUT)/cts.def $(LEVEL_OUT)/placed.def))
 TARGET_SPEF = $(if $(filter %/final.def,$(TARGET_DEF)),$(call SIGNOFF_OUT,$(LEVEL))/$(1).spef)
 TARGET_ENV = LEVEL=$(LEVEL) DEF_FILE=$(TARGET_DEF)
 
