@@ -13,7 +13,8 @@ PNR_EXE := $(shell command -v laypnr)
 PNR_VERSION_CMD := laypnr --version
 PNR_CMD = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 CHECK_CMD = $(PNR_CMD)
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the stock flow runs its steps one at a time, also under make -j
+ORFS_MAKE = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk \
 	WORK_HOME=$(BUILD) \
 	OPENROAD_EXE=$(PNR_EXE) \
@@ -33,3 +34,5 @@ SIM_VERSION_CMD := poppy --version
 # equivalence
 EQ_EXE := eqcheck
 EQ_VERSION_CMD := eqcheck --version
+EQUIV_BUDGET_S := 1200
+EQUIV_CMD = env EQUIV_THREADS=$(THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tclsh $(ROOT)/tools/equiv.tcl

@@ -25,7 +25,9 @@ set_design_rules -same_polarity
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# the inner stages guide the equivalence checks of this and later netlists
+file delete -force $::env(SYNTH_STAGES)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 report_results > $reports/synth_results.txt
 report_estimate > $reports/synth_estimate.txt
