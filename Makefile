@@ -11,31 +11,40 @@ export FLOW_HOME
 
 include $(ROOT)/tools/flow.mk
 
-.PHONY: all synth floorplan place cts route final sweep-pipelines model check-floorplan image clean
+.PHONY: all synth floorplan place cts route final sweep-pipelines model check-floorplan image clean \
+	check-layout early equiv ci ci-signoff signoff
 all: place
 
 # The stock flow's settings for this level, read again only when the
 # configuration, the command line or the list of source files changes.
 ORFS_NAMES := RESULTS_DIR REPORTS_DIR LOG_DIR VERILOG_FILES SDC_FILE \
 	WC_LIB_FILES BC_LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS \
-	SYNTH_DONT_USE SET_RC_TCL FLOORPLAN_SCRIPTS PLACE_SCRIPTS LATE_SCRIPTS
-ORFS_KEY := $(shell cat $(CONFIG) $(ROOT)/tools/flow.mk | sha256sum | cut -c1-12)-$(shell echo '$(MAKEOVERRIDES) \
+	SYNTH_DONT_USE SET_RC_TCL FLOORPLAN_SCRIPTS PLACE_SCRIPTS LATE_SCRIPTS SCAN_ENABLE SCAN_OUT
+ORFS_KEY := $(shell cat $(CONFIG) $(ROOT)/tools/flow.mk $(ROOT)/Makefile | sha256sum | cut -c1-12)-$(shell echo '$(MAKEOVERRIDES) \
 	$(wildcard $(or $(RTL_DIR),$(ROOT)/rtl)/*)' | sha256sum | cut -c1-12)
 ORFS_VARS := $(BUILD)/settings/orfs-$(ORFS_KEY).mk
 ORFS_RESULTS = $(ORFS_RESULTS_DIR)
 
+# several make runs of one level may start at once, so each writes its own part
 $(ORFS_VARS):
 	@mkdir -p $(dir $@)
 	@$(ORFS_MAKE) $(addprefix print-,$(ORFS_NAMES)) \
-		| sed -n 's/^\([A-Z_]*\): \(.*\)$$/ORFS_\1 := \2/p' > $@.part
-	@mv $@.part $@
+		| sed -n 's/^\([A-Z_]*\): \(.*\)$$/ORFS_\1 := \2/p' > $@.$$$$ && mv $@.$$$$ $@
 
 include $(ORFS_VARS)
 
 SYNTH_CELL_LIBS = $(filter-out $(ORFS_ADDITIONAL_LIBS),$(ORFS_WC_LIB_FILES))
-SYNTH_INPUTS = $(ORFS_VERILOG_FILES) $(ORFS_SDC_FILE) $(CONFIG) \
+
+# Every library and abstract that a stage reads is one of its inputs, so that
+# a new view of the lane reruns the top.
+VIEW_INPUTS = $(ORFS_WC_LIB_FILES) $(ORFS_BC_LIB_FILES) $(ORFS_TECH_LEF) $(ORFS_SC_LEF) \
+	$(ORFS_ADDITIONAL_LEFS)
+SYNTH_INPUTS = $(ORFS_VERILOG_FILES) $(ORFS_SDC_FILE) $(CONFIG) $(VIEW_INPUTS) \
 	$(ROOT)/tools/flow.mk $(ROOT)/tools/synth.tcl
-LAYOUT_INPUTS = $(ORFS_SDC_FILE) $(CONFIG) $(ROOT)/tools/flow.mk
+LAYOUT_INPUTS = $(ORFS_SDC_FILE) $(CONFIG) $(VIEW_INPUTS) $(ROOT)/tools/flow.mk
+
+# variables given on the command line, LEVEL aside, count as inputs too
+STAMP_WORDS = $(sort $(filter-out LEVEL=%,$(MAKEOVERRIDES)))
 
 # Stages after each stage, with their outputs. They are stale once the stage
 # gives another database, so that nothing reads a database of an older layout.
@@ -52,6 +61,7 @@ ORFS_CLEAN_final := clean_finish
 EXPORTS_floorplan := floorplan.def
 EXPORTS_place := placed.def
 EXPORTS_cts := cts.def
+EXPORTS_route := route.def
 EXPORTS_final := final.def final.v final.gds
 
 # A stage runs again only when the content of its inputs, or of the database
@@ -59,7 +69,11 @@ EXPORTS_final := final.def final.v final.gds
 # Arguments: stage, input files, upstream stage, output files.
 define staged
 	@mkdir -p $(STAMPS)
-	@key=$$(cat $(2) $(if $(3),$(STAMPS)/$(3).out) | sha256sum | cut -d' ' -f1); \
+	@for input in $(2); do \
+		[ -r $$input ] || { echo "$(LEVEL) $(1): $$input is missing"; exit 1; }; \
+	done; \
+	key=$$( (cat $(2) $(if $(3),$(STAMPS)/$(3).out); echo '$(sort $(2)) $(STAMP_WORDS)') \
+		| sha256sum | cut -d' ' -f1); \
 	if [ -s $(STAMPS)/$(1).out ] && [ "$$key" = "$$(cat $(STAMPS)/$(1).in 2>/dev/null)" ]; then \
 		echo "$(LEVEL) $(1): inputs unchanged"; \
 	else \
@@ -106,6 +120,7 @@ run-synth:
 	SYNTH_LEFS="$(ORFS_TECH_LEF) $(ORFS_SC_LEF) $(ORFS_ADDITIONAL_LEFS)" \
 	SYNTH_DONT_USE="$(ORFS_SYNTH_DONT_USE)" \
 	SYNTH_NETLIST=$(OUT)/synth.v \
+	SYNTH_STAGES=$(BUILD)/stages \
 	SYNTH_REPORTS=$(BUILD)/reports \
 	$(TIME) $(SYNTH_CMD) > $(BUILD)/logs/synth.log 2>&1 || (tail -20 $(BUILD)/logs/synth.log; false)
 	@tail -1 $(BUILD)/logs/synth.log
@@ -145,6 +160,8 @@ route: cts
 run-route:
 	$(ORFS_MAKE) $(ORFS_KEEP_NETLIST) clean_route
 	$(ORFS_MAKE) $(ORFS_KEEP_NETLIST) route
+	$(call export_def,5_route.odb,route.def)
+	$(call report_timing,route,5_route.odb,5_route.sdc,placement)
 
 final: route
 	$(call staged,final,$(LAYOUT_INPUTS) $(ORFS_LATE_SCRIPTS),route,$(ORFS_RESULTS)/6_final.odb)
@@ -155,6 +172,7 @@ run-final:
 	$(call export_def,6_final.odb,final.def)
 	cp $(ORFS_RESULTS)/6_final.v $(OUT)/final.v
 	cp $(ORFS_RESULTS)/6_final.gds $(OUT)/final.gds
+	$(call report_timing,final,6_final.odb,6_final.sdc,placement)
 
 # synthesis at each count of rewrite pipelines, on a copy of the RTL in
 # which only the package is edited
@@ -175,6 +193,56 @@ check-floorplan:
 	$(CHECK_ENV) STAGE=floorplan DEF_FILE=$(OUT)/floorplan.def $(CHECK_CMD) $(ROOT)/tests/check_floorplan.tcl
 	$(CHECK_ENV) STAGE=placed DEF_FILE=$(OUT)/placed.def $(CHECK_CMD) $(ROOT)/tests/check_floorplan.tcl
 
+# the latest layout of this level, and the stage that wrote it
+DEF_STAGES := floorplan.def:floorplan placed.def:place cts.def:cts route.def:route final.def:final
+LATEST_DEF = $(lastword $(wildcard $(addprefix $(OUT)/,$(foreach pair,$(DEF_STAGES),$(firstword $(subst :, ,$(pair)))))))
+LATEST_STAGE = $(lastword $(subst :, ,$(filter $(notdir $(LATEST_DEF)):%,$(DEF_STAGES))))
+LATEST_DB = $(lastword $(wildcard $(addprefix $(ORFS_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+
+# macros, supplies, routing and slack of the latest layout
+check-layout:
+	@test -n "$(LATEST_DEF)" || (echo "check-layout: $(LEVEL) has no layout in $(OUT)"; false)
+	LEVEL=$(LEVEL) STAGE=$(LATEST_STAGE) DEF_FILE=$(LATEST_DEF) \
+	LEF_FILES="$(ORFS_TECH_LEF) $(ORFS_SC_LEF) $(ORFS_ADDITIONAL_LEFS)" \
+	TIMING_REPORT=$(BUILD)/reports/$(LATEST_STAGE)_timing.txt \
+	DRC_REPORT=$(ORFS_REPORTS_DIR)/5_route_drc.rpt PENDING=$(ROOT)/signoff/pending \
+	$(CHECK_CMD) $(ROOT)/tests/check_layout.tcl
+
+# Sign-off's verdict: exit 0 and a last line of PASS, OPEN or PARTIAL.
+# Arguments: configuration, output folder, further options.
+define signoff_run
+	@mkdir -p $(dir $(2))
+	@status=0; signoff run $(1) --out $(2) $(3) > $(2).log 2>&1 || status=$$?; \
+	cat $(2).log; \
+	[ $$status -eq 0 ] && tail -1 $(2).log | grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\) '
+endef
+
+# constraints and taps on the latest layout, or on the netlist before one
+EARLY_OUT ?= $(ROOT)/build/signoff/$(LEVEL).early
+EARLY_JOBS ?= 4
+early:
+	$(call signoff_run,signoff/$(LEVEL).toml,$(EARLY_OUT),--early $(or $(LATEST_DEF),$(OUT)/synth.v) -j $(EARLY_JOBS))
+
+# Equivalence of the latest netlist with the RTL. The clocks come from the
+# design file that the level's sign-off configuration names. Scan is held
+# off and its outputs, which the RTL ties low, are left out.
+DESIGN_FILE = $(ROOT)/$(shell sed -n 's/^design *= *"\(.*\)"/\1/p' $(ROOT)/signoff/$(LEVEL).toml)
+DESIGN_CLOCKS = $(shell python3 -c 'import json, sys; print(*(clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_FILE))
+EQUIV_WORK := $(BUILD)/equiv
+EQUIV_NETLIST = $(or $(wildcard $(OUT)/final.v),$(EQUIV_WORK)/$(basename $(notdir $(LATEST_DB))).v)
+
+equiv:
+	@test -n "$(LATEST_DB)$(wildcard $(OUT)/final.v)" || (echo "equiv: $(LEVEL) has no layout"; false)
+	@test -n "$(DESIGN_CLOCKS)" || (echo "equiv: no clocks in $(DESIGN_FILE)"; false)
+	@mkdir -p $(EQUIV_WORK) $(BUILD)/logs
+	$(if $(wildcard $(OUT)/final.v),,ODB_FILE=$(LATEST_DB) NETLIST_FILE=$(EQUIV_NETLIST) \
+		$(PNR_CMD) $(ROOT)/flow/common/write_netlist.tcl > $(BUILD)/logs/equiv_netlist.log 2>&1)
+	EQUIV_TOP=$(LEVEL) EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_STAGES=$(BUILD)/stages \
+	EQUIV_WORK=$(EQUIV_WORK)/run EQUIV_CLOCKS="$(DESIGN_CLOCKS)" \
+	EQUIV_RTL="$(ORFS_VERILOG_FILES)" EQUIV_LIBS="$(ORFS_WC_LIB_FILES)" \
+	EQUIV_REMOVE_PORTS="$(ORFS_SCAN_OUT)" EQUIV_HOLD="$(ORFS_SCAN_ENABLE)=0" \
+	$(TIME) $(EQUIV_CMD)
+
 image:
 	@mkdir -p $(ROOT)/doc/images
 	DEF_FILE=$(OUT)/placed.def IMAGE=$(ROOT)/doc/images/$(LEVEL)_placed.png \
@@ -183,6 +251,100 @@ image:
 
 model:
 	$(MAKE) -C $(ROOT)/model
+
+# Continuous integration. The lane is laid out, its views made and the top
+# laid out after them, while sign-off judges the sources beside them. Every
+# part runs to the end and leaves its log and result in build/ci, and ci
+# fails after the summary when any part failed. Until a level routes, the
+# flow stops at the stage named below.
+CI_OUT := $(ROOT)/build/ci
+CI_STAGE_pic_lane := cts
+CI_STAGE_pic_top := cts
+CI_CHECKS_pic_top := lock,design,bench,coverage,mutants
+CI_CHECKS_pic_lane := lock,design,bench
+CI_SIGNOFF_JOBS := 4
+CI_LEVELS := pic_lane pic_top
+CI_PARTS := $(foreach level,$(CI_LEVELS),signoff-$(level) flow-$(level)) views \
+	$(foreach level,$(CI_LEVELS),floorplan-$(level) layout-$(level) early-$(level) equiv-$(level))
+CI_RESULT = $(CI_OUT)/results/$(1)
+
+ci:
+	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)/results $(CI_OUT)/logs
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 5 $(foreach part,$(CI_PARTS),$(call CI_RESULT,$(part))); \
+	echo; echo "ci: $$(( $$(date +%s) - start )) s"; \
+	failed=0; passed=0; \
+	for part in $(CI_PARTS); do \
+		if grep -q ' PASS ' $(CI_OUT)/results/$$part 2>/dev/null; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); \
+			echo "--- $$part, last lines of $(CI_OUT)/logs/$$part.log"; \
+			tail -15 $(CI_OUT)/logs/$$part.log 2>/dev/null; \
+		fi; \
+	done; \
+	echo; cat $(foreach part,$(CI_PARTS),$(call CI_RESULT,$(part))) 2>/dev/null; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Arguments: part, command. The recipe never fails, so that the parts after
+# it still run; a part whose input is missing fails on its own.
+define ci_part
+	@start=$$(date +%s); \
+	if ( $(2) ) > $(CI_OUT)/logs/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+	printf '%-20s %s %5d s\n' $(1) $$result $$(( $$(date +%s) - start )) | tee $@
+endef
+
+ci-signoff:
+	$(call signoff_run,signoff/$(LEVEL).toml,$(CI_OUT)/signoff/$(LEVEL),--only $(CI_CHECKS_$(LEVEL)) -j $(CI_SIGNOFF_JOBS))
+
+$(call CI_RESULT,signoff-%):
+	$(call ci_part,signoff-$*,$(MAKE) --no-print-directory ci-signoff LEVEL=$*)
+
+$(call CI_RESULT,flow-pic_lane):
+	$(call ci_part,flow-pic_lane,$(MAKE) --no-print-directory $(CI_STAGE_pic_lane) LEVEL=pic_lane)
+
+$(call CI_RESULT,views): $(call CI_RESULT,flow-pic_lane)
+	$(call ci_part,views,$(MAKE) --no-print-directory views LEVEL=pic_lane)
+
+$(call CI_RESULT,flow-pic_top): $(call CI_RESULT,views)
+	$(call ci_part,flow-pic_top,$(MAKE) --no-print-directory $(CI_STAGE_pic_top) LEVEL=pic_top)
+
+# the lane's checks wait for its views, which the top's layout waits for
+$(foreach level,$(CI_LEVELS),$(foreach check,floorplan layout early equiv,$(call CI_RESULT,$(check)-$(level)))): \
+	$(call CI_RESULT,views)
+$(foreach check,floorplan layout early equiv,$(call CI_RESULT,$(check)-pic_top)): $(call CI_RESULT,flow-pic_top)
+
+$(call CI_RESULT,floorplan-%):
+	$(call ci_part,floorplan-$*,$(MAKE) --no-print-directory check-floorplan LEVEL=$*)
+
+$(call CI_RESULT,layout-%):
+	$(call ci_part,layout-$*,$(MAKE) --no-print-directory check-layout LEVEL=$*)
+
+$(call CI_RESULT,early-%):
+	$(call ci_part,early-$*,$(MAKE) --no-print-directory early LEVEL=$* EARLY_OUT=$(CI_OUT)/early/$*)
+
+$(call CI_RESULT,equiv-%):
+	$(call ci_part,equiv-$*,$(MAKE) --no-print-directory equiv LEVEL=$*)
+
+# Sign-off of every level from its sources to GDS: the lane, its views, the
+# top, then one whole sign-off run at a time and the project's own checks of
+# the targets that sign-off does not measure. Every step runs, and the first
+# failure is reported at the end.
+TARGET_CHECKS := $(wildcard $(ROOT)/tests/targets.mk)
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory final LEVEL=pic_lane && \
+	$(MAKE) --no-print-directory views LEVEL=pic_lane && \
+	$(MAKE) --no-print-directory final LEVEL=pic_top || status=1; \
+	for level in $(CI_LEVELS); do \
+		signoff run signoff/$$level.toml || status=1; \
+	done; \
+	$(if $(TARGET_CHECKS),for level in $(CI_LEVELS); do \
+		$(MAKE) --no-print-directory -f $(TARGET_CHECKS) targets LEVEL=$$level || status=1; \
+	done;) \
+	exit $$status
 
 ifeq ($(LEVEL),pic_lane)
 include $(ROOT)/flow/views/views.mk
