@@ -135,8 +135,11 @@ module pic_apb
   // The response is decided in the setup and wait cycles and driven from registers in the access
   // cycle, because the 5 ns input and output budgets leave no time for a path from paddr to prdata.
   // Busy and an open command rise only by this side's own accepted command, so the decision holds.
+  // The core's wait level can move between the two edges, so a COMMAND write is stored or
+  // refused by the level that its pslverr was decided on.
   logic respond;
   logic command_allowed;
+  logic command_wait;
   logic data_allowed;
 
   assign respond = psel & ~(penable & pready);
@@ -146,16 +149,19 @@ module pic_apb
       prdata <= '0;
       pslverr <= 1'b0;
       command_allowed <= 1'b0;
+      command_wait <= 1'b0;
       data_allowed <= 1'b0;
     end else if (respond) begin
       prdata <= pwrite ? '0 : read_value;
       pslverr <= ~selected | (pwrite & write_refused);
       command_allowed <= pwrite & select_command & ~busy;
+      command_wait <= core_wait_sync;
       data_allowed <= pwrite & select_data & ~command_open;
     end else begin
       prdata <= '0;
       pslverr <= 1'b0;
       command_allowed <= 1'b0;
+      command_wait <= 1'b0;
       data_allowed <= 1'b0;
     end
   end
@@ -196,7 +202,7 @@ module pic_apb
 
   // command is not reset, because the core may be copying it when an apb reset arrives
   always_ff @(posedge clk) begin
-    if (command_accept && !core_wait_sync) begin
+    if (command_accept && !command_wait) begin
       command_register <= pwdata;
     end
   end
@@ -217,8 +223,8 @@ module pic_apb
           if (command_accept) begin
             status_done <= 1'b0;
             status_aborted <= 1'b0;
-            status_error <= core_wait_sync | new_invalid;
-            if (!core_wait_sync && !new_invalid) begin
+            status_error <= command_wait | new_invalid;
+            if (!command_wait && !new_invalid) begin
               state <= HS_PENDING;
             end
           end
