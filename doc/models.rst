@@ -166,12 +166,12 @@ out):
 Results
 -------
 
-The lane model passes. The message model stops on the first of two pslverr
-faults of the RTL (section Open faults of the RTL). With its two pslverr
-checks removed, every other property of the message model holds over the full
-state space, so the RTL's crossing runs no command twice, none from stale
-registers, ends every cut-off command aborted, and does not deadlock, under
-the two timing facts. The runs used four threads.
+Both models pass. The message model first stopped on two pslverr faults of
+the RTL (section Faults found in the RTL). pic_apb now stores or refuses a
+COMMAND write by the wait level that its pslverr was decided on, and the
+message model then holds over its full state space: the RTL's crossing runs no
+command twice, none from stale registers, ends every cut-off command aborted,
+and does not deadlock, under the two timing facts. The runs used four threads.
 
 .. list-table::
    :header-rows: 1
@@ -182,17 +182,17 @@ the two timing facts. The runs used four threads.
      - rules fired
      - time
      - result
-   * - messages
+   * - messages, before the pslverr fix
      - 1 lane, 1 event of up to 2 slices, queue depth 2, write buffer 2, event FIFO 1, completion FIFO 1, 2 commands, 1 reset per domain
      - 2,566
      - 6,199
      - under 1 s
      - error: COMMAND write completed without pslverr was not stored
-   * - messages, pslverr checks removed
+   * - messages, after the pslverr fix
      - as above
-     - 13,606,375
-     - 69,703,606
-     - 198 s
+     - 16,154,037
+     - 82,666,110
+     - 242 s
      - no error
    * - lane
      - 2 banks, 4 groups, 2 pipelines, write buffer 2, pipeline depth 4, 2 events, 1 table write, 1 core reset, lookup run at most 2
@@ -203,17 +203,16 @@ the two timing facts. The runs used four threads.
 
 The message model with two events and an event FIFO of two was stopped at the
 five minute limit after more than 62 million states, so it runs with one
-event. The pslverr checks were removed by a sed edit of a copy under
-``build/model/``, which is not part of ``make model``.
+event. The message model's 242 s was measured on a loaded machine and is
+close to the five minute limit.
 
-``make model`` therefore fails at the message model until the RTL is fixed.
-Each kept fault must stop its verifier with the message named in its edit.
-The two lane faults do. The three message faults are masked by the pslverr
-fault in ``make model``, and on the copy without the pslverr checks each stops
-with its own message in under a second: "core reset loses groups of a
-completed event", "core reset loses a table write reported done" and, for a
-core that takes a request while wait is high, "command run after its end was
-reported".
+Each kept fault must stop its verifier with the message named in its edit,
+and all six do: "core reset loses groups of a completed event", "core reset
+loses a table write reported done", "command run after its end was reported"
+(a core that takes a request while wait is high), "COMMAND write completed
+without pslverr was not stored" (the pslverr fault below, storing by the wait
+level of the access cycle), "rewrite pipeline starved" and "lookup returned an
+old entry". A whole ``make model`` took 6 minutes 25 seconds.
 
 What the models leave out
 -------------------------
@@ -304,8 +303,8 @@ result. Testbench: +test=reset_apb, presetn in the pclk cycle after a
 COMMAND write, then a COMMAND write as soon as the reset ends, which must be
 refused while busy reads 1.
 
-Open faults of the RTL
-----------------------
+Faults found in the RTL
+-----------------------
 
 pic_apb decides pslverr for a COMMAND write in the setup cycle from the
 synchronized wait level, but stores the command and opens it at the end of
@@ -328,4 +327,6 @@ level falls in the pclk cycle between the setup and access edges of a COMMAND
 write, and assert rst_core_n so that it rises there, in each case checking
 that pslverr = 1 goes with STATUS.error alone and an unchanged COMMAND, and
 pslverr = 0 with a started command. Deciding the command's acceptance in the
-setup cycle from the same wait level, as pslverr is, removes both.
+setup cycle from the same wait level, as pslverr is, removes both, and pic_apb
+now does so. The old behaviour is kept as the fault
+``command_stored_on_access_wait``, which the message model catches.

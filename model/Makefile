@@ -11,7 +11,7 @@ MODELS = messages lane
 
 # each fault is a sed edit of one model, which that model must catch with the
 # message named on the edit's "# expect:" line
-FAULTS_messages = lane_done_without_drain reset_request_taken_as_new table_done_before_write
+FAULTS_messages = lane_done_without_drain reset_request_taken_as_new table_done_before_write command_stored_on_access_wait
 FAULTS_lane = no_fallback_bank lookup_without_forwarding
 
 .PHONY: all check faults clean

@@ -89,6 +89,7 @@ var
   transfer_command: boolean;
   transfer_error: boolean;
   transfer_allowed: boolean;
+  transfer_wait: boolean;
 
   -- core side of the handshake
   core_wait: boolean;
@@ -230,6 +231,7 @@ begin
   transfer_command := false;
   transfer_error := false;
   transfer_allowed := false;
+  transfer_wait := false;
 
   core_wait := false;
   core_busy := false;
@@ -575,9 +577,11 @@ begin
   if command then
     transfer_error := busy | wait_view;
     transfer_allowed := !busy;
+    transfer_wait := wait_view;
   else
     transfer_error := handshake != HS_IDLE;
     transfer_allowed := handshake = HS_IDLE;
+    transfer_wait := false;
   end;
   transfer := XFER_ACCESS;
 end;
@@ -604,7 +608,7 @@ var stored: boolean;
 begin
   c := next_command;
   next_command := next_command + 1;
-  stored := transfer_allowed & !wait_view;
+  stored := transfer_allowed & !transfer_wait;
   if transfer_error & stored then
     error "COMMAND write refused with pslverr started a command";
   end;
