@@ -262,7 +262,8 @@ CI_STAGE_pic_lane := cts
 CI_STAGE_pic_top := cts
 CI_CHECKS_pic_top := lock,design,bench,coverage,mutants
 CI_CHECKS_pic_lane := lock,design,bench
-CI_SIGNOFF_JOBS := 4
+CI_JOBS_pic_top := 8
+CI_JOBS_pic_lane := 3
 CI_LEVELS := pic_lane pic_top
 CI_PARTS := $(foreach level,$(CI_LEVELS),signoff-$(level) flow-$(level)) views \
 	$(foreach level,$(CI_LEVELS),floorplan-$(level) layout-$(level) early-$(level) equiv-$(level))
@@ -296,7 +297,7 @@ define ci_part
 endef
 
 ci-signoff:
-	$(call signoff_run,signoff/$(LEVEL).toml,$(CI_OUT)/signoff/$(LEVEL),--only $(CI_CHECKS_$(LEVEL)) -j $(CI_SIGNOFF_JOBS))
+	$(call signoff_run,signoff/$(LEVEL).toml,$(CI_OUT)/signoff/$(LEVEL),--only $(CI_CHECKS_$(LEVEL)) -j $(CI_JOBS_$(LEVEL)))
 
 $(call CI_RESULT,signoff-%):
 	$(call ci_part,signoff-$*,$(MAKE) --no-print-directory ci-signoff LEVEL=$*)
