@@ -328,21 +328,26 @@ $(call CI_RESULT,early-%):
 $(call CI_RESULT,equiv-%):
 	$(call ci_part,equiv-$*,$(MAKE) --no-print-directory equiv LEVEL=$*)
 
-# Sign-off of every level from its sources to GDS: the lane, its views, the
-# top, then one whole sign-off run at a time and the project's own checks of
-# the targets that sign-off does not measure. Every step runs, and the first
-# failure is reported at the end.
+# Sign-off of every level from its sources to GDS: the lane, its views and
+# the top, then one whole sign-off run at a time and the project's own checks
+# of the targets that sign-off does not measure. A level whose build failed
+# is not judged, since its layout would be missing or older than its sources.
 TARGET_CHECKS := $(wildcard $(ROOT)/tests/targets.mk)
 
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory final LEVEL=pic_lane && \
-	$(MAKE) --no-print-directory views LEVEL=pic_lane && \
-	$(MAKE) --no-print-directory final LEVEL=pic_top || status=1; \
+	@status=0; built=""; \
+	if $(MAKE) --no-print-directory final LEVEL=pic_lane && \
+		$(MAKE) --no-print-directory views LEVEL=pic_lane; then \
+		built=pic_lane; \
+		$(MAKE) --no-print-directory final LEVEL=pic_top && built="$$built pic_top"; \
+	fi; \
 	for level in $(CI_LEVELS); do \
-		signoff run signoff/$$level.toml || status=1; \
+		case " $$built " in \
+		*" $$level "*) signoff run signoff/$$level.toml || status=1 ;; \
+		*) echo "signoff: $$level was not built, so it is not judged"; status=1 ;; \
+		esac; \
 	done; \
-	$(if $(TARGET_CHECKS),for level in $(CI_LEVELS); do \
+	$(if $(TARGET_CHECKS),for level in $$built; do \
 		$(MAKE) --no-print-directory -f $(TARGET_CHECKS) targets LEVEL=$$level || status=1; \
 	done;) \
 	exit $$status
