@@ -21,8 +21,14 @@ proc macro {cell} {
   regexp {^(fakeram|pic_lane)} [get_property $cell ref_name]
 }
 
+# A clock pin that the clock never reaches has no arrival, which is a miss.
 proc arrival {pin} {
-  get_property $pin arrival_max_rise
+  set time [get_property $pin arrival_max_rise]
+  if {![string is double -strict $time] || abs($time) > 1e6} {
+    miss "no clock arrives at [get_full_name $pin]"
+    return 0.0
+  }
+  return $time
 }
 
 # register clock pins of one clock, macros and clock gates aside

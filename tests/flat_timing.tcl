@@ -113,6 +113,10 @@ proc spread {pins} {
   set earliest {1e9 {}}
   foreach pin $pins {
     set time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $time] || abs($time) > 1e6} {
+      miss "no clock arrives at [get_full_name $pin]"
+      continue
+    }
     if {$time > [lindex $latest 0]} {
       set latest [list $time [get_full_name $pin]]
     }
