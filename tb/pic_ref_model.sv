@@ -1,5 +1,8 @@
 package pic_ref_model_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import pic_pkg::*;
 
   // one stored value of a group as lookups and reads can see it

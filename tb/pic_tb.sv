@@ -1,5 +1,8 @@
 module pic_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import pic_pkg::*;
   import pic_ref_model_pkg::*;
   import pic_tb_pkg::*;
@@ -150,11 +153,17 @@ module pic_tb;
 
   initial begin
     clk_fab = 1'b0;
+    #0.357ns;
+    // delays that round to nothing in a simulator given no time precision would toggle the clocks at time 0
+    if ($realtime == 0.0) begin
+      $display("BENCH FAIL the bench's clock delays round to zero, check the time precision");
+      $finish;
+    end
     forever begin
-      #0.357ns;
       clk_fab = 1'b1;
       #0.3572ns;
       clk_fab = 1'b0;
+      #0.357ns;
     end
   end
 

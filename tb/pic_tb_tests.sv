@@ -1,5 +1,8 @@
 package pic_tb_tests_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import pic_pkg::*;
   import pic_ref_model_pkg::*;
   import pic_tb_pkg::*;
