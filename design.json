@@ -97,7 +97,8 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_evt",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",

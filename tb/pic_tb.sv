@@ -202,7 +202,7 @@ module pic_tb;
     if (random_below(100) >= lookup_rate[port]) begin
       return -1;
     end
-    if (core_cycle % 32 < lookup_gap[port]) begin
+    if (core_cycle % lookup_period[port] < lookup_gap[port]) begin
       return -1;
     end
     case (lookup_mode[port])
@@ -215,6 +215,10 @@ module pic_tb;
       end
       MODE_BANK: begin
         index = 4 * random_below(256) + lookup_bank[port];
+      end
+      // the bank that pipeline k claims first in cycle t is (k + t) mod 4, with the lane's phase unknown
+      MODE_CLAIM: begin
+        index = 4 * random_below(256) + int'((lookup_bank[port] + core_cycle) % 4);
       end
       default: begin
         if (lookup_list[port].size() == 0) begin
@@ -301,9 +305,12 @@ module pic_tb;
                            group));
           end
         end
-        if (group == watch_group && model.returned_floor[group] == model.latest_version(group)
-            && lookup_rsp_flags[port][FLAG_FORWARDED] === 1'b1) begin
-          watch_forwarded++;
+        if (group == watch_group && model.returned_floor[group] == model.latest_version(group)) begin
+          if (lookup_rsp_flags[port][FLAG_FORWARDED] === 1'b1) begin
+            watch_forwarded++;
+          end else begin
+            watch_direct++;
+          end
         end
         model.count_lookup(port, lookup_rsp_flags[port]);
       end
@@ -636,7 +643,8 @@ module pic_tb;
           table_write_active = 1'b0;
           quiet_after = core_cycle + 16;
         end
-        KIND_RELEASE: begin
+        // a COMMAND write with rst_core_n rising or falling in its access phase
+        KIND_RELEASE, KIND_RESET: begin
           @(negedge pclk);
           psel = 1'b1;
           penable = 1'b0;
@@ -647,8 +655,13 @@ module pic_tb;
           @(negedge pclk);
           penable = 1'b1;
           #2ns;
-          core_reset_n = 1'b1;
-          core_rise_evt_edge = evt_edge_count;
+          if (request.kind == KIND_RELEASE) begin
+            core_reset_n = 1'b1;
+            core_rise_evt_edge = evt_edge_count;
+          end else begin
+            core_reset_fall();
+            table_write_active = request.command[2];
+          end
           #2.9ns;
           request.data = {31'h0, pready};
           request.error = pslverr;

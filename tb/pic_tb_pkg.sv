@@ -25,11 +25,15 @@ package pic_tb_pkg;
   // cycles from the release of the first reset to the first check of the outputs
   localparam int RELEASE_SETTLE = 40;
 
+  // the shortest core reset that the interface allows, four pclk periods
+  localparam int RESET_CYCLES = 49;
+
   localparam int MODE_IDLE = 0;
   localparam int MODE_RANDOM = 1;
   localparam int MODE_SWEEP = 2;
   localparam int MODE_BANK = 3;
   localparam int MODE_LIST = 4;
+  localparam int MODE_CLAIM = 5;
 
   // requests to the process that runs every APB transfer and table command
   localparam int KIND_ACCESS = 0;
@@ -38,6 +42,7 @@ package pic_tb_pkg;
   localparam int KIND_WAIT = 3;
   localparam int KIND_READ = 4;
   localparam int KIND_RELEASE = 5;
+  localparam int KIND_RESET = 6;
 
   typedef struct packed {
     logic [2:0]   kind;
@@ -87,11 +92,13 @@ package pic_tb_pkg;
   int           lookup_bank [8];
   int           lookup_next [8];
   int           lookup_gap [8];
+  int           lookup_period [8];
   longint       lookup_responses;
   longint       lookup_forwarded;
   longint       lookup_lost;
   int           watch_group;
   int           watch_forwarded;
+  int           watch_direct;
 
   logic [31:0]  event_queue [$];
   longint       accept_cycle [int];
@@ -174,6 +181,19 @@ package pic_tb_pkg;
   logic [551:0] desc_marker_seen;
   longint       desc_marker_in;
   longint       desc_marker_out;
+
+  // rst_core_n falls, with the windows that the port monitors check from here
+  function automatic void core_reset_fall();
+    core_reset_n = 1'b0;
+    core_reset_active = 1'b1;
+    core_fall_cycle = core_cycle;
+    core_fall_evt_edge = evt_edge_count;
+    ready_low_cycle = -1;
+    ready_high_cycle = -1;
+    foreach (model.outstanding[n]) begin
+      model.outstanding[n].maybe_dropped = 1'b1;
+    end
+  endfunction
 
   function automatic logic [31:0] command_word(input int table_number, input bit write, input bit raw,
                                                input int index);

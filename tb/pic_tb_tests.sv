@@ -219,11 +219,11 @@ package pic_tb_tests_pkg;
       wait (evt_edge_count >= target);
     endtask
 
-    // a COMMAND write whose access phase ends at the first pclk edge after the core reset is released
-    task release_core_in_access(input logic [31:0] command, output logic ready, output logic error);
+    // a COMMAND write in whose access phase rst_core_n rises (KIND_RELEASE) or falls (KIND_RESET)
+    task core_edge_in_access(input int kind, input logic [31:0] command, output logic ready, output logic error);
       apb_request_t request;
       request = '0;
-      request.kind = KIND_RELEASE;
+      request.kind = kind[2:0];
       request.command = command;
       apb_run(request, request);
       ready = request.data[0];
@@ -348,6 +348,7 @@ package pic_tb_tests_pkg;
         lookup_bank[p] = 0;
         lookup_next[p] = 0;
         lookup_gap[p] = 0;
+        lookup_period[p] = 32;
       end
       desc_random = 1'b1;
       desc_value = '0;
@@ -1313,23 +1314,19 @@ package pic_tb_tests_pkg;
     task core_reset_pulse(input int cycles);
       wait_core(1);
       #0.2ns;
-      core_reset_n = 1'b0;
-      core_reset_active = 1'b1;
-      core_fall_cycle = core_cycle;
-      core_fall_evt_edge = evt_edge_count;
-      ready_low_cycle = -1;
-      ready_high_cycle = -1;
-      foreach (model.outstanding[n]) begin
-        model.outstanding[n].maybe_dropped = 1'b1;
-      end
+      core_reset_fall();
       wait_core(cycles);
       #0.3ns;
+      core_reset_release();
+      wait (!core_reset_active);
+      wait_pclk(3);
+    endtask
+
+    task core_reset_release();
       core_reset_n = 1'b1;
       core_rise_evt_edge = evt_edge_count;
       model.clear_counters();
       drop_lost_events();
-      wait (!core_reset_active);
-      wait_pclk(3);
     endtask
 
     // work that was reported finished just before a core reset is still there after it
@@ -1367,6 +1364,7 @@ package pic_tb_tests_pkg;
       lookup_groups('{group});
 
       // a table write held in the write buffer, reset in the cycle after STATUS shows done
+      note("model counterexample 'table write done before its SRAM write': a held group write, then a core reset");
       held_write(group + 16, encode(random_group(900, 1)), 1'b0, 300);
       core_reset_pulse(60);
       group_read(group + 16);
@@ -1410,15 +1408,7 @@ package pic_tb_tests_pkg;
 
       wait_core(1);
       #0.2ns;
-      core_reset_n = 1'b0;
-      core_reset_active = 1'b1;
-      core_fall_cycle = core_cycle;
-      core_fall_evt_edge = evt_edge_count;
-      ready_low_cycle = -1;
-      ready_high_cycle = -1;
-      foreach (model.outstanding[n]) begin
-        model.outstanding[n].maybe_dropped = 1'b1;
-      end
+      core_reset_fall();
       hold_events_block31();
       #60ns;
       apb_read(REG_STATUS, status);
@@ -1436,7 +1426,7 @@ package pic_tb_tests_pkg;
       end
 
       // release just before an access phase ends, so that the access ends at the first pclk edge after it
-      release_core_in_access(command_word(TABLE_GROUP, 1'b0, 1'b0, 3), ready, error);
+      core_edge_in_access(KIND_RELEASE, command_word(TABLE_GROUP, 1'b0, 1'b0, 3), ready, error);
       model.clear_counters();
       drop_lost_events();
       if (ready !== 1'b1 || error !== 1'b1) begin
@@ -1565,6 +1555,7 @@ package pic_tb_tests_pkg;
       after_reset(group, written);
 
       // presetn in the pclk cycle after a COMMAND write: the command runs once or not at all, and nothing else
+      note("model counterexample 'command registers cleared by presetn': presetn right after a COMMAND write");
       held_group = 256 * 28 + 8 * random_below(32) + 6;
       data = random_group(16, 4);
       model.write_group(held_group, data);
@@ -1587,6 +1578,355 @@ package pic_tb_tests_pkg;
       resolve_groups();
       sweep_all();
       check_counters();
+      finish_bench();
+    endtask
+
+    // counterexamples of the protocol models
+
+    // from the middle of a four-leaf event on, a lookup takes the bank that one pipeline claims first in every
+    // cycle, so that the pipeline can only write back the groups it holds in banks it falls back to
+    task claim_stream();
+      int taken;
+      longint idle_cycles;
+      longint cycles;
+      note("model counterexample 'no fallback bank': lookups on the first-claim bank of one pipeline");
+      for (int n = 0; n < 4; n++) begin
+        leaf_write(1500 + n, '1);
+      end
+      summary_write(700, summary_word(32'h0000_00F0, 1500, 1'b1));
+      run_event(700, 701, OP_REPLACE, idle_cycles);
+      for (int phase = 0; phase < 4; phase++) begin
+        taken = accepted_events;
+        send_event(700, 702 + phase, phase % 2 == 0 ? OP_REPLACE : OP_REACTIVATE);
+        wait (accepted_events > taken);
+        wait_core(20 + 8 * phase);
+        lookup_mode[0] = MODE_CLAIM;
+        lookup_bank[0] = phase;
+        lookup_rate[0] = 100;
+        lookup_gap[0] = 0;
+        wait_events(3 * int'(idle_cycles));
+        lookups_idle();
+        wait_events(40000);
+        cycles = -1;
+        if (completion_cycle.exists(last_accepted.serial)) begin
+          cycles = completion_cycle[last_accepted.serial] - accept_cycle[last_accepted.serial];
+        end
+        note($sformatf("phase %0d: %0d cycles, %0d with lookups idle", phase, cycles, idle_cycles));
+
+        // the stream takes a quarter of the bank cycles, which may slow the rewrites by a third at most
+        if (cycles < 0 || 3 * cycles > 4 * idle_cycles + 24) begin
+          fail($sformatf("four-leaf event took %0d cycles with a lookup on one pipeline's first claim, %0d with lookups idle",
+                         cycles, idle_cycles));
+        end
+      end
+    endtask
+
+    // a table write held in the buffer by a lookup of its own group in every cycle
+    task forward_every_cycle();
+      int group;
+      int port;
+      logic [111:0] data;
+      logic [31:0] status;
+      note("model counterexample 'lookup without buffer forwarding': a lookup of the written group in every cycle");
+      group = 8 * (4 * random_below(256) + random_below(4)) + 3;
+      port = pic_ref_model::group_lane(group);
+      group_write(group, random_group(30, 4));
+      lookup_list[port].delete();
+      lookup_list[port].push_back(pic_ref_model::group_local(group));
+      lookup_next[port] = 0;
+      lookup_rate[port] = 100;
+      lookup_gap[port] = 0;
+      lookup_mode[port] = MODE_LIST;
+      wait_core(20);
+      data = random_group(30, 4);
+      set_data({144'h0, data}, 4);
+      model.write_group(group, data);
+      watch_group = group;
+      watch_forwarded = 0;
+      watch_direct = 0;
+      start_command(TABLE_GROUP, 1'b1, 1'b0, group);
+      wait_core(300);
+      apb_read(REG_STATUS, status);
+      if (status[STATUS_BUSY] !== 1'b1) begin
+        fail($sformatf("write of group %0d reported %b while lookups of it held its bank", group, status[3:0]));
+      end
+      if (watch_forwarded == 0) begin
+        fail($sformatf("no lookup of group %0d returned its new entry forwarded while the write was held", group));
+      end
+      if (watch_direct != 0) begin
+        fail($sformatf("%0d lookups of group %0d returned the new entry without the forwarded flag while the write was held",
+                       watch_direct, group));
+      end
+      note($sformatf("%0d lookups forwarded while the write was held", watch_forwarded));
+      lookup_mode[port] = MODE_IDLE;
+      wait_command(status);
+      expect_done(status, $sformatf("write of group %0d held by its own lookups", group));
+      model.commit_group(group);
+      watch_group = -1;
+      wait_lookups();
+      group_read(group);
+    endtask
+
+    // one group in every lane is read in a short opening of a lookup stream on its bank, and its write-back
+    // then waits in the buffer while the stream holds the bank
+    task held_write_backs();
+      int groups[$];
+      int slot;
+      int completed;
+      int taken;
+      logic [255:0] marks;
+      note("model counterexample 'lane_done without the drain condition': a held write-back in every lane, then a core reset after the completion");
+      marks = '0;
+      for (int lane = 0; lane < 8; lane++) begin
+        slot = random_below(32);
+        groups.push_back(256 * 11 + 8 * slot + lane);
+        marks[8 * slot + lane] = 1'b1;
+      end
+      leaf_write(1510, marks);
+      foreach (groups[n]) begin
+        group_write(groups[n], random_group(720, 1));
+      end
+      summary_write(720, summary_word(32'h0000_0800, 1510, 1'b1));
+      for (int lane = 0; lane < 8; lane++) begin
+        lookup_list[lane].delete();
+        lookup_list[lane].push_back(groups[lane] / 8);
+        lookup_list[lane].push_back((groups[lane] / 8 + 4) % 1024);
+        lookup_next[lane] = 0;
+        lookup_rate[lane] = 100;
+        lookup_gap[lane] = 0;
+        lookup_mode[lane] = MODE_LIST;
+      end
+      wait_core(20);
+      completed = completed_events;
+      taken = accepted_events;
+      send_event(720, 721, OP_REPLACE);
+      wait (accepted_events > taken);
+      wait_core(60);
+      for (int lane = 0; lane < 8; lane++) begin
+        lookup_mode[lane] = MODE_IDLE;
+      end
+      wait_core(3);
+      for (int lane = 0; lane < 8; lane++) begin
+        lookup_mode[lane] = MODE_LIST;
+      end
+      wait_core(400);
+      if (completed_events != completed) begin
+        fail("event completed while lookups held the write-back of its group in every lane");
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        lookup_mode[lane] = MODE_IDLE;
+      end
+      while (completed_events == completed) begin
+        wait_core(1);
+      end
+      core_reset_pulse(RESET_CYCLES);
+      lookup_groups(groups);
+      foreach (groups[n]) begin
+        group_read(groups[n]);
+      end
+    endtask
+
+    // full leaves while each lane holds one bank with openings of one cycle in seventeen, so that the pipeline
+    // that claims the bank changes from one opening to the next and several write-backs wait in the buffer
+    task buffer_fill();
+      int bank;
+      note("write buffer filled in one bank of every lane, each bank in turn");
+      for (int round = 0; round < 4; round++) begin
+        leaf_write(1520 + round, '1);
+        summary_write(730 + round, summary_word(32'h1 << (16 + round), 1520 + round, 1'b1));
+        for (int lane = 0; lane < 8; lane++) begin
+          bank = (lane + round) % 4;
+          lookup_list[lane].delete();
+          for (int j = bank; j < 32; j += 4) begin
+            lookup_list[lane].push_back(32 * (16 + round) + j);
+          end
+          lookup_next[lane] = 0;
+          lookup_rate[lane] = 100;
+          lookup_gap[lane] = 1;
+          lookup_period[lane] = 17;
+          lookup_mode[lane] = MODE_LIST;
+        end
+        send_event(730 + round, 740 + round, round % 2 == 0 ? OP_REPLACE : OP_DEACTIVATE);
+        wait_events(40000);
+        lookups_idle();
+        for (int lane = 0; lane < 8; lane++) begin
+          lookup_gap[lane] = 0;
+          lookup_period[lane] = 32;
+          for (int j = 0; j < 32; j++) begin
+            lookup_queue[lane].push_back(32 * (16 + round) + j);
+          end
+        end
+        wait_lookups();
+      end
+    endtask
+
+    // a raw table write and its complement held in the buffer of every lane, so that every bit of the request
+    // register is seen at both values after the cycle that took it
+    task held_table_writes();
+      int group;
+      logic [127:0] codeword;
+      note("held raw group writes of a codeword and its complement in every lane");
+      for (int lane = 0; lane < 8; lane++) begin
+        group = 256 * 12 + 8 * (4 * random_below(8) + lane % 4) + lane;
+        codeword = encode(random_group(1, 8));
+        held_write(group, codeword, 1'b1, 40);
+        held_write(group, ~codeword, 1'b1, 40);
+        lookup_groups('{group});
+        group_read(group);
+      end
+    endtask
+
+    // the status that a command may end with when a core reset meets it
+    function bit ended(input logic [31:0] status);
+      return status[3:0] == 4'b0010 || status[3:0] == 4'b0100 || status[3:0] == 4'b1000;
+    endfunction
+
+    task command_resets();
+      int group;
+      int port;
+      logic [111:0] data;
+      logic [111:0] stale;
+      logic [31:0] status;
+      logic [31:0] value;
+      logic ready;
+      logic error;
+
+      // a core reset of the shortest allowed length while a held group write runs, after an odd number of commands
+      note("model counterexample 'request pending at reset exit taken as new': a core reset during a held group write");
+      group = 256 * 9 + 8 * random_below(32) + 4;
+      port = pic_ref_model::group_lane(group);
+      group_write(group, random_group(20, 4));
+      if (command_count % 2 == 0) begin
+        group_read(group);
+      end
+      note($sformatf("%0d commands before the held write", command_count));
+      lookup_list[port].delete();
+      lookup_list[port].push_back(pic_ref_model::group_local(group));
+      lookup_list[port].push_back((pic_ref_model::group_local(group) + 4) % 1024);
+      lookup_next[port] = 0;
+      lookup_rate[port] = 100;
+      lookup_mode[port] = MODE_LIST;
+      wait_core(20);
+      data = random_group(20, 4);
+      set_data({144'h0, data}, 4);
+      model.write_group(group, data);
+      start_command(TABLE_GROUP, 1'b1, 1'b0, group);
+      wait_core(100);
+      apb_read(REG_STATUS, status);
+      if (status[3:0] !== 4'b0001) begin
+        fail($sformatf("STATUS is %b with a group write held by lookups, expected busy", status[3:0]));
+      end
+      wait_core(1);
+      #0.2ns;
+      core_reset_fall();
+
+      // lookups before the lane's reset may see the write forwarded, so the group is settled only from the release
+      fork
+        begin
+          wait_core(RESET_CYCLES);
+          #0.3ns;
+          model.mark_unresolved(group);
+          core_reset_release();
+        end
+      join_none
+
+      // a DATA write in the first pclk cycle after STATUS shows the abort
+      note("model counterexample 'stale request after an abort': DATA written right after the abort");
+      wait_command(status);
+      stale = ~data;
+      set_data({144'h0, stale}, 4);
+      if (status[3:0] !== 4'b0100) begin
+        fail($sformatf("held group write met by a core reset ended with status %b, expected aborted", status[3:0]));
+      end
+      table_write_active = 1'b0;
+      wait (core_reset_n === 1'b1 && !core_reset_active);
+      wait_pclk(3);
+      lookups_idle();
+      resolve_groups();
+      group_read(group);
+      check_counters();
+
+      // the next command runs with its own DATA
+      data = random_group(20, 4);
+      group_write(group, data);
+      expect_entry(group, data, "write after the aborted one");
+
+      // rst_core_n falls in the access phase of a COMMAND write, and a second command follows once busy clears
+      note("model counterexample 'pclk aborts on its view of the core reset': a core reset in the pclk cycle of a COMMAND write");
+      for (int round = 0; round < 4; round++) begin
+        group = 256 * 10 + 8 * random_below(32) + round;
+        group_write(group, random_group(20, 4));
+        data = random_group(20, 4);
+        set_data({144'h0, data}, 4);
+        model.write_group(group, data);
+        wait_core(1 + 5 * round);
+        core_edge_in_access(KIND_RESET, command_word(TABLE_GROUP, 1'b1, 1'b0, group), ready, error);
+        fork
+          begin
+            wait_core(RESET_CYCLES);
+            #0.3ns;
+            core_reset_release();
+          end
+        join_none
+        if (error === 1'b1) begin
+          apb_read(REG_STATUS, status);
+          if (status[3:0] !== 4'b1000) begin
+            fail($sformatf("COMMAND refused at a core reset, STATUS %b, expected error", status[3:0]));
+          end
+          model.resolve_group(group);
+        end else begin
+          wait_command(status);
+          if (!ended(status)) begin
+            fail($sformatf("COMMAND write at a core reset ended with status %b", status[3:0]));
+          end
+          if (status[3:0] == 4'b0010) begin
+            model.commit_group(group);
+          end else begin
+            model.mark_unresolved(group);
+          end
+        end
+        table_write_active = 1'b0;
+        note($sformatf("round %0d: COMMAND at the reset: pslverr %b, status %b", round, error, status[3:0]));
+
+        // the second command, as soon as busy has cleared
+        data = random_group(20, 4);
+        set_data({144'h0, data}, 4);
+        model.write_group(group, data);
+        apb_access(1'b1, REG_COMMAND, command_word(TABLE_GROUP, 1'b1, 1'b0, group), value, error);
+        command_count++;
+        note($sformatf("round %0d: second COMMAND pslverr %b", round, error));
+        if (error === 1'b1) begin
+          apb_read(REG_STATUS, status);
+          if (status[3:0] !== 4'b1000) begin
+            fail($sformatf("second COMMAND refused, STATUS %b, expected error", status[3:0]));
+          end
+          wait (core_reset_n === 1'b1 && !core_reset_active);
+          wait_pclk(3);
+          start_command(TABLE_GROUP, 1'b1, 1'b0, group);
+        end else begin
+          table_write_active = 1'b1;
+        end
+        wait_command(status);
+        expect_done(status, "second command after a core reset");
+        model.commit_group(group);
+        wait (core_reset_n === 1'b1 && !core_reset_active);
+        wait_pclk(3);
+        group_read(group);
+        expect_entry(group, data, "second command after a core reset");
+      end
+      wait_core(200);
+      lookup_groups('{group});
+      check_counters();
+    endtask
+
+    task test_protocol();
+      start_tables();
+      claim_stream();
+      forward_every_cycle();
+      held_write_backs();
+      buffer_fill();
+      held_table_writes();
+      command_resets();
       finish_bench();
     endtask
 
@@ -1617,6 +1957,7 @@ package pic_tb_tests_pkg;
         "reset_core": test_reset_core();
         "reset_evt": test_reset_evt();
         "reset_apb": test_reset_apb();
+        "protocol": test_protocol();
         "xprop": test_xprop();
         default: begin
           $display("BENCH FAIL unknown test %s", test_name);
