@@ -32,6 +32,8 @@ lane-synth2-L2  d555aaf  synthesis, L = 2            -63 est.                   
 lane-synth2-L3  d555aaf  synthesis, L = 3            -69 est.                                               25,668  3,499
 lane-synth2-L4  d555aaf  synthesis, L = 4            -64 est.                                               29,878  4,200
 lane-place-5    d555aaf  placement, 184.14 um tall   +48.0      0.0           +0.4       not routed  none   21,350  3,040
+ci-1-lane       4ce5666  clock tree, CI              -191.8     -35,600.1     -250.3     not routed  none   32,783  4,795
+ci-1-top        4ce5666  clock tree, CI              -553.5     -325,917.1    -282.1     not routed  none   24,760  3,247
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -44,3 +46,8 @@ for each count of rewrite pipelines), Lane floorplan (the lane's size, its
 check, and the check failing on a mirrored SRAM) and Lane placement (the
 first placement, its worst paths, the repair that closed them, and the
 margins at the SRAM inputs).
+
+The ci-1 runs are the lane and the top of the first full run of continuous
+integration, whose record, Continuous integration, also gives the time and
+result of each of its parts and the equivalence of both levels' netlists with
+their RTL. Their cells and areas leave out the macros as well as the taps.

@@ -1,0 +1,145 @@
+======================
+Continuous integration
+======================
+
+``make ci`` judges every landing from an empty build folder. It runs
+sign-off on the sources of both levels, lays out the lane to its clock tree,
+makes the lane's views, lays out the top to its clock tree on those views,
+and then checks each level's layout: the floorplan and scan check, the
+layout check (macros, supplies, routing once routed, and the flow's slack
+against signoff/pending), the early sign-off run on the latest DEF, and the
+equivalence of the latest netlist with the RTL. Neither level routes yet, so
+the flow stops at the clock tree at both levels (``CI_STAGE_pic_lane`` and
+``CI_STAGE_pic_top`` in the Makefile).
+
+First full run
+==============
+
+The run took the repository at 4ce5666 from an empty build folder, through
+``.ci/run`` with an empty HOME. Flows ran with 8 threads, the top's sign-off
+run with 8 jobs, the lane's with 3 and each early run with 4, at most five
+parts at once. Other layouts were running on the machine at the same time
+(load average 25 to 30 on 15 cores), so the times are upper bounds.
+
+====================  ======  ========  =================================================
+part                  result  time (s)  figures
+====================  ======  ========  =================================================
+signoff-pic_top       PASS    830       lock, design, bench, coverage, mutants; PARTIAL
+signoff-pic_lane      PASS    107       lock, design, bench; PARTIAL
+flow-pic_lane         PASS    314       cts: setup -191.8 ps, hold -250.3 ps
+views                 PASS    6         from the lane's clock tree database
+flow-pic_top          PASS    195       cts: setup -553.5 ps, hold -282.1 ps
+floorplan-pic_lane    FAIL    0         utilization 95.8% against 62%
+floorplan-pic_top     FAIL    1         3 of 26 clock gates not on scan_en
+layout-pic_lane       PASS    0         4 macros, 68,348 supply pins, slack pending
+layout-pic_top        PASS    0         20 macros, 65,728 supply pins, slack pending
+early-pic_lane        PASS    164       on cts.def; PARTIAL
+early-pic_top         FAIL    137       2 of 20 exceptions match no path
+equiv-pic_lane        PASS    24        equivalent
+equiv-pic_top         PASS    7         equivalent
+====================  ======  ========  =================================================
+
+The whole run took 830 s, 10 parts passed and 3 failed, and ``.ci/run``
+exited 2. The top's sign-off run sets the length: its mutants took 827 s of
+it, after a bench whose runs took 44 s together (the sign-off command warns
+above 40 s). The flows and the checks of both levels finished within 10
+minutes beside it.
+
+The three failures are in the design's files, and CI is right to stop on
+them:
+
+* The lane's committed outline (64.80 x 184.14 um) was sized at L = 2, and
+  the lane at L = 4 fills 95.8% of its rows at the floorplan. The Lane
+  floorplan record derives an outline of about 70.42 x 206.82 um for L = 4.
+* At the top, three clock gates have no scan enable on their test pin::
+
+    FAIL clock_gate_test_enable: 23 of 26 clock gates on scan_en
+      {u_apb.g_data\[6\].u_gate.u_icg} {u_apb.g_data\[7\].u_gate.u_icg}
+      {u_index.g_leaf\[4\].u_slice_gate.u_icg}
+
+* The top's shift constraints bound paths from shift_core to shift_evt and
+  shift_pclk that the stitched chains no longer have::
+
+    fail paths: 2 of 20 exceptions match no path in any mode:
+      set_max_delay at constraints/pic_top.shift.sdc:103,
+      set_false_path at constraints/pic_top.shift.sdc:104
+
+Both levels have negative slack at the clock tree. The layout check lets it
+pass because signoff/pending lists the slack of both levels, and prints it.
+
+Layouts of the run
+==================
+
+==========  =======  =====  ========  ==========  =========  ======  ==========
+run         RTL      stage  WNS (ps)  TNS (ps)    hold (ps)  cells   area (um2)
+==========  =======  =====  ========  ==========  =========  ======  ==========
+ci-1-lane   4ce5666  cts    -191.8    -35,600.1   -250.3     32,783  4,795
+ci-1-top    4ce5666  cts    -553.5    -325,917.1  -282.1     24,760  3,247
+==========  =======  =====  ========  ==========  =========  ======  ==========
+
+Cells and areas are those of the standard cells, without taps and macros.
+The timing is the flow's own report at SS and FF with the placement estimate
+of the wires.
+
+Equivalence
+===========
+
+Each level's latest netlist, written from the clock tree database with its
+scan chains stitched, was proved equal to the RTL: for the lane against the
+lane's RTL with the four SRAMs compared at their pins, for the top against
+the top's RTL with the eight lanes and twelve SRAMs compared at their pins.
+The settings are those of the Equivalence section of the tools' README
+(mode replace, every clock of the design file, control rule off at the top,
+scan_en held at 0, scan_out left out).
+
+=========  ========  =====================  ========  ===============  ===========
+level      netlist   clocks                 time (s)  peak memory      verdict
+=========  ========  =====================  ========  ===============  ===========
+pic_lane   4_cts     clk_core               21        0.9 GB           equivalent
+pic_top    4_cts     clk_core, clk_evt,     5         0.4 GB           equivalent
+                     clk_fab, pclk,
+                     scan_clk
+=========  ========  =====================  ========  ===============  ===========
+
+The tap cells (1,387 in the lane, 8,084 at the top) are the only instances
+that the check drops, as they have no function. With one AND2 cell of the
+lane's netlist turned into an OR2, the same job ended ``NOT-EQUIVALENT
+(exit 1)``, and the target failed. Before the layout, the lane's synthesized
+netlist took 11 s to prove.
+
+Checks seen to fail
+===================
+
+The layout check was run on a copy of the lane's clock tree DEF with one
+SRAM moved onto another and the VDD pin of one tap cell disconnected, and
+with a pending list without the lane's slack row::
+
+    FAIL macros: 4 macros, 1 illegal {g_bank\[0\].u_bank.u_sram.u_ram overlaps g_bank\[1\].u_bank.u_sram.u_ram}
+    FAIL supply: 68348 supply pins, 1 not on a wired supply net PHY_EDGE_ROW_0_Left_639/VDD
+    FAIL slack: setup -191.8 ps, hold -250.3 ps
+    0 passed, 3 failed
+
+Given the same unrouted DEF as a routed stage, it failed on 33,522 unrouted
+nets and on the missing router DRC report.
+
+Trial runs before this one failed in the CI machinery itself, which the
+following commits mended:
+
+=========================================  =====================================================
+fault                                      fix
+=========================================  =====================================================
+several parts of one level wrote the       each make run writes its own part file and moves it
+flow's settings file at once, and all but  into place
+one failed at once
+the stock flow, started under make -j,     its steps run one at a time (``-j 1``) under any make
+ran two floorplan steps together and lost  ``-j``
+a file that one of them needed
+=========================================  =====================================================
+
+Not checked
+===========
+
+Routing, router DRC and unrouted nets are not judged in CI until a level
+routes. The slack that the layout check reads is the flow's estimate, not
+the extracted timing of a whole sign-off run, and the early run has ideal
+clocks. ``make signoff`` has not been run, as no level reaches GDS yet.
