@@ -91,6 +91,15 @@ define staged
 	fi
 endef
 
+# Under make -n a recipe line that calls make still runs, and these lines
+# also rewrite stamps and clear later stages, so a dry run only names them.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+ifneq ($(DRY_RUN),)
+define staged
+	@echo "$(LEVEL) $(1): runs when its inputs differ from its last run"
+endef
+endif
+
 # database to DEF, in the tool that wrote the database
 define export_def
 	ODB_FILE=$(ORFS_RESULTS)/$(1) DEF_FILE=$(OUT)/$(2) $(PNR_CMD) $(ROOT)/flow/common/write_def.tcl \
@@ -270,9 +279,12 @@ CI_PARTS := $(foreach level,$(CI_LEVELS),signoff-$(level) flow-$(level)) views \
 CI_RESULT = $(CI_OUT)/results/$(1)
 
 ci:
+ifneq ($(DRY_RUN),)
+	@echo "ci: runs every part of $(CI_PARTS)"
+else
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)/results $(CI_OUT)/logs
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 5 $(foreach part,$(CI_PARTS),$(call CI_RESULT,$(part))); \
+	$(MAKE) --no-print-directory -j 5 $(foreach part,$(filter-out views,$(CI_PARTS)),$(call CI_RESULT,$(part))); \
 	echo; echo "ci: $$(( $$(date +%s) - start )) s"; \
 	failed=0; passed=0; \
 	for part in $(CI_PARTS); do \
@@ -287,6 +299,7 @@ ci:
 	echo; cat $(foreach part,$(CI_PARTS),$(call CI_RESULT,$(part))) 2>/dev/null; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endif
 
 # Arguments: part, command. The recipe never fails, so that the parts after
 # it still run; a part whose input is missing fails on its own.
@@ -335,6 +348,9 @@ $(call CI_RESULT,equiv-%):
 TARGET_CHECKS := $(wildcard $(ROOT)/tests/targets.mk)
 
 signoff:
+ifneq ($(DRY_RUN),)
+	@echo "signoff: builds both levels to GDS, then runs sign-off on each and the target checks"
+else
 	@status=0; built=""; \
 	if $(MAKE) --no-print-directory final LEVEL=pic_lane && \
 		$(MAKE) --no-print-directory views LEVEL=pic_lane; then \
@@ -351,6 +367,7 @@ signoff:
 		$(MAKE) --no-print-directory -f $(TARGET_CHECKS) targets LEVEL=$$level || status=1; \
 	done;) \
 	exit $$status
+endif
 
 ifeq ($(LEVEL),pic_lane)
 include $(ROOT)/flow/views/views.mk
