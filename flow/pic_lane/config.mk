@@ -32,8 +32,8 @@ export SYNTH_DONT_USE = $(DONT_USE_CELLS) SDF*
 
 # floorplan, in um: the die follows from the first synthesis as derived in
 # the floorplan run record, the core keeps two rows and two sites clear
-export DIE_AREA = 0 0 64.8 184.14
-export CORE_AREA = 0.864 1.08 63.936 183.06
+export DIE_AREA = 0 0 70.416 207.36
+export CORE_AREA = 0.864 1.08 69.552 206.28
 export LANE_UTILIZATION = 62
 export LANE_MACRO = fakeram_256x128
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
@@ -42,6 +42,7 @@ export MACRO_ROWS_HALO_X = 2.5
 export MACRO_ROWS_HALO_Y = 2.16
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+export FASTROUTE_TCL = $(LANE_FLOW)/fastroute.tcl
 
 # power grid: M5 straps, which are the lane's supply pins
 export PDN_TCL = $(LANE_FLOW)/pdn.tcl
@@ -68,10 +69,39 @@ export PLACE_DENSITY = 0.70
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
 
+# clock tree of BUFx12 cells without the SRAMs, which are hung back on it
+# ahead of the flops; the constraints are read again once it is built
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CLOCK_WIRE_LAYER = M5
+export LANE_CLOCK_PORT = clk_core
+export LANE_MACRO_CLOCK_PIN = clk
+export PRE_CTS_TCL = $(LANE_FLOW)/clock.tcl
+export POST_CTS_TCL = $(LANE_FLOW)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LANE_SDC = $(SDC_FILE)
+
+# largest SRAM clock lead or lag at SS and the setup that it must leave on
+# the SRAM paths for routing, in ps, and the cells that may drive an SRAM
+# clock pin
+export SRAM_CLOCK_LEAD = 60
+export SRAM_CLOCK_TAP_CELLS = BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_TAP_CLEARANCE = 3.0
+export SRAM_SETUP_RESERVE = 40
+
+# The HB delay cells stay barred, since repairs of setup and slew would take
+# them as buffers, and are freed for the hold repair after the tree alone.
+export HOLD_DELAY_CELLS = HB*_ASAP7*
+
+# timing repair on the extracted wires after detailed routing, in rounds
+# that route again the nets each one touches
+export POST_DETAIL_ROUTE_TCL = $(LANE_FLOW)/route_repair.tcl
+export ROUTE_HOLD_MARGIN = 5
+export ROUTE_REPAIR_ROUNDS = 4
+
 # scripts whose content decides each stage
-export FLOORPLAN_SCRIPTS = $(LANE_FLOW)/macros.tcl $(LANE_FLOW)/pdn.tcl $(LANE_FLOW)/pins.tcl \
+export FLOORPLAN_SCRIPTS = $(LANE_FLOW)/macros.tcl $(LANE_FLOW)/pdn.tcl $(LANE_FLOW)/pins.tcl $(LANE_FLOW)/fastroute.tcl \
 	$(LANE_FLOW)/pin_order.tcl $(COMMON_FLOW)/edge_pins.tcl $(COMMON_FLOW)/scan_swap.tcl \
 	$(COMMON_FLOW)/netlist_edit.tcl
 export PLACE_SCRIPTS = $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/netlist_edit.tcl \
 	$(COMMON_FLOW)/place_repair.tcl
-export LATE_SCRIPTS =
+export LATE_SCRIPTS = $(LANE_FLOW)/clock.tcl $(LANE_FLOW)/clock_repair.tcl $(LANE_FLOW)/route_repair.tcl
