@@ -1726,19 +1726,40 @@ package pic_tb_tests_pkg;
       end
     endtask
 
-    // full leaves while each lane holds one bank with openings of one cycle in seventeen, so that the pipeline
-    // that claims the bank changes from one opening to the next and several write-backs wait in the buffer
+    // five groups in every bank of every lane, each with members on the four adjacencies of the rounds and
+    // every slot active, so that each round clears one member of each group. In each round every lane holds
+    // one bank with openings of one cycle in seventeen, so that the pipeline claiming the bank changes from one
+    // opening to the next and up to five write-backs wait in its buffer.
     task buffer_fill();
       int bank;
+      logic [111:0] data;
+      logic [255:0] marks;
       note("write buffer filled in one bank of every lane, each bank in turn");
+      marks = '0;
+      for (int j = 0; j < 20; j++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          marks[8 * j + lane] = 1'b1;
+        end
+      end
+      leaf_write(1520, marks);
+      for (int j = 0; j < 20; j++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          data = random_group(730, 4);
+          for (int m = 0; m < 4; m++) begin
+            data[10*m +: 10] = 10'(730 + m);
+          end
+          data[87:80] = 8'hFF;
+          data[95:88] = 8'hFF;
+          group_write(256 * 16 + 8 * j + lane, data);
+        end
+      end
       for (int round = 0; round < 4; round++) begin
-        leaf_write(1520 + round, '1);
-        summary_write(730 + round, summary_word(32'h1 << (16 + round), 1520 + round, 1'b1));
+        summary_write(730 + round, summary_word(32'h0001_0000, 1520, 1'b1));
         for (int lane = 0; lane < 8; lane++) begin
           bank = (lane + round) % 4;
           lookup_list[lane].delete();
-          for (int j = bank; j < 32; j += 4) begin
-            lookup_list[lane].push_back(32 * (16 + round) + j);
+          for (int j = bank; j < 20; j += 4) begin
+            lookup_list[lane].push_back(32 * 16 + j);
           end
           lookup_next[lane] = 0;
           lookup_rate[lane] = 100;
@@ -1746,14 +1767,14 @@ package pic_tb_tests_pkg;
           lookup_period[lane] = 17;
           lookup_mode[lane] = MODE_LIST;
         end
-        send_event(730 + round, 740 + round, round % 2 == 0 ? OP_REPLACE : OP_DEACTIVATE);
+        send_event(730 + round, 740, OP_DEACTIVATE);
         wait_events(40000);
         lookups_idle();
         for (int lane = 0; lane < 8; lane++) begin
           lookup_gap[lane] = 0;
           lookup_period[lane] = 32;
-          for (int j = 0; j < 32; j++) begin
-            lookup_queue[lane].push_back(32 * (16 + round) + j);
+          for (int j = 0; j < 20; j++) begin
+            lookup_queue[lane].push_back(32 * 16 + j);
           end
         end
         wait_lookups();
