@@ -264,11 +264,12 @@ model:
 # Continuous integration. The lane is laid out, its views made and the top
 # laid out after them, while sign-off judges the sources beside them. Every
 # part runs to the end and leaves its log and result in build/ci, and ci
-# fails after the summary when any part failed. Until a level routes, the
-# flow stops at the stage named below.
+# fails after the summary when any part failed. Each level's flow goes as
+# far as it now reaches: the lane does not route yet, and the top routes but
+# cannot finish until the lane has a GDS to merge.
 CI_OUT := $(ROOT)/build/ci
 CI_STAGE_pic_lane := cts
-CI_STAGE_pic_top := cts
+CI_STAGE_pic_top := route
 CI_CHECKS_pic_top := lock,design,bench,coverage,mutants
 CI_CHECKS_pic_lane := lock,design,bench
 CI_JOBS_pic_top := 8
