@@ -1,6 +1,3 @@
-# Proves a netlist of the flow equal to the RTL with eqcheck, from the
-# stages that gatesyn kept. Run by tclsh from the root Makefile's equiv target.
-
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "equiv: $name is not set"
