@@ -95,12 +95,11 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_core_n rst_evt_n 
 set_false_path -hold -from [get_ports {rst_core_n rst_evt_n presetn}]
 
 # between the trees
-# No chain crosses from one tree to another, so the only paths between the shift clocks
-# end on functional D inputs, which shift never captures. They are bounded to one scan
-# clock period with no hold check, to avoid hold buffers for tree offsets that shift
-# never sees. Only clk_core meets the other trees (clk_evt by the event and completion
-# FIFOs, pclk by the APB command), and the clk_fab tree meets none.
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks shift_core] -to [get_clocks {shift_evt shift_pclk}]
-set_false_path -hold -from [get_clocks shift_core] -to [get_clocks {shift_evt shift_pclk}]
+# No chain crosses from one tree to another, and with scan_en held high the scan flops take
+# SI, so the only paths left between the shift clocks run from the clk_evt and pclk trees
+# into clk_core endpoints that are not scan flops. Shift never captures them, so they are
+# bounded to one scan clock period with no hold check, to avoid hold buffers for tree
+# offsets that shift never sees. No path runs from the clk_core tree into the others once
+# the chains are stitched, and the clk_fab tree meets none.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks {shift_evt shift_pclk}] -to [get_clocks shift_core]
 set_false_path -hold -from [get_clocks {shift_evt shift_pclk}] -to [get_clocks shift_core]

@@ -234,12 +234,15 @@ Exceptions
      - The synchronized resets are held inactive by ``scan_mode``, and the
        raw resets are bounded as in functional mode.
    * - ``set_max_delay 5000 -ignore_clock_latency`` and
-       ``set_false_path -hold`` between ``shift_core`` and ``shift_evt``,
-       and between ``shift_core`` and ``shift_pclk``, both ways
+       ``set_false_path -hold`` from ``shift_evt`` and ``shift_pclk`` to
+       ``shift_core``
      - shift
-     - No chain crosses from one tree to another, so every path between the
-       trees ends on a functional D input, which shift never captures. The
-       tree offsets would otherwise need hold buffers on every such bit.
+     - No chain crosses from one tree to another, and with ``scan_en`` high
+       the scan flops take SI, so the paths left between the trees end on
+       clk_core endpoints that are not scan flops, which shift never
+       captures. The tree offsets would otherwise need hold buffers on every
+       such bit. Once the chains are stitched no path runs from the clk_core
+       tree into the others, so that direction has no exception.
    * - case analysis on ``scan_mode``, ``scan_en``, ``scan_clk`` and the
        functional clock ports
      - both
