@@ -879,6 +879,7 @@ package pic_tb_tests_pkg;
       logic [255:0] marks;
       longint cycles;
       int groups[$];
+      int flipped;
       start_tables();
 
       // held in the write buffer by lookups on the bank, then drained
@@ -936,6 +937,29 @@ package pic_tb_tests_pkg;
         end
       end
       run_event(60, 62, OP_DEACTIVATE, cycles);
+
+      // each check bit flipped in both halves, in every bank of lane 0 and in one group a bank elsewhere, so
+      // that the four banks, each read by another pipeline, bring every check bit to every decoder
+      marks = '0;
+      groups.delete();
+      for (int j = 0; j < 32; j++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          if (lane == 0 || j / 4 == lane) begin
+            marks[8 * j + lane] = 1'b1;
+            groups.push_back(256 * 3 + 8 * j + lane);
+          end
+        end
+      end
+      leaf_write(701, marks);
+      foreach (groups[n]) begin
+        flipped = 56 + (groups[n] / 32) % 8;
+        group_write_raw(groups[n], flip_bits(encode(random_group(63, 2)), flipped, flipped + 64));
+      end
+      summary_write(63, summary_word(32'h0000_0008, 701, 1'b1));
+      run_event(63, 64, OP_REPLACE, cycles);
+      lookup_groups(groups);
+      group_read(groups[0]);
+      group_read(groups[groups.size() - 1]);
       check_counters();
       finish_bench();
     endtask
