@@ -11,10 +11,11 @@ proc clock_arrival {pin corner} {
   expr {($early + $late) / 2.0}
 }
 
+# is_macro does not mark the SRAMs in every timer, so they go by name
 proc flop_clock_pins {} {
   set pins {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![get_property [$pin instance] is_macro]} {
+    if {[get_property [$pin instance] ref_name] ne $::env(LANE_MACRO)} {
       lappend pins $pin
     }
   }
