@@ -265,10 +265,10 @@ model:
 # laid out after them, while sign-off judges the sources beside them. Every
 # part runs to the end and leaves its log and result in build/ci, and ci
 # fails after the summary when any part failed. Each level's flow goes as
-# far as it now reaches: the lane does not route yet, and the top routes but
-# cannot finish until the lane has a GDS to merge.
+# far as it now reaches: the top routes, but its GDS merge does not take the
+# lane's GDS yet, so it stops before finishing.
 CI_OUT := $(ROOT)/build/ci
-CI_STAGE_pic_lane := cts
+CI_STAGE_pic_lane := final
 CI_STAGE_pic_top := route
 CI_CHECKS_pic_top := lock,design,bench,coverage,mutants
 CI_CHECKS_pic_lane := lock,design,bench
