@@ -1691,27 +1691,31 @@ package pic_tb_tests_pkg;
       group_read(group);
     endtask
 
-    // one group in every lane is read in a short opening of a lookup stream on its bank, and its write-back
-    // then waits in the buffer while the stream holds the bank
+    // one group in every lane, and in each round one lane reads its group in a short opening of a lookup
+    // stream on its bank, whose write-back then waits in the buffer while the stream holds the bank. The other
+    // lanes finish at once, so that the completion waits for the held lane alone.
     task held_write_backs();
       int groups[$];
       int slot;
       int completed;
       int taken;
+      int lane;
       logic [255:0] marks;
-      note("model counterexample 'lane_done without the drain condition': a held write-back in every lane, then a core reset after the completion");
+      note("model counterexample 'lane_done without the drain condition': a held write-back in each lane in turn, then a core reset after the completion");
       marks = '0;
-      for (int lane = 0; lane < 8; lane++) begin
+      for (int p = 0; p < 8; p++) begin
         slot = random_below(32);
-        groups.push_back(256 * 11 + 8 * slot + lane);
-        marks[8 * slot + lane] = 1'b1;
+        groups.push_back(256 * 11 + 8 * slot + p);
+        marks[8 * slot + p] = 1'b1;
       end
       leaf_write(1510, marks);
       foreach (groups[n]) begin
         group_write(groups[n], random_group(720, 1));
       end
       summary_write(720, summary_word(32'h0000_0800, 1510, 1'b1));
-      for (int lane = 0; lane < 8; lane++) begin
+      summary_write(721, summary_word(32'h0000_0800, 1510, 1'b1));
+      for (int round = 0; round < 8; round++) begin
+        lane = round;
         lookup_list[lane].delete();
         lookup_list[lane].push_back(groups[lane] / 8);
         lookup_list[lane].push_back((groups[lane] / 8 + 4) % 1024);
@@ -1719,29 +1723,23 @@ package pic_tb_tests_pkg;
         lookup_rate[lane] = 100;
         lookup_gap[lane] = 0;
         lookup_mode[lane] = MODE_LIST;
-      end
-      wait_core(20);
-      completed = completed_events;
-      taken = accepted_events;
-      send_event(720, 721, OP_REPLACE);
-      wait (accepted_events > taken);
-      wait_core(60);
-      for (int lane = 0; lane < 8; lane++) begin
+        wait_core(20);
+        completed = completed_events;
+        taken = accepted_events;
+        send_event(round == 0 ? 720 : 721, 721, round == 0 ? OP_REPLACE : round % 2 == 1 ? OP_DEACTIVATE : OP_REACTIVATE);
+        wait (accepted_events > taken);
+        wait_core(60);
         lookup_mode[lane] = MODE_IDLE;
-      end
-      wait_core(3);
-      for (int lane = 0; lane < 8; lane++) begin
+        wait_core(3);
         lookup_mode[lane] = MODE_LIST;
-      end
-      wait_core(400);
-      if (completed_events != completed) begin
-        fail("event completed while lookups held the write-back of its group in every lane");
-      end
-      for (int lane = 0; lane < 8; lane++) begin
+        wait_core(150);
+        if (completed_events != completed) begin
+          fail($sformatf("event completed while lookups held the write-back of its group in lane %0d", lane));
+        end
         lookup_mode[lane] = MODE_IDLE;
-      end
-      while (completed_events == completed) begin
-        wait_core(1);
+        while (completed_events == completed) begin
+          wait_core(1);
+        end
       end
       core_reset_pulse(RESET_CYCLES);
       lookup_groups(groups);
