@@ -265,7 +265,10 @@ proc clock_tree_of {iterm} {
       return $tree
     }
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
+    if {[string match AO22* $master]} {
+      set port [lindex [[[$inst findITerm B1] getNet] getBTerms] 0]
+      return [expr {$port eq "" ? "none" : [$port getName]}]
+    } elseif {[string match ICG* $master]} {
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
@@ -407,9 +410,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 result [expr {$whole == $chains && $traced == $scan_flops}] scan_chains \
   "$whole whole chains of $chains, $traced of $scan_flops scan flops on them"
 
-# clock gates take the scan enable as their test enable
+# The enable's buffer tree grows deep in repair, since the enable is held
+# constant in functional timing.
 proc driven_by_port {net port} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
         return 1
@@ -425,6 +429,7 @@ proc driven_by_port {net port} {
   }
   return 0
 }
+# clock gates take the scan enable as their test enable
 set gates 0
 set loose {}
 foreach inst [$block getInsts] {
