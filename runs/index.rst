@@ -4,10 +4,14 @@ Runs
 
 Every run of the lane flow that decided something is listed here, with its
 own record. Timing is at SS with the functional constraints (5% derates,
-25 ps setup uncertainty, 10% on the SRAMs' single view) and ideal clocks,
-with the flow's placement estimate of the wires. Hold is the worst of the SS
+25 ps setup uncertainty, 10% on the SRAMs' single view). Placement runs
+have ideal clocks and the flow's placement estimate of the wires, and
+clock tree runs that estimate with the tree. Hold is the worst of the SS
 and FF corners. Synthesis runs give the synthesis tool's own estimate. No
-run has been routed yet, so overflow and router DRC counts do not exist.
+run had been routed before lane-route-1. Routed runs give the router's own
+extraction after the repairs, and lane-route-6 the sign-off command's.
+Overflow is that of the global route after its repairs (gcell edges, or
+tracks where the route stopped), and DRC the router's count.
 
 The first runs took the lane's RTL from the working tree before it was
 committed (SHA-256 ``a3168e7e069c67a6`` over ``pic_pkg.sv``, the
@@ -34,18 +38,29 @@ lane-synth2-L4  d555aaf  synthesis, L = 4            -64 est.                   
 lane-place-5    d555aaf  placement, 184.14 um tall   +48.0      0.0           +0.4       not routed  none   21,350  3,040
 ci-1-lane       4ce5666  clock tree, CI              -191.8     -35,600.1     -250.3     not routed  none   32,783  4,795
 ci-1-top        4ce5666  clock tree, CI              -553.5     -325,917.1    -282.1     not routed  none   24,760  3,247
+lane-synth3-L4  aabde78  synthesis, L = 4            -32 est.                                               29,821  4,226
+lane-place-6    aabde78  placement, 70.416 x 207.36  +11.6      0.0           +1.3       not routed  none   33,168  4,712
+lane-cts-2      aabde78  clock tree, no SRAM lead    -2.2       -2.6          +10.1      not routed  none
+lane-route-1    aabde78  global route, no access                                         stopped     none
+lane-route-2    aabde78  global route, congestion                                        3,521 tr.   none
+lane-route-3    aabde78  detailed route              -87.0      -1,780.8      +9.8       83 edges    2
+lane-route-5    aabde78  detailed route, SRAM lag    -67.2      -464.2        +10.0                  2
+lane-route-6    aabde78  GDS and views               -20.3      -570.5        +10.1      9 edges     0      35,077  4,958
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
 the standard cells. Placement runs leave out the tap cells (1,375 in a lane
-183.06 um tall, 1,387 in one 184.14 um tall). lane-place-5 is the lane's
-current layout.
+183.06 um tall, 1,387 in one 184.14 um tall); from lane-place-6 on they
+also leave out the fillers. lane-route-6 is the lane's current layout.
 
 Each of these runs has a record of its own: Lane synthesis (the cell counts
 for each count of rewrite pipelines), Lane floorplan (the lane's size, its
 check, and the check failing on a mirrored SRAM) and Lane placement (the
 first placement, its worst paths, the repair that closed them, and the
-margins at the SRAM inputs).
+margins at the SRAM inputs). The runs at L = 4 are in Lane floorplan (the
+outline at L = 4, and the SRAM stacks put on their pin tracks) and Lane clock
+tree and route (the tree and the SRAM clock offsets, congestion, the repair
+after routing, sign-off timing and the hold cells).
 
 The ci-1 runs are the lane and the top of the first full run of continuous
 integration, whose record, Continuous integration, also gives the time and

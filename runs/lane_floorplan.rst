@@ -52,6 +52,41 @@ At L = 4 (run lane-synth2-L4, 4,200 um2 before the scan swap, about
 4,600 um2 after it) the same steps give rows of about 7,430 um2, a core of
 about 14,050 um2 and a lane of about 70.42 x 206.82 um.
 
+Lane at L = 4
+=============
+
+The lane as committed in aabde78 (L = 4, run lane-synth3-L4) has 4,630.9 um2
+of standard cells after the scan swap. The same steps give:
+
+============================================================  ==============
+item                                                          value
+============================================================  ==============
+rows at 62% utilization (4,630.9 / 0.62)                      7,469.2 um2
+core (rows and two stacks)                                    14,093.2 um2
+width from ``4 w^2 - 83.15 w + 131.74 = 14,093.2``            70.38 um
+width rounded up to 0.432 um                                  70.416 um
+height, ``14,093.2 / 68.688 + 2.16`` rounded up to 0.54 um    207.36 um
+============================================================  ==============
+
+The lane is 70.416 x 207.36 um and fills 62.0% of its rows at the start. The
+top's die is then 649.3 um wide and 324.7 um tall, with a band of 116.2 um.
+
+The stack origins were multiples of 2.16 um from the core's south edge, which
+is 1.08 um from the die's, so every SRAM pin lay half an M4 pitch off its
+track. No run had been routed, and the first global route stopped on it:
+
+::
+
+  [ERROR DRT-0073] No access point for g_bank\[0\].u_bank.u_sram.u_ram/rd_out[0] (fakeram_256x128).
+  1068 pins have none
+
+The lower bank of each stack now stands on a multiple of 2.16 um from the
+die's origin (y = 19.44 um), and the upper bank 84.144 um above it. The gap
+of three M4 pitches keeps the upper bank's lowest pin, 0.048 um above its
+edge, clear of the lower bank's M4 obstruction, which is wide metal and
+wants 0.072 um. Abutted, the two banks left two spacing faults on M4 at
+y = 103.44 um, one in each stack, that the router could not remove.
+
 Layout
 ======
 
@@ -59,13 +94,15 @@ Layout
 object        place
 ============  ============================================================
 banks 0, 1    west stack, north to south, mirrored (MY) so that the pins
-              face east; origin x = 0.864 um, y = 91.56 and 7.56 um
-banks 2, 3    east stack, north to south, R0; origin x = 47.184 um
+              face east; origin x = 0.864 um, y = 103.584 and 19.44 um
+              (at L = 2, 91.56 and 7.56 um)
+banks 2, 3    east stack, north to south, R0; origin x = 52.8 um (at
+              L = 2, 47.184 um)
 pins          M5, on free tracks between the supply straps; lookups spread
               over the north edge, west to east lookup_req_valid,
               lookup_req_index[0] to [9], lookup_rsp_valid,
               lookup_rsp_entry[0] to [111], lookup_rsp_flags[0] to [2]; the
-              clock at the middle of the south edge (x = 31.93 um), the rest
+              clock at the middle of the south edge (x = 34.72 um; 31.93 um at L = 2), the rest
               south in two halves on either side of it
 grid          M1 and M2 rails in every row; M5 straps 0.12 um wide, 0.072 um
               apart, 5.4 um pitch, which are the supply pins; the straps
