@@ -196,10 +196,15 @@ From the root, for one level:
 
 ``targets`` runs ``clock-targets`` (SS and FF), ``vt-share``,
 ``hold-report`` and ``scan-shift``, and at the top also ``flat-timing`` (both
-modes at SS, TT and FF, one session each). Each may be run alone. The layout
-is the level's newest export (``final.def``, else ``cts.def``, else
-``placed.def``), or ``TARGET_DEF``. Parasitics come from sign-off
-(``build/signoff/LEVEL/parasitics/CORNER.spef``) once the layout is final.
+modes at SS, TT and FF, one session each). Each may be run alone. Once
+sign-off has run, the layout is the one it extracted
+(``build/signoff/LEVEL/layout/final.def``) with its parasitics
+(``build/signoff/LEVEL/parasitics/CORNER.spef``), since the flow may have
+written another layout since. Before that it is the level's newest export
+(``final.def``, ``route.def``, ``cts.def`` or ``placed.def``) with the
+placement estimate. ``TARGET_DEF`` names another layout. Flat timing reads
+the flow's ``final.v`` of each level (``LANE_FINAL`` and ``TOP_FINAL`` name
+others) with sign-off's parasitics.
 ``scan-shift`` reads each level's ``final.v``, or else writes a netlist from
 the placed layout with ``tests/write_netlist.tcl``.
 

@@ -12,10 +12,14 @@ TARGETS_CMD ?= $(CHECK_CMD)
 TARGETS_OUT := $(ROOT)/build/targets/$(LEVEL)
 LEVEL_OUT := $(ROOT)/build/$(LEVEL)/out
 SIGNOFF_OUT = $(ROOT)/build/signoff/$(1)/parasitics
+SIGNOFF_LAYOUT = $(ROOT)/build/signoff/$(1)/layout
 
-# the latest layout of the level, and the extracted parasitics once it is final
-TARGET_DEF ?= $(firstword $(wildcard $(LEVEL_OUT)/final.def $(LEVEL_OUT)/route.def $(LEVEL_OUT)/cts.def $(LEVEL_OUT)/placed.def))
-TARGET_SPEF = $(if $(filter %/final.def,$(TARGET_DEF)),$(call SIGNOFF_OUT,$(LEVEL))/$(1).spef)
+# The layout that sign-off extracted goes with its parasitics, since the flow
+# may have written another final layout since. Before sign-off, the level's
+# newest export is read with the placement estimate.
+TARGET_DEF ?= $(firstword $(wildcard $(call SIGNOFF_LAYOUT,$(LEVEL))/final.def \
+	$(LEVEL_OUT)/final.def $(LEVEL_OUT)/route.def $(LEVEL_OUT)/cts.def $(LEVEL_OUT)/placed.def))
+TARGET_SPEF = $(if $(filter $(call SIGNOFF_LAYOUT,$(LEVEL))/final.def,$(TARGET_DEF)),$(call SIGNOFF_OUT,$(LEVEL))/$(1).spef)
 TARGET_ENV = LEVEL=$(LEVEL) DEF_FILE=$(TARGET_DEF)
 
 .PHONY: targets clock-targets vt-share hold-report flat-timing scan-shift
