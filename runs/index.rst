@@ -46,6 +46,7 @@ lane-route-2    aabde78  global route, congestion                               
 lane-route-3    aabde78  detailed route              -87.0      -1,780.8      +9.8       83 edges    2
 lane-route-5    aabde78  detailed route, SRAM lag    -67.2      -464.2        +10.0                  2
 lane-route-6    aabde78  GDS and views               -20.3      -570.5        +10.1      9 edges     0      35,077  4,958
+lane-route-7    aabde78  detailed route, port rows   -55.3      -4,403.0      +7.9       12 edges    0
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of

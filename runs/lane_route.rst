@@ -129,6 +129,18 @@ write-buffer codeword loads. These are logic depth of the RTL between the
 write buffers' valid bits, the bank claims and the SRAM pins, lengthened by
 the detours of the crowded column.
 
+Of the 115 endpoints under zero at SS with the same parasitics in the
+flow's own timer, 45 are write-buffer codeword loads, 29 SRAM inputs, 14
+``table_rsp_data`` outputs, 9 lookup responses and 6 lookup request
+registers. The placer draws the lookup request registers to the banks that
+they address (y = 14 to 134 um, median 38 um, with their pins at the north
+edge) and spreads the table response registers over the lane (median
+114 um, pins at the south edge). Run lane-route-7 held both groups in the
+rows beyond the stacks next to their pins. Placement then met timing by
++29.1 ps instead of +11.6 ps, but the routed lane missed by 55.3 ps (TNS
+-4,403 ps) at the SRAM addresses, worse than lane-route-6, so the regions
+were not kept.
+
 Hold cells
 ==========
 
@@ -164,11 +176,12 @@ lane-route-3    5% on M3 and 10% on M5                            -87.0      -1,
 lane-route-4    south banks turned over                           no route   GRT-0116
 lane-route-5    SRAM lag from routed reserve, one repair round    -67.2      -464.2      1,798
 lane-route-6    banks three M4 pitches apart, repair in rounds    -20.3      -570.5      1,803
+lane-route-7    port registers held beside their pins             -55.3      -4,403.0
 ==============  ================================================  =========  ==========  ===========
 
 Figures marked est are the placement estimate at the clock tree stage. The
-routed figures of lane-route-3 and lane-route-5 are the router's own
-extraction; those of lane-route-6 are the sign-off command's. lane-route-5
+routed figures of lane-route-3, lane-route-5 and lane-route-7 are the
+router's own extraction; those of lane-route-6 are the sign-off command's. lane-route-5
 gained a further round by hand, to -13.8 ps (TNS -112.8 ps), before the
 rounds were built into the flow; lane-route-6 moved the banks and came to a
 different layout, whose second round gained nothing.
