@@ -69,10 +69,55 @@ export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
 
+# clock tree
+# The SRAM lead is set at the fast corner, where it must cover the SRAMs'
+# 50 ps input hold and the 10 ps hold uncertainty. A delay buffer there
+# moves a pin by about 30 ps, so leads between 60 and 80 ps are kept.
+export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(SDC_FILE)
+# The trunks to the far lanes run about 420 um, so the tree is built of the
+# larger LVT buffers alone.
+export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_L \
+	-buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_TRUNK_LAYERS = M6-M7
+export SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export CLOCK_BALANCE_AIM = 30
+export CLOCK_BALANCE_LIMIT = 24
+export SRAM_CLOCK_LEAD = 60
+export SRAM_CLOCK_TOLERANCE = 20
+export SRAM_CLOCK_ROOT_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_ROOT_DELAY_CELL = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_TAP_OFFSET = 3
+export LANE_CLOCK_LAG = 25
+export LANE_CLOCK_TAP_OFFSET = 3
+
+# The lane's insertion delay is the first max_clock_tree_path entry of its
+# slow model (the sharpest clock edge), zero while the lane has no tree.
+export LANE_CLOCK_INSERTION = $(or $(shell sed -n '/max_clock_tree_path/,/values/s/.*values."\([-0-9.]*\)[^-0-9.].*/\1/p' \
+	$(LANE_OUT)/pic_lane_SS.lib 2>/dev/null | head -1),0)
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+export ROUTING_ADJUSTMENTS = M2-M4 0.25 M5-M7 0.1
+
+# GDS: the kit's SRAMs have abstracts only, and the lane's cell stays empty
+# until the lane is routed
+LANE_GDS = $(wildcard $(LANE_OUT)/final.gds)
+ifneq ($(LANE_GDS),)
+export ADDITIONAL_GDS = $(LANE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
+else
+export GDS_ALLOW_EMPTY = fakeram.*|pic_lane
+endif
+
 # scripts whose content decides each stage
 export FLOORPLAN_SCRIPTS = $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/macro_place.tcl \
 	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/north_pins.tcl $(TOP_FLOW)/pdn.tcl \
 	$(COMMON_FLOW)/scan_swap.tcl $(COMMON_FLOW)/netlist_edit.tcl
 export PLACE_SCRIPTS = $(TOP_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/netlist_edit.tcl \
 	$(TOP_FLOW)/place_repair.tcl
-export LATE_SCRIPTS =
+export LATE_SCRIPTS = $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/clock_repair.tcl $(TOP_FLOW)/route.tcl

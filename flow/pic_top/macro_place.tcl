@@ -68,12 +68,14 @@ set leaf_y $placed_leaf_y
 
 # summary SRAMs as two stacked pairs beside the centre gap, pins facing it
 # Each pair stands against the back of the outer leaf SRAM of its gap, so its
-# pins face a free channel.
+# pins face a free channel. The two of a pair stand one back gap apart: when
+# they abutted, the router left a spacing fault on M4 at the lowest read pin
+# of the upper one.
 lassign [size_of fakeram_256x64] summary_width summary_height
 set back_gap 1.08
 foreach entry [numbered_instances fakeram_256x64] {
   lassign $entry index inst
-  set y [expr {$leaf_y + ($index % 2) * $summary_height}]
+  set y [expr {$leaf_y + ($index % 2) * ($summary_height + $back_gap)}]
   if { $index < 2 } {
     set x [expr {$leaf_x([expr {$west_centre - 1}]) + $leaf_width + $back_gap}]
     set orient MY

@@ -23,7 +23,7 @@ proc clock_tree_of {iterm} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return ""
@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   set tree [clock_tree_of $clock_pin]
   if {$tree eq ""} {
-    utl::error FLW 950 "[$inst getName] is clocked by no clock mux"
+    utl::error FLW 960 "[$inst getName] is clocked by no clock mux"
   }
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
   lappend flops($tree) [list $inst $x $y [[$clock_pin getNet] getName]]
 }
 foreach tree $trees {
-  utl::info FLW 951 "$tree: [llength $flops($tree)] scan flops"
+  utl::info FLW 961 "$tree: [llength $flops($tree)] scan flops"
 }
 
 # Within a band of ten rows, flops are taken by clock net and then by x, in
@@ -122,7 +122,7 @@ proc stitch {chain order start_net} {
   set end [expr {[llength $order] - 1}]
   for {set i $end} {$i >= 0 && ![may_end_chain [lindex $order $i]]} {incr i -1} {}
   if {$i < 0} {
-    utl::error FLW 952 "chain $chain has no flop that may end it"
+    utl::error FLW 962 "chain $chain has no flop that may end it"
   }
   if {$i != $end} {
     set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
@@ -140,7 +140,7 @@ proc stitch {chain order start_net} {
     set y0 $y
     set scan_input [$inst findITerm SI]
     if {[$scan_input getNet] ne "NULL"} {
-      utl::error FLW 953 "[$inst getName] is stitched already"
+      utl::error FLW 963 "[$inst getName] is stitched already"
     }
     $scan_input connect $previous
     set output [$inst findITerm QN]
@@ -159,7 +159,7 @@ proc stitch {chain order start_net} {
     drop_idle_ties $old
   }
   $out_term connect $previous
-  utl::info FLW 954 [format "scan chain %d: %d top flops, %.0f um between them" \
+  utl::info FLW 964 [format "scan chain %d: %d top flops, %.0f um between them" \
     $chain [llength $order] [expr {double($length) / $dbu}]]
 }
 
@@ -176,7 +176,7 @@ foreach group [shares $flops(clk_core) 4] {
     set out_term [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]
     set lane_net [$out_term getNet]
     if {$lane_net eq "NULL"} {
-      utl::error FLW 955 "$::env(SCAN_OUT)\[$chain\] is not driven by a lane"
+      utl::error FLW 965 "$::env(SCAN_OUT)\[$chain\] is not driven by a lane"
     }
     stitch $chain [band_order $strip $band 0] $lane_net
     incr chain
