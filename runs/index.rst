@@ -47,6 +47,12 @@ lane-route-3    aabde78  detailed route              -87.0      -1,780.8      +9
 lane-route-5    aabde78  detailed route, SRAM lag    -67.2      -464.2        +10.0                  2
 lane-route-6    aabde78  GDS and views               -20.3      -570.5        +10.1      9 edges     0      35,077  4,958
 lane-route-7    aabde78  detailed route, port rows   -55.3      -4,403.0      +7.9       12 edges    0
+top-place-2     working  placement, 20 chains        -43.3      -97.3         -13.0      not routed  none
+top-route-1     502e21f  GDS, placed lane model      -112.5     -731.5        -34.9      4 edges     2      23,466  3,009
+top-route-2     502e21f  GDS, SRAM tree, pair gap    -24.2      -251.2        -28.6      3 edges     0      24,948  3,154
+top-route-3     502e21f  GDS, routed L = 4 lane      -234.4     -5,589.0      -52.5      4 edges     0
+top-route-4     502e21f  GDS, lanes balanced         -203.7     -3,793.3      -25.0                  0      24,969  3,181
+top-route-5     502e21f  GDS, lanes trail by 25 ps   -156.7     -5,134.2      -4.4       3 edges     0      25,320  3,169
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -62,6 +68,20 @@ margins at the SRAM inputs). The runs at L = 4 are in Lane floorplan (the
 outline at L = 4, and the SRAM stacks put on their pin tracks) and Lane clock
 tree and route (the tree and the SRAM clock offsets, congestion, the repair
 after routing, sign-off timing and the hold cells).
+
+The top-* runs are the top's own. top-place-2 took the top's RTL from the
+working tree before 502e21f, and its timing has ideal clocks. top-route-1
+and top-route-2 used the lane's views from its placed layout, with the
+clock input of its model set to 1.5 fF; the others used the views and GDS
+of the routed lane at L = 4. Their timing comes from the flow's SPEF of the
+final layout, one corner a session (top-route-1 from the flow's own final
+report). Setup misses at the SRAM inputs in top-route-2, and only at the
+first links of scan chains 0 to 15 in the others. Cells and areas of the
+routed top leave out macros, taps and fillers. top-route-5 is the top's
+current layout. Their records are "pic_top: scan chains and the top's
+floorplan check", "pic_top: clock trees on the lane's placed timing
+model", "pic_top: first routes to GDS on the lane's placed model" and
+"pic_top: routed to GDS with the routed L = 4 lane".
 
 The ci-1 runs are the lane and the top of the first full run of continuous
 integration, whose record, Continuous integration, also gives the time and
