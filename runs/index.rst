@@ -38,6 +38,8 @@ lane-synth2-L4  d555aaf  synthesis, L = 4            -64 est.                   
 lane-place-5    d555aaf  placement, 184.14 um tall   +48.0      0.0           +0.4       not routed  none   21,350  3,040
 ci-1-lane       4ce5666  clock tree, CI              -191.8     -35,600.1     -250.3     not routed  none   32,783  4,795
 ci-1-top        4ce5666  clock tree, CI              -553.5     -325,917.1    -282.1     not routed  none   24,760  3,247
+ci-2-lane       aaab7ab  final, CI                   -18.8      -129.6        +9.7       82          0      35,077  4,958
+ci-2-top        aaab7ab  detailed routing, CI        -561.2     -303,364.8    -500.3     264         2      27,676  3,676
 lane-synth3-L4  aabde78  synthesis, L = 4            -32 est.                                               29,821  4,226
 lane-place-6    aabde78  placement, 70.416 x 207.36  +11.6      0.0           +1.3       not routed  none   33,168  4,712
 lane-cts-2      aabde78  clock tree, no SRAM lead    -2.2       -2.6          +10.1      not routed  none
@@ -83,7 +85,9 @@ floorplan check", "pic_top: clock trees on the lane's placed timing
 model", "pic_top: first routes to GDS on the lane's placed model" and
 "pic_top: routed to GDS with the routed L = 4 lane".
 
-The ci-1 runs are the lane and the top of the first full run of continuous
+The ci runs are the lane and the top of the full runs of continuous
 integration, whose record, Continuous integration, also gives the time and
-result of each of its parts and the equivalence of both levels' netlists with
-their RTL. Their cells and areas leave out the macros as well as the taps.
+result of each of their parts and the equivalence of both levels' netlists
+with their RTL. Their cells and areas leave out the macros and fill as well
+as the taps, and their overflow is the global router's final total in
+gcell edges.
