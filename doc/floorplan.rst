@@ -4,10 +4,10 @@ Floorplan
 
 Sheffield-PIC is laid out as one top level, pic_top, that holds eight copies
 of the hardened lane partition pic_lane in a row along its north edge. The
-band south of the lanes holds the top's SRAMs and logic. Every size below
-comes from the lane's first placed layout and the top's first synthesis, so
-all of them are estimates. The outline is fixed at RTL freeze, which has not
-yet been declared.
+band south of the lanes holds the top's SRAMs and logic. The top's sizes
+below come from the abstract of the routed lane at L = 4 and the top's
+synthesis, and the lane's from its first layout. The outline is fixed at
+RTL freeze, which has not yet been declared.
 
 The scripts find every object by query: lanes and SRAMs by their master and
 the number in their instance name, units by their hierarchy prefix, pins by
@@ -25,14 +25,14 @@ The die follows from the lane's abstract when the floorplan is built
 =====================================================  ======================
 item                                                   value
 =====================================================  ======================
-lane, from its LEF abstract                            64.80 x 183.06 um
+lane, from its LEF abstract                            70.416 x 207.36 um
 channel between lanes (specification: 12 um at most)   10 um
 margin from the outer lanes to the die edge            8 um
-width: 8 x 64.80 + 7 x 10 + 2 x 8                      604.40 um
-width, up to four placement sites (0.216 um)           604.584 um
-height: half the width, up to two rows (0.54 um)       302.400 um
-least height: 1.08 + 183.06 + 10 + 84 + 12             290.14 um
-aspect                                                 2.0
+width: 8 x 70.416 + 7 x 10 + 2 x 8                     649.328 um
+width, up to four placement sites (0.216 um)           649.512 um
+height: half the width, up to two rows (0.54 um)       325.080 um
+least height: 1.08 + 207.36 + 10 + 84 + 12             314.44 um
+aspect                                                 1.998
 core                                                   die less 1.08 um all round
 =====================================================  ======================
 
@@ -44,8 +44,9 @@ um the same rule gives a die of about 630 x 315 um.
 Lanes
 -----
 
-Lane ``p`` stands with its lower left corner at x = 8 + 74.8p um and its
-north edge 1.08 um below the die's north edge (y = 118.26 to 301.32 um).
+Lane ``p`` stands with its lower left corner at x = 8 + 80.416p um, on
+the placement grid, and its north edge 1.08 um below the die's north edge
+(y = 116.64 to 324.00 um).
 The lanes are all in orientation R0. Standard-cell rows exist only in the
 band under the lanes, up to 2 um below their south edges. Rows in the 10 um
 channels would be too short to hold tap cells, and the channels are kept
@@ -63,34 +64,36 @@ pins do not run in that order. Each run writes the pins' coordinates to
 Top band
 --------
 
-The band is 116 um tall under the lanes. The leaf SRAMs stand one channel
-below the lanes, and a south strip of 23 um runs under them over the whole
-width.
+The band is 115.6 um tall under the lanes. The leaf SRAMs stand one
+channel below the lanes, and a south strip of 21.6 um runs under them over
+the whole width.
 
 =================  =====================  ===========  =================================
 instance           x (um)                 orientation  pins face
 =================  =====================  ===========  =================================
-leaf SRAM 0        23.79 to 57.04         R0           west, the strip at the west edge
-leaf SRAM 1        98.58 to 131.83        R0           west, gap 0-1
-leaf SRAM 2        173.41 to 206.66       R0           west, gap 1-2
-leaf SRAM 3        248.19 to 281.44       MY           east, centre gap
-leaf SRAM 4        322.98 to 356.23       R0           west, centre gap
-leaf SRAM 5        397.81 to 431.06       MY           east, gap 5-6
-leaf SRAM 6        472.59 to 505.84       MY           east, gap 6-7
-leaf SRAM 7        547.38 to 580.63       MY           east, the strip at the east edge
-summary SRAMs 0-1  207.74 to 224.46       MY           east, towards the centre gap
-summary SRAMs 2-3  380.01 to 396.73       R0           west, towards the centre gap
+leaf SRAM 0        26.60 to 59.85         R0           west, the strip at the west edge
+leaf SRAM 1        107.00 to 140.25       R0           west, gap 0-1
+leaf SRAM 2        187.45 to 220.70       R0           west, gap 1-2
+leaf SRAM 3        267.85 to 301.10       MY           east, centre gap
+leaf SRAM 4        348.25 to 381.50       R0           west, centre gap
+leaf SRAM 5        428.69 to 461.94       MY           east, gap 5-6
+leaf SRAM 6        509.10 to 542.35       MY           east, gap 6-7
+leaf SRAM 7        589.50 to 622.75       MY           east, the strip at the east edge
+summary SRAMs 0-1  221.78 to 238.50       MY           east, towards the centre gap
+summary SRAMs 2-3  410.89 to 427.62       R0           west, towards the centre gap
 =================  =====================  ===========  =================================
 
-All SRAMs span y = 24.29 to 108.29 um, the summary SRAMs as stacked pairs of
-42 um. Leaf SRAM ``p`` is centred under lane ``p``, so its slice runs
+The leaf SRAMs span y = 22.66 to 106.66 um. The summary SRAMs stand as
+stacked pairs, 42 um each with 1.1 um between the two (y = 22.66 to 64.66
+and 65.76 to 107.76 um). The router left a spacing fault on M4 at the
+lowest read pin of the upper SRAM when the two abutted. Leaf SRAM ``p`` is centred under lane ``p``, so its slice runs
 straight north into the lane's south edge. The kit's SRAMs have every pin on
 one edge (west in R0). The two leaf SRAMs next to the centre gap face it,
 and the others face away from the centre. Every channel then holds the pins
 of one SRAM, except the centre gap, which holds those of leaf SRAMs 3 and 4
-and the sequencer. The gaps between leaf SRAMs are 41.55 um. Each summary
+and the sequencer. The gaps between leaf SRAMs are 47.15 um. Each summary
 pair stands 1.08 um from the back of the outer leaf SRAM of its gap, and its
-pins face a free channel of 23.7 um towards the centre.
+pins face a free channel of 29.35 um towards the centre.
 
 Three units are fenced (exclusive regions). A fence takes the cells whose
 names begin with the unit's instance name, which in the flat netlist are its
@@ -105,14 +108,14 @@ the lanes' table and done pins.
 ===========  ======================  ========================================
 unit         fence x (um)            position
 ===========  ======================  ========================================
-u_desc_west  149.15 to 153.15        centred on a quarter of the die's width
-u_desc_east  451.44 to 455.44        centred on three quarters of the width
-u_sequencer  291.44 to 312.98        centre gap, y = 1.08 to 116.26
+u_desc_west  160.38 to 164.38        centred on a quarter of the die's width
+u_desc_east  485.13 to 489.13        centred on three quarters of the width
+u_sequencer  311.10 to 338.25        centre gap, y = 1.08 to 114.64
 ===========  ======================  ========================================
 
 The stages at the quarter points let the clk_fab tree span only the middle
 half of the die (design review, R11), and split the descriptor path into
-legs of about 150, 300 and 150 um. The script stops with an error if a
+legs of about 160, 325 and 160 um. The script stops with an error if a
 descriptor fence would overlap a leaf SRAM.
 
 Pins
@@ -122,7 +125,7 @@ Pins
 edge         ports                                    layer  place
 ===========  =======================================  =====  =================================================
 north        lookup0 to lookup7 (1,016 pins)          M5     straight above the lane's own pin, lane 0 west
-west         desc_in[551:0]                           M4     y = 24.29 to 108.29 um, in bit order, bit 0 south
+west         desc_in[551:0]                           M4     y = 22.66 to 106.66 um, in bit order, bit 0 south
 east         desc_out[551:0]                          M4     as desc_in
 south        events, completions, APB, clocks,        M3     within 20 um of the die's centre line
              resets and scan (183 pins)
@@ -207,12 +210,13 @@ the lane's supply pins, joined by the top's M6 straps.
 What is not yet known
 =====================
 
-* The lane's size is that of its first layout. When it changes, the top's
-  die, lane row and SRAM positions follow on the next floorplan run.
-* The top has 11,515 cells of 1,683 um2 after its first synthesis, well
-  under the 30,000 planned. The band's rows are about 6% full, so the
-  outline is set by the lane row and the aspect, not by the top's logic.
+* When the lane's size changes, the top's die, lane row and SRAM positions
+  follow on the next floorplan run.
+* The top has about 11,500 cells of 1,680 um2 after synthesis and 25,300
+  of 3,170 um2 when routed, well under the 30,000 planned. The band's rows
+  are lightly filled, so the outline is set by the lane row and the aspect,
+  not by the top's logic.
 * The IR figures above are estimates by hand. The grid has not been through
   sign-off's grid and IR checks.
-* Placed timing rests on the lane's Liberty model of its placed layout,
-  without a clock tree, and on estimated wires.
+* The top's timing rests on the lane's timing models, not on flat timing
+  through the lanes.
