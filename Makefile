@@ -16,12 +16,14 @@ include $(ROOT)/tools/flow.mk
 all: place
 
 # The stock flow's settings for this level, read again only when the
-# configuration, the command line or the list of source files changes.
+# configuration, the command line, the list of source files or the set of
+# finished GDS files changes (the top merges the lane's once it exists).
 ORFS_NAMES := RESULTS_DIR REPORTS_DIR LOG_DIR VERILOG_FILES SDC_FILE \
 	WC_LIB_FILES BC_LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS \
-	SYNTH_DONT_USE SET_RC_TCL FLOORPLAN_SCRIPTS PLACE_SCRIPTS LATE_SCRIPTS SCAN_ENABLE SCAN_OUT
+	SYNTH_DONT_USE SET_RC_TCL FLOORPLAN_SCRIPTS PLACE_SCRIPTS LATE_SCRIPTS SCAN_ENABLE SCAN_OUT \
+	ADDITIONAL_GDS
 ORFS_KEY := $(shell cat $(CONFIG) $(ROOT)/tools/flow.mk $(ROOT)/Makefile | sha256sum | cut -c1-12)-$(shell echo '$(MAKEOVERRIDES) \
-	$(wildcard $(or $(RTL_DIR),$(ROOT)/rtl)/*)' | sha256sum | cut -c1-12)
+	$(wildcard $(or $(RTL_DIR),$(ROOT)/rtl)/*) $(wildcard $(ROOT)/build/*/out/final.gds)' | sha256sum | cut -c1-12)
 ORFS_VARS := $(BUILD)/settings/orfs-$(ORFS_KEY).mk
 ORFS_RESULTS = $(ORFS_RESULTS_DIR)
 
@@ -173,7 +175,7 @@ run-route:
 	$(call report_timing,route,5_route.odb,5_route.sdc,placement)
 
 final: route
-	$(call staged,final,$(LAYOUT_INPUTS) $(ORFS_LATE_SCRIPTS),route,$(ORFS_RESULTS)/6_final.odb)
+	$(call staged,final,$(LAYOUT_INPUTS) $(ORFS_LATE_SCRIPTS) $(ORFS_ADDITIONAL_GDS),route,$(ORFS_RESULTS)/6_final.odb)
 
 run-final:
 	$(ORFS_MAKE) $(ORFS_KEEP_NETLIST) clean_finish
@@ -264,12 +266,11 @@ model:
 # Continuous integration. The lane is laid out, its views made and the top
 # laid out after them, while sign-off judges the sources beside them. Every
 # part runs to the end and leaves its log and result in build/ci, and ci
-# fails after the summary when any part failed. Each level's flow goes as
-# far as it now reaches: the top routes, but its GDS merge does not take the
-# lane's GDS yet, so it stops before finishing.
+# fails after the summary when any part failed. Both levels run to GDS; a
+# level that stops short of it names its last stage here.
 CI_OUT := $(ROOT)/build/ci
 CI_STAGE_pic_lane := final
-CI_STAGE_pic_top := route
+CI_STAGE_pic_top := final
 CI_CHECKS_pic_top := lock,design,bench,coverage,mutants
 CI_CHECKS_pic_lane := lock,design,bench
 CI_JOBS_pic_top := 8
