@@ -298,8 +298,18 @@ module pic_apb
     assign data[32 * k +: 32] = word;
   end
 
+  // Gate-level runs start every register at random, so the checks wait for a reset. The
+  // register feeds only the checks and is not built.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // checks
-  request_only_when_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  request_only_when_busy: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     request |-> state == HS_REQUEST);
 
 endmodule

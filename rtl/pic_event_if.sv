@@ -158,10 +158,20 @@ module pic_event_if
     end
   end
 
+  // Gate-level runs start every register at random, so the checks wait for a reset. The
+  // register feeds only the checks and is not built.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // checks
-  fifo_bounds: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  fifo_bounds: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     event_count <= 3'(FIFO_DEPTH) && completion_count <= 3'(FIFO_DEPTH));
-  no_accept_in_core_reset: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_accept_in_core_reset: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !core_run |-> !evt_ready);
 
 endmodule

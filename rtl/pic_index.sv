@@ -226,8 +226,18 @@ module pic_index
     end
   end
 
+  // Gate-level runs start every register at random, so the checks wait for a reset. The
+  // register feeds only the checks and is not built.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // checks
-  no_walk_during_command: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_walk_during_command: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(command_valid && (leaf_issue || summary_read)) && !(merge_write && leaf_issue));
 
 endmodule

@@ -371,6 +371,17 @@ module pic_lane
   // chains are stitched after placement
   assign scan_out = '0;
 
+  // Gate-level runs start every register at random, so the checks wait for a reset. The
+  // register feeds only the checks and is not built.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // checks
   for (genvar b = 0; b < BANKS; b++) begin : g_check
     logic [L-1:0] finishing;
 
@@ -378,7 +389,7 @@ module pic_lane
       assign finishing[k] = finish_valid[k] && (finish_index[k][BANK_W-1:0] == BANK_W'(b));
     end
 
-    a_one_finish : assert property (@(posedge clk_core) disable iff (!rst_n)
+    a_one_finish : assert property (@(posedge clk_core) disable iff (!checks_armed || !rst_n)
       $onehot0(finishing));
   end
 

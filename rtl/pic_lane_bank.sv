@@ -120,13 +120,23 @@ module pic_lane_bank
     .rewrite_busy    (rewrite_busy)
   );
 
-  a_one_grant : assert property (@(posedge clk_core) disable iff (!rst_n)
+  // Gate-level runs start every register at random, so the checks wait for a reset. The
+  // register feeds only the checks and is not built.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_one_grant : assert property (@(posedge clk_core) disable iff (!checks_armed || !rst_n)
     $onehot0({grant_lookup, grant_read, grant_through, grant_drain, grant_table}));
 
-  a_drain_alone : assert property (@(posedge clk_core) disable iff (!rst_n)
+  a_drain_alone : assert property (@(posedge clk_core) disable iff (!checks_armed || !rst_n)
     grant_drain |-> !finish_valid);
 
-  a_one_insert : assert property (@(posedge clk_core) disable iff (!rst_n)
+  a_one_insert : assert property (@(posedge clk_core) disable iff (!checks_armed || !rst_n)
     !(finish_valid && table_insert));
 
 endmodule

@@ -258,10 +258,20 @@ module pic_lane_dispatch
     end
   end
 
-  a_slot_free : assert property (@(posedge clk_core) disable iff (!rst_n)
+  // Gate-level runs start every register at random, so the checks wait for a reset. The
+  // register feeds only the checks and is not built.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_slot_free : assert property (@(posedge clk_core) disable iff (!checks_armed || !rst_n)
     incoming_valid |-> accept_found);
 
-  a_one_event_ahead : assert property (@(posedge clk_core) disable iff (!rst_n)
+  a_one_event_ahead : assert property (@(posedge clk_core) disable iff (!checks_armed || !rst_n)
     incoming_last |-> !last_taken[arrival_phase]);
 
 endmodule

@@ -124,7 +124,17 @@ module pic_lane_table
     end
   end
 
-  a_one_request : assert property (@(posedge clk_core) disable iff (!rst_n)
+  // Gate-level runs start every register at random, so the checks wait for a reset. The
+  // register feeds only the checks and is not built.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_one_request : assert property (@(posedge clk_core) disable iff (!checks_armed || !rst_n)
     table_req_valid |-> (state == IDLE));
 
 endmodule

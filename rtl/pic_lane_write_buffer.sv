@@ -142,10 +142,20 @@ module pic_lane_write_buffer
   assign entry_valid = valid;
   assign rewrite_busy = |(valid & ~table_owned);
 
-  a_no_overflow : assert property (@(posedge clk_core) disable iff (!rst_n)
+  // Gate-level runs start every register at random, so the checks wait for a reset. The
+  // register feeds only the checks and is not built.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_no_overflow : assert property (@(posedge clk_core) disable iff (!checks_armed || !rst_n)
     offer |-> ((|insert_match) || free_found));
 
-  a_drain_valid : assert property (@(posedge clk_core) disable iff (!rst_n)
+  a_drain_valid : assert property (@(posedge clk_core) disable iff (!checks_armed || !rst_n)
     drain |-> drain_found);
 
 endmodule

@@ -552,15 +552,25 @@ module pic_sequencer
     end
   end
 
+  // Gate-level runs start every register at random, so the checks wait for a reset. The
+  // register feeds only the checks and is not built.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // checks
   for (genvar p = 0; p < LANES; p++) begin : g_credit_check
-    credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    credit_bound: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       credit[p] <= 3'(SLICE_QUEUE_DEPTH));
   end
 
-  handshake_states: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  handshake_states: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(core_wait && core_busy) && (!core_ack || core_busy));
-  no_slice_outside_event: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_slice_outside_event: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     issue |-> state == ST_WALK || state == ST_ZERO);
 
 endmodule
