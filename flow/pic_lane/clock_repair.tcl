@@ -225,8 +225,9 @@ foreach name $::lane_sram_clocks {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
+  # nets never share an instance's name, which a netlist reader refuses
   set out [odb::dbNet_create $block sram_clock_$index]
-  set middle [odb::dbNet_create $block sram_clock_stage_$index]
+  set middle [odb::dbNet_create $block sram_clock_middle_$index]
   foreach net [list $out $middle] {
     $net setSigType CLOCK
   }

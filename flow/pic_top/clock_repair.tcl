@@ -99,13 +99,14 @@ set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_C
 $sram_root setLocation $mux_x [expr {$mux_y + round(0.27 * $dbu)}]
 $sram_root setPlacementStatus PLACED
 [$sram_root findITerm A] connect $core_root
-set sram_net [odb::dbNet_create $block sram_clock_root]
+# the net must not take the buffer's name, which a netlist reader refuses
+set sram_net [odb::dbNet_create $block sram_clock_trunk]
 $sram_net setSigType CLOCK
 [$sram_root findITerm Y] connect $sram_net
 foreach name $::top_sram_clocks {
   [[$block findInst $name] findITerm clk] connect $sram_net
 }
-clock_tree_synthesis -clk_nets sram_clock_root {*}$::env(CTS_ARGS)
+clock_tree_synthesis -clk_nets sram_clock_trunk {*}$::env(CTS_ARGS)
 estimate_parasitics -placement
 
 # Where even the SRAM tree comes later than the aim, the register tree
