@@ -95,8 +95,19 @@ path do not fit:
   u_lane0/scan_in[0] (pic_lane)        1118.94 1275.60 -156.67 (VIOLATED)
 
 The remaining hold misses, at FF only, are lookup outputs of lanes 2 and 6
-(-4.4 ps, 456.8 ps in all), which a lag a few ps longer would close at the
-cost of the inputs' margin.
+(-4.4 ps, 456.8 ps in all). A lag of 30 ps gave lanes 1, 4 and 5 one more
+delay buffer each and turned their inputs to -9.4 ps at SS, while lane 6's
+outputs stayed at -9.9 ps at FF:
+
+::
+
+  u_lane5/lookup_req_index[8] (pic_lane)  568.53  559.14   -9.39 (VIOLATED)
+  lookup6_rsp_entry[24] (output)        363.22  353.35   -9.87 (VIOLATED)
+
+The lookup ports leave the lanes' clocks a window of about 20 ps between
+input and output hold, under the 25 ps that one delay buffer moves a pin at
+SS, so the lag stays at 25 ps. Closing the rest needs finer delay steps at
+the lanes' clock pins or some hold margin on the lane's own lookup outputs.
 
 Global routing ended with 3 gcell edges one track over their adjusted
 capacity, all with free tracks, and detailed routing with no violation and
