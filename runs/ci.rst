@@ -4,14 +4,15 @@ Continuous integration
 
 ``make ci`` judges every landing from an empty build folder. It runs
 sign-off on the sources of both levels, lays out the lane, makes the lane's
-views, lays out the top on those views, and then checks each level's layout: the floorplan and scan check, the
-layout check (macros, supplies, routing once routed, and the flow's slack
-against signoff/pending), the early sign-off run on the latest DEF, and the
-equivalence of the latest netlist with the RTL. Each level's flow goes as
+views, lays out the top on those views, and then checks each level's
+layout: the floorplan and scan check, the layout check (macros, supplies,
+routing once routed, and the flow's slack against signoff/pending), the
+early sign-off run on the latest DEF, and the equivalence of the latest
+netlist with the RTL. Each level's flow goes as
 far as it reaches (``CI_STAGE_pic_lane`` and ``CI_STAGE_pic_top`` in the
 Makefile): in the first run both stopped at the clock tree, in the second
-the lane reached its GDS and the top detailed routing. The top cannot finish
-yet, since its GDS merge has no GDS for the lane.
+the lane reached its GDS and the top detailed routing, and from the third
+on both reach GDS.
 
 First full run
 ==============
@@ -31,7 +32,7 @@ flow-pic_lane         PASS    314       cts: setup -191.8 ps, hold -250.3 ps
 views                 PASS    6         from the lane's clock tree database
 flow-pic_top          PASS    195       cts: setup -553.5 ps, hold -282.1 ps
 floorplan-pic_lane    FAIL    0         utilization 95.8% against 62%
-floorplan-pic_top     FAIL    1         3 of 26 clock gates not on scan_en
+floorplan-pic_top     FAIL    1         3 of 26 clock gates not traced to scan_en
 layout-pic_lane       PASS    0         4 macros, 68,348 supply pins, slack pending
 layout-pic_top        PASS    0         20 macros, 65,728 supply pins, slack pending
 early-pic_lane        PASS    164       on cts.def; PARTIAL
@@ -52,7 +53,8 @@ them:
 * The lane's committed outline (64.80 x 184.14 um) was sized at L = 2, and
   the lane at L = 4 fills 95.8% of its rows at the floorplan. The Lane
   floorplan record derives an outline of about 70.42 x 206.82 um for L = 4.
-* At the top, three clock gates have no scan enable on their test pin::
+* At the top, the check traced the scan enable to the test pins of only
+  23 of the 26 clock gates::
 
     FAIL clock_gate_test_enable: 23 of 26 clock gates on scan_en
       {u_apb.g_data\[6\].u_gate.u_icg} {u_apb.g_data\[7\].u_gate.u_icg}
@@ -68,47 +70,51 @@ them:
 Both levels have negative slack at the clock tree. The layout check lets it
 pass because signoff/pending lists the slack of both levels, and prints it.
 
-Second full run
-===============
+Later runs
+==========
 
-The second run took aaab7ab, with the lane at L = 4 in
-its new outline and clock tree, the lane flow to its GDS and the top flow
-through detailed routing. The load on the machine was higher (load average
-about 35).
+The second run took aaab7ab, with the lane at L = 4 in its new outline and
+clock tree, the lane flow to its GDS and the top flow through detailed
+routing, on a machine at load average about 35. The third took 745f780, with
+both flows to GDS (the top's merge now takes the lane's GDS), at load
+average 3 to 16.
 
-====================  =========  =========  =====================================================
-part                  first run  second     figures of the second run
-====================  =========  =========  =====================================================
-signoff-pic_top       PASS 830   PASS 1167  bench 61 s, coverage 88 s, mutants 1164 s
-signoff-pic_lane      PASS 107   PASS 70
-flow-pic_lane         PASS 314   PASS 489   final: setup -18.8 ps, hold +9.7 ps, 0 router DRC
-views                 PASS 6     PASS 11    from the finished lane
-flow-pic_top          PASS 195   PASS 408   route: setup -561.2 ps, hold -500.3 ps, 2 router DRC
-floorplan-pic_lane    FAIL 0     PASS 1
-floorplan-pic_top     FAIL 1     FAIL 1     15 of 26 clock gates traced to scan_en
-layout-pic_lane       PASS 0     PASS 1     35,816 nets routed, 0 DRC
-layout-pic_top        PASS 0     PASS 1     32,781 nets routed, 2 DRC and slack pending
-early-pic_lane        PASS 164   PASS 322   on final.def
-early-pic_top         FAIL 137   PASS 136   on route.def
-equiv-pic_lane        PASS 24    PASS 36    final.v, equivalent
-equiv-pic_top         PASS 7     PASS 8     5_route netlist, equivalent
-whole run (s)         830        1168
-====================  =========  =========  =====================================================
+====================  =========  =========  =========  ===================================================
+part                  first      second     third      figures of the third run
+====================  =========  =========  =========  ===================================================
+signoff-pic_top       PASS 830   PASS 1167  PASS 620   bench 61 s, coverage 94 s, mutants 616 s
+signoff-pic_lane      PASS 107   PASS 70    PASS 79
+flow-pic_lane         PASS 314   PASS 489   PASS 258   final: setup -18.8 ps, hold +9.7 ps
+views                 PASS 6     PASS 11    PASS 7     from the finished lane
+flow-pic_top          PASS 195   PASS 408   PASS 190   final: setup -216.0 ps, hold -5.6 ps
+floorplan-pic_lane    FAIL 0     PASS 1     PASS 1
+floorplan-pic_top     FAIL 1     FAIL 1     PASS 2
+layout-pic_lane       PASS 0     PASS 1     PASS 1     35,816 nets routed, 0 router DRC, slack pending
+layout-pic_top        PASS 0     PASS 1     PASS 2     30,429 nets routed, 0 router DRC, slack pending
+early-pic_lane        PASS 164   PASS 322   PASS 106   on final.def
+early-pic_top         FAIL 137   PASS 136   PASS 84    on final.def
+equiv-pic_lane        PASS 24    PASS 36    PASS 20    final.v, equivalent
+equiv-pic_top         PASS 7     PASS 8     PASS 5     final.v, equivalent
+whole run (s)         830        1168       620
+====================  =========  =========  =========  ===================================================
 
-Times are in seconds. The second run passed 12 parts and failed one. The
-top's floorplan check follows the scan enable through at most 16 repeaters,
-and repair had left the test enables of eleven clock gates 20 buffers from
-the port (``u_apb.g_data[0].u_gate.u_icg``: net52 back to scan_en through
-rebuffer52, rebuffer10883 and 18 more). Either the chain or the check's
-depth has to change. The two router DRC violations at the top are metal
-spacing on M4 at the pins of the summary SRAMs::
+Times are in seconds. The third run passed all 13 parts, and ``.ci/run``
+exited 0 after 620 s. The top's mutants still set its length, and the
+layouts and their checks ended within 8 minutes beside them.
+
+The second run failed only in the top's floorplan check, which follows the
+scan enable through at most 16 repeaters: repair had left the test enables
+of eleven clock gates 20 buffers from the port (``u_apb.g_data[0].u_gate.u_icg``:
+net52 back to scan_en through rebuffer52, rebuffer10883 and 18 more). Its
+top, routed but not finished, had two router DRC violations, metal spacing
+on M4 at the pins of the summary SRAMs::
 
     violation type: Metal Spacing
         srcs: net:_06075_ inst:u_index.g_summary\[0\].u_summary.u_ram
         bbox = (224.4330, 65.1840) - (224.4570, 65.2320) on Layer M4
 
-signoff/pending lists them under the top's routing, whose reason still says
-that the top is not routed.
+signoff/pending listed them under the top's routing. The third run's top has
+none.
 
 Between the runs, one run at 976e8d2 took the lane only to its clock tree,
 where the layout check found 12 supply pins of the new SRAM clock cells
@@ -125,11 +131,14 @@ ci-1-lane   4ce5666  cts    -191.8    -35,600.1   -250.3     32,783  4,795
 ci-1-top    4ce5666  cts    -553.5    -325,917.1  -282.1     24,760  3,247
 ci-2-lane   aaab7ab  final  -18.8     -129.6      +9.7       35,077  4,958
 ci-2-top    aaab7ab  route  -561.2    -303,364.8  -500.3     27,676  3,676
+ci-3-lane   745f780  final  -18.8     -129.6      +9.7       35,077  4,958
+ci-3-top    745f780  final  -216.0    -4,377.7    -5.6       25,324  3,169
 ==========  =======  =====  ========  ==========  =========  ======  ==========
 
 Cells and areas are those of the standard cells, without taps, fill and
 macros. The global router's final overflow was 82 gcell edges in the lane
-(22.9% of the die above what detailed routing can fill) and 264 at the top.
+(22.9% of the die above what detailed routing can fill), and 264 at the top
+of the second run and 4 at the third.
 The timing is the flow's own report at SS and FF with the placement estimate
 of the wires.
 
@@ -153,10 +162,13 @@ pic_top    4_cts     clk_core, clk_evt,     5         0.4 GB           equivalen
                      scan_clk
 pic_lane   final     clk_core               33        0.9 GB           equivalent
 pic_top    5_route   as above               6         0.5 GB           equivalent
+pic_lane   final     clk_core               18        0.9 GB           equivalent
+pic_top    final     as above               2         0.4 GB           equivalent
 =========  ========  =====================  ========  ===============  ===========
 
-The last two rows are the second run's, on the lane's final netlist and on
-the top's netlist after detailed routing.
+The middle rows are the second run's, on the lane's final netlist and on the
+top's netlist after detailed routing, and the last two the third run's, on
+both final netlists.
 
 The tap cells (1,387 in the lane, 8,084 at the top) are the only instances
 that the check drops, as they have no function. With one AND2 cell of the
@@ -196,9 +208,8 @@ a file that one of them needed
 Not checked
 ===========
 
-The top's GDS is not made in CI until its merge takes the lane's GDS. The
-slack that the layout check reads is the flow's estimate with the placement
+The slack that the layout check reads is the flow's estimate with the placement
 model of the wires, not the extracted timing of a whole sign-off run, and
-the early run has ideal clocks. ``make signoff`` has not been run, since the
-top does not reach GDS and a whole sign-off run of each level takes about
-20 minutes and 36 GB.
+the early run has ideal clocks. ``make signoff`` has not been run: a whole
+sign-off run of each level takes about 20 minutes and 36 GB, and was left to
+a machine that runs nothing else.

@@ -40,6 +40,8 @@ ci-1-lane       4ce5666  clock tree, CI              -191.8     -35,600.1     -2
 ci-1-top        4ce5666  clock tree, CI              -553.5     -325,917.1    -282.1     not routed  none   24,760  3,247
 ci-2-lane       aaab7ab  final, CI                   -18.8      -129.6        +9.7       82          0      35,077  4,958
 ci-2-top        aaab7ab  detailed routing, CI        -561.2     -303,364.8    -500.3     264         2      27,676  3,676
+ci-3-lane       745f780  final, CI                   -18.8      -129.6        +9.7       82          0      35,077  4,958
+ci-3-top        745f780  final, CI                   -216.0     -4,377.7      -5.6       4           0      25,324  3,169
 lane-synth3-L4  aabde78  synthesis, L = 4            -32 est.                                               29,821  4,226
 lane-place-6    aabde78  placement, 70.416 x 207.36  +11.6      0.0           +1.3       not routed  none   33,168  4,712
 lane-cts-2      aabde78  clock tree, no SRAM lead    -2.2       -2.6          +10.1      not routed  none
