@@ -10,11 +10,11 @@ module pic_tb;
 
   // ports of the design
 
-  logic         clk_core;
-  logic         clk_evt;
-  logic         clk_fab;
-  logic         pclk;
-  logic         scan_clk;
+  logic         clk_core = 1'b0;
+  logic         clk_evt = 1'b0;
+  logic         clk_fab = 1'b0;
+  logic         pclk = 1'b0;
+  logic         scan_clk = 1'b0;
   logic         rst_core_n;
   logic         rst_evt_n;
   logic         presetn;
@@ -276,6 +276,10 @@ module pic_tb;
     lookup_record_t record;
     string message;
     int group;
+    if (!core_armed) begin
+      return;
+    end
+
     while (lookup_pending[port].size() != 0 && lookup_pending[port][0].cycle + LOOKUP_LATENCY < core_cycle) begin
       lookup_unanswered(port, lookup_pending[port].pop_front());
     end
@@ -376,6 +380,14 @@ module pic_tb;
   function automatic void event_edge();
     pic_ref_event item;
     evt_edge_count++;
+    if (rst_evt_n === 1'b0) begin
+      evt_reset_seen = 1'b1;
+    end else if (evt_reset_seen && core_reset_seen && rst_evt_n === 1'b1 && rst_core_n === 1'b1) begin
+      evt_armed = 1'b1;
+    end
+    if (!evt_armed) begin
+      return;
+    end
 
     // reset windows at the event side
     if (core_reset_active && rst_core_n === 1'b0 && evt_edge_count > core_fall_evt_edge + 4) begin
@@ -466,6 +478,11 @@ module pic_tb;
   always @(posedge clk_core) begin
     if (running) begin
       core_cycle++;
+      if (rst_core_n === 1'b0) begin
+        core_reset_seen = 1'b1;
+      end else if (core_reset_seen && rst_core_n === 1'b1) begin
+        core_armed = 1'b1;
+      end
       if (clk_evt) begin
         event_edge();
       end
@@ -542,6 +559,13 @@ module pic_tb;
   always @(posedge pclk) begin
     if (running) begin
       pclk_cycle++;
+      if (presetn === 1'b0) begin
+        apb_reset_seen = 1'b1;
+      end else if (apb_reset_seen && presetn === 1'b1) begin
+        apb_armed = 1'b1;
+      end
+    end
+    if (running && apb_armed) begin
       if (pready !== 1'b0 && pready !== 1'b1 && started) begin
         fail($sformatf("pready is %b", pready));
       end

@@ -57,22 +57,33 @@ package pic_tb_pkg;
 
   apb_request_t apb_requests [$];
   apb_request_t apb_results [$];
-  int           apb_issued;
-  int           apb_served;
+  int           apb_issued = 0;
+  int           apb_served = 0;
 
   // bench state
 
+  // values are given here and not left to the tests, because gate-level runs fill uninitialised variables at
+  // random and the monitors wake at time 0
   pic_ref_model model;
-  string        test_name;
-  int           failures;
-  logic [63:0]  random_state;
-  realtime      core_period;
-  longint       core_cycle;
-  longint       evt_edge_count;
-  longint       fab_cycle;
-  longint       pclk_cycle;
-  bit           running;
-  bit           started;
+  string        test_name = "workload";
+  int           failures = 0;
+  logic [63:0]  random_state = 64'h9E37_79B9_7F4A_7C15;
+  realtime      core_period = 0.8333ns;
+  longint       core_cycle = 0;
+  longint       evt_edge_count = 0;
+  longint       fab_cycle = 0;
+  longint       pclk_cycle = 0;
+  bit           running = 1'b0;
+  bit           started = 1'b0;
+
+  // a port is judged from the first edge of its clock after the bench has held its resets low and released
+  // them, since until then the design's registers hold their random start
+  bit           core_reset_seen = 1'b0;
+  bit           evt_reset_seen = 1'b0;
+  bit           apb_reset_seen = 1'b0;
+  bit           core_armed = 1'b0;
+  bit           evt_armed = 1'b0;
+  bit           apb_armed = 1'b0;
 
   // lookup requests are checked against the value the group may hold when the request is taken
   typedef struct packed {
@@ -85,54 +96,54 @@ package pic_tb_pkg;
   lookup_record_t lookup_pending [8][$];
   int           lookup_queue [8][$];
   int           lookup_list [8][$];
-  int           lookup_mode [8];
-  int           lookup_rate [8];
-  int           lookup_low [8];
-  int           lookup_high [8];
-  int           lookup_bank [8];
-  int           lookup_next [8];
-  int           lookup_gap [8];
-  int           lookup_period [8];
-  longint       lookup_responses;
-  longint       lookup_forwarded;
-  longint       lookup_lost;
-  int           watch_group;
-  int           watch_forwarded;
-  int           watch_direct;
+  int           lookup_mode [8] = '{default: MODE_IDLE};
+  int           lookup_rate [8] = '{default: 0};
+  int           lookup_low [8] = '{default: 0};
+  int           lookup_high [8] = '{default: 1023};
+  int           lookup_bank [8] = '{default: 0};
+  int           lookup_next [8] = '{default: 0};
+  int           lookup_gap [8] = '{default: 0};
+  int           lookup_period [8] = '{default: 32};
+  longint       lookup_responses = 0;
+  longint       lookup_forwarded = 0;
+  longint       lookup_lost = 0;
+  int           watch_group = -1;
+  int           watch_forwarded = 0;
+  int           watch_direct = 0;
 
   logic [31:0]  event_queue [$];
   longint       accept_cycle [int];
   longint       completion_cycle [int];
   pic_ref_event last_accepted;
-  int           accepted_events;
-  int           completed_events;
-  int           taken_completions;
-  bit           completion_shown;
-  logic [15:0]  completion_held;
-  int           cpl_ready_percent;
-  logic [7:0]   next_tag;
+  int           accepted_events = 0;
+  int           completed_events = 0;
+  int           taken_completions = 0;
+  bit           completion_shown = 1'b0;
+  logic [15:0]  completion_held = '0;
+  int           cpl_ready_percent = 100;
+  logic [7:0]   next_tag = 8'd1;
 
   logic [551:0] desc_seen [$];
-  bit           desc_random;
-  logic [551:0] desc_value;
+  bit           desc_random = 1'b1;
+  logic [551:0] desc_value = '0;
 
   // reset windows, in clk_core cycles and clk_evt or pclk edges
-  bit           core_reset_active;
-  longint       core_fall_cycle;
-  longint       core_fall_evt_edge;
-  longint       core_rise_evt_edge;
-  longint       ready_low_cycle;
-  longint       ready_high_cycle;
-  bit           evt_reset_active;
-  longint       evt_fall_edge;
-  longint       evt_rise_edge;
-  longint       apb_fall_edge;
-  bit           apb_reset_active;
-  longint       quiet_after;
-  bit           table_write_active;
-  int           command_count;
-  logic [31:0]  data_shadow [8];
-  bit           data_shadow_valid [8];
+  bit           core_reset_active = 1'b0;
+  longint       core_fall_cycle = -1;
+  longint       core_fall_evt_edge = -1;
+  longint       core_rise_evt_edge = -1;
+  longint       ready_low_cycle = -1;
+  longint       ready_high_cycle = -1;
+  bit           evt_reset_active = 1'b0;
+  longint       evt_fall_edge = -1;
+  longint       evt_rise_edge = -1;
+  longint       apb_fall_edge = -1;
+  bit           apb_reset_active = 1'b0;
+  longint       quiet_after = 0;
+  bit           table_write_active = 1'b0;
+  int           command_count = 0;
+  logic [31:0]  data_shadow [8] = '{default: '0};
+  bit           data_shadow_valid [8] = '{default: 1'b0};
 
   // messages
 
@@ -169,18 +180,18 @@ package pic_tb_pkg;
   endfunction
 
   // pins that the tests drive and outputs that they look at
-  logic         core_reset_n;
-  logic         evt_reset_n;
-  logic         apb_reset_n;
-  bit           check_outputs;
-  bit           evt_ready_seen;
-  longint       request_cycle [8];
-  longint       response_cycle [8];
-  logic [111:0] response_entry [8];
-  logic [551:0] desc_marker;
-  logic [551:0] desc_marker_seen;
-  longint       desc_marker_in;
-  longint       desc_marker_out;
+  logic         core_reset_n = 1'b0;
+  logic         evt_reset_n = 1'b0;
+  logic         apb_reset_n = 1'b0;
+  bit           check_outputs = 1'b0;
+  bit           evt_ready_seen = 1'b0;
+  longint       request_cycle [8] = '{default: -1};
+  longint       response_cycle [8] = '{default: -1};
+  logic [111:0] response_entry [8] = '{default: '0};
+  logic [551:0] desc_marker = '0;
+  logic [551:0] desc_marker_seen = '0;
+  longint       desc_marker_in = -1;
+  longint       desc_marker_out = -1;
 
   // rst_core_n falls, with the windows that the port monitors check from here
   function automatic void core_reset_fall();

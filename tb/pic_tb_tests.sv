@@ -384,6 +384,12 @@ package pic_tb_tests_pkg;
         data_shadow[w] = '0;
         data_shadow_valid[w] = 1'b0;
       end
+      core_reset_seen = 1'b0;
+      evt_reset_seen = 1'b0;
+      apb_reset_seen = 1'b0;
+      core_armed = 1'b0;
+      evt_armed = 1'b0;
+      apb_armed = 1'b0;
       model = new();
       running = 1'b1;
 
