@@ -663,6 +663,7 @@ run                        content
                            of commands, then an access in the first cycle
 +test=reset_evt            event interface reset alone, the same way
 +test=reset_apb            APB reset alone, the same way
++test=protocol             bank claims, forwarding, held writes, command resets
 =========================  ====================================================
 
 =====================  ===============================================  =================
