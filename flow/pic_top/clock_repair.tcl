@@ -171,9 +171,9 @@ foreach name $::top_sram_clocks {
 # repair, with minimum delays of 25 ps in and 0 out against the top's mean
 # flop, so a lane whose flops run ahead of that mean misses hold at its
 # outputs. The lane's flops are taken at its clock pin plus the insertion
-# delay of its slow timing model, and a lane that does not trail the mean
-# by the lag gets delay buffers before its clock pin. The inputs' 25 ps
-# leave room for the lag.
+# delay of its slow timing model, and each lane gets the count of delay
+# buffers before its clock pin that brings it nearest to trailing the mean
+# by the lag. The inputs' 25 ps leave room for the lag.
 lassign [statistics [dict get $flops clk_core] $slow] core_mean
 set lane_delays {}
 foreach lane_index {0 1 2 3 4 5 6 7} {
@@ -183,13 +183,19 @@ foreach lane_index {0 1 2 3 4 5 6 7} {
   lassign [$term getAvgXY] ok pin_x pin_y
   set location [list [expr {double($pin_x) / $dbu}] \
     [expr {[[$lane getBBox] yMin] / double($dbu) - $::env(LANE_CLOCK_TAP_OFFSET)}]]
+  # the count of delay buffers that brings the lane nearest the lag
   set delays 0
+  set step $::env(LANE_CLOCK_STEP)
+  set arrival [clock_arrival $pin $slow]
   while {$delays < $::env(CLOCK_BALANCE_LIMIT) &&
-         [clock_arrival $pin $slow] + $::env(LANE_CLOCK_INSERTION) < $core_mean + $::env(LANE_CLOCK_LAG)} {
+         $core_mean + $::env(LANE_CLOCK_LAG) - $arrival - $::env(LANE_CLOCK_INSERTION) > $step / 2.0} {
     insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_DELAY_CELL) \
       -buffer_name lane_clock_delay -net_name lane_clock_delay -location $location
     incr delays
     estimate_parasitics -placement
+    set later [clock_arrival $pin $slow]
+    set step [expr {$later - $arrival}]
+    set arrival $later
   }
   lappend lane_delays $delays
 }

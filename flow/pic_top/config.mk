@@ -50,8 +50,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # The lookup ports run straight into the lanes, and there are no rows near
-# the north edge, so a port buffer would stand 200 um away.
+# the north edge, so a port buffer would stand 120 um away. The other ports
+# get theirs from port_buffers.tcl.
 export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 
 # scan: swap with the fences, stitch after a first global placement
 # Chains 0 to 15 continue the lane pairs' chains with the top's clk_core
@@ -93,6 +96,7 @@ export SRAM_CLOCK_ROOT_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_ROOT_DELAY_CELL = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_TAP_OFFSET = 3
 export LANE_CLOCK_LAG = 25
+export LANE_CLOCK_STEP = 25
 export LANE_CLOCK_TAP_OFFSET = 3
 
 # The lane's insertion delay is the first max_clock_tree_path entry of its
@@ -119,5 +123,5 @@ export FLOORPLAN_SCRIPTS = $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl $(T
 	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/north_pins.tcl $(TOP_FLOW)/pdn.tcl \
 	$(COMMON_FLOW)/scan_swap.tcl $(COMMON_FLOW)/netlist_edit.tcl
 export PLACE_SCRIPTS = $(TOP_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/netlist_edit.tcl \
-	$(TOP_FLOW)/place_repair.tcl
+	$(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/port_buffers.tcl
 export LATE_SCRIPTS = $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/clock_repair.tcl $(TOP_FLOW)/route.tcl
