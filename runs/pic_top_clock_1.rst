@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 pic_top: clock trees on the lane's placed timing model
-=====================================================
+======================================================
 
 These runs built the top's trees before the lane had a tree of its own. The
 lane's views were those written from its placed database (64.80 x

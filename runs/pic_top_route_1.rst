@@ -1,6 +1,6 @@
-=========================================================
+=======================================================
 pic_top: first routes to GDS on the lane's placed model
-=========================================================
+=======================================================
 
 The top was taken from synthesis to GDS with ``make final LEVEL=pic_top``
 on the lane's views from its placed database (64.80 x 184.14 um, die

@@ -1,6 +1,6 @@
-===============================================
+=================================================
 pic_top: routed to GDS with the routed L = 4 lane
-===============================================
+=================================================
 
 These runs took the top from synthesis to GDS (``make final LEVEL=pic_top``)
 on the views of the routed lane at L = 4: a LEF abstract of 70.416 x
@@ -52,7 +52,7 @@ hold WNS at FF (ps)                      -49.5       -18.8       -4.4
 hold buffers                             not run     1,772       1,998
 =======================================  ==========  ==========  ==========
 
-The clock figures of the last run, from its tree report (estimated wires,
+The clock figures of the run with the 25 ps lag, from its tree report (estimated wires,
 before timing repair):
 
 =====================================  =================  =================
@@ -116,5 +116,60 @@ floorplan check passed its 29 rules on the routed DEF. Run time on 8
 threads, from synthesis to GDS: about 3 minutes (clock tree 40 s, global
 route 31 s, detailed route 39 s, peak 2.3 GB in detailed routing).
 
-Not run: sign-off, extraction by the sign-off rules, IR drop, flat timing
-through the lanes, and a shift simulation through the chains.
+
+Port buffers
+============
+
+Sign-off's electrical check on that layout (``signoff run ... --only
+slack,electrical``, 101 s, 1.26 GB) failed one item:
+
+::
+
+  fail port_buffers: 1063 ports meet logic with no buffer or pad between: evt_data[0], ...
+
+The configuration had left every port unbuffered, for the lookup ports'
+sake. ``port_buffers.tcl`` now puts a BUFx4 on every port but the 1,016
+lookup ports and the five clocks after global placement (1,282 buffers),
+and the lane's delay buffers are counted to the nearest multiple of the
+step instead of the first count past the lag.
+
+=======================================  ==============  ==============
+item                                     lag 25 ps       port buffers
+=======================================  ==============  ==============
+clk_core top flops at SS (ps)            530.5-560.5     550.1-574.2
+lane pins at SS (ps)                     331.8-360.4     336.6-363.1
+SRAM lead at FF (ps)                     70.1-80.0       73.3-79.8
+setup WNS at SS (ps)                     -156.7          -151.1
+setup TNS at SS (ps)                     -5,134.2        -3,962.6
+hold WNS at SS (ps)                      +6.7            -1.0
+setup WNS at FF (ps)                     +47.2           +38.4
+hold WNS at FF (ps)                      -4.4            -12.1
+global route, edges over capacity        3               4
+detailed route violations                0               0
+hold buffers                             1,998           2,137
+hold buffer area (um2), share            165.9, 5.24%    176.2, 5.48%
+standard cells (um2)                     25,320 (3,169)  25,856 (3,215)
+=======================================  ==============  ==============
+
+The lanes got the same delay buffers (4, 0, 1, 1, 0, 0, 3, 0), and the
+lookup hold moved by the placement alone, to -1.0 ps at a lane 3 input at
+SS and -12.1 ps at lane 2's outputs at FF. Sign-off on this layout:
+
+::
+
+  fail port_buffers: 1034 ports meet logic with no buffer or pad between: lookup0_req_index[0], ...
+  fail setup/func/SS: -0.16153 ns (at least 0), scan_in[0] to u_lane0/scan_in[0]; 79 of 9974 endpoints miss
+  fail min_period/func/SS: -0.02944 ns (at least 0), u_lane0/clk_core; 8 of 8 endpoints miss
+  fail setup/func/TT: -0.033922 ns (at least 0), scan_in[0] to u_lane0/scan_in[0]; 8 of 9974 endpoints miss
+  figures: period_ns=0.8333 setup_slack_ns=-0.16153 hold_slack_ns=0.003357
+
+Hold is met in both modes at every corner by sign-off's extraction. Setup
+misses only at the scan chains' first links. The minimum period is the
+lane's own (its model's clk_core pulse and period at SS), and 1,016 of the
+unbuffered ports are the lookup ports, which need rows at the north edge or
+a different rule. This is the top's current layout: to GDS in about 2.5
+minutes on 8 threads (clock tree 22 s, global route 21 s, detailed route
+26 s, peak 1.8 GB).
+
+Not run: the rest of sign-off, IR drop, flat timing through the lanes, and
+a shift simulation through the chains.

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 pic_top: scan chains and the top's floorplan check
-=================================================
+==================================================
 
 The top's flops are swapped for SDFH cells in the floorplan step, ahead of
 the fences, because the swap makes new instances that no fence group would
@@ -9,15 +9,15 @@ hold. They are stitched by location after the first global placement
 the clock mux at the root of its clock net, through clock gates and
 buffers, and no chain takes flops of two trees.
 
-=======  ====================================================  =========
-chains   contents                                              top flops
-=======  ====================================================  =========
+=======  =====================================================  =========
+chains   contents                                               top flops
+=======  =====================================================  =========
 0 to 15  scan_in[4m+c], lane 2m, lane 2m+1 (chain c of each),   74 or 75
          then clk_core flops of the top, scan_out[4m+c]
 16, 17   clk_fab flops, the west and the east descriptor stage  552 each
 18       clk_evt flops                                          249
 19       pclk flops                                             339
-=======  ====================================================  =========
+=======  =====================================================  =========
 
 The 1,197 clk_core flops are cut into four equal groups by x, one for each
 lane pair, and each group into four strips. A segment starts at the north
