@@ -57,6 +57,7 @@ top-route-2     502e21f  GDS, SRAM tree, pair gap    -24.2      -251.2        -2
 top-route-3     502e21f  GDS, routed L = 4 lane      -234.4     -5,589.0      -52.5      4 edges     0
 top-route-4     502e21f  GDS, lanes balanced         -203.7     -3,793.3      -25.0                  0      24,969  3,181
 top-route-5     502e21f  GDS, lanes trail by 25 ps   -156.7     -5,134.2      -4.4       3 edges     0      25,320  3,169
+top-route-6     502e21f  GDS, port buffers           -151.1     -3,962.6      -12.1      4 edges     0      25,856  3,215
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -81,7 +82,7 @@ of the routed lane at L = 4. Their timing comes from the flow's SPEF of the
 final layout, one corner a session (top-route-1 from the flow's own final
 report). Setup misses at the SRAM inputs in top-route-2, and only at the
 first links of scan chains 0 to 15 in the others. Cells and areas of the
-routed top leave out macros, taps and fillers. top-route-5 is the top's
+routed top leave out macros, taps and fillers. top-route-6 is the top's
 current layout. Their records are "pic_top: scan chains and the top's
 floorplan check", "pic_top: clock trees on the lane's placed timing
 model", "pic_top: first routes to GDS on the lane's placed model" and
