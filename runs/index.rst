@@ -51,6 +51,7 @@ lane-route-3    aabde78  detailed route              -87.0      -1,780.8      +9
 lane-route-5    aabde78  detailed route, SRAM lag    -67.2      -464.2        +10.0                  2
 lane-route-6    aabde78  GDS and views               -20.3      -570.5        +10.1      9 edges     0      35,077  4,958
 lane-route-7    aabde78  detailed route, port rows   -55.3      -4,403.0      +7.9       12 edges    0
+lane-signoff-2  c49cc03  GDS, whole sign-off run     -20.3      -566.5        +10.1      9 edges     0      35,077  4,958
 top-place-2     working  placement, 20 chains        -43.3      -97.3         -13.0      not routed  none
 top-route-1     502e21f  GDS, placed lane model      -112.5     -731.5        -34.9      4 edges     2      23,466  3,009
 top-route-2     502e21f  GDS, SRAM tree, pair gap    -24.2      -251.2        -28.6      3 edges     0      24,948  3,154
@@ -63,7 +64,9 @@ top-route-6     502e21f  GDS, port buffers           -151.1     -3,962.6      -1
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
 the standard cells. Placement runs leave out the tap cells (1,375 in a lane
 183.06 um tall, 1,387 in one 184.14 um tall); from lane-place-6 on they
-also leave out the fillers. lane-route-6 is the lane's current layout.
+also leave out the fillers. lane-signoff-2 is the lane's current layout, the
+layout of lane-route-6 rebuilt with renamed SRAM clock nets and judged by a
+whole sign-off run (record Lane: whole sign-off runs).
 
 Each of these runs has a record of its own: Lane synthesis (the cell counts
 for each count of rewrite pipelines), Lane floorplan (the lane's size, its
