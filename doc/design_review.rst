@@ -9,8 +9,9 @@ first review and rows S1 to S4 from a second review of the fixed plan. The
 specification and the interface state every fix as it now stands.
 
 The last column names the testbench runs and the protocol model checks that
-cover each case. Layout items marked open are shown by the run named, once it
-exists.
+cover each case. For a layout case it gives the run that showed it, with its
+figures, and for a case still open the row of ``signoff/pending`` that holds
+it. Runs are those of ``runs/index.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +84,10 @@ exists.
      - serious
      - No chain crosses between functional clock trees. clk_fab, clk_evt and
        pclk flip-flops have chains of their own.
-     - open: the top timing run in shift mode and a scan shift simulation,
-       after scan insertion
+     - top-place-2: 20 chains, each on one tree, and the floorplan check
+       passes (also on the routed top-route-5). top-route-6: functional setup
+       misses only at the first links of chains 0 to 15 (-161.5 ps at SS).
+       Open: those links (``pic_top:slack``), and no shift simulation yet
    * - R8
      - In shift mode the 270 bits crossing from pclk to clk_core became
        single-clock paths needing 200 to 310 um2 of hold buffers, above the
@@ -93,7 +96,9 @@ exists.
      - A generated clock on each clock mux output in shift mode, and paths
        between trees bounded by a max delay and excluded from hold, because
        shift never captures a D input.
-     - open: the top timing run in shift mode and the hold-fix report
+     - top-route-6: hold met in both modes at every corner by sign-off's
+       extraction; hold buffers 176.2 um2, 5.48%. top-route-5: scan shift
+       31.5 um2. Closed
    * - R9
      - Leaf base 2,040 with nine mask bits wrapped to leaf 0 and completed
        without a flag.
@@ -112,28 +117,36 @@ exists.
        insertion against 380 ps.
      - lesser
      - The stages stand a quarter of the die's width from each end.
-     - open: the top clock tree run (insertion report)
+     - top-route-6: clk_fab 263.7 ps at most at SS (tree report). Closed;
+       sign-off's clock check of the top is to come (``pic_top:clocks``)
    * - R12
      - An SRAM clock lead of 60 ps at SS shrank to 30 to 36 ps at FF, below
        the SRAM's 50 ps input hold.
      - lesser
-     - The lead is sized at FF, about 100 ps at SS.
-     - open: the lane and top clock tree runs and the hold-fix report (macro
-       pins); run lane-place-5 gives the SRAM input margins without a tree
+     - At the top the lead is sized at FF, on an SRAM clock tree of its own.
+       The lane's SRAMs lag instead, since their inputs have no setup to
+       give, and hold repair meets their input hold.
+     - The top leads by 73.3 to 79.8 ps at FF (top-route-6). The lane's SRAMs
+       lag by 18.9 to 25.1 ps at FF (lane-route-6), and 1,551 hold buffers
+       (118.2 um2) serve their pins. Hold met at every corner (lane-signoff-2,
+       top-route-6). Open: the lane's SRAM inputs are among 80 setup misses
+       of up to 20.3 ps (``pic_lane:slack``)
    * - R13
      - The descriptor bus could not use M4 over the leaf SRAMs, whose
        obstructions cover M1 to M4.
      - lesser
      - The bus runs on M6.
-     - open: the top global route
+     - top-route-2: 3 gcell edges over, no DRC; top-route-6: 4 edges, no DRC.
+       Closed in the router; DRC of the GDS is to come (``pic_top:drc``)
    * - R14
      - The summary SRAMs did not fit in the centre gap together with a pin
        channel.
      - lesser
      - They stand as stacked pairs in the gaps beside the centre, pins facing
        it.
-     - open: the top's floorplan check, which run pic_top: first placement
-       did not yet include
+     - top-place-2: the floorplan check passes its 29 rules, the routed
+       top-route-5 too; the pairs 1.08 um apart route with no DRC
+       (top-route-2). Closed
    * - R15
      - The kit's SRAM model ORs each write into the old word, so operation 0
        could never clear an active bit in simulation.
@@ -152,7 +165,9 @@ exists.
      - lesser
      - 250 ps inside a lane and 400 ps in the top, with the top's trunk on M6
        and M7 to each lane's south-edge clock pin.
-     - open: the top clock tree run (insertion report)
+     - lane-route-6: 221.5 ps in the lane at SS; top-route-6: 363.1 ps to a
+       lane pin. Closed. Open: lane-to-top skew 144.1 ps against 120 in flat
+       timing (``flat_timing``)
    * - S1
      - A core reset undid rewrites whose completion had been sent: a new
        codeword waited in the write buffer while lookups kept its bank busy,
@@ -180,7 +195,8 @@ exists.
      - serious
      - The top's M6 and M7 straps are sized to carry all eight lanes' current
        within the top's 1.0%.
-     - open: the top's IR run
+     - lane-signoff-2: 0.52% inside the lane against 2.0%. Open: the top's IR
+       run (``pic_top:ir``)
    * - S4
      - Gating ``evt_ready`` by the core reset in the same cycle could not meet
        the port's output budget.
@@ -190,4 +206,5 @@ exists.
        ``evt_ready`` has been low for one clk_evt edge, and on release the
        core leaves reset before ``evt_ready`` rises.
      - +test=reset_core (evt_ready low before the core reset, lookups
-       unanswered); open: the top timing run for the evt_ready budget
+       unanswered); top-route-6 meets the evt_ready budget, as its setup misses
+       only at the scan chains' first links

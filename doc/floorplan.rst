@@ -6,8 +6,8 @@ Sheffield-PIC is laid out as one top level, pic_top, that holds eight copies
 of the hardened lane partition pic_lane in a row along its north edge. The
 band south of the lanes holds the top's SRAMs and logic. The top's sizes
 below come from the abstract of the routed lane at L = 4 and the top's
-synthesis, and the lane's from its first layout. The outline is fixed at
-RTL freeze, which has not yet been declared.
+synthesis, and the lane's from its synthesis at L = 4. The outline is fixed
+only at RTL freeze, which has not yet been declared.
 
 The scripts find every object by query: lanes and SRAMs by their master and
 the number in their instance name, units by their hierarchy prefix, pins by
@@ -182,26 +182,63 @@ total in the top                                                  about 1.6 mV
 
 That is 0.23% of the supply against the top's 1.0%.
 A leaf SRAM (6 mW) drops a similar amount through its M5 straps. These are
-estimates by hand. Sign-off's IR check with each lane's own power replaces
-them once the lane has a workload run.
+estimates by hand. The lane's whole sign-off run (lane-signoff-2) measured
+42.6 mW for the lane's workload, under the 50 mW taken here, and a static
+drop of 0.52% inside the lane against its 2.0%. Sign-off's IR run of the
+top, which counts each lane with that power, replaces the estimate.
 
 Lane
 ====
 
-The lane is 64.80 x 183.06 um (11,862 um2) in its first layout, against the
-specification's estimate of 68 x 204 um. Its first synthesis gave 19,446
-cells of 2,691 um2, and its four fakeram_256x128 take 5,618 um2. The core is
-the die less 0.864 um at the west and east and 1.08 um at the north and
-south.
+The lane is 70.416 x 207.36 um (14,601 um2), against the specification's
+estimate of 68 x 204 um, and fills 62.0% of its rows at the start. Its size
+follows from its synthesis at L = 4 (run lane-synth3-L4, record Lane
+floorplan):
 
-The four SRAMs stand as two stacks of two, 168 um tall and centred in
-height (y = 5.40 to 173.40 um), at the west and east edges of the core. The
-west stack (banks 0 and 1) is mirrored, so that both stacks face the central
-logic column of about 30 um. Their halos are 2.5 um across and 2.16 um
-along the rows. The lookup pins lie on the north edge in the order of
-``north_pins.tcl``, under the top's lookup pins. The table, slice, reset and
-scan pins are on the south edge, with clk_core at its middle, where the
-top's clock trunk reaches it. All lane pins are on M5.
+============================================================  ==============
+item                                                          value
+============================================================  ==============
+standard cells after the scan swap                            4,630.9 um2
+rows at 62% utilization (4,630.9 / 0.62)                      7,469.2 um2
+one SRAM stack with halos, (16.72 + 2.5) x (168 + 2 x 2.16)   3,312.0 um2
+core, the rows and two stacks                                 14,093.2 um2
+width for a 2:1 top die (see below)                           70.38 um
+width, up to a multiple of 0.432 um                           70.416 um
+height, ``14,093.2 / 68.688 + 2.16`` up to two rows (0.54)    207.36 um
+============================================================  ==============
+
+The core is the die less 0.864 um at the west and east and 1.08 um (four
+rows) at the north and south, so it is
+``(w - 1.728) x (h - 2.16)``. The width is the one at which the top's die is
+2:1. The top is ``8 w + 7 x 10 + 2 x 8`` um wide and ``1.08 + h + 116`` um
+tall, with a band of 116 um under the lanes, which gives ``h = 4 w - 74.1``.
+Together with the core area that fixes ``w``. The 0.432 um step keeps to the
+placement site and the M5 pitch.
+
+The four SRAMs stand as two stacks of two at the west and east edges of the
+core, with the central logic column between them. The west stack (banks 0
+and 1, north to south) is mirrored, so that both stacks face the column.
+The halos are 2.5 um on the side facing the column and 2.16 um (eight rows)
+above and below. The lower bank of each stack stands at y = 19.44 um, a
+multiple of 2.16 um from the die's origin, and the upper bank 84.144 um
+above it (y = 103.584 um), so the pins of both lie on M4 tracks. The
+0.144 um between the two banks, three M4 pitches, keeps the upper bank's
+lowest pin clear of the lower bank's M4 obstruction. The router left a spacing fault there in each
+stack when the banks abutted.
+
+=======  ==========  ===========  ====================
+banks    x (um)      orientation  pins face
+=======  ==========  ===========  ====================
+0, 1     0.864       MY           east, the column
+2, 3     52.8        R0           west, the column
+=======  ==========  ===========  ====================
+
+The lookup pins lie on the north edge in the order of ``north_pins.tcl``,
+under the top's lookup pins. The table, slice, reset and scan pins are on
+the south edge in two halves, with clk_core between them near the middle
+(x = 34.72 um),
+where the top's clock trunk reaches it. All lane pins are on M5, on free
+tracks between the supply straps.
 
 The lane routes on M2 to M5. Its grid has M1 and M2 rails and M5 straps of
 0.12 um at a pitch of 5.4 um, which reach the SRAMs' M4 supply bars and are
@@ -212,11 +249,14 @@ What is not yet known
 
 * When the lane's size changes, the top's die, lane row and SRAM positions
   follow on the next floorplan run.
-* The top has about 11,500 cells of 1,680 um2 after synthesis and 25,300
-  of 3,170 um2 when routed, well under the 30,000 planned. The band's rows
+* The top has about 11,500 cells of 1,680 um2 after synthesis and 25,856
+  of 3,215 um2 when routed (run top-route-6), well under the 30,000
+  planned. The band's rows
   are lightly filled, so the outline is set by the lane row and the aspect,
   not by the top's logic.
-* The IR figures above are estimates by hand. The grid has not been through
-  sign-off's grid and IR checks.
-* The top's timing rests on the lane's timing models, not on flat timing
-  through the lanes.
+* The top's IR figures above are estimates by hand. The lane's grid passes
+  sign-off's grid and IR checks, and the top's grid has not been through
+  them.
+* The top's timing rests on the lane's timing models. Flat timing through
+  the lanes with sign-off's parasitics does not meet its limits yet (row
+  ``flat_timing`` of ``signoff/pending``).

@@ -3,12 +3,12 @@ Sheffield-PIC integration notes
 =================================
 
 The chip carries four instances of ``pic_top``, one for each packet-processing
-quadrant. Each is a hard macro of about 630 x 315 um, long east-west, routed
-on M1 to M7, with eight lane partitions inside. The instances share nothing:
+quadrant. Each is a hard macro of 649.512 x 325.080 um, long east-west,
+routed on M1 to M7, with eight lane partitions inside. The instances share nothing:
 each has its own clocks, resets, APB slave, event and completion interface,
 lookup ports and descriptor pass-through. The ports, formats and registers
-are those of the interface. The outline is fixed at RTL freeze, which has not
-yet happened, so every coordinate here is an estimate.
+are those of the interface. The outline is fixed only at RTL freeze, which
+has not been declared, so the coordinates here may still change.
 
 Clocks
 ======
@@ -65,34 +65,35 @@ The lookup ports lie on the north edge in slice order, lookup 0 at the west.
 Port ``p`` serves the groups whose global number ``g`` has ``g[2:0] = p``,
 with ``lookup{p}_req_index = g[12:3]``, so the chip's lookup pipeline must
 connect its slice ``p`` to port ``p``. The pins of port ``p`` lie directly
-over lane ``p``.
+over lane ``p``, whose span is given below.
 
-====  =============  ================================================
-port  x (um)         pins
-====  =============  ================================================
-0     8 to 76        ``lookup0_req_valid``, ``lookup0_req_index[9:0]``,
-                     ``lookup0_rsp_valid``, ``lookup0_rsp_flags[2:0]``,
-                     ``lookup0_rsp_entry[111:0]``
-1     86 to 154      the same for lookup 1
-2     164 to 232     the same for lookup 2
-3     242 to 310     the same for lookup 3
-4     320 to 388     the same for lookup 4
-5     398 to 466     the same for lookup 5
-6     476 to 544     the same for lookup 6
-7     554 to 622     the same for lookup 7
-====  =============  ================================================
+====  ==================  ================================================
+port  x (um)              pins
+====  ==================  ================================================
+0     8.000 to 78.416     ``lookup0_req_valid``, ``lookup0_req_index[9:0]``,
+                          ``lookup0_rsp_valid``, ``lookup0_rsp_flags[2:0]``,
+                          ``lookup0_rsp_entry[111:0]``
+1     88.416 to 158.832   the same for lookup 1
+2     168.832 to 239.248  the same for lookup 2
+3     249.248 to 319.664  the same for lookup 3
+4     329.664 to 400.080  the same for lookup 4
+5     410.080 to 480.496  the same for lookup 5
+6     490.496 to 560.912  the same for lookup 6
+7     570.912 to 641.328  the same for lookup 7
+====  ==================  ================================================
 
-Each port has 127 pins in its 68 um span. Their exact positions and order
-within the span are given by the LEF.
+Each port has 127 pins in its 70.416 um span. Their exact positions and order
+are written by each run of the top's floorplan to ``north_pins.csv``.
 
 Descriptor pass-through
 -----------------------
 
 The ingress pipeline's 552-bit descriptor bus enters at ``desc_in`` on the
-west edge and leaves at ``desc_out`` on the east edge, on M6, within the
-southern band of the block. Bit ``k`` of both buses is planned at the same
-height, so the bus runs straight through. Inside, two register stages on
-clk_fab give exactly two clk_fab cycles from pin to pin. The stages have no
+west edge and leaves at ``desc_out`` on the east edge, on M4, between
+y = 22.66 and 106.66 um in bit order with bit 0 to the south. Bit ``k`` of
+both buses stands at the same height, so the bus runs straight through.
+Inside, two register stages on clk_fab give exactly two clk_fab cycles from
+pin to pin. The stages have no
 reset and no enable, so the bus passes during every reset of the block.
 
 The budgets are 320 ps on each side. Data may reach ``desc_in`` up to 320 ps
@@ -122,24 +123,41 @@ measured by the workload run.
 Hand-off views
 ==============
 
-The views below are built by the Makefile from the routed database of each
-level. None has been delivered yet, because no level has routed.
+The Makefile builds the views below from the final layout of each level.
+``make final`` writes the GDS and netlist, ``make views LEVEL=pic_lane``
+the lane's abstract and timing models, which the top's layout reads, and
+the sign-off command writes the parasitics of the layout that it extracts.
+No view has been delivered, because the design is not signed off.
 
-=====================  ===================================================  ==============
-view                   content                                              status
-=====================  ===================================================  ==============
-GDS                    the block, lanes and SRAM macros merged              not delivered
-LEF                    outline, pins and obstructions (M1 to M7)            not delivered
-Liberty                one per corner: SS 0.63 V 100 C, TT 0.70 V 25 C,     not delivered
-                       FF 0.77 V 0 C
-netlist                the final Verilog netlist of the top, with the       not delivered
-                       lanes as instances
-SPEF                   extracted parasitics, one per RC corner              not delivered
-SDC                    one per mode: func and shift                         not delivered
-north pin order        the lookup pins' coordinates in slice order          not delivered
-hold-fix report        hold buffers' count and area per level by cause      not delivered
-=====================  ===================================================  ==============
+=================  ======  =========================================  ==================================================
+view               level   content                                    file
+=================  ======  =========================================  ==================================================
+GDS                both    the level's layout, the top with the       ``build/LEVEL/out/final.gds``
+                           lane's GDS merged; the kit's SRAMs have
+                           abstracts only, so their cells are empty
+netlist            both    final Verilog, the top with the lanes as   ``build/LEVEL/out/final.v``
+                           instances
+LEF                lane    outline, pins, and every layer that the    ``build/pic_lane/out/pic_lane.lef``
+                           lane uses blocked over its area
+Liberty            lane    one per corner, SS 0.63 V 100 C, TT 0.70   ``build/pic_lane/out/pic_lane_CORNER.lib``
+                           V 25 C, FF 0.77 V 0 C
+SDC                both    one per mode, func and shift               ``constraints/LEVEL.MODE.sdc``
+SPEF               both    one per corner, from the sign-off          ``build/signoff/LEVEL/parasitics/CORNER.spef``
+                           command's extraction
+north pin order    top     the lookup pins' coordinates in slice      ``north_pins.csv`` in the top's report folder
+                           order
+hold-fix report    both    hold buffers' count and area by cause      ``build/targets/LEVEL/hold_fix.csv``
+=================  ======  =========================================  ==================================================
 
 Each Liberty view is written in a timing session with its own corner alone,
-so that every corner keeps its own clock-to-output delays. Until the outline
-is fixed at RTL freeze, the pin positions above may change.
+so that every corner keeps its own clock-to-output delays. The lane's views
+take the parasitics of the flow's own extraction, not the sign-off
+command's. The top has no abstract or timing model of its own yet.
+
+The lane's whole sign-off run (run lane-signoff-2, record Lane: whole
+sign-off runs) ended ``SIGNOFF FAIL`` on rows of ``signoff/pending`` alone.
+Setup at SS misses by up to 20.3 ps on 80 endpoints, the gate-level runs
+wait for the next whole run, and 22 of 30 mutants are caught. The top has
+been through sign-off's slack and electrical checks (run top-route-6) but
+not a whole run. Until the outline is fixed at RTL freeze, the pin
+positions above may change.

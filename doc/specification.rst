@@ -434,12 +434,26 @@ at FF.
 Floorplan
 =========
 
-The die is about 2:1, long east-west. The lane's size and the die's outline
-are fixed only at RTL freeze, which has not been declared. The figures below
-are the plan's estimates. The current figures are those of the floorplan
-document and of the lane's latest layout (record Lane floorplan, run
-lane-place-5): a lane of 64.80 x 184.14 um, laid out at L = 2, and a die of
-604.584 x 302.400 um. Both change when the lane is laid out at L = 4.
+The die is about 2:1, long east-west. At L = 4 the lane is 70.416 x
+207.36 um and fills 62.0% of its rows at the start, and the top's die is
+649.512 x 325.080 um with 10 um channels between the lanes. Both levels are
+routed to GDS in these outlines.
+
+The lane is sized from its synthesis at L = 4 (run lane-synth3-L4, record
+Lane floorplan). Its 4,630.9 um2 of standard cells after the scan swap need
+7,469.2 um2 of rows at 62% utilization, and the two SRAM stacks with their
+halos add 6,624.0 um2, for a core of 14,093.2 um2. The width is the one at
+which eight lanes, seven 10 um channels, 8 um end margins and a band of
+116 um under the lanes make a 2:1 die. That is 70.38 um, rounded up to
+70.416 um, a multiple of 0.432 um that keeps to the placement site and the M5
+pitch. The core area then sets the height, 207.36 um on a grid of two rows.
+The top's die is 8 x 70.416 + 7 x 10 + 2 x 8 = 649.328 um wide, rounded up to
+649.512 um on the placement grid, and half as tall, rounded up to two rows.
+Positions are given in the floorplan document.
+
+The outline is fixed only at RTL freeze, which has not been declared. The
+subsections below are the plan's estimates, made before the first
+synthesis.
 
 Lane size
 ---------
@@ -511,13 +525,17 @@ The static IR-drop limit of 3% is shared out as 2.0% inside a lane and 1.0%
 in the top, since the drops add. The lanes are fed through the top's M6 and
 M7 straps, so the top's 1.0% must carry the lanes' current too. The sign-off
 command counts each hardened block at the top with the power of the block's
-own run, so the top's IR run includes the eight lanes. The M6 and M7 strap
-widths and pitch are to be sized from that run. The grid is not built yet.
+own run, so the top's IR run includes the eight lanes. Both grids are built
+as the floorplan document gives them. The lane's whole sign-off run
+(lane-signoff-2) measures a static drop of 0.52% of the supply inside the
+lane. The top has had no IR run, and its M6 and M7 straps are sized by hand
+until it has one.
 
 The SRAMs are counted as always active: 4 mW per fakeram_256x128, 3 mW per
 fakeram_256x64 and 6 mW per fakeram7_256x256. That is 16 mW in each lane and
-60 mW in the top, 188 mW in all. Logic power comes from the workload run and
-is to be measured.
+60 mW in the top, 188 mW in all. Logic power comes from the workload run.
+The lane's whole sign-off run gives 42.6 mW for one lane, its SRAMs
+included, and the top's is still to be measured.
 
 Timing budgets
 ==============
@@ -538,12 +556,24 @@ end lanes). The top's own clk_core and clk_evt registers are balanced to the
 lanes' registers within 120 ps. The clk_fab tree serves only the two
 descriptor stages and is held to 380 ps.
 
-The SRAM clock pins, in the lanes and the top, are clocked ahead of the
-registers that drive them. The lead is sized at FF to cover the SRAMs' 50 ps
-input hold there, which gives about 100 ps at SS because buffer delay shrinks
-at FF and the SRAM's hold does not. The SRAM input paths pay for it from their
-setup margin. The lead is reported beside the skew once the trees are built.
-Its figures are to be measured.
+The plan clocked every SRAM ahead of the registers that drive it, with the
+lead sized at FF to cover the SRAMs' 50 ps input hold there, about 100 ps at
+SS, and paid for from the setup margin of the SRAM input paths. The top is
+built that way. Its twelve SRAMs hang on a clock tree of their own, fed by
+one buffer from the root of clk_core, and delay buffers on that tree set
+each pin's lead. In run top-route-6 (record pic_top: routed to GDS with the
+routed L = 4 lane) the leads are 75.5 to 88.7 ps at SS and 73.3 to 79.8 ps at
+FF by its tree report.
+
+The lane's SRAMs lag the flops that drive them instead. At L = 4 their input
+paths have no setup margin to give, while their read paths keep more than
+160 ps, so each SRAM is hung back on the lane's tree late, by a tap buffer
+of its own beside its clock pin. In run lane-route-6 (record Lane clock tree
+and route), with the sign-off command's parasitics, the lags are 38.1 to
+46.0 ps at SS and 18.9 to 25.1 ps at FF. Hold repair, which may use the HB
+delay cells, meets the SRAMs' input hold, and 1,551 hold buffers of
+118.2 um2 serve the SRAM pins. The lane's whole sign-off run (lane-signoff-2, record
+Lane: whole sign-off runs) meets hold at every corner.
 
 Lookup path
 -----------
@@ -614,9 +644,10 @@ Hold buffers must stay under 6% of the standard-cell area at each level,
 about 270 um2 for a lane and for the top's own cells (estimate, from 4,500
 um2 each). The expected users are scan shift paths at the boundaries of leaf
 clusters, the shift joints between lanes, the clk_core to clk_evt paths, the
-ports with small minimum delays, and any SRAM input that the early SRAM
-clock leaves short. Hold repair may use the HB delay cells, the smallest
-cells that add delay.
+ports with small minimum delays, and the SRAMs' paths: in the lane their
+inputs, which the late SRAM clocks leave short, and at the top their read
+data, which the early SRAM clocks launch early. Hold repair may use the HB
+delay cells, the smallest cells that add delay.
 
 The flow keeps hold buffers identifiable by name. A script reports their count
 and area at each level by cause, charging each buffer to the first cause that
@@ -627,7 +658,18 @@ applies to the path it was inserted on:
 #. clock crossing: launch and capture clocks differ;
 #. scan shift: the path ends at a scan input in shift mode.
 
-The figures are to be measured after the first hold repair at each level.
+The routed layouts carry these hold buffers, which stay within the 6%:
+
+=====  ============  =======  ========  ==============================
+level  run           buffers  area um2  share of standard-cell area
+=====  ============  =======  ========  ==============================
+lane   lane-route-6  1,803    136.2     2.75%
+top    top-route-6   2,137    176.2     5.48%
+=====  ============  =======  ========  ==============================
+
+In the lane, 1,551 of them serve the SRAM pins (record Lane clock tree and
+route), and at the top the figures are those of record pic_top: routed to GDS
+with the routed L = 4 lane.
 
 Verification
 ============
