@@ -86,12 +86,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain and used synchronously"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_evt_n", "presetn"]
-modes = ["shift"]
-reason = "scan_mode holds every synchronized reset inactive in shift, so the reset pins reach no register that shift uses"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request*", "u_apb_reset_sync.sync_n*"]
 to = ["u_sequencer.u_request_sync.meta*", "u_sequencer.u_live_sync.meta*"]
@@ -120,3 +114,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the chains exist only in the layout"
+
+[[allow]]
+what = "unread_input"
+names = ["evt_data[22]", "evt_data[23]", "paddr[0]", "paddr[1]"]
+reason = "the interface ignores event bits 23:22 and the byte offset of APB addresses"
