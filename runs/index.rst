@@ -59,6 +59,7 @@ top-route-3     502e21f  GDS, routed L = 4 lane      -234.4     -5,589.0      -5
 top-route-4     502e21f  GDS, lanes balanced         -203.7     -3,793.3      -25.0                  0      24,969  3,181
 top-route-5     502e21f  GDS, lanes trail by 25 ps   -156.7     -5,134.2      -4.4       3 edges     0      25,320  3,169
 top-route-6     502e21f  GDS, port buffers           -151.1     -3,962.6      -12.1      4 edges     0      25,856  3,215
+top-signoff-1   c49cc03  GDS, whole sign-off run     -161.5     -2,475.0      +3.4       4 edges     0      25,860  3,216
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of

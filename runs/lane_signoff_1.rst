@@ -67,3 +67,9 @@ The SRAMs have one typical timing view, so the figures on their paths,
 their power and the drop are estimates. The bench took 47 s of simulation
 in all, over the 40 s that the sign-off command asks for, on a machine under
 load.
+
+The project's target checks on the second run's layout and parasitics
+passed: clk_core insertion 221.5 ps and skew 17.9 ps at SS, SRAM clocks 38.1
+to 46.0 ps behind their flops at SS, SLVT 0%, 1,803 hold cells at 2.75% of
+cell area (ports 0.21%, macro pins 2.38%, scan shift 0.16%), and the scan
+shift simulation of all four chains.
