@@ -44,8 +44,10 @@ nets) and ended with ``SIGNOFF FAIL``, on pending rows alone::
 
 The rows of the checks that now pass were taken off the list. The testbench
 judged outputs before the design's reset had acted, which the gate runs
-start at random. It now arms each port only after its own reset (c307b62),
-and the gate runs wait for the next whole run.
+start at random. It now arms each port only after its own reset (c307b62).
+A run of the gate-level check alone on the same layout then passed all
+twelve runs on the synthesized and the final netlist from three random
+starts and from all ones.
 
 =================================  ============  ===========
 figure                             first run     second run
