@@ -213,3 +213,11 @@ model of the wires, not the extracted timing of a whole sign-off run, and
 the early run has ideal clocks. ``make signoff`` has not been run: a whole
 sign-off run of each level takes about 20 minutes and 36 GB, and was left to
 a machine that runs nothing else.
+
+Run of 11ee1f3
+==============
+
+A fresh clone at 11ee1f3, run through ``.ci/run`` with an empty HOME, passed
+all 13 parts in 625 s, set by the top's mutants. Both levels were laid out to
+GDS, proved equal to their RTL, and passed their early runs and floorplan
+checks.
