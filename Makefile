@@ -20,7 +20,7 @@ all: place
 # finished GDS files changes (the top merges the lane's once it exists).
 ORFS_NAMES := RESULTS_DIR REPORTS_DIR LOG_DIR VERILOG_FILES SDC_FILE \
 	WC_LIB_FILES BC_LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS \
-	SYNTH_DONT_USE SET_RC_TCL FLOORPLAN_SCRIPTS PLACE_SCRIPTS LATE_SCRIPTS SCAN_ENABLE SCAN_OUT \
+	SYNTH_DONT_USE SET_RC_TCL RCX_RULES FLOORPLAN_SCRIPTS PLACE_SCRIPTS LATE_SCRIPTS SCAN_ENABLE SCAN_OUT \
 	ADDITIONAL_GDS
 ORFS_KEY := $(shell cat $(CONFIG) $(ROOT)/tools/flow.mk $(ROOT)/Makefile | sha256sum | cut -c1-12)-$(shell echo '$(MAKEOVERRIDES) \
 	$(wildcard $(or $(RTL_DIR),$(ROOT)/rtl)/*) $(wildcard $(ROOT)/build/*/out/final.gds)' | sha256sum | cut -c1-12)
@@ -108,11 +108,12 @@ define export_def
 		> $(BUILD)/logs/export_$(2).log 2>&1
 endef
 
-# timing of a stage's database at both corners, with the flow's parasitic estimate
+# timing of a stage's database at both corners, with the flow's parasitic
+# estimate before routing and the extractor's parasitics after it
 define report_timing
 	STAGE=$(1) ODB_FILE=$(ORFS_RESULTS)/$(2) SDC_FILE=$(ORFS_RESULTS)/$(3) \
 	WC_LIB_FILES="$(ORFS_WC_LIB_FILES)" BC_LIB_FILES="$(ORFS_BC_LIB_FILES)" \
-	SET_RC_TCL=$(ORFS_SET_RC_TCL) PARASITICS=$(4) REPORT=$(BUILD)/reports/$(1)_timing.txt \
+	SET_RC_TCL=$(ORFS_SET_RC_TCL) RCX_RULES=$(ORFS_RCX_RULES) PARASITICS=$(4) REPORT=$(BUILD)/reports/$(1)_timing.txt \
 	$(PNR_CMD) $(ROOT)/flow/common/report_timing.tcl > $(BUILD)/logs/$(1)_timing.log 2>&1
 	@cat $(BUILD)/reports/$(1)_timing.txt
 endef
@@ -172,7 +173,7 @@ run-route:
 	$(ORFS_MAKE) $(ORFS_KEEP_NETLIST) clean_route
 	$(ORFS_MAKE) $(ORFS_KEEP_NETLIST) route
 	$(call export_def,5_route.odb,route.def)
-	$(call report_timing,route,5_route.odb,5_route.sdc,placement)
+	$(call report_timing,route,5_route.odb,5_route.sdc,extracted)
 
 final: route
 	$(call staged,final,$(LAYOUT_INPUTS) $(ORFS_LATE_SCRIPTS) $(ORFS_ADDITIONAL_GDS),route,$(ORFS_RESULTS)/6_final.odb)
@@ -183,7 +184,7 @@ run-final:
 	$(call export_def,6_final.odb,final.def)
 	cp $(ORFS_RESULTS)/6_final.v $(OUT)/final.v
 	cp $(ORFS_RESULTS)/6_final.gds $(OUT)/final.gds
-	$(call report_timing,final,6_final.odb,6_final.sdc,placement)
+	$(call report_timing,final,6_final.odb,6_final.sdc,extracted)
 
 # synthesis at each count of rewrite pipelines, on a copy of the RTL in
 # which only the package is edited

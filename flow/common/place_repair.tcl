@@ -1,4 +1,7 @@
 # setup repair on the legal placement, legalized again after it
+# The detailed placement step sets no cell list of its own, so the barred
+# cells are set here before the repair can pick them.
+set_dont_use $::env(DONT_USE_CELLS)
 log_cmd estimate_parasitics -placement
 log_cmd repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 log_cmd detailed_placement

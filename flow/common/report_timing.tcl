@@ -7,7 +7,16 @@ foreach corner {WC BC} {
 read_db $::env(ODB_FILE)
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
-estimate_parasitics -$::env(PARASITICS)
+if {$::env(PARASITICS) eq "extracted"} {
+  set spef [file rootname $::env(REPORT)].spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {WC BC} {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -$::env(PARASITICS)
+}
 
 set report [open $::env(REPORT) w]
 puts $report "stage $::env(STAGE)"

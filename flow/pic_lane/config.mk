@@ -16,8 +16,9 @@ export VERILOG_FILES = $(RTL_DIR)/pic_pkg.sv \
 export SDC_FILE = $(PROJECT_ROOT)/constraints/pic_lane.func.sdc
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/out/synth.v
 
-# libraries: LVT gives the flops and clock buffers, RVT the rest where timing allows
-export ASAP7_USE_VT = LVT RVT
+# libraries: LVT gives the flops and clock buffers, RVT the rest where timing
+# allows, and SLVT only the repair after routing
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = WC BC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -27,7 +28,7 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # DFFHQx4 has no scan twin, so no flop may map to it. The platform assigns its
 # own list after this file, hence the override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 export SYNTH_DONT_USE = $(DONT_USE_CELLS) SDF*
 
 # floorplan, in um: the die follows from the first synthesis as derived in
@@ -63,6 +64,11 @@ export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 
+# registers on the lookup request pins, placed between pin and loads after
+# the global placement
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/port_registers.tcl
+export PORT_REGISTER_PINS = lookup_req_*
+
 # placement, with setup repair once it is legal
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_repair.tcl
 export PLACE_DENSITY = 0.70
@@ -97,11 +103,13 @@ export HOLD_DELAY_CELLS = HB*_ASAP7*
 export POST_DETAIL_ROUTE_TCL = $(LANE_FLOW)/route_repair.tcl
 export ROUTE_HOLD_MARGIN = 5
 export ROUTE_REPAIR_ROUNDS = 4
+export ROUTE_REPAIR_CELLS = *_ASAP7_75t_SL
+export ROUTE_SETUP_MARGIN = 5
 
 # scripts whose content decides each stage
 export FLOORPLAN_SCRIPTS = $(LANE_FLOW)/macros.tcl $(LANE_FLOW)/pdn.tcl $(LANE_FLOW)/pins.tcl $(LANE_FLOW)/fastroute.tcl \
 	$(LANE_FLOW)/pin_order.tcl $(COMMON_FLOW)/edge_pins.tcl $(COMMON_FLOW)/scan_swap.tcl \
 	$(COMMON_FLOW)/netlist_edit.tcl
-export PLACE_SCRIPTS = $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/netlist_edit.tcl \
+export PLACE_SCRIPTS = $(LANE_FLOW)/port_registers.tcl $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/netlist_edit.tcl \
 	$(COMMON_FLOW)/place_repair.tcl
 export LATE_SCRIPTS = $(LANE_FLOW)/clock.tcl $(LANE_FLOW)/clock_repair.tcl $(LANE_FLOW)/route_repair.tcl

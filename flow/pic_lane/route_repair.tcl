@@ -34,7 +34,8 @@ proc report_slack {title} {
 # global routes did not foresee, so timing is repaired again on the
 # extracted wires and the nets that the repair touched are routed again.
 # Each round's new wires can detour in turn, so rounds go on while setup
-# fails and the last round gained.
+# fails and the last round gained. Only this repair may use the SLVT cells,
+# which keeps them to the few paths that still fail after routing.
 set_propagated_clock [all_clocks]
 read_routed_parasitics $spef
 report_slack "routed"
@@ -42,13 +43,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   set worst [worst_slack -max]
-  if {$worst >= 0} {
+  if {$worst >= $::env(ROUTE_SETUP_MARGIN)} {
     break
   }
   set before [net_shapes]
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  unset_dont_use [get_lib_cells $::env(ROUTE_REPAIR_CELLS)]
+  set_dont_use [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) $::env(ROUTE_REPAIR_CELLS)]
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+  set_dont_use $::env(DONT_USE_CELLS)
   unset_dont_use [get_lib_cells */$::env(HOLD_DELAY_CELLS)]
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
   set_dont_use [get_lib_cells */$::env(HOLD_DELAY_CELLS)]

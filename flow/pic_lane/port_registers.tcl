@@ -1,0 +1,76 @@
+# registers that sample the lookup request pins
+# The global placement pulls each of them towards its loads at the far end of
+# the lane, which leaves the input leg longer than the port budget allows. Each
+# is moved to the point between its pin and the centre of its loads, so that
+# the input leg and the leg to the SRAM inputs share the distance.
+set block [ord::get_db_block]
+
+proc driven_register {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+      return $inst
+    }
+    if {$loads == 1 && [regexp {^(BUF|INV)} [$master getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          return [driven_register [$out getNet]]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set moved 0
+foreach pattern $::env(PORT_REGISTER_PINS) {
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set register [driven_register [$bterm getNet]]
+    if {$register eq ""} {
+      continue
+    }
+
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach out [$register getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$out getNet] getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] ni {SI SE}} {
+          set box [[$load getInst] getBBox]
+          incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+          incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+          incr loads
+        }
+      }
+    }
+    if {$loads == 0} {
+      continue
+    }
+
+    set x [expr {($pin_x + $sum_x / $loads) / 2}]
+    set y [expr {($pin_y + $sum_y / $loads) / 2}]
+    $register setLocation $x $y
+    incr moved
+  }
+}
+utl::info FLW 941 "$moved registers on the lookup request pins placed between pin and loads"
