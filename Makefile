@@ -20,7 +20,7 @@ all: place
 # finished GDS files changes (the top merges the lane's once it exists).
 ORFS_NAMES := RESULTS_DIR REPORTS_DIR LOG_DIR VERILOG_FILES SDC_FILE \
 	WC_LIB_FILES BC_LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS \
-	SYNTH_DONT_USE SET_RC_TCL RCX_RULES FLOORPLAN_SCRIPTS PLACE_SCRIPTS LATE_SCRIPTS SCAN_ENABLE SCAN_OUT \
+	SYNTH_DONT_USE SET_RC_TCL RCX_RULES OBJECTS_DIR FLOORPLAN_SCRIPTS PLACE_SCRIPTS LATE_SCRIPTS SCAN_ENABLE SCAN_OUT \
 	ADDITIONAL_GDS
 ORFS_KEY := $(shell cat $(CONFIG) $(ROOT)/tools/flow.mk $(ROOT)/Makefile | sha256sum | cut -c1-12)-$(shell echo '$(MAKEOVERRIDES) \
 	$(wildcard $(or $(RTL_DIR),$(ROOT)/rtl)/*) $(wildcard $(ROOT)/build/*/out/final.gds)' | sha256sum | cut -c1-12)
@@ -141,9 +141,12 @@ run-synth:
 floorplan: synth
 	$(call staged,floorplan,$(LAYOUT_INPUTS) $(ORFS_FLOORPLAN_SCRIPTS),synth,$(ORFS_RESULTS)/2_floorplan.odb)
 
+# The stock flow makes its GDS layer map and LEF list once and never again,
+# so they are made afresh with every floorplan.
 run-floorplan:
 	@mkdir -p $(OUT) $(BUILD)/logs
 	$(ORFS_MAKE) clean_synth clean_floorplan
+	rm -rf $(ORFS_OBJECTS_DIR)
 	$(ORFS_MAKE) synth
 	$(ORFS_MAKE) $(ORFS_KEEP_NETLIST) floorplan
 	$(call export_def,2_floorplan.odb,floorplan.def)
