@@ -156,6 +156,17 @@ proc stitch {chain order start_net} {
   set old [$out_term getNet]
   if {$old ne "NULL"} {
     $out_term disconnect
+
+    # The lane's scan_out net still bears the port's name once the port
+    # leaves it, and a netlist written from the DEF then joins the two again
+    # as a second driver of the port, so the net is renamed.
+    if {[string map {\\ {}} [$old getName]] eq [$out_term getName]} {
+      set link_name "scan_link_$chain"
+      if {[$block findNet $link_name] ne "NULL"} {
+        utl::error FLW 966 "net $link_name exists already"
+      }
+      $old rename $link_name
+    }
     drop_idle_ties $old
   }
   $out_term connect $previous
