@@ -130,8 +130,8 @@ gets ``clk_evt`` at the boundary.
      - 320 / 0
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk_core``
-     - 500 / 0
-     - 500 / 0
+     - 320 / 0
+     - 320 / 0
    * - ``scan_in[17:16]``, ``scan_out[17:16]``
      - ``clk_fab``
      - 320 / 0
@@ -149,7 +149,11 @@ The scan ports are timed in functional mode too, because a scan flop's SI pin
 is timed whatever ``scan_en`` is. Each takes the clock of its chain: chains 0
 to 15 run through the lanes on ``clk_core``, chains 16 and 17 hold the
 ``clk_fab`` flops, chain 18 the ``clk_evt`` flops and chain 19 the ``pclk``
-flops. Scan stitching at the top must keep to this order.
+flops. Scan stitching at the top must keep to this order. The specification
+sets no functional budget for scan ports, so chains 0 to 15 take the 320 ps
+that the top's sign-off configuration sets for scan ports in functional mode.
+Their first links run up to 300 um from the south pins to lanes 0, 2 and 6,
+which did not fit in the cycle with 500 ps outside.
 
 In shift every scan port has 1000 ps in and out against the shift clock of its
 chain's tree. The functional ports keep their functional budgets against their
