@@ -54,6 +54,7 @@ lane-route-7    aabde78  detailed route, port rows   -55.3      -4,403.0      +7
 lane-signoff-2  c49cc03  GDS, whole sign-off run     -20.3      -566.5        +10.1      9 edges     0      35,077  4,958
 lane-route-8    a7e78fe  GDS, SLVT after routing     +5.1       0.0           +9.9       140 tr.     0      36,663  5,297
 lane-signoff-3  a7e78fe  GDS, whole sign-off run     +10.3      0.0           +9.9       140 tr.     0      36,663  5,297
+lane-signoff-4  3d696d4  rebuilt, whole sign-off     +10.3      0.0           +9.9       140 tr.     0      36,663  5,297
 top-place-2     working  placement, 20 chains        -43.3      -97.3         -13.0      not routed  none
 top-route-1     502e21f  GDS, placed lane model      -112.5     -731.5        -34.9      4 edges     2      23,466  3,009
 top-route-2     502e21f  GDS, SRAM tree, pair gap    -24.2      -251.2        -28.6      3 edges     0      24,948  3,154
@@ -74,6 +75,9 @@ the lookup request registers between their pins and loads and lets the
 repair after routing take SLVT cells, and lane-signoff-3 judged it (record
 Lane: setup closed after routing); its DRC and LVS failed on a GDS merged
 with a stale LEF list, which the commit after a7e78fe mended.
+lane-signoff-4 is the same layout rebuilt from the checkout on an empty
+build folder and judged by a whole run: 26 checks pass, DRC and LVS among
+them, and only the mutants (22 of 30) and the record row stay open.
 
 Each of these runs has a record of its own: Lane synthesis (the cell counts
 for each count of rewrite pipelines), Lane floorplan (the lane's size, its

@@ -80,3 +80,15 @@ Global routing ended with 140 tracks of overflow on 140 gcell edges, and
 detailed routing with no violation. Every other check of lane-signoff-3
 passed, gate-level runs included, except the mutants, the record row, and
 DRC and LVS on the stale GDS.
+
+Rebuilt from the checkout
+=========================
+
+The layout was rebuilt at commit 3d696d4 on an empty build folder, and the
+flow gave the same slack as lane-route-8 (setup +5.1 ps, hold +9.9 ps). The
+whole run lane-signoff-4 (43 minutes at 6 jobs) then passed 26 checks, with
+setup +10.3 ps at SS and hold +9.9 ps at FF, DRC and LVS on the new GDS,
+and gate-level runs. Open are the mutants (22 of 30 caught, the same eight
+survivors) and the record row. The bench's runs took 59 s in all, against
+45 s before, with another bench running beside it, and sign-off notes that
+over 40 s slows its gate-level and mutant checks.
