@@ -31,41 +31,75 @@ margin from the outer lanes to the die edge            8 um
 width: 8 x 70.416 + 7 x 10 + 2 x 8                     649.328 um
 width, up to four placement sites (0.216 um)           649.512 um
 height: half the width, up to two rows (0.54 um)       325.080 um
-least height: 1.08 + 207.36 + 10 + 84 + 12             314.44 um
+least height: 4.32 + 207.36 + 10 + 84 + 12             317.68 um
 aspect                                                 1.998
 core                                                   die less 1.08 um all round
 =====================================================  ======================
 
-The least height adds the north strip, a lane, the channel under the lanes,
-a leaf SRAM and a south strip of 12 um. It is below half the width, so the
-aspect sets the height. With the specification's estimated lane of 68 x 204
+The least height adds the north strip (derived below), a lane, the channel
+under the lanes, a leaf SRAM and a south strip of 12 um. It is below half
+the width, so the aspect sets the height. With the specification's estimated lane of 68 x 204
 um the same rule gives a die of about 630 x 315 um.
 
 Lanes
 -----
 
 Lane ``p`` stands with its lower left corner at x = 8 + 80.416p um, on
-the placement grid, and its north edge 1.08 um below the die's north edge
-(y = 116.64 to 324.00 um).
-The lanes are all in orientation R0. Standard-cell rows exist only in the
-band under the lanes, up to 2 um below their south edges. Rows in the 10 um
-channels would be too short to hold tap cells, and the channels are kept
-for the grid and for the wires into the lanes.
+the placement grid, and its north edge 4.32 um below the die's north edge
+(y = 113.40 to 320.76 um).
+The lanes are all in orientation R0. Standard-cell rows exist in the band
+under the lanes, up to 2 um below their south edges, and in the north strip
+above them. Rows in the 10 um channels would be too short to hold tap cells,
+and the channels are kept for the grid and for the wires into the lanes.
 
 Each top lookup pin stands straight above the matching pin on its lane's
-north edge, on the same layer, so the lookup path is a wire of about 1 um
-and crosses no other lane. The top adds no port buffer on these ports,
-because there are no rows near the north edge. The order of the pins, west
-to east, is written in ``flow/pic_top/north_pins.tcl`` and is the one that
-integration receives. The pin script stops with an error if the lane's
-pins do not run in that order. Each run writes the pins' coordinates to
-``north_pins.csv`` in the top's report folder.
+north edge, on the same layer, so the lookup path crosses only the north
+strip and no other lane. The order of the pins, west to east, is written in
+``flow/pic_top/north_pins.tcl`` and is the one that integration receives.
+The pin script stops with an error if the lane's pins do not run in that
+order. Each run writes the pins' coordinates to ``north_pins.csv`` in the
+top's report folder.
+
+North strip
+-----------
+
+Every lookup port has a buffer (BUFx4_ASAP7_75t_R) in the strip, between
+the top pin and the lane pin under it, as sign-off asks of every port that
+switches. The strip holds those buffers, with room left for a hold buffer
+on every port.
+
+============================================================  ==========
+item                                                          value
+============================================================  ==========
+lookup ports of one lane (11 in, 116 out)                     127
+row length of their buffers, 127 x 0.378 um                   48.0 um
+with one BUFx2 (0.27 um) for hold on every port               82.3 um
+row length over one lane and its channel                      80.416 um
+rows, so that both fill at most a third of them               4 (1.08 um)
+halo above the lanes, 2 um up to two rows (0.54 um)           2.16 um
+core margin at the die's edge                                 1.08 um
+north strip, 2.16 + 1.08 + 1.08                               4.32 um
+============================================================  ==========
+
+Four rows give 321.7 um of row to each lane, which the port buffers fill to
+15% and a hold buffer on every port to 26%, so each buffer can stand near
+its pins. The halo is rounded to two rows to keep the lanes on the grid of
+row pairs. The strip takes 3.24 um from the band under the lanes, and the
+die stays as it was.
+
+Global placement is kept out of the strip by a placement blockage, which
+the port buffering removes once the placement is done. Without it the
+placer spreads logic of the band into the strip's empty rows, 200 um from
+the cells that it joins. The nets on both sides of each lookup buffer are
+closed to every later repair, because the global router's estimate of the
+top's tree put four or five hold buffers on every lookup output, and the
+lanes' clock lag is meant to meet hold at these ports.
 
 Top band
 --------
 
-The band is 115.6 um tall under the lanes. The leaf SRAMs stand one
-channel below the lanes, and a south strip of 21.6 um runs under them over
+The band is 112.3 um tall under the lanes. The leaf SRAMs stand one
+channel below the lanes, and a south strip of 18.4 um runs under them over
 the whole width.
 
 =================  =====================  ===========  =================================
@@ -83,9 +117,9 @@ summary SRAMs 0-1  221.78 to 238.50       MY           east, towards the centre 
 summary SRAMs 2-3  410.89 to 427.62       R0           west, towards the centre gap
 =================  =====================  ===========  =================================
 
-The leaf SRAMs span y = 22.66 to 106.66 um. The summary SRAMs stand as
-stacked pairs, 42 um each with 1.1 um between the two (y = 22.66 to 64.66
-and 65.76 to 107.76 um). The router left a spacing fault on M4 at the
+The leaf SRAMs span y = 19.44 to 103.44 um. The summary SRAMs stand as
+stacked pairs, 42 um each with 1.1 um between the two (y = 19.44 to 61.44
+and 62.54 to 104.54 um). The router left a spacing fault on M4 at the
 lowest read pin of the upper SRAM when the two abutted. Leaf SRAM ``p`` is centred under lane ``p``, so its slice runs
 straight north into the lane's south edge. The kit's SRAMs have every pin on
 one edge (west in R0). The two leaf SRAMs next to the centre gap face it,
@@ -110,7 +144,7 @@ unit         fence x (um)            position
 ===========  ======================  ========================================
 u_desc_west  160.38 to 164.38        centred on a quarter of the die's width
 u_desc_east  485.13 to 489.13        centred on three quarters of the width
-u_sequencer  311.10 to 338.25        centre gap, y = 1.08 to 114.64
+u_sequencer  311.10 to 338.25        centre gap, y = 1.08 to 111.40
 ===========  ======================  ========================================
 
 The stages at the quarter points let the clk_fab tree span only the middle
@@ -125,7 +159,7 @@ Pins
 edge         ports                                    layer  place
 ===========  =======================================  =====  =================================================
 north        lookup0 to lookup7 (1,016 pins)          M5     straight above the lane's own pin, lane 0 west
-west         desc_in[551:0]                           M4     y = 22.66 to 106.66 um, in bit order, bit 0 south
+west         desc_in[551:0]                           M4     y = 19.44 to 103.44 um, in bit order, bit 0 south
 east         desc_out[551:0]                          M4     as desc_in
 south        events, completions, APB, clocks,        M3     within 20 um of the die's centre line
              resets and scan (183 pins)
@@ -212,7 +246,9 @@ rows) at the north and south, so it is
 ``(w - 1.728) x (h - 2.16)``. The width is the one at which the top's die is
 2:1. The top is ``8 w + 7 x 10 + 2 x 8`` um wide and ``1.08 + h + 116`` um
 tall, with a band of 116 um under the lanes, which gives ``h = 4 w - 74.1``.
-Together with the core area that fixes ``w``. The 0.432 um step keeps to the
+Together with the core area that fixes ``w``. That sum took a north strip of
+1.08 um. The strip is now 4.32 um, and the band under the lanes gives up the
+difference, so the lane and the die are unchanged. The 0.432 um step keeps to the
 placement site and the M5 pitch.
 
 The four SRAMs stand as two stacks of two at the west and east edges of the

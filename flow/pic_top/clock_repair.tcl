@@ -167,7 +167,7 @@ foreach name $::top_sram_clocks {
 }
 
 # lanes against the top's flops
-# The lookup ports reach the lanes over wires of about 1 um that take no
+# The lookup ports reach the lanes through one port buffer each and take no
 # repair, with minimum delays of 25 ps in and 0 out against the top's mean
 # flop, so a lane whose flops run ahead of that mean misses hold at its
 # outputs. The lane's flops are taken at its clock pin plus the insertion
@@ -257,14 +257,38 @@ foreach corner [list $slow $fast] {
 }
 close $report
 
-# The lookup pins stand straight above the lanes' own, and the nearest rows
-# are 120 um away. A repair buffer on these nets would add that wire twice,
-# so they are kept as they are and the lanes meet their own input hold.
-foreach bterm [$block getBTerms] {
-  if {[string match lookup* [$bterm getName]]} {
-    [$bterm getNet] setDoNotTouch 1
+# scan enable tree
+# Case analysis holds scan_en constant in the functional constraints, so the
+# repairs see no slew on its nets and size its buffers down for nothing, and
+# the tree builder has moved the clock gates on it. The tree is repaired here
+# with scan_en switching, and its buffers and nets are then kept as they are.
+set enable_port [get_ports $::env(SCAN_ENABLE)]
+unset_case_analysis $enable_port
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SCAN_ENABLE_SLEW_MARGIN)
+set_case_analysis 0 $enable_port
+set enable_nets [list [[$block findBTerm $::env(SCAN_ENABLE)] getNet]]
+set enable_buffers 0
+while {[llength $enable_nets] > 0} {
+  set net [lindex $enable_nets 0]
+  set enable_nets [lrange $enable_nets 1 end]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr enable_buffers
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend enable_nets [$output getNet]
+        }
+      }
+    }
   }
 }
+utl::info FLW 981 "scan enable tree: $enable_buffers buffers kept"
+detailed_placement
+estimate_parasitics -placement
 
 # timing repair at both corners, with the hold cells listed
 proc instance_names {} {

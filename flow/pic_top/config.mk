@@ -38,7 +38,9 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export LANE_CHANNEL = 10
 export LANE_EDGE = 8
-export NORTH_STRIP = 1.08
+# rows for the lookup port buffers above the lanes, between the lanes' halo
+# and the core margin
+export NORTH_STRIP = 4.32
 export SOUTH_STRIP_MIN = 12
 export SRAM_PIN_CHANNEL = 10
 export SOUTH_PIN_REACH = 20
@@ -49,9 +51,8 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# The lookup ports run straight into the lanes, and there are no rows near
-# the north edge, so a port buffer would stand 120 um away. The other ports
-# get theirs from port_buffers.tcl.
+# The stock port buffering passes over the inputs under case analysis, so
+# port_buffers.tcl puts in every port buffer itself.
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
@@ -59,6 +60,7 @@ export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 # scan: swap with the fences, stitch after a first global placement
 # Chains 0 to 15 continue the lane pairs' chains with the top's clk_core
 # flops, 16 and 17 take the clk_fab flops, 18 clk_evt and 19 pclk.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/north_strip.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = 20
 export SCAN_ENABLE = scan_en
@@ -79,6 +81,8 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# sign-off's extraction put scan_en pins up to 1% over their slew limit
+export SCAN_ENABLE_SLEW_MARGIN = 20
 export TOP_SDC = $(SDC_FILE)
 # The trunks to the far lanes run about 420 um, so the tree is built of the
 # larger LVT buffers alone.
@@ -122,6 +126,6 @@ endif
 export FLOORPLAN_SCRIPTS = $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/macro_place.tcl \
 	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/north_pins.tcl $(TOP_FLOW)/pdn.tcl \
 	$(COMMON_FLOW)/scan_swap.tcl $(COMMON_FLOW)/netlist_edit.tcl
-export PLACE_SCRIPTS = $(TOP_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/netlist_edit.tcl \
+export PLACE_SCRIPTS = $(TOP_FLOW)/north_strip.tcl $(TOP_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/netlist_edit.tcl \
 	$(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/port_buffers.tcl
 export LATE_SCRIPTS = $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/clock_repair.tcl $(TOP_FLOW)/route.tcl

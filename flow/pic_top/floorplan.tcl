@@ -1,15 +1,24 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/macro_place.tcl
 
-# rows only in the band under the lanes
+# rows in the band under the lanes and in the north strip above them
 # Rows in the 10 um channels between lanes would be too short for taps, and
 # the channels are kept for the grid and the wires into the lanes.
-set row_limit [expr {round(($lane_y - $::env(MACRO_ROWS_HALO_Y)) * $dbu)}]
+set band_limit [expr {round(($lane_y - $::env(MACRO_ROWS_HALO_Y)) * $dbu)}]
+set strip_limit [expr {round(($lane_y + $lane_height + $::env(MACRO_ROWS_HALO_Y)) * $dbu)}]
+set strip_rows 0
 foreach row [$block getRows] {
-  if { [[$row getBBox] yMax] > $row_limit } {
+  set box [$row getBBox]
+  if { [$box yMin] >= $strip_limit } {
+    incr strip_rows
+  } elseif { [$box yMax] > $band_limit } {
     odb::dbRow_destroy $row
   }
 }
+if { $strip_rows == 0 } {
+  error "floorplan: no rows in the north strip for the lookup port buffers"
+}
+puts "floorplan: $strip_rows rows in the north strip"
 
 # scan flops
 # The swap makes new instances, which no fence group would hold, so it runs
