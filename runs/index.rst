@@ -63,6 +63,7 @@ top-route-4     502e21f  GDS, lanes balanced         -203.7     -3,793.3      -2
 top-route-5     502e21f  GDS, lanes trail by 25 ps   -156.7     -5,134.2      -4.4       3 edges     0      25,320  3,169
 top-route-6     502e21f  GDS, port buffers           -151.1     -3,962.6      -12.1      4 edges     0      25,856  3,215
 top-signoff-1   c49cc03  GDS, whole sign-off run     -161.5     -2,475.0      +3.4       4 edges     0      25,860  3,216
+top-strip-1     fb82f77  GDS, north strip, partial   -18.8      -239.4        met                   0
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
