@@ -64,9 +64,9 @@ export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 
-# registers on the lookup request pins, placed between pin and loads after
-# the global placement
-export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/port_registers.tcl
+# after the global placement, registers on the lookup request pins go
+# between pin and loads, and output buffers next to their pins
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/port_placement.tcl
 export PORT_REGISTER_PINS = lookup_req_*
 
 # placement, with setup repair once it is legal
@@ -110,6 +110,6 @@ export ROUTE_SETUP_MARGIN = 5
 export FLOORPLAN_SCRIPTS = $(LANE_FLOW)/macros.tcl $(LANE_FLOW)/pdn.tcl $(LANE_FLOW)/pins.tcl $(LANE_FLOW)/fastroute.tcl \
 	$(LANE_FLOW)/pin_order.tcl $(COMMON_FLOW)/edge_pins.tcl $(COMMON_FLOW)/scan_swap.tcl \
 	$(COMMON_FLOW)/netlist_edit.tcl
-export PLACE_SCRIPTS = $(LANE_FLOW)/port_registers.tcl $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/netlist_edit.tcl \
+export PLACE_SCRIPTS = $(LANE_FLOW)/port_placement.tcl $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/netlist_edit.tcl \
 	$(COMMON_FLOW)/place_repair.tcl
 export LATE_SCRIPTS = $(LANE_FLOW)/clock.tcl $(LANE_FLOW)/clock_repair.tcl $(LANE_FLOW)/route_repair.tcl

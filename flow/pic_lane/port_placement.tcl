@@ -74,3 +74,35 @@ foreach pattern $::env(PORT_REGISTER_PINS) {
   }
 }
 utl::info FLW 941 "$moved registers on the lookup request pins placed between pin and loads"
+
+# output buffers at their pins
+# The global placement leaves each output port buffer beside its driver, up
+# to 140 um from the pin, so the pin is driven through that wire and the top
+# reads a transition of 280 ps or more at it with no load. The buffer goes
+# next to its pin, and the repair after placement buffers the leg behind it.
+set core [$block getCoreArea]
+set inset [expr {2 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set buffer ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  $buffer setLocation $x $y
+  incr moved
+}
+utl::info FLW 942 "$moved output buffers placed at their pins"
