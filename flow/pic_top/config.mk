@@ -111,6 +111,11 @@ export LANE_CLOCK_INSERTION = $(or $(shell sed -n '/max_clock_tree_path/,/values
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 export ROUTING_ADJUSTMENTS = M2-M4 0.25 M5-M7 0.1
+# Sign-off read setup 4.3 ps below the flow's own extraction on the
+# repaired top, hence the margin.
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_repair.tcl
+export ROUTE_SETUP_MARGIN = 10
+export ROUTE_HOLD_MARGIN = 5
 
 # GDS: the kit's SRAMs have abstracts only, and the lane's cell stays empty
 # until the lane is routed
@@ -128,4 +133,5 @@ export FLOORPLAN_SCRIPTS = $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl $(T
 	$(COMMON_FLOW)/scan_swap.tcl $(COMMON_FLOW)/netlist_edit.tcl
 export PLACE_SCRIPTS = $(TOP_FLOW)/north_strip.tcl $(TOP_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/netlist_edit.tcl \
 	$(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/port_buffers.tcl
-export LATE_SCRIPTS = $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/clock_repair.tcl $(TOP_FLOW)/route.tcl
+export LATE_SCRIPTS = $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/clock_repair.tcl $(TOP_FLOW)/route.tcl \
+	$(TOP_FLOW)/route_repair.tcl
