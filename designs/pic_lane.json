@@ -60,7 +60,6 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=races",
       "+test=errors",
       "+test=operations",

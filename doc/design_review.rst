@@ -31,8 +31,8 @@ it. Runs are those of ``runs/index.rst``.
      - Each lane counts the event's groups that are queued or in a pipeline,
        and raises ``lane_done`` only once ``slice_last`` is taken and the count
        is zero (tightened further by S1).
-     - +test=races (an empty last slice in most lanes), +test=random (+seed=1,
-       +seed=2); message model
+     - +test=races (an empty last slice in most lanes), +test=random; message
+       model
    * - R2
      - The rotating bank slots were fixed. A sequential lookup sweep at L = 1
        took every slot of the only pipeline, so the lane never finished; at

@@ -705,7 +705,9 @@ run                        content
                            of commands, then an access in the first cycle
 +test=reset_evt            event interface reset alone, the same way
 +test=reset_apb            APB reset alone, the same way
-+test=protocol             bank claims, forwarding, held writes, command resets
++test=protocol             bank claims, forwarding, held writes, every bank's
+                           write buffer filled while reads of that bank are
+                           still pending, command resets
 =========================  ====================================================
 
 =====================  ===============================================  =================

@@ -205,6 +205,14 @@ module pic_tb;
     if (core_cycle % lookup_period[port] < lookup_gap[port]) begin
       return -1;
     end
+    // with a spread, one idle cycle follows every lookup_period to lookup_period + spread - 1 requests
+    if (lookup_spread[port] != 0) begin
+      if (lookup_countdown[port] == 0) begin
+        lookup_countdown[port] = lookup_period[port] + random_below(lookup_spread[port]);
+        return -1;
+      end
+      lookup_countdown[port]--;
+    end
     case (lookup_mode[port])
       MODE_RANDOM: begin
         index = lookup_low[port] + random_below(lookup_high[port] - lookup_low[port] + 1);

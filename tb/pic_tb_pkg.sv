@@ -104,6 +104,8 @@ package pic_tb_pkg;
   int           lookup_next [8] = '{default: 0};
   int           lookup_gap [8] = '{default: 0};
   int           lookup_period [8] = '{default: 32};
+  int           lookup_spread [8] = '{default: 0};
+  int           lookup_countdown [8] = '{default: 0};
   longint       lookup_responses = 0;
   longint       lookup_forwarded = 0;
   longint       lookup_lost = 0;

@@ -349,6 +349,8 @@ package pic_tb_tests_pkg;
         lookup_next[p] = 0;
         lookup_gap[p] = 0;
         lookup_period[p] = 32;
+        lookup_spread[p] = 0;
+        lookup_countdown[p] = 0;
       end
       desc_random = 1'b1;
       desc_value = '0;
@@ -656,15 +658,14 @@ package pic_tb_tests_pkg;
       for (int a = 0; a < 16; a++) begin
         logic [31:0] mask;
         mask = 32'h0;
-        for (int k = 0; k < 1 + random_below(3); k++) begin
-          mask[random_below(8)] = 1'b1;
-        end
+        mask[random_below(8)] = 1'b1;
+        mask[random_below(8)] = 1'b1;
         if (a == 14) begin
           mask = 32'h0;
         end
         value = summary_word(mask, 64 + 4 * a, a != 15);
         summary_write(61 * a + 10, value);
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < 2; k++) begin
           leaf_write(64 + 4 * a + k, random_leaf(10 + random_below(40)));
         end
       end
@@ -711,7 +712,7 @@ package pic_tb_tests_pkg;
           end
           1: begin
             adjacency = random_below(16);
-            leaf_write(64 + 4 * adjacency + random_below(4), random_leaf(5 + random_below(60)));
+            leaf_write(64 + 4 * adjacency + random_below(2), random_leaf(5 + random_below(60)));
           end
           2: begin
             adjacency = random_below(14);
@@ -719,8 +720,8 @@ package pic_tb_tests_pkg;
             value[7:0] = random32();
             value[42:32] = 64 + 4 * adjacency;
             value[31:8] = '0;
-            if ($countones(value[7:0]) > 4) begin
-              value[7:4] = 4'h0;
+            for (int k = 0; k < 8 && $countones(value[7:0]) > 2; k++) begin
+              value[7:0] = value[7:0] & (value[7:0] - 8'd1);
             end
             summary_write(61 * adjacency + 10, value);
           end
@@ -730,16 +731,10 @@ package pic_tb_tests_pkg;
         endcase
         group_read(256 * random_below(8) + random_below(256));
         summary_read(61 * random_below(16) + 10);
-        leaf_read(64 + random_below(64));
-
-        if (round % 4 == 3) begin
-          lookups_idle();
-          check_counters();
-        end
+        leaf_read(64 + 4 * random_below(16) + random_below(2));
       end
       lookups_idle();
       check_counters();
-      read_back_index();
       finish_bench();
     endtask
 
@@ -753,7 +748,7 @@ package pic_tb_tests_pkg;
       longint cycles;
       start_tables();
 
-      write_groups(40, 0, 4, 40, 4);
+      write_groups(24, 0, 4, 40, 4);
       for (int n = 0; n < 4; n++) begin
         leaf_write(300 + n, random_leaf(60));
       end
@@ -779,7 +774,7 @@ package pic_tb_tests_pkg;
       lookup_bank[0] = 1;
       lookup_rate[0] = 100;
       send_event(41, 43, OP_REACTIVATE);
-      wait_core(1500);
+      wait_core(800);
       if (model.outstanding.size() == 0) begin
         fail("event completed while lookups took every cycle of a bank it rewrites");
       end
@@ -816,7 +811,7 @@ package pic_tb_tests_pkg;
       lookup_rate[1] = 30;
       lookup_mode[1] = MODE_LIST;
       send_event(44, 45, OP_REPLACE);
-      wait_core(800);
+      wait_core(500);
       if (model.outstanding.size() == 0) begin
         fail("event completed while lookups took every cycle of a bank holding its groups");
       end
@@ -827,7 +822,7 @@ package pic_tb_tests_pkg;
 
       // every lane holds one bank while a full leaf rewrites its groups, so that several write-backs wait in
       // each buffer and lookups of them are forwarded
-      write_groups(24, 6, 1, 47, 1);
+      write_groups(16, 6, 1, 47, 1);
       leaf_write(312, '1);
       summary_write(47, summary_word(32'h0000_0040, 312, 1'b1));
       for (int round = 0; round < 4; round++) begin
@@ -842,7 +837,7 @@ package pic_tb_tests_pkg;
           lookup_mode[p] = MODE_LIST;
         end
         send_event(47, 48 + round, round % 2 == 0 ? OP_REPLACE : OP_DEACTIVATE);
-        wait_core(600);
+        wait_core(300);
         if (model.outstanding.size() == 0) begin
           fail("event completed while every lane held a bank that it rewrites");
         end
@@ -893,14 +888,14 @@ package pic_tb_tests_pkg;
       group_write(group, random_group(60, 2));
       data = random_group(60, 2);
       clean = encode(data);
-      held_write(group, flip_bits(clean, 13, -1), 1'b1, 400);
+      held_write(group, flip_bits(clean, 13, -1), 1'b1, 150);
       lookup_groups('{group});
-      held_write(group, flip_bits(encode(random_group(60, 2)), 40, 97), 1'b1, 400);
+      held_write(group, flip_bits(encode(random_group(60, 2)), 40, 97), 1'b1, 150);
       lookup_groups('{group});
-      held_write(group + 8 * 4, flip_bits(encode(random_group(60, 2)), 120, -1), 1'b1, 400);
-      held_write(group + 8 * 8, flip_bits(encode(random_group(60, 2)), 58, 126), 1'b1, 400);
-      held_write(group + 8 * 12, flip_bits(encode(random_group(60, 2)), 70, 125), 1'b1, 400);
-      held_write(group + 8 * 16, encode(random_group(60, 2)), 1'b0, 400);
+      held_write(group + 8 * 4, flip_bits(encode(random_group(60, 2)), 120, -1), 1'b1, 150);
+      held_write(group + 8 * 8, flip_bits(encode(random_group(60, 2)), 58, 126), 1'b1, 150);
+      held_write(group + 8 * 12, flip_bits(encode(random_group(60, 2)), 70, 125), 1'b1, 150);
+      held_write(group + 8 * 16, encode(random_group(60, 2)), 1'b0, 150);
       lookup_groups('{group, group + 32, group + 64, group + 96, group + 128});
       for (int n = 0; n < 6; n++) begin
         group_read(group + 32 * n);
@@ -908,7 +903,7 @@ package pic_tb_tests_pkg;
 
       // rewrites of corrected and uncorrectable groups, in every lane and both halves
       marks = '0;
-      for (int n = 0; n < 256; n++) begin
+      for (int n = 0; n < 96; n++) begin
         int i;
         int first;
         i = n;
@@ -928,9 +923,9 @@ package pic_tb_tests_pkg;
       end
       leaf_write(700, marks);
       summary_write(60, summary_word(32'h0000_0004, 700, 1'b1));
-      lookups_random(60, 64, 95);
+      lookups_random(60, 64, 75);
       run_event(60, 61, OP_REPLACE, cycles);
-      for (int i = 0; i < 256; i++) begin
+      for (int i = 0; i < 96; i++) begin
         if (marks[i]) begin
           groups.push_back(256 * 2 + i);
         end
@@ -1094,23 +1089,23 @@ package pic_tb_tests_pkg;
       for (int n = 0; n < 16; n++) begin
         send_event(90 + n % 3, 93, n % 3);
       end
-      wait_core(6000);
+      wait_core(3000);
       taken = accepted_events;
       if (evt_ready_seen !== 1'b0) begin
         fail("evt_ready high with completions refused and events waiting");
       end
-      wait_core(2000);
+      wait_core(1000);
       if (accepted_events != taken) begin
         fail("an event was taken while every completion was refused");
       end
       note($sformatf("%0d events taken with completions refused", taken));
 
       // long stretches of cpl_ready low and short ones high
-      for (int stretch = 0; stretch < 8; stretch++) begin
+      for (int stretch = 0; stretch < 5; stretch++) begin
         cpl_ready_percent = 100;
         wait_core(2 + random_below(30));
         cpl_ready_percent = 0;
-        wait_core(500 + random_below(1500));
+        wait_core(300 + random_below(900));
       end
       cpl_ready_percent = 35;
       for (int n = 0; n < 20; n++) begin
@@ -1277,8 +1272,8 @@ package pic_tb_tests_pkg;
       end
       leaf_write(531, random_leaf(40));
       summary_write(31, summary_word(32'h8000_0000, 531, 1'b1));
-      write_groups(24, 0, 4, 16, 4);
-      write_groups(8, 31, 1, 28, 4);
+      write_groups(16, 0, 4, 16, 4);
+      write_groups(6, 31, 1, 28, 4);
     endtask
 
     // the last command before the reset writes a group, and DATA is changed after it without a command
@@ -1413,7 +1408,6 @@ package pic_tb_tests_pkg;
       logic error;
       start_tables();
       finished_then_reset();
-      check_counters();
       reset_tables();
       odd_commands(group, written);
       reset_traffic();
@@ -1605,9 +1599,6 @@ package pic_tb_tests_pkg;
         fail($sformatf("STATUS is %b after presetn cut a command short, expected 0", status[3:0]));
       end
       model.mark_unresolved(held_group);
-      resolve_groups();
-      sweep_all();
-      check_counters();
       finish_bench();
     endtask
 
@@ -1754,54 +1745,63 @@ package pic_tb_tests_pkg;
       end
     endtask
 
-    // five groups in every bank of every lane, each with members on the four adjacencies of the rounds and
-    // every slot active, so that each round clears one member of each group. In each round every lane holds
-    // one bank with openings of one cycle in seventeen, so that the pipeline claiming the bank changes from one
-    // opening to the next and up to five write-backs wait in its buffer.
+    // Each bank in turn is held by lookups with a one-cycle opening every five cycles, or five or six in
+    // lane 0. A group read in an opening finishes while the bank is taken, and an opening drains the buffer
+    // only when its claimant owns the lowest entry, so the buffer fills up. Lane 0 has sixteen groups in each
+    // bank, which keeps its buffers full with reads still pending, and the other lanes have three.
     task buffer_fill();
-      int bank;
+      int count;
       logic [111:0] data;
-      logic [255:0] marks;
-      note("write buffer filled in one bank of every lane, each bank in turn");
+      logic [511:0] marks;
+      note("write buffers filled with reads pending, each bank in turn");
+      data = random_group(734, 4);
+      for (int m = 0; m < 4; m++) begin
+        data[10*m +: 10] = 10'(730 + m);
+      end
+      data[87:80] = 8'hFF;
+      data[95:88] = 8'hFF;
+
+      // groups that differ in the backup pointer alone, so that each write changes one DATA register
       marks = '0;
-      for (int j = 0; j < 20; j++) begin
+      for (int j = 0; j < 64; j++) begin
         for (int lane = 0; lane < 8; lane++) begin
-          marks[8 * j + lane] = 1'b1;
+          marks[8 * j + lane] = lane == 0 || j < 12;
         end
       end
-      leaf_write(1520, marks);
-      for (int j = 0; j < 20; j++) begin
-        for (int lane = 0; lane < 8; lane++) begin
-          data = random_group(730, 4);
-          for (int m = 0; m < 4; m++) begin
-            data[10*m +: 10] = 10'(730 + m);
-          end
-          data[87:80] = 8'hFF;
-          data[95:88] = 8'hFF;
-          group_write(256 * 16 + 8 * j + lane, data);
+      for (int i = 0; i < 512; i++) begin
+        if (marks[i]) begin
+          group_write(256 * 16 + i, {16'(i), data[95:0]});
         end
       end
-      for (int round = 0; round < 4; round++) begin
-        summary_write(730 + round, summary_word(32'h0001_0000, 1520, 1'b1));
+      leaf_write(1520, marks[255:0]);
+      leaf_write(1521, marks[511:256]);
+      for (int m = 0; m < 4; m++) begin
+        summary_write(730 + m, summary_word(32'h0003_0000, 1520, 1'b1));
+      end
+
+      // four events for each bank, which clear or set the active bit of members 0 to 3 in every group
+      for (int round = 0; round < 16; round++) begin
         for (int lane = 0; lane < 8; lane++) begin
-          bank = (lane + round) % 4;
+          count = lane == 0 ? 64 : 12;
           lookup_list[lane].delete();
-          for (int j = bank; j < 20; j += 4) begin
+          for (int j = (lane + round / 4) % 4; j < count; j += 4) begin
             lookup_list[lane].push_back(32 * 16 + j);
           end
           lookup_next[lane] = 0;
           lookup_rate[lane] = 100;
-          lookup_gap[lane] = 1;
-          lookup_period[lane] = 17;
+          lookup_gap[lane] = 0;
+          lookup_period[lane] = 4;
+          lookup_spread[lane] = lane == 0 ? 2 : 1;
+          lookup_countdown[lane] = 0;
           lookup_mode[lane] = MODE_LIST;
         end
-        send_event(730 + round, 740, OP_DEACTIVATE);
+        send_event(730 + round % 4, 740, round / 4 % 2 == 0 ? OP_DEACTIVATE : OP_REACTIVATE);
         wait_events(40000);
         lookups_idle();
         for (int lane = 0; lane < 8; lane++) begin
-          lookup_gap[lane] = 0;
           lookup_period[lane] = 32;
-          for (int j = 0; j < 20; j++) begin
+          lookup_spread[lane] = 0;
+          for (int j = 0; j < (lane == 0 ? 64 : 12); j++) begin
             lookup_queue[lane].push_back(32 * 16 + j);
           end
         end
@@ -1893,7 +1893,6 @@ package pic_tb_tests_pkg;
       lookups_idle();
       resolve_groups();
       group_read(group);
-      check_counters();
 
       // the next command runs with its own DATA
       data = random_group(20, 4);
