@@ -705,9 +705,11 @@ run                        content
                            of commands, then an access in the first cycle
 +test=reset_evt            event interface reset alone, the same way
 +test=reset_apb            APB reset alone, the same way
-+test=protocol             bank claims, forwarding, held writes, every bank's
-                           write buffer filled while reads of that bank are
-                           still pending, command resets
++test=protocol             bank claims, forwarding, held writes and reads,
+                           every bank's write buffer filled while reads of
+                           that bank are still pending, the order of reads
+                           and write-backs in openings of a held bank,
+                           command resets
 =========================  ====================================================
 
 =====================  ===============================================  =================

@@ -325,6 +325,9 @@ module pic_tb;
           end
         end
         model.count_lookup(port, lookup_rsp_flags[port]);
+        if (port == trace_port) begin
+          lookup_trace.push_back('{record.cycle, record.group, lookup_rsp_entry[port], lookup_rsp_flags[port]});
+        end
       end
     end else if (lookup_rsp_valid[port] !== 1'b0 && started) begin
       fail($sformatf("lookup%0d_rsp_valid is %b", port, lookup_rsp_valid[port]));

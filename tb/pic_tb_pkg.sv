@@ -113,6 +113,17 @@ package pic_tb_pkg;
   int           watch_forwarded = 0;
   int           watch_direct = 0;
 
+  // responses of one port kept for a test that judges them by their cycle
+  typedef struct packed {
+    longint       cycle;
+    logic [12:0]  group;
+    logic [111:0] entry;
+    logic [2:0]   flags;
+  } lookup_trace_t;
+
+  int            trace_port = -1;
+  lookup_trace_t lookup_trace [$];
+
   logic [31:0]  event_queue [$];
   longint       accept_cycle [int];
   longint       completion_cycle [int];

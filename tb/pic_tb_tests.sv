@@ -1648,6 +1648,8 @@ package pic_tb_tests_pkg;
       int port;
       logic [111:0] data;
       logic [31:0] status;
+      logic [255:0] words;
+      string message;
       note("model counterexample 'lookup without buffer forwarding': a lookup of the written group in every cycle");
       group = 8 * (4 * random_below(256) + random_below(4)) + 3;
       port = pic_ref_model::group_lane(group);
@@ -1659,6 +1661,25 @@ package pic_tb_tests_pkg;
       lookup_gap[port] = 0;
       lookup_mode[port] = MODE_LIST;
       wait_core(20);
+
+      // a table read waits while lookups take every cycle of its bank
+      start_command(TABLE_GROUP, 1'b0, 1'b0, group);
+      wait_core(100);
+      apb_read(REG_STATUS, status);
+      if (status[STATUS_BUSY] !== 1'b1) begin
+        fail($sformatf("read of group %0d reported %b while lookups of it held its bank", group, status[3:0]));
+      end
+      lookup_mode[port] = MODE_IDLE;
+      wait_command(status);
+      expect_done(status, $sformatf("read of group %0d held by its own lookups", group));
+      get_data(words, 4);
+      message = model.check_raw_read(group, words[127:0]);
+      if (message != "") begin
+        fail($sformatf("held read of group %0d: %s", group, message));
+      end
+      lookup_mode[port] = MODE_LIST;
+      wait_core(20);
+
       data = random_group(30, 4);
       set_data({144'h0, data}, 4);
       model.write_group(group, data);
@@ -1808,6 +1829,134 @@ package pic_tb_tests_pkg;
         wait_lookups();
       end
     endtask
+
+    // A lookup stream holds one bank of lane 0 and leaves it free every fifth cycle, while an event rewrites
+    // eight groups of that bank. The claimant of an opening comes round again four openings later, so the
+    // first four groups are read in four openings and their write-backs wait in the buffer. In each of the
+    // next four openings the claimant owns the lowest entry and writes it back before it reads, and the
+    // buffer is empty when the last four are read. Every lookup of the groups is judged against the
+    // openings in which this order puts each read and write-back, with the first read at any opening.
+    task drain_order();
+      int groups[$];
+      logic [111:0] old_entry [8];
+      logic [111:0] new_entry [8];
+      logic [255:0] marks;
+      longint first;
+      longint last;
+      note("write-back order in a bank held by lookups with an opening every fifth cycle, each bank in turn");
+      for (int bank = 0; bank < 4; bank++) begin
+        groups.delete();
+        marks = '0;
+        for (int j = bank; j < 32; j += 4) begin
+          marks[8 * j] = 1'b1;
+          groups.push_back(256 * 16 + 8 * j);
+        end
+        leaf_write(1522 + bank, marks);
+        summary_write(730, summary_word(32'h0001_0000, 1522 + bank, 1'b1));
+        foreach (groups[n]) begin
+          old_entry[n] = model.latest(groups[n]).entry;
+        end
+
+        lookup_list[0].delete();
+        foreach (groups[n]) begin
+          lookup_list[0].push_back(pic_ref_model::group_local(groups[n]));
+        end
+        lookup_next[0] = 0;
+        lookup_rate[0] = 100;
+        lookup_gap[0] = 1;
+        lookup_period[0] = 5;
+        lookup_spread[0] = 0;
+        lookup_mode[0] = MODE_LIST;
+        wait_core(20);
+        lookup_trace.delete();
+        trace_port = 0;
+        first = core_cycle;
+        send_event(730, 740, OP_DEACTIVATE);
+        wait_events(4000);
+        wait_core(40);
+        last = core_cycle - 8;
+        lookups_idle();
+        trace_port = -1;
+        lookup_period[0] = 32;
+        lookup_gap[0] = 0;
+        foreach (groups[n]) begin
+          new_entry[n] = model.latest(groups[n]).entry;
+        end
+        judge_drain_order(groups, old_entry, new_entry, first, last, bank);
+      end
+    endtask
+
+    function void judge_drain_order(input int groups[$], input logic [111:0] old_entry [8],
+                                    input logic [111:0] new_entry [8], input longint first, input longint last,
+                                    input int bank);
+      bit busy [longint];
+      longint openings[$];
+      bit found;
+      int mismatches;
+      int slot;
+      longint finish_edge;
+      longint drain_edge;
+      longint edge_number;
+      logic [111:0] expected;
+      bit forwarded;
+      string reason;
+      string first_reason;
+
+      foreach (lookup_trace[n]) begin
+        busy[lookup_trace[n].cycle] = 1'b1;
+      end
+      for (longint c = first; c <= last; c++) begin
+        if (!busy.exists(c)) begin
+          openings.push_back(c);
+        end
+      end
+
+      // the request taken at edge c holds the bank at edge c + 1, and its buffer search sees that edge's state
+      found = 1'b0;
+      for (int o = 0; o + 16 <= openings.size() && !found; o++) begin
+        mismatches = 0;
+        foreach (lookup_trace[n]) begin
+          if (lookup_trace[n].cycle < first || lookup_trace[n].cycle > last) begin
+            continue;
+          end
+          slot = -1;
+          foreach (groups[k]) begin
+            if (groups[k] == lookup_trace[n].group) begin
+              slot = k;
+            end
+          end
+          finish_edge = openings[o + 8 * (slot / 4) + slot % 4] + 1 + 4;
+          drain_edge = openings[o + 8 * (slot / 4) + slot % 4 + 4] + 1;
+          edge_number = lookup_trace[n].cycle + 1;
+          if (edge_number < finish_edge) begin
+            expected = old_entry[slot];
+            forwarded = 1'b0;
+          end else begin
+            expected = new_entry[slot];
+            forwarded = edge_number < drain_edge;
+          end
+          if (lookup_trace[n].entry !== expected || lookup_trace[n].flags !== {forwarded, 2'b00}) begin
+            mismatches++;
+            if (mismatches == 1) begin
+              reason = $sformatf("group %0d taken at cycle %0d flags %b, expected the %s entry with flags %b",
+                                 lookup_trace[n].group, lookup_trace[n].cycle, lookup_trace[n].flags,
+                                 edge_number < finish_edge ? "old" : "new", {forwarded, 2'b00});
+            end
+          end
+        end
+        if (mismatches == 0) begin
+          found = 1'b1;
+          note($sformatf("bank %0d: %0d lookups fit the first read in opening %0d of %0d", bank,
+                         lookup_trace.size(), o, openings.size()));
+        end else if (o == 0) begin
+          first_reason = reason;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("lookups of bank %0d of lane 0 fit no order of reads and write-backs in the openings, with the first read in opening 0: %s",
+                       bank, first_reason));
+      end
+    endfunction
 
     // a raw table write and its complement held in the buffer of every lane, so that every bit of the request
     // register is seen at both values after the cycle that took it
@@ -1973,6 +2122,7 @@ package pic_tb_tests_pkg;
       forward_every_cycle();
       held_write_backs();
       buffer_fill();
+      drain_order();
       held_table_writes();
       command_resets();
       finish_bench();
