@@ -80,7 +80,7 @@ if {$hold < 0} {
   miss "hold WNS [ps $hold] ps in $mode at $corner"
 }
 foreach {kind name} {max setup min hold} {
-  set path [lindex [find_timing_paths -path_delay $kind -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay $kind -sort_by_slack -group_path_count 1] 0]
   if {$path ne ""} {
     puts "worst $name path: [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
   }
