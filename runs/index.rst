@@ -64,6 +64,14 @@ top-route-5     502e21f  GDS, lanes trail by 25 ps   -156.7     -5,134.2      -4
 top-route-6     502e21f  GDS, port buffers           -151.1     -3,962.6      -12.1      4 edges     0      25,856  3,215
 top-signoff-1   c49cc03  GDS, whole sign-off run     -161.5     -2,475.0      +3.4       4 edges     0      25,860  3,216
 top-strip-1     fb82f77  GDS, north strip, partial   -18.8      -239.4        met                   0
+lane-route-9    f82fcfd  GDS, outputs at their pins  +5.3       0.0           +10.2                  0      36,689  5,294
+lane-signoff-5  f82fcfd  GDS, whole sign-off run     +4.3       0.0           +10.1                  0      36,689  5,294
+lane-signoff-6  e0611b9  GDS, whole run, recorded   +4.3       0.0           +10.1                  0      36,689  5,294
+top-outbuf-1    f82fcfd  GDS, lane outputs buffered  -18.1      -106.7        +8.0                   0
+top-repair-1    working  GDS, sizing after routing   -0.7       -1.0          +9.6                   0
+top-repair-2    31f48ae  GDS, 10 ps route margin     +0.8       0.0           +9.2                   0
+top-signoff-2   31f48ae  GDS, whole sign-off run     +0.8       0.0           +9.2                   0      26,650  3,310
+top-lag-1       working  GDS, lanes trail by 15 ps   +3.2 flow  0.0           -0.3 flow              0
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of

@@ -43,3 +43,20 @@ The bench runs took 49 s together, over the 40 s that sign-off advises.
 Setup at SS lost 6 ps against lane-signoff-4 on paths inside the lane and
 still passes. The top's slack and electrical groups on the new views are in
 the record pic_top: repair after routing.
+
+The bench then gained a check of the order of reads and write-backs in a
+bank held by lookups and of a table read held by lookups, and lost its
+second random seed, which left the same lines and branches uncovered and
+caught no further mutant. The same layout was judged again by a whole run
+with ``--record`` (lane-signoff-6, commit e0611b9, 35 minutes on 8 cores)::
+
+  PASS  mutants      90 % (at least 85), 27 of 30 caught
+                     80 % (at least 70), 16 of 20 caught
+  SIGNOFF PASS pic_lane: 27 passed; not applicable: frozen, antenna,
+  rebuilt, levels, goals, faults, record
+
+The run wrote the lane's 16 main figures to ``runs/signoff.csv``, which
+the sign-off command generates and later runs compare against. Three
+mutants survive: the match of operation 3 in pipeline 3, which the
+interface never sends, and ``bank_idle`` inverted or stuck, which only
+table writes read and which run only between events.
