@@ -22,8 +22,8 @@ TARGET_DEF ?= $(firstword $(wildcard $(call SIGNOFF_LAYOUT,$(LEVEL))/final.def \
 TARGET_SPEF = $(if $(filter $(call SIGNOFF_LAYOUT,$(LEVEL))/final.def,$(TARGET_DEF)),$(call SIGNOFF_OUT,$(LEVEL))/$(1).spef)
 TARGET_ENV = LEVEL=$(LEVEL) DEF_FILE=$(TARGET_DEF)
 
-.PHONY: targets clock-targets vt-share hold-report flat-timing scan-shift
-targets: clock-targets vt-share hold-report scan-shift $(if $(filter pic_top,$(LEVEL)),flat-timing)
+.PHONY: targets clock-targets vt-share hold-report flat-timing scan-shift ir-spread
+targets: clock-targets vt-share hold-report scan-shift $(if $(filter pic_top,$(LEVEL)),flat-timing ir-spread)
 
 clock-targets:
 	@status=0; for corner in SS FF; do \
@@ -57,3 +57,10 @@ $(ROOT)/build/targets/%/placed.v: $(ROOT)/build/%/out/placed.def
 scan-shift: $(call SCAN_NETLIST,pic_lane) $(if $(filter pic_top,$(LEVEL)),$(call SCAN_NETLIST,pic_top))
 	LANE_NETLIST=$(call SCAN_NETLIST,pic_lane) TOP_NETLIST=$(call SCAN_NETLIST,pic_top) \
 		$(ROOT)/tests/scan_shift $(LEVEL)
+
+# the top's drop with each lane's current on its own power pins
+TOP_SIGNOFF ?= $(ROOT)/build/signoff/pic_top
+LANE_SIGNOFF ?= $(ROOT)/build/signoff/pic_lane
+ir-spread:
+	LEVEL=$(LEVEL) DEF_FILE=$(TOP_SIGNOFF)/layout/final.def TOP_SIGNOFF=$(TOP_SIGNOFF) LANE_SIGNOFF=$(LANE_SIGNOFF) \
+		REPORT=$(TARGETS_OUT)/ir_spread $(TARGETS_CMD) $(ROOT)/tests/ir_spread.tcl
