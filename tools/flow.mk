@@ -27,6 +27,10 @@ ORFS_KEEP_NETLIST = -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.
 # pictures and DEF reading in the open tool, which can draw
 VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
+# static IR drop in the open tool whose solver sign-off runs: laypnr's own
+# solver gave other voltages on the same grid and loads
+IR_CMD = openroad -no_init -threads $(THREADS) -exit
+
 # simulation
 SIM_EXE := poppy
 SIM_VERSION_CMD := poppy --version
