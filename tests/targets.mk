@@ -61,6 +61,7 @@ scan-shift: $(call SCAN_NETLIST,pic_lane) $(if $(filter pic_top,$(LEVEL)),$(call
 # the top's drop with each lane's current on its own power pins
 TOP_SIGNOFF ?= $(ROOT)/build/signoff/pic_top
 LANE_SIGNOFF ?= $(ROOT)/build/signoff/pic_lane
+IR_CMD ?= $(error IR_CMD must name the solver of sign-off's IR check)
 ir-spread:
 	LEVEL=$(LEVEL) DEF_FILE=$(TOP_SIGNOFF)/layout/final.def TOP_SIGNOFF=$(TOP_SIGNOFF) LANE_SIGNOFF=$(LANE_SIGNOFF) \
-		REPORT=$(TARGETS_OUT)/ir_spread $(TARGETS_CMD) $(ROOT)/tests/ir_spread.tcl
+		REPORT=$(TARGETS_OUT)/ir_spread $(IR_CMD) $(ROOT)/tests/ir_spread.tcl
