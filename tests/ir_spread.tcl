@@ -142,6 +142,7 @@ proc place {inst x y} {
 # drawn at load cells on them, one where the lane's own run feeds each M4 to
 # M5 cut, in proportion to that cut's current.
 set lef [open $out/lane_loads.lef w]
+puts $lef "VERSION 5.8 ;"
 foreach {net use} {VDD POWER VSS GROUND} {
   puts $lef "MACRO lane_load_$net\n  CLASS BLOCK ;\n  SIZE 0.024 BY 0.024 ;"
   puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M5 ;\n        RECT 0 0 0.024 0.024 ;\n    END\n  END $net"
