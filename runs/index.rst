@@ -63,15 +63,17 @@ top-route-4     502e21f  GDS, lanes balanced         -203.7     -3,793.3      -2
 top-route-5     502e21f  GDS, lanes trail by 25 ps   -156.7     -5,134.2      -4.4       3 edges     0      25,320  3,169
 top-route-6     502e21f  GDS, port buffers           -151.1     -3,962.6      -12.1      4 edges     0      25,856  3,215
 top-signoff-1   c49cc03  GDS, whole sign-off run     -161.5     -2,475.0      +3.4       4 edges     0      25,860  3,216
-top-strip-1     fb82f77  GDS, north strip, partial   -18.8      -239.4        met                   0
+top-strip-1     fb82f77  GDS, north strip, partial   -18.8      -239.4        met                    0
 lane-route-9    f82fcfd  GDS, outputs at their pins  +5.3       0.0           +10.2                  0      36,689  5,294
 lane-signoff-5  f82fcfd  GDS, whole sign-off run     +4.3       0.0           +10.1                  0      36,689  5,294
-lane-signoff-6  e0611b9  GDS, whole run, recorded   +4.3       0.0           +10.1                  0      36,689  5,294
+lane-signoff-6  e0611b9  GDS, whole run, recorded    +4.3       0.0           +10.1                  0      36,689  5,294
 top-outbuf-1    f82fcfd  GDS, lane outputs buffered  -18.1      -106.7        +8.0                   0
 top-repair-1    working  GDS, sizing after routing   -0.7       -1.0          +9.6                   0
 top-repair-2    31f48ae  GDS, 10 ps route margin     +0.8       0.0           +9.2                   0
 top-signoff-2   31f48ae  GDS, whole sign-off run     +0.8       0.0           +9.2                   0      26,650  3,310
 top-lag-1       working  GDS, lanes trail by 15 ps   +3.2 flow  0.0           -0.3 flow              0
+top-ir-1        31f48ae  IR drop, lane pins spread
+top-ir-2        31f48ae  IR drop, lanes lumped
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -110,6 +112,12 @@ current layout. Their records are "pic_top: scan chains and the top's
 floorplan check", "pic_top: clock trees on the lane's placed timing
 model", "pic_top: first routes to GDS on the lane's placed model" and
 "pic_top: routed to GDS with the routed L = 4 lane".
+
+top-ir-1 and top-ir-2 solved the supply grid of the top's whole sign-off
+run on 31f48ae, with each lane's current drawn at the M4 to M5 cuts of the
+lane's own whole run (top-ir-1) and, as the check's bad input, at one point
+on each of its pin straps (top-ir-2). Their record is "pic_top: IR drop
+with the lanes' current on their own pins".
 
 The ci runs are the lane and the top of the full runs of continuous
 integration, whose record, Continuous integration, also gives the time and
