@@ -8,9 +8,11 @@ cuts to the top's M6 straps (10.8 um pitch) where these cross them. The M6
 straps hand the current to the M7 straps, which are the block's supply pins.
 The top's share of the drop is 1.0% (7.0 mV at 0.70 V), the lane's own 2.0%.
 The lane's whole sign-off run of 16:12 UTC reads 43.25 mW and a drop of
-0.57% on VDD and 0.63% on VSS, and the top's whole run of 16:18 UTC reads
-469.7 mW in all and 5.08% on VDD and 4.02% on VSS, worst at u_lane0 and
-u_lane1.
+0.57% on VDD and 0.63% on VSS. The top's whole run of 16:18 UTC, on the
+layout of 31f48ae, reads 469.7 mW in all and::
+
+  drop/VDD fail 5.0809 % (at most 1), 35.6 mV at u_lane0 (44.172, 217.08)
+  drop/VSS fail 4.0181 % (at most 1), 28.1 mV at u_lane1 (124.38, 217.08)
 
 How sign-off counts a lane
 ==========================
