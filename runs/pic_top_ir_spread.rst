@@ -100,11 +100,10 @@ through a tenth of the cuts beneath it. The own check stands in for it, and
 still misses the share by 0.16% on VDD and 0.13% on VSS. The worst point
 lies on the lane's second strap, whose 15.9 mA runs up to 5.4 um along the
 0.12 um strap to the nearest M6 crossing. In a trial of the same check with
-a second M6 strap of each net 5.4 um above every existing one, with the cuts
-copied to it, the drop fell to 0.63% on VDD and 0.62% on VSS, both at top
-cells, so
-the M6 pitch of ``flow/pic_top/pdn.tcl`` must be halved to 5.4 um over the
-lanes (open). That trial was not routed or checked for spacing.
+a second M6 strap of each net 5.4 um above every existing one across the
+die, with the cuts copied to it, the drop fell to 0.63% on VDD and 0.62% on
+VSS, both at top cells, so the M6 pitch of ``flow/pic_top/pdn.tcl`` must be
+halved to 5.4 um (open). That trial was not routed or checked for spacing.
 
 Not checked: the lane's inner grid, which joins its straps and would share
 current between them, is left out, so the spread figure is pessimistic; the
