@@ -17,15 +17,9 @@ attempt "reading the netlists" {
   link_design pic_top
 }
 
-# Port budgets count from the mean arrival of the built tree.
-set ::clock_tree_built 1
-read_constraints pic_top $mode
-
-# The lane's SRAM has only one timing view, so the lane's own 10% derate goes with it.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-
-# parasitics of every level, read after the constraints' loads
+# parasitics of every level
+# They are read ahead of the constraints, whose port budgets count from
+# the mean clock arrival with the wires' delays.
 set lane_spef [readable [setting LANE_SPEF $root/build/signoff/pic_lane/parasitics/$corner.spef] LANE_SPEF]
 set top_spef [readable [setting TOP_SPEF $root/build/signoff/pic_top/parasitics/$corner.spef] TOP_SPEF]
 set lanes [get_cells -quiet u_lane*]
@@ -37,7 +31,15 @@ foreach lane $lanes {
   attempt "reading $lane_spef for [get_full_name $lane]" {read_spef -path [get_full_name $lane] $lane_spef}
 }
 attempt "reading $top_spef" {read_spef $top_spef}
+
+# Port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_constraints pic_top $mode
 set_propagated_clock [all_clocks]
+
+# The lane's SRAM has only one timing view, so the lane's own 10% derate goes with it.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # A SPEF read under the wrong path annotates nothing and raises no error,
 # so every driver that has loads must have parasitics. Drivers of nets that
