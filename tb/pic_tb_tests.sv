@@ -1958,6 +1958,347 @@ package pic_tb_tests_pkg;
       end
     endfunction
 
+    // Each bank of lane 0 in turn is held by lookups of its eight groups with a free cycle six, then five,
+    // cycles after the last, so the claimant of a free cycle is seldom the one of four free cycles before.
+    // Every group read in a free cycle finishes while the bank is held and waits in the buffer, and freed
+    // entries are given out again lowest first, so a claimant that owns a buffered group need not own the
+    // lowest entry.
+    task test_writeback_age();
+      int groups[$];
+      logic [111:0] data;
+      logic [111:0] old_entry [8];
+      logic [111:0] new_entry [8];
+      logic [255:0] marks;
+      longint first;
+      longint last;
+      start_tables();
+      for (int j = 0; j < 32; j++) begin
+        data = random_group(760, 8);
+        data[9:0] = 10'd730;
+        data[ACTIVE_LSB +: 8] = 8'hFF;
+        data[ENABLE_LSB +: 8] = 8'hFF;
+        data[BACKUP_LSB +: 16] = 16'(j);
+        group_write(256 * 16 + 8 * j, data);
+      end
+
+      for (int bank = 0; bank < 4; bank++) begin
+        note($sformatf("bank %0d of lane 0 held by lookups with a free cycle six, then five, cycles after the last", bank));
+        groups.delete();
+        marks = '0;
+        for (int j = bank; j < 32; j += 4) begin
+          marks[8 * j] = 1'b1;
+          groups.push_back(256 * 16 + 8 * j);
+        end
+        leaf_write(1522 + bank, marks);
+        summary_write(730, summary_word(32'h0001_0000, 1522 + bank, 1'b1));
+        foreach (groups[n]) begin
+          old_entry[n] = model.latest(groups[n]).entry;
+        end
+
+        // 72 lookups and 16 free cycles, so that the groups keep their order when the list repeats
+        lookup_list[0].delete();
+        for (int n = 0, g = 0; n < 88; n++) begin
+          if (n % 11 == 4 || n % 11 == 10) begin
+            lookup_list[0].push_back(-1);
+          end else begin
+            lookup_list[0].push_back(pic_ref_model::group_local(groups[g % 8]));
+            g++;
+          end
+        end
+        lookup_next[0] = 0;
+        lookup_rate[0] = 100;
+        lookup_gap[0] = 0;
+        lookup_mode[0] = MODE_LIST;
+        wait_core(20);
+        lookup_trace.delete();
+        trace_port = 0;
+        first = core_cycle;
+        send_event(730, 740, OP_DEACTIVATE);
+        wait_events(4000);
+        wait_core(40);
+        last = core_cycle - 8;
+        lookups_idle();
+        trace_port = -1;
+        foreach (groups[n]) begin
+          new_entry[n] = model.latest(groups[n]).entry;
+          if (new_entry[n] === old_entry[n]) begin
+            fail($sformatf("bench error: the event leaves group %0d unchanged", groups[n]));
+          end
+        end
+        judge_writeback_age(groups, old_entry, new_entry, first, last, bank);
+      end
+      finish_bench();
+    endtask
+
+    // entry that pipeline k writes back, or -1
+    function automatic int writeback_entry(input bit held [BANK_BUFFER_ENTRIES], input int owner [BANK_BUFFER_ENTRIES],
+                                           input longint age [BANK_BUFFER_ENTRIES], input int k, input bit lowest_only);
+      int taken;
+      taken = -1;
+      foreach (held[e]) begin
+        if (lowest_only && held[e]) begin
+          return owner[e] == k ? e : -1;
+        end
+        if (held[e] && owner[e] == k && (taken < 0 || age[e] < age[taken])) begin
+          taken = e;
+        end
+      end
+      return taken;
+    endfunction
+
+    // Reads and write-backs of a bank's groups in its free cycles from free cycle start on, with pipeline k
+    // claiming the bank first when (k + edge + phase) mod 4 is the bank. Free cycles at least five apart let
+    // the entry be taken at the read, since the group finishes before the next one. Returns the groups
+    // written back, or -1 for closer free cycles. With lowest_only, only the owner of the lowest entry has
+    // write-back work, as in the lane's RTL. Aside counts the claimants that write back an entry other than
+    // the lowest.
+    function automatic int bank_order(input longint openings[$], input int start, input int phase, input int bank,
+                                      input bit lowest_only, output longint read_edge [8],
+                                      output longint drain_edge [8], output int aside, output int aside_free,
+                                      output int aside_slot);
+      bit held [BANK_BUFFER_ENTRIES];
+      int slot [BANK_BUFFER_ENTRIES];
+      int owner [BANK_BUFFER_ENTRIES];
+      longint age [BANK_BUFFER_ENTRIES];
+      longint edge_number;
+      longint stamp;
+      int claimant;
+      int lowest;
+      int free_entry;
+      int count;
+      int next;
+      int written;
+      int taken;
+
+      foreach (held[e]) begin
+        held[e] = 1'b0;
+        slot[e] = -1;
+        owner[e] = -1;
+        age[e] = 0;
+      end
+      for (int s = 0; s < 8; s++) begin
+        read_edge[s] = -1;
+        drain_edge[s] = -1;
+      end
+      aside = 0;
+      aside_free = -1;
+      aside_slot = -1;
+      stamp = 0;
+      next = 0;
+      written = 0;
+
+      for (int i = start; i < openings.size() && written < 8; i++) begin
+        if (i > start && openings[i] - openings[i - 1] < 5) begin
+          return -1;
+        end
+        edge_number = openings[i] + 1;
+        claimant = int'((4 + bank - (edge_number + phase) % 4) % 4);
+        lowest = -1;
+        free_entry = -1;
+        count = 0;
+        foreach (held[e]) begin
+          if (held[e]) begin
+            count++;
+            if (lowest < 0) begin
+              lowest = e;
+            end
+          end else if (free_entry < 0) begin
+            free_entry = e;
+          end
+        end
+
+        // claimant's write-back, read, then the write-back of another pipeline, lowest first
+        taken = writeback_entry(held, owner, age, claimant, lowest_only);
+        if (taken >= 0 && taken != lowest) begin
+          aside++;
+          if (aside_free < 0) begin
+            aside_free = i;
+            aside_slot = slot[taken];
+          end
+        end
+        if (taken < 0 && next < 8 && count < BANK_BUFFER_ENTRIES) begin
+          held[free_entry] = 1'b1;
+          slot[free_entry] = next;
+          owner[free_entry] = claimant;
+          age[free_entry] = stamp++;
+          read_edge[next] = edge_number;
+          next++;
+          continue;
+        end
+        for (int k = 0; k < 4 && taken < 0; k++) begin
+          if (k != claimant) begin
+            taken = writeback_entry(held, owner, age, k, lowest_only);
+          end
+        end
+        if (taken < 0) begin
+          taken = lowest;
+        end
+        if (taken >= 0) begin
+          held[taken] = 1'b0;
+          drain_edge[slot[taken]] = edge_number;
+          written++;
+        end
+      end
+      return written;
+    endfunction
+
+    // lookups that differ from an order of reads and write-backs; the request taken at cycle c holds the bank
+    // at edge c + 1
+    function automatic int order_mismatches(input int groups[$], input logic [111:0] old_entry [8],
+                                            input logic [111:0] new_entry [8], input longint first,
+                                            input longint last, input longint read_edge [8],
+                                            input longint drain_edge [8], output string reason);
+      int mismatches;
+      int slot;
+      longint edge_number;
+      logic [111:0] expected;
+      bit renewed;
+      bit forwarded;
+      mismatches = 0;
+      reason = "";
+      foreach (lookup_trace[n]) begin
+        if (lookup_trace[n].cycle < first || lookup_trace[n].cycle > last) begin
+          continue;
+        end
+        slot = -1;
+        foreach (groups[k]) begin
+          if (groups[k] == lookup_trace[n].group) begin
+            slot = k;
+          end
+        end
+        if (slot < 0) begin
+          continue;
+        end
+        edge_number = lookup_trace[n].cycle + 1;
+        renewed = read_edge[slot] >= 0 && edge_number >= read_edge[slot] + 4;
+        forwarded = renewed && (drain_edge[slot] < 0 || edge_number < drain_edge[slot]);
+        expected = renewed ? new_entry[slot] : old_entry[slot];
+        if (lookup_trace[n].entry !== expected || lookup_trace[n].flags !== {forwarded, 2'b00}) begin
+          mismatches++;
+          if (mismatches == 1) begin
+            reason = $sformatf("group %0d taken at cycle %0d returned the %s entry with flags %b, expected the %s entry with flags %b",
+                               lookup_trace[n].group, lookup_trace[n].cycle,
+                               lookup_trace[n].entry === new_entry[slot] ? "new" :
+                               lookup_trace[n].entry === old_entry[slot] ? "old" : "unknown",
+                               lookup_trace[n].flags, renewed ? "new" : "old", {forwarded, 2'b00});
+          end
+        end
+      end
+      return mismatches;
+    endfunction
+
+    // The lookups must fit the specification's order for some first read and rotation, and that order must
+    // hold a claimant whose own entry is not the lowest. On a miss, the lowest-entry order names the group
+    // that stayed in the buffer.
+    function void judge_writeback_age(input int groups[$], input logic [111:0] old_entry [8],
+                                      input logic [111:0] new_entry [8], input longint first, input longint last,
+                                      input int bank);
+      bit busy [longint];
+      longint openings[$];
+      longint read_edge [8];
+      longint drain_edge [8];
+      longint lowest_read [8];
+      longint lowest_drain [8];
+      longint held_until;
+      int aside;
+      int aside_free;
+      int aside_slot;
+      int unused_free;
+      int unused_slot;
+      int written;
+      int mismatches;
+      int fewest;
+      int fit_start;
+      int fit_phase;
+      int fit_aside;
+      int best_start;
+      int best_phase;
+      string reason;
+      string best_reason;
+      string instead;
+
+      foreach (lookup_trace[n]) begin
+        busy[lookup_trace[n].cycle] = 1'b1;
+      end
+      for (longint c = first; c <= last; c++) begin
+        if (!busy.exists(c)) begin
+          openings.push_back(c);
+        end
+      end
+
+      // the specification's order
+      fit_start = -1;
+      fit_phase = -1;
+      fit_aside = 0;
+      fewest = -1;
+      best_start = -1;
+      best_phase = -1;
+      best_reason = "no order wrote back all eight groups within the free cycles";
+      for (int start = 0; start < openings.size() && fit_start < 0; start++) begin
+        for (int phase = 0; phase < 4 && fit_start < 0; phase++) begin
+          written = bank_order(openings, start, phase, bank, 1'b0, read_edge, drain_edge, aside, aside_free, aside_slot);
+          if (written != 8) begin
+            continue;
+          end
+          mismatches = order_mismatches(groups, old_entry, new_entry, first, last, read_edge, drain_edge, reason);
+          if (mismatches == 0) begin
+            fit_start = start;
+            fit_phase = phase;
+            fit_aside = aside;
+          end else if (fewest < 0 || mismatches < fewest) begin
+            fewest = mismatches;
+            best_start = start;
+            best_phase = phase;
+            best_reason = $sformatf("%0d lookups differ, first %s", mismatches, reason);
+          end
+        end
+      end
+
+      if (fit_start >= 0) begin
+        note($sformatf("bank %0d: %0d lookups fit the order with the first read in free cycle %0d of %0d, with %0d write-backs of an entry other than the lowest",
+                       bank, lookup_trace.size(), fit_start, openings.size(), fit_aside));
+        if (fit_aside == 0) begin
+          fail($sformatf("bank %0d: no claimant owned a buffered group other than the lowest entry, so the write-back order went untested",
+                         bank));
+        end
+        return;
+      end
+
+      // the order of the lowest entry, against which the same lookups are compared to name the held group
+      for (int start = 0; start < openings.size(); start++) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          written = bank_order(openings, start, phase, bank, 1'b1, lowest_read, lowest_drain, aside, unused_free,
+                               unused_slot);
+          if (written != 8 || order_mismatches(groups, old_entry, new_entry, first, last, lowest_read, lowest_drain,
+                                               reason) != 0) begin
+            continue;
+          end
+          void'(bank_order(openings, start, phase, bank, 1'b0, read_edge, drain_edge, aside, aside_free, aside_slot));
+          if (aside_free < 0) begin
+            continue;
+          end
+          instead = "wrote back another group";
+          for (int s = 0; s < 8; s++) begin
+            if (lowest_read[s] == openings[aside_free] + 1) begin
+              instead = $sformatf("read group %0d", groups[s]);
+            end
+          end
+          held_until = -1;
+          foreach (lookup_trace[n]) begin
+            if (lookup_trace[n].group == groups[aside_slot] && lookup_trace[n].flags[FLAG_FORWARDED] === 1'b1) begin
+              held_until = lookup_trace[n].cycle;
+            end
+          end
+          fail($sformatf("bank %0d of lane 0: the claimant of the event's free cycle %0d (cycle %0d) owned buffered group %0d but not the lowest entry and %s instead of writing it back; group %0d was returned forwarded until cycle %0d, %0d cycles after its write-back was due, and was written back at cycle %0d",
+                         bank, aside_free - start + 1, openings[aside_free], groups[aside_slot], instead, groups[aside_slot],
+                         held_until, held_until + 1 - drain_edge[aside_slot], lowest_drain[aside_slot] - 1));
+          return;
+        end
+      end
+      fail($sformatf("lookups of bank %0d of lane 0 fit no order in which a claimant writes back its own oldest buffered group before it reads (first read in free cycle %0d, rotation %0d): %s",
+                     bank, best_start, best_phase, best_reason));
+    endfunction
+
     // a raw table write and its complement held in the buffer of every lane, so that every bit of the request
     // register is seen at both values after the cycle that took it
     task held_table_writes();
@@ -2157,6 +2498,7 @@ package pic_tb_tests_pkg;
         "reset_apb": test_reset_apb();
         "protocol": test_protocol();
         "xprop": test_xprop();
+        "writeback_age": test_writeback_age();
         default: begin
           $display("BENCH FAIL unknown test %s", test_name);
           $finish;
