@@ -112,9 +112,10 @@ export LANE_CLOCK_INSERTION = $(or $(shell sed -n '/max_clock_tree_path/,/values
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 export ROUTING_ADJUSTMENTS = M2-M4 0.25 M5-M7 0.1
 # Sign-off read setup 4.3 ps below the flow's own extraction on the
-# repaired top, hence the margin.
+# repaired top, and flat timing 1.3 ps below sign-off on the lanes' table
+# responses, hence the margin.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_repair.tcl
-export ROUTE_SETUP_MARGIN = 10
+export ROUTE_SETUP_MARGIN = 15
 export ROUTE_HOLD_MARGIN = 5
 
 # GDS: the kit's SRAMs have abstracts only, and the lane's cell stays empty
