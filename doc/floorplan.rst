@@ -6,8 +6,16 @@ Sheffield-PIC is laid out as one top level, pic_top, that holds eight copies
 of the hardened lane partition pic_lane in a row along its north edge. The
 band south of the lanes holds the top's SRAMs and logic. The top's sizes
 below come from the abstract of the routed lane at L = 4 and the top's
-synthesis, and the lane's from its synthesis at L = 4. The outline is fixed
-only at RTL freeze, which has not yet been declared.
+synthesis, and the lane's from its synthesis at L = 4.
+
+The outline was fixed at RTL freeze (commit f7f766c). The lane is 70.416 x
+207.36 um and the top's die 649.512 x 325.080 um, an aspect of 1.998. The
+lane's size comes from its cell area at 62% utilization and its two SRAM
+stacks (section Lane), and the die's width from eight lanes, seven channels
+of 10 um and two edge margins of 8 um (section Die). The height is half the
+width, rounded up to two rows. The top's floorplan check holds the die to
+an aspect of 2.0 within 0.1 and every channel to 12 um at most, and the
+lane's check its starting utilization to 62% within two points.
 
 The scripts find every object by query: lanes and SRAMs by their master and
 the number in their instance name, units by their hierarchy prefix, pins by
@@ -185,7 +193,7 @@ layer   use                         width (um)   pitch (um)  extent
 ======  ==========================  ===========  ==========  ===================================
 M1, M2  rails                       0.018        rows        the top's rows
 M5      straps, VDD and VSS paired  0.12         5.4         band and SRAMs, cut at the lanes
-M6      straps, VDD and VSS paired  0.544        10.8        whole die, over the lanes' M5 pins
+M6      straps, VDD and VSS paired  0.544        5.4         whole die, over the lanes' M5 pins
 M7      straps, the block's pins    0.544        10.8        whole die
 ======  ==========================  ===========  ==========  ===================================
 
@@ -194,8 +202,8 @@ Vias join M1 to M2, M2 to M5, M5 to M6 and M6 to M7 in the top's grid, the
 lanes' M5 supply pins to the M6 straps, and the SRAMs' M4 supply bars to the
 M5 straps that cross them. The M6 to M7 vias use a cut pitch of 0.078 um,
 since the default leaves cuts 34 nm apart and the kit's rules ask for 45 nm.
-The grid is fed over the M7 straps from the chip grid above. M6 and M7 each
-give 10% of their tracks to the grid, which leaves M6 room for the
+The grid is fed over the M7 straps from the chip grid above. M6 gives 20%
+of its tracks to the grid and M7 10%, which leaves M6 room for the
 descriptor bus.
 
 Static IR drop is limited to 3% of the supply, shared as 2.0% inside a lane
@@ -208,18 +216,24 @@ is 7 mV).
 ================================================================  ============
 step, for one lane and one net                                    drop
 ================================================================  ============
-M7 to M6: 6 x 17 = 102 joints of 36 cuts, 71 mA in all            about 0.2 mV
-M6 along 5.4 um to the nearest M7 strap, 0.7 mA a span            about 0.7 mV
-M6 to the lane's M5 pins: 12 x 17 = 204 joints, 0.35 mA each      about 0.7 mV
-total in the top                                                  about 1.6 mV
+M7 to M6: 6 x 35 = 210 joints of 36 cuts, 71 mA in all            about 0.1 mV
+M6 along 5.4 um to the nearest M7 strap, 0.35 mA a span           about 0.35 mV
+M6 to the lane's M5 pins: 12 x 35 = 420 joints, 0.17 mA each      about 0.4 mV
+total in the top                                                  about 0.85 mV
 ================================================================  ============
 
-That is 0.23% of the supply against the top's 1.0%.
+That is 0.12% of the supply against the top's 1.0%.
 A leaf SRAM (6 mW) drops a similar amount through its M5 straps. These are
-estimates by hand. The lane's whole sign-off run (lane-signoff-2) measured
-42.6 mW for the lane's workload, under the 50 mW taken here, and a static
-drop of 0.52% inside the lane against its 2.0%. Sign-off's IR run of the
-top, which counts each lane with that power, replaces the estimate.
+estimates by hand, and they assume the lane's current spread evenly over
+its pins. The lane's whole sign-off run (lane-signoff-6) measured 43.3 mW
+for the lane's workload and a static drop of 0.63% inside the lane against
+its 2.0%. Its current is far from even: one M5 strap over the west SRAMs
+takes 15.9 mA. With each lane's current drawn at its own pin cuts as its run
+gives them, the project's check ``ir-spread`` read 1.16% on VDD and 1.13%
+on VSS with M6 at a pitch of 10.8 um (run top-ir-1), and a trial with M6 at
+5.4 um read 0.63%, so the pitch was halved. Sign-off's own IR check draws
+each lane's current at 13 points at the lane's mid-height and reads about
+5%, which is listed as a fault of the check in ``signoff/pending``.
 
 Lane
 ====

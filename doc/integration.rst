@@ -7,8 +7,8 @@ quadrant. Each is a hard macro of 649.512 x 325.080 um, long east-west,
 routed on M1 to M7, with eight lane partitions inside. The instances share nothing:
 each has its own clocks, resets, APB slave, event and completion interface,
 lookup ports and descriptor pass-through. The ports, formats and registers
-are those of the interface. The outline is fixed only at RTL freeze, which
-has not been declared, so the coordinates here may still change.
+are those of the interface. The outline and the pin positions were fixed
+at RTL freeze (commit f7f766c).
 
 Clocks
 ======

@@ -451,8 +451,8 @@ The top's die is 8 x 70.416 + 7 x 10 + 2 x 8 = 649.328 um wide, rounded up to
 649.512 um on the placement grid, and half as tall, rounded up to two rows.
 Positions are given in the floorplan document.
 
-The outline is fixed only at RTL freeze, which has not been declared. The
-subsections below are the plan's estimates, made before the first
+The outline was fixed at RTL freeze (commit f7f766c), at the sizes above.
+The subsections below are the plan's estimates, made before the first
 synthesis.
 
 Lane size
