@@ -263,6 +263,9 @@ image:
 	DEF_FILE=$(OUT)/placed.def IMAGE=$(ROOT)/doc/images/$(LEVEL)_placed.png \
 	LEF_FILES="$(ORFS_TECH_LEF) $(ORFS_SC_LEF) $(ORFS_ADDITIONAL_LEFS)" \
 	$(VIEW_CMD) $(ROOT)/flow/common/image.tcl
+	$(if $(wildcard $(OUT)/final.def),DEF_FILE=$(OUT)/final.def IMAGE=$(ROOT)/doc/images/$(LEVEL)_routed.png IMAGE_WIRES=1 \
+	LEF_FILES="$(ORFS_TECH_LEF) $(ORFS_SC_LEF) $(ORFS_ADDITIONAL_LEFS)" \
+	$(VIEW_CMD) $(ROOT)/flow/common/image.tcl)
 
 model:
 	$(MAKE) -C $(ROOT)/model
