@@ -378,9 +378,7 @@ else
 	exit $$status
 endif
 
-ifeq ($(LEVEL),pic_lane)
 include $(ROOT)/flow/views/views.mk
-endif
 
 clean:
 	rm -rf $(BUILD)

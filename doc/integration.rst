@@ -137,9 +137,9 @@ GDS                both    the level's layout, the top with the       ``build/LE
                            abstracts only, so their cells are empty
 netlist            both    final Verilog, the top with the lanes as   ``build/LEVEL/out/final.v``
                            instances
-LEF                lane    outline, pins, and every layer that the    ``build/pic_lane/out/pic_lane.lef``
-                           lane uses blocked over its area
-Liberty            lane    one per corner, SS 0.63 V 100 C, TT 0.70   ``build/pic_lane/out/pic_lane_CORNER.lib``
+LEF                both    outline, pins, and every layer that the    ``build/LEVEL/out/LEVEL.lef``
+                           level uses blocked over its area
+Liberty            both    one per corner, SS 0.63 V 100 C, TT 0.70   ``build/LEVEL/out/LEVEL_CORNER.lib``
                            V 25 C, FF 0.77 V 0 C
 SDC                both    one per mode, func and shift               ``constraints/LEVEL.MODE.sdc``
 SPEF               both    one per corner, from the sign-off          ``build/signoff/LEVEL/parasitics/CORNER.spef``
@@ -152,12 +152,13 @@ hold-fix report    both    hold buffers' count and area by cause      ``build/ta
 Each Liberty view is written in a timing session with its own corner alone,
 so that every corner keeps its own clock-to-output delays. The lane's views
 take the parasitics of the flow's own extraction, not the sign-off
-command's. The top has no abstract or timing model of its own yet.
+command's. The top's views take the lanes' views of the same corner, so
+paths inside a lane are timed by its model. Both are written by ``make
+views LEVEL=pic_lane`` and ``LEVEL=pic_top``. The top's model leaves out
+the path exceptions that end inside it (the APB crossing's maximum delays),
+and may be too tight there.
 
-The lane's whole sign-off run (run lane-signoff-2, record Lane: whole
-sign-off runs) ended ``SIGNOFF FAIL`` on rows of ``signoff/pending`` alone.
-Setup at SS misses by up to 20.3 ps on 80 endpoints, the gate-level runs
-wait for the next whole run, and 22 of 30 mutants are caught. The top has
-been through sign-off's slack and electrical checks (run top-route-6) but
-not a whole run. Until the outline is fixed at RTL freeze, the pin
-positions above may change.
+The lane's whole sign-off run lane-signoff-6 gives ``SIGNOFF PASS``, and
+its figures stand in ``runs/signoff.csv``. The top's whole runs and their
+open items are listed in the README and in ``signoff/pending``. The outline
+and the pin positions above were fixed at RTL freeze (commit f7f766c).

@@ -1,8 +1,9 @@
 # Run once for each corner, in a session of its own. With several corners
 # loaded, every view gets the slow corner's clock-to-output, which hides hold
-# misses at the top.
+# misses at the level above.
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_OUT)
+set name $::env(VIEW_NAME)
 
 read_db $::env(VIEW_DB)
 
@@ -25,17 +26,24 @@ foreach vt [dict keys $vts] {
     }
   }
 }
+# a hardened block's own view of this corner, else the kit's SRAM view
 foreach macro [dict keys $macros] {
-  read_liberty $lib_dir/$macro.lib
+  set lib $lib_dir/$macro.lib
+  foreach dir [split [expr {[info exists ::env(VIEW_BLOCK_DIRS)] ? $::env(VIEW_BLOCK_DIRS) : ""}]] {
+    if {[file exists $dir/${macro}_$corner.lib]} {
+      set lib $dir/${macro}_$corner.lib
+    }
+  }
+  read_liberty $lib
 }
 
 # constraints without set_driving_cell
 # write_timing_model would count the port driver into every arc (about 25 ps
-# at ASAP7), and the top then reads hold from the lane as better than it is.
+# at ASAP7), and the level above then reads hold as better than it is.
 set sdc_in [open $::env(VIEW_SDC)]
 set sdc_text [read $sdc_in]
 close $sdc_in
-set sdc_path $out/pic_lane_$corner.sdc
+set sdc_path $out/${name}_$corner.sdc
 set sdc_out [open $sdc_path w]
 set dropped 0
 foreach line [split $sdc_text "\n"] {
@@ -64,6 +72,6 @@ if { $stage >= 4 } {
   set_propagated_clock [all_clocks]
 }
 
-# the model holds the lane's own insertion delay, not a source latency
+# the model holds the block's own insertion delay, not a source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name pic_lane_$corner $out/pic_lane_$corner.lib
+write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
