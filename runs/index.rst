@@ -74,6 +74,11 @@ top-signoff-2   31f48ae  GDS, whole sign-off run     +0.8       0.0           +9
 top-lag-1       working  GDS, lanes trail by 15 ps   +3.2 flow  0.0           -0.3 flow              0
 top-ir-1        31f48ae  IR drop, lane pins spread
 top-ir-2        31f48ae  IR drop, lanes lumped
+top-hold-1      working  GDS, lookup input buffers   +23.0      0.0           +9.8                   0
+top-grid-1      working  route, M6 at 5.4 um         +12.5 flow 0.0           -10.4 flow             50
+top-grid-2      1687c90  GDS, M6 pairs offset        +13.8      0.0           +9.1                   0
+top-signoff-3   68f566b  GDS, whole run, recorded    +13.8      0.0           +9.1                   0      26,728  3,388
+top-ir-3        68f566b  IR drop, lane pins spread
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -107,11 +112,21 @@ of the routed lane at L = 4. Their timing comes from the flow's SPEF of the
 final layout, one corner a session (top-route-1 from the flow's own final
 report). Setup misses at the SRAM inputs in top-route-2, and only at the
 first links of scan chains 0 to 15 in the others. Cells and areas of the
-routed top leave out macros, taps and fillers. top-route-6 is the top's
-current layout. Their records are "pic_top: scan chains and the top's
+routed top leave out macros, taps and fillers. Their records are "pic_top: scan chains and the top's
 floorplan check", "pic_top: clock trees on the lane's placed timing
 model", "pic_top: first routes to GDS on the lane's placed model" and
 "pic_top: routed to GDS with the routed L = 4 lane".
+
+From top-strip-1 on, the top's WNS and hold are sign-off's on its slack
+group (runs marked flow give the flow's own extraction), and the cells and
+areas of whole runs are sign-off's placed_cells and cell_area_um2, which
+count taps but no fillers. top-outbuf-1 used the lane views of
+lane-route-9, whose output buffers stand at their pins (record Lane: output
+buffers at their pins); top-repair-1 and top-repair-2 resize cells after
+routing (record pic_top: repair after routing); top-signoff-2, top-lag-1
+and top-hold-1 are in "pic_top: second whole sign-off run", and top-grid-1,
+top-grid-2, top-signoff-3 and top-ir-3 in "pic_top: denser M6 grid, third
+whole run". top-grid-2 is the top's current layout.
 
 top-ir-1 and top-ir-2 solved the supply grid of the top's whole sign-off
 run on 31f48ae, with each lane's current drawn at the M4 to M5 cuts of the
