@@ -75,7 +75,7 @@ top-lag-1       working  GDS, lanes trail by 15 ps   +3.2 flow  0.0           -0
 top-ir-1        31f48ae  IR drop, lane pins spread
 top-ir-2        31f48ae  IR drop, lanes lumped
 top-hold-1      working  GDS, lookup input buffers   +23.0      0.0           +9.8                   0
-top-grid-1      working  route, M6 at 5.4 um         +12.5 flow 0.0           -10.4 flow             50
+top-grid-1      working  route, M6 at 5.4 um         +12.5      0.0           -10.4                  50
 top-grid-2      1687c90  GDS, M6 pairs offset        +13.8      0.0           +9.1                   0
 top-signoff-3   68f566b  GDS, whole run, recorded    +13.8      0.0           +9.1                   0      26,728  3,388
 top-ir-3        68f566b  IR drop, lane pins spread
@@ -118,8 +118,8 @@ model", "pic_top: first routes to GDS on the lane's placed model" and
 "pic_top: routed to GDS with the routed L = 4 lane".
 
 From top-strip-1 on, the top's WNS and hold are sign-off's on its slack
-group (runs marked flow give the flow's own extraction), and the cells and
-areas of whole runs are sign-off's placed_cells and cell_area_um2, which
+group (top-lag-1 and top-grid-1 give the flow's own extraction), and the
+cells and areas of whole runs are sign-off's placed_cells and cell_area_um2, which
 count taps but no fillers. top-outbuf-1 used the lane views of
 lane-route-9, whose output buffers stand at their pins (record Lane: output
 buffers at their pins); top-repair-1 and top-repair-2 resize cells after
