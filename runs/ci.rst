@@ -221,3 +221,31 @@ A fresh clone at 11ee1f3, run through ``.ci/run`` with an empty HOME, passed
 all 13 parts in 625 s, set by the top's mutants. Both levels were laid out to
 GDS, proved equal to their RTL, and passed their early runs and floorplan
 checks.
+
+Run of 09f848f
+==============
+
+A fresh clone at 09f848f (run ci-4), run through ``.ci/run`` with an empty
+HOME, passed all 13 parts in 555 s, set by the top's sign-off part with its
+coverage and mutants. Both levels' final layouts came out byte for byte as
+the ones that the whole runs lane-signoff-6 and top-signoff-3 judged, with
+the flow's setup +5.3 ps and hold +10.2 ps in the lane and +15.2 ps and
++7.5 ps in the top, and no router violation.
+
+=====================  =======  ========
+part                   result   time (s)
+=====================  =======  ========
+flow-pic_lane          PASS     227
+views                  PASS     5
+flow-pic_top           PASS     244
+signoff-pic_lane       PASS     57
+signoff-pic_top        PASS     555
+early-pic_lane         PASS     105
+early-pic_top          PASS     78
+equiv-pic_lane         PASS     12
+equiv-pic_top          PASS     5
+floorplan-pic_lane     PASS     0
+floorplan-pic_top      PASS     2
+layout-pic_lane        PASS     0
+layout-pic_top         PASS     2
+=====================  =======  ========

@@ -79,6 +79,8 @@ top-grid-1      working  route, M6 at 5.4 um         +12.5      0.0           -1
 top-grid-2      1687c90  GDS, M6 pairs offset        +13.8      0.0           +9.1                   0
 top-signoff-3   68f566b  GDS, whole run, recorded    +13.8      0.0           +9.1                   0      26,728  3,388
 top-ir-3        68f566b  IR drop, lane pins spread
+ci-4-lane       09f848f  final, CI                   +5.3       0.0           +10.2                  0
+ci-4-top        09f848f  final, CI                   +15.2      0.0           +7.5                   0
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
