@@ -22,8 +22,8 @@ TARGET_DEF ?= $(firstword $(wildcard $(call SIGNOFF_LAYOUT,$(LEVEL))/final.def \
 TARGET_SPEF = $(if $(filter $(call SIGNOFF_LAYOUT,$(LEVEL))/final.def,$(TARGET_DEF)),$(call SIGNOFF_OUT,$(LEVEL))/$(1).spef)
 TARGET_ENV = LEVEL=$(LEVEL) DEF_FILE=$(TARGET_DEF)
 
-.PHONY: targets clock-targets vt-share hold-report flat-timing scan-shift ir-spread writeback-age
-targets: clock-targets vt-share hold-report scan-shift $(if $(filter pic_top,$(LEVEL)),flat-timing ir-spread) \
+.PHONY: targets clock-targets vt-share hold-report flat-timing scan-shift ir-spread writeback-age xprop
+targets: clock-targets vt-share hold-report scan-shift $(if $(filter pic_top,$(LEVEL)),flat-timing ir-spread xprop) \
 	$(if $(filter pic_lane,$(LEVEL)),writeback-age)
 
 clock-targets:
@@ -71,3 +71,7 @@ ir-spread:
 # so it runs with the lane's checks alone.
 writeback-age:
 	$(ROOT)/tests/writeback_age
+
+# control outputs after reset, in four-state simulation of the top's RTL
+xprop:
+	$(ROOT)/tests/xprop
