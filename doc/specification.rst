@@ -710,6 +710,10 @@ run                        content
                            that bank are still pending, the order of reads
                            and write-backs in openings of a held bank,
                            command resets
++test=writeback_age        a claimant with a buffered group that is not in
+                           the lowest write buffer entry; run by
+                           ``tests/writeback_age`` and not by sign-off, since
+                           the lane fails it (``signoff/pending``)
 =========================  ====================================================
 
 =====================  ===============================================  =================
