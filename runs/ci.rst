@@ -249,3 +249,6 @@ floorplan-pic_top      PASS     2
 layout-pic_lane        PASS     0
 layout-pic_top         PASS     2
 =====================  =======  ========
+
+``make signoff`` itself ran once afterwards, outside continuous integration
+(record Sign-off from make signoff).

@@ -81,6 +81,7 @@ top-signoff-3   68f566b  GDS, whole run, recorded    +13.8      0.0           +9
 top-ir-3        68f566b  IR drop, lane pins spread
 ci-4-lane       09f848f  final, CI                   +5.3       0.0           +10.2                  0
 ci-4-top        09f848f  final, CI                   +15.2      0.0           +7.5                   0
+make-signoff-1  595a20b  both levels, whole runs     +13.8      0.0           +9.1                   0
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -128,7 +129,10 @@ buffers at their pins); top-repair-1 and top-repair-2 resize cells after
 routing (record pic_top: repair after routing); top-signoff-2, top-lag-1
 and top-hold-1 are in "pic_top: second whole sign-off run", and top-grid-1,
 top-grid-2, top-signoff-3 and top-ir-3 in "pic_top: denser M6 grid, third
-whole run". top-grid-2 is the top's current layout.
+whole run". top-grid-2 is the top's current layout. make-signoff-1 rebuilt
+both levels and ran both whole runs and the target checks through ``make
+signoff`` (record Sign-off from make signoff); its figures are the top's,
+and the lane's repeat lane-signoff-6.
 
 top-ir-1 and top-ir-2 solved the supply grid of the top's whole sign-off
 run on 31f48ae, with each lane's current drawn at the M4 to M5 cuts of the
