@@ -258,12 +258,15 @@ equiv:
 	EQUIV_REMOVE_PORTS="$(ORFS_SCAN_OUT)" EQUIV_HOLD="$(ORFS_SCAN_ENABLE)=0" \
 	$(TIME) $(EQUIV_CMD)
 
+# the lane is small enough to draw its cells at 500 pixels across
+IMAGE_WIDTH := $(if $(filter pic_lane,$(LEVEL)),500,1600)
+
 image:
 	@mkdir -p $(ROOT)/doc/images
-	DEF_FILE=$(OUT)/placed.def IMAGE=$(ROOT)/doc/images/$(LEVEL)_placed.png \
+	DEF_FILE=$(OUT)/placed.def IMAGE=$(ROOT)/doc/images/$(LEVEL)_placed.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	LEF_FILES="$(ORFS_TECH_LEF) $(ORFS_SC_LEF) $(ORFS_ADDITIONAL_LEFS)" \
 	$(VIEW_CMD) $(ROOT)/flow/common/image.tcl
-	$(if $(wildcard $(OUT)/final.def),DEF_FILE=$(OUT)/final.def IMAGE=$(ROOT)/doc/images/$(LEVEL)_routed.png IMAGE_WIRES=1 \
+	$(if $(wildcard $(OUT)/final.def),DEF_FILE=$(OUT)/final.def IMAGE=$(ROOT)/doc/images/$(LEVEL)_routed.png IMAGE_WIRES=1 IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	LEF_FILES="$(ORFS_TECH_LEF) $(ORFS_SC_LEF) $(ORFS_ADDITIONAL_LEFS)" \
 	$(VIEW_CMD) $(ROOT)/flow/common/image.tcl)
 

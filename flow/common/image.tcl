@@ -11,4 +11,5 @@ set options {}
 foreach control [list Instances/Physical/* Nets/Power Nets/Ground {*}[expr {$wires ? {} : {Nets/*}}]] {
   lappend options -display_option [list $control false]
 }
-save_image -width 1600 {*}$options $::env(IMAGE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -width $width {*}$options $::env(IMAGE)
