@@ -230,9 +230,11 @@ What the models leave out
 * The lane model assigns groups to pipelines by index and claims the lowest
   free bank as fallback (rules 5 and 6 above). The RTL instead shares each
   bank's next group among all pipelines, picks the fallback bank in rotation
-  order after the claim, and drains rewrite entries in unused bank cycles
-  (specification, section Lane). The RTL's dispatch is covered by the
-  testbench only, until the lane model is brought to it.
+  order after the claim, drains rewrite entries in unused bank cycles, and
+  has the claimant write back its own buffered entry and any other
+  pipeline only the lowest entry (specification, section Lane). The RTL's
+  dispatch and write-back order are covered by the testbench only, until the
+  lane model is brought to it.
 * The lane model has 2 banks and 2 rows instead of 4 banks and 256 rows, and
   each event is one slice (slices, queue and credits are in the message
   model).

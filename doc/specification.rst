@@ -201,7 +201,9 @@ Bank arbitration
 Pipeline ``k`` has first claim on bank ``(k + t) mod 4`` in cycle ``t``, so
 at L = 4 every bank is claimed in every cycle. A pipeline has work in a bank
 when it finishes a group of that bank in this cycle, when it owns a buffered
-write-back there, or when the bank has a pending group that may be read. In
+write-back there (in a bank that is not its first claim: when it owns the
+bank's lowest write buffer entry), or when the bank has a pending group that
+may be read. In
 each bank and cycle the access goes to the first of:
 
 #. a lookup of that bank;
@@ -211,13 +213,27 @@ each bank and cycle the access goes to the first of:
    finished group first, else the first bank after its claim in rotation
    order where it has work. A bank picked by several goes to the one with a
    finished group, else to the lowest ``k``;
-#. a table read, then the write-back of any buffered entry of that bank,
+#. a table read, then the write-back of the bank's lowest buffered entry,
    table write or rewrite alike.
 
 In its granted bank a pipeline writes its finished group straight to the
-SRAM, else writes back its own oldest buffered entry, else reads the pending
-group. A finished group that gets no access enters the write buffer. A bank in
-which a group finishes in this cycle takes no other buffered write-back.
+SRAM, else writes back its own buffered entry (in the bank of its first
+claim; in any other bank only the bank's lowest entry), else reads the
+pending group. A finished group that gets no access enters the write buffer.
+A bank in which a group finishes in this cycle takes no other buffered
+write-back.
+
+A pipeline holds at most one buffered entry of a bank, which is therefore its
+oldest there. At L = 4 every bank is claimed in every cycle and a pending
+group is work for the claimant, so a pipeline reads a bank only as its
+claimant, and then only while it holds no entry there; the group finishes at
+its next claim of the bank. The entry to write back is chosen from registers,
+ahead of the grant, so that the grant does not reach the write data: a
+claimant that owns an entry in its bank has work there and takes the bank
+whenever no lookup does, so only the claimant's entry or the bank's lowest
+entry can be written back in a cycle, and the claimant is known a cycle
+ahead. An assertion in the write buffer checks that no pipeline holds two
+entries of a bank.
 
 A bank's rewrites stop only while lookups take every one of its cycles, and
 the event's completion then waits. A sequential lookup sweep takes each bank
@@ -711,9 +727,9 @@ run                        content
                            and write-backs in openings of a held bank,
                            command resets
 +test=writeback_age        a claimant with a buffered group that is not in
-                           the lowest write buffer entry; run by
-                           ``tests/writeback_age`` and not by sign-off, since
-                           the lane fails it (``signoff/pending``)
+                           the lowest write buffer entry, in each bank in
+                           turn of every lane at once; also run alone by
+                           ``tests/writeback_age``
 =========================  ====================================================
 
 =====================  ===============================================  =================

@@ -75,6 +75,7 @@ module pic_lane
   logic [BANKS-1:0]                      grant_through;
   logic [BANKS-1:0]                      grant_drain;
   logic [BANKS-1:0]                      grant_table;
+  logic [BANKS-1:0][L-1:0]               claimant;
   logic [L-1:0]                          pipeline_read;
   logic [L-1:0][BANK_W-1:0]              pipeline_bank;
 
@@ -189,7 +190,9 @@ module pic_lane
   end
 
   // bank work of each pipeline
-  // A bank with a finished group writes nothing else, so its write data is selected before the grant.
+  // A bank with a finished group writes nothing else, so its write data is selected before the grant. A
+  // buffered write-back is work for the bank's claimant if it owns an entry there, and for any other
+  // pipeline if it owns the lowest entry (drain_owner of the buffer).
   always_comb begin
     for (int k = 0; k < L; k++) begin
       for (int b = 0; b < BANKS; b++) begin
@@ -292,6 +295,7 @@ module pic_lane
     .grant_through (grant_through),
     .grant_drain   (grant_drain),
     .grant_table   (grant_table),
+    .claimant      (claimant),
     .pipeline_read (pipeline_read),
     .pipeline_bank (pipeline_bank)
   );
@@ -305,6 +309,7 @@ module pic_lane
       .grant_through   (grant_through[b]),
       .grant_drain     (grant_drain[b]),
       .grant_table     (grant_table[b]),
+      .claimant        (claimant[b]),
       .lookup_row      (lookup_index[LOCAL_INDEX_W-1:BANK_W]),
       .read_row        (pending_row[b]),
       .table_row       (table_index[LOCAL_INDEX_W-1:BANK_W]),

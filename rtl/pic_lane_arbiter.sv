@@ -20,6 +20,7 @@ module pic_lane_arbiter
   output logic [BANKS-1:0]                               grant_through,
   output logic [BANKS-1:0]                               grant_drain,
   output logic [BANKS-1:0]                               grant_table,
+  output logic [BANKS-1:0][REWRITE_PIPELINES-1:0]        claimant,
   output logic [REWRITE_PIPELINES-1:0]                   pipeline_read,
   output logic [REWRITE_PIPELINES-1:0][BANK_W-1:0]       pipeline_bank
 );
@@ -51,6 +52,15 @@ module pic_lane_arbiter
       rotation <= rotation + 1'b1;
       for (int k = 0; k < REWRITE_PIPELINES; k++) begin
         claim_bank[k] <= {claim_bank[k][BANKS-2:0], claim_bank[k][BANKS-1]};
+      end
+    end
+  end
+
+  // the pipeline whose first claim each bank is, from the registers
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < REWRITE_PIPELINES; k++) begin
+        claimant[b][k] = claim_bank[k][b];
       end
     end
   end

@@ -10,6 +10,7 @@ module pic_lane_bank
   input  logic                                grant_through,
   input  logic                                grant_drain,
   input  logic                                grant_table,
+  input  logic [REWRITE_PIPELINES-1:0]        claimant,
 
   input  logic [ROW_W-1:0]                    lookup_row,
   input  logic [ROW_W-1:0]                    read_row,
@@ -111,6 +112,7 @@ module pic_lane_bank
     .access_row      (access_row),
     .access_hit      (buffer_hit),
     .access_codeword (buffer_codeword),
+    .claimant        (claimant),
     .drain           (grant_drain),
     .drain_valid     (drain_valid),
     .drain_owner     (drain_owner),

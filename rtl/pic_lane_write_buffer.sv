@@ -21,6 +21,7 @@ module pic_lane_write_buffer
   output logic [CODEWORD_W-1:0]               access_codeword,
 
   // next entry to write back
+  input  logic [REWRITE_PIPELINES-1:0]        claimant,
   input  logic                                drain,
   output logic                                drain_valid,
   output logic [REWRITE_PIPELINES-1:0]        drain_owner,
@@ -52,6 +53,11 @@ module pic_lane_write_buffer
   logic [ENTRIES-1:0]                    retire;
   logic                                  free_found;
   logic                                  drain_found;
+  logic [ENTRIES-1:0]                    lowest_select;
+  logic [REWRITE_PIPELINES-1:0]          lowest_owner;
+  logic [REWRITE_PIPELINES-1:0]          owns;
+  logic [ENTRIES-1:0]                    claimant_entry;
+  logic                                  claimant_owns;
 
   // row searches
   always_comb begin
@@ -72,10 +78,10 @@ module pic_lane_write_buffer
     end
   end
 
-  // free entry and next write-back, lowest first
+  // free entry and lowest held entry
   always_comb begin
     free_first = '0;
-    drain_select = '0;
+    lowest_select = '0;
     free_found = 1'b0;
     drain_found = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
@@ -84,21 +90,43 @@ module pic_lane_write_buffer
         free_found = 1'b1;
       end
       if (valid[i] && !drain_found) begin
-        drain_select[i] = 1'b1;
+        lowest_select[i] = 1'b1;
         drain_found = 1'b1;
       end
     end
   end
 
+  // Next write-back. The bank's claimant writes back its own entry; every other write-back of the bank
+  // takes the lowest entry. A pipeline holds at most one entry of a bank. At L = 4 every bank is claimed
+  // in every cycle, and a bank with a pending group is work for its claimant, so a pipeline reads a bank
+  // only as its claimant, and only while it holds no entry there, since a held entry is work that it
+  // writes back first. The group then finishes at its next claim of that bank, four cycles on. A claimant
+  // with an entry here has work here, so it takes the bank whenever no lookup does, and no other pipeline
+  // writes back in that cycle. The choice is made from registers alone, before the grant.
   always_comb begin
-    drain_owner = '0;
+    owns = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      claimant_entry[i] = valid[i] && !table_owned[i] && ((owner[i] & claimant) != '0);
+      if (valid[i] && !table_owned[i]) begin
+        owns = owns | owner[i];
+      end
+    end
+    claimant_owns = |claimant_entry;
+    drain_select = claimant_owns ? claimant_entry : lowest_select;
+  end
+
+  // Pipelines with write-back work: the claimant if it owns an entry, any other pipeline if it owns the
+  // lowest entry. The second kind matters only when the claimant has no work in the bank.
+  always_comb begin
+    lowest_owner = '0;
     drain_row = '0;
     drain_codeword = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      drain_owner = drain_owner | ({REWRITE_PIPELINES{drain_select[i]}} & owner[i]);
+      lowest_owner = lowest_owner | ({REWRITE_PIPELINES{lowest_select[i]}} & owner[i]);
       drain_row = drain_row | ({ROW_W{drain_select[i]}} & row[i]);
       drain_codeword = drain_codeword | ({CODEWORD_W{drain_select[i]}} & codeword[i]);
     end
+    drain_owner = (claimant & owns) | (~claimant & lowest_owner);
   end
 
   assign drain_valid = drain_found;
@@ -157,5 +185,19 @@ module pic_lane_write_buffer
 
   a_drain_valid : assert property (@(posedge clk_core) disable iff (!checks_armed || !rst_n)
     drain |-> drain_found);
+
+  // a pipeline holds at most one entry, so that the claimant's entry is one
+  logic [REWRITE_PIPELINES-1:0][ENTRIES-1:0] held_by;
+  always_comb begin
+    for (int k = 0; k < REWRITE_PIPELINES; k++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        held_by[k][i] = valid[i] && !table_owned[i] && owner[i][k];
+      end
+    end
+  end
+  for (genvar k = 0; k < REWRITE_PIPELINES; k++) begin : g_one_entry
+    a_one_entry : assert property (@(posedge clk_core) disable iff (!checks_armed || !rst_n)
+      $onehot0(held_by[k]));
+  end
 
 endmodule
