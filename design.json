@@ -97,7 +97,8 @@
       "+test=reset_core",
       "+test=reset_evt",
       "+test=reset_apb",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=writeback_age"
     ]
   },
   "spec": "doc/specification.rst",

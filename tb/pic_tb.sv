@@ -325,7 +325,7 @@ module pic_tb;
           end
         end
         model.count_lookup(port, lookup_rsp_flags[port]);
-        if (port == trace_port) begin
+        if (port == trace_port || trace_port == TRACE_ALL) begin
           lookup_trace.push_back('{record.cycle, record.group, lookup_rsp_entry[port], lookup_rsp_flags[port]});
         end
       end

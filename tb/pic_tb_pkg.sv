@@ -121,7 +121,8 @@ package pic_tb_pkg;
     logic [2:0]   flags;
   } lookup_trace_t;
 
-  int            trace_port = -1;
+  localparam int TRACE_ALL = -2;
+  int            trace_port = -1;   // a lookup port, TRACE_ALL or -1 for none
   lookup_trace_t lookup_trace [$];
 
   logic [31:0]  event_queue [$];

@@ -1958,60 +1958,66 @@ package pic_tb_tests_pkg;
       end
     endfunction
 
-    // Each bank of lane 0 in turn is held by lookups of its eight groups with a free cycle six, then five,
-    // cycles after the last, so the claimant of a free cycle is seldom the one of four free cycles before.
-    // Every group read in a free cycle finishes while the bank is held and waits in the buffer, and freed
-    // entries are given out again lowest first, so a claimant that owns a buffered group need not own the
-    // lowest entry.
+    // Each bank of every lane in turn is held by lookups of its eight groups, on the lane's own port, with a
+    // free cycle six, then five, cycles after the last, so the claimant of a free cycle is seldom the one of
+    // four free cycles before. Every group read in a free cycle finishes while the bank is held and waits in
+    // the buffer, and freed entries are given out again lowest first, so a claimant that owns a buffered group
+    // need not own the lowest entry. All eight lanes take part in each event and are judged one by one.
     task test_writeback_age();
-      int groups[$];
+      int groups [8][$];
       logic [111:0] data;
-      logic [111:0] old_entry [8];
-      logic [111:0] new_entry [8];
+      logic [111:0] old_entry [8][8];
+      logic [111:0] new_entry [8][8];
       logic [255:0] marks;
       longint first;
       longint last;
       start_tables();
-      for (int j = 0; j < 32; j++) begin
-        data = random_group(760, 8);
-        data[9:0] = 10'd730;
-        data[ACTIVE_LSB +: 8] = 8'hFF;
-        data[ENABLE_LSB +: 8] = 8'hFF;
-        data[BACKUP_LSB +: 16] = 16'(j);
-        group_write(256 * 16 + 8 * j, data);
+      for (int lane = 0; lane < 8; lane++) begin
+        for (int j = 0; j < 32; j++) begin
+          data = random_group(760, 8);
+          data[9:0] = 10'd730;
+          data[ACTIVE_LSB +: 8] = 8'hFF;
+          data[ENABLE_LSB +: 8] = 8'hFF;
+          data[BACKUP_LSB +: 16] = 16'(8 * j + lane);
+          group_write(256 * 16 + 8 * j + lane, data);
+        end
       end
 
       for (int bank = 0; bank < 4; bank++) begin
-        note($sformatf("bank %0d of lane 0 held by lookups with a free cycle six, then five, cycles after the last", bank));
-        groups.delete();
+        note($sformatf("bank %0d of every lane held by lookups with a free cycle six, then five, cycles after the last", bank));
         marks = '0;
-        for (int j = bank; j < 32; j += 4) begin
-          marks[8 * j] = 1'b1;
-          groups.push_back(256 * 16 + 8 * j);
+        for (int lane = 0; lane < 8; lane++) begin
+          groups[lane].delete();
+          for (int j = bank; j < 32; j += 4) begin
+            marks[8 * j + lane] = 1'b1;
+            groups[lane].push_back(256 * 16 + 8 * j + lane);
+          end
         end
         leaf_write(1522 + bank, marks);
         summary_write(730, summary_word(32'h0001_0000, 1522 + bank, 1'b1));
-        foreach (groups[n]) begin
-          old_entry[n] = model.latest(groups[n]).entry;
-        end
-
-        // 72 lookups and 16 free cycles, so that the groups keep their order when the list repeats
-        lookup_list[0].delete();
-        for (int n = 0, g = 0; n < 88; n++) begin
-          if (n % 11 == 4 || n % 11 == 10) begin
-            lookup_list[0].push_back(-1);
-          end else begin
-            lookup_list[0].push_back(pic_ref_model::group_local(groups[g % 8]));
-            g++;
+        for (int lane = 0; lane < 8; lane++) begin
+          foreach (groups[lane][n]) begin
+            old_entry[lane][n] = model.latest(groups[lane][n]).entry;
           end
+
+          // 72 lookups and 16 free cycles, so that the groups keep their order when the list repeats
+          lookup_list[lane].delete();
+          for (int n = 0, g = 0; n < 88; n++) begin
+            if (n % 11 == 4 || n % 11 == 10) begin
+              lookup_list[lane].push_back(-1);
+            end else begin
+              lookup_list[lane].push_back(pic_ref_model::group_local(groups[lane][g % 8]));
+              g++;
+            end
+          end
+          lookup_next[lane] = 0;
+          lookup_rate[lane] = 100;
+          lookup_gap[lane] = 0;
+          lookup_mode[lane] = MODE_LIST;
         end
-        lookup_next[0] = 0;
-        lookup_rate[0] = 100;
-        lookup_gap[0] = 0;
-        lookup_mode[0] = MODE_LIST;
         wait_core(20);
         lookup_trace.delete();
-        trace_port = 0;
+        trace_port = TRACE_ALL;
         first = core_cycle;
         send_event(730, 740, OP_DEACTIVATE);
         wait_events(4000);
@@ -2019,13 +2025,15 @@ package pic_tb_tests_pkg;
         last = core_cycle - 8;
         lookups_idle();
         trace_port = -1;
-        foreach (groups[n]) begin
-          new_entry[n] = model.latest(groups[n]).entry;
-          if (new_entry[n] === old_entry[n]) begin
-            fail($sformatf("bench error: the event leaves group %0d unchanged", groups[n]));
+        for (int lane = 0; lane < 8; lane++) begin
+          foreach (groups[lane][n]) begin
+            new_entry[lane][n] = model.latest(groups[lane][n]).entry;
+            if (new_entry[lane][n] === old_entry[lane][n]) begin
+              fail($sformatf("bench error: the event leaves group %0d unchanged", groups[lane][n]));
+            end
           end
+          judge_writeback_age(groups[lane], old_entry[lane], new_entry[lane], first, last, bank, lane);
         end
-        judge_writeback_age(groups, old_entry, new_entry, first, last, bank);
       end
       finish_bench();
     endtask
@@ -2050,8 +2058,8 @@ package pic_tb_tests_pkg;
     // claiming the bank first when (k + edge + phase) mod 4 is the bank. Free cycles at least five apart let
     // the entry be taken at the read, since the group finishes before the next one. Returns the groups
     // written back, or -1 for closer free cycles. With lowest_only, only the owner of the lowest entry has
-    // write-back work, as in the lane's RTL. Aside counts the claimants that write back an entry other than
-    // the lowest.
+    // write-back work, which is the fault that the test looks for. Aside counts the claimants that write back
+    // an entry other than the lowest.
     function automatic int bank_order(input longint openings[$], input int start, input int phase, input int bank,
                                       input bit lowest_only, output longint read_edge [8],
                                       output longint drain_edge [8], output int aside, output int aside_free,
@@ -2107,7 +2115,7 @@ package pic_tb_tests_pkg;
           end
         end
 
-        // claimant's write-back, read, then the write-back of another pipeline, lowest first
+        // claimant's write-back, read, then the write-back of the lowest entry
         taken = writeback_entry(held, owner, age, claimant, lowest_only);
         if (taken >= 0 && taken != lowest) begin
           aside++;
@@ -2125,11 +2133,8 @@ package pic_tb_tests_pkg;
           next++;
           continue;
         end
-        for (int k = 0; k < 4 && taken < 0; k++) begin
-          if (k != claimant) begin
-            taken = writeback_entry(held, owner, age, k, lowest_only);
-          end
-        end
+        // any other write-back of the bank, by another pipeline or in a cycle that no pipeline takes, is
+        // of the lowest entry
         if (taken < 0) begin
           taken = lowest;
         end
@@ -2192,8 +2197,9 @@ package pic_tb_tests_pkg;
     // that stayed in the buffer.
     function void judge_writeback_age(input int groups[$], input logic [111:0] old_entry [8],
                                       input logic [111:0] new_entry [8], input longint first, input longint last,
-                                      input int bank);
+                                      input int bank, input int lane);
       bit busy [longint];
+      int traced;
       longint openings[$];
       longint read_edge [8];
       longint drain_edge [8];
@@ -2217,8 +2223,15 @@ package pic_tb_tests_pkg;
       string best_reason;
       string instead;
 
+      // the cycles that this lane's lookups take; the other lanes' lookups are traced too
+      traced = 0;
       foreach (lookup_trace[n]) begin
-        busy[lookup_trace[n].cycle] = 1'b1;
+        foreach (groups[k]) begin
+          if (lookup_trace[n].group == groups[k]) begin
+            busy[lookup_trace[n].cycle] = 1'b1;
+            traced++;
+          end
+        end
       end
       for (longint c = first; c <= last; c++) begin
         if (!busy.exists(c)) begin
@@ -2255,11 +2268,11 @@ package pic_tb_tests_pkg;
       end
 
       if (fit_start >= 0) begin
-        note($sformatf("bank %0d: %0d lookups fit the order with the first read in free cycle %0d of %0d, with %0d write-backs of an entry other than the lowest",
-                       bank, lookup_trace.size(), fit_start, openings.size(), fit_aside));
+        note($sformatf("bank %0d of lane %0d: %0d lookups fit the order with the first read in free cycle %0d of %0d, with %0d write-backs of an entry other than the lowest",
+                       bank, lane, traced, fit_start, openings.size(), fit_aside));
         if (fit_aside == 0) begin
-          fail($sformatf("bank %0d: no claimant owned a buffered group other than the lowest entry, so the write-back order went untested",
-                         bank));
+          fail($sformatf("bank %0d of lane %0d: no claimant owned a buffered group other than the lowest entry, so the write-back order went untested",
+                         bank, lane));
         end
         return;
       end
@@ -2289,14 +2302,14 @@ package pic_tb_tests_pkg;
               held_until = lookup_trace[n].cycle;
             end
           end
-          fail($sformatf("bank %0d of lane 0: the claimant of the event's free cycle %0d (cycle %0d) owned buffered group %0d but not the lowest entry and %s instead of writing it back; group %0d was returned forwarded until cycle %0d, %0d cycles after its write-back was due, and was written back at cycle %0d",
-                         bank, aside_free - start + 1, openings[aside_free], groups[aside_slot], instead, groups[aside_slot],
+          fail($sformatf("bank %0d of lane %0d: the claimant of the event's free cycle %0d (cycle %0d) owned buffered group %0d but not the lowest entry and %s instead of writing it back; group %0d was returned forwarded until cycle %0d, %0d cycles after its write-back was due, and was written back at cycle %0d",
+                         bank, lane, aside_free - start + 1, openings[aside_free], groups[aside_slot], instead, groups[aside_slot],
                          held_until, held_until + 1 - drain_edge[aside_slot], lowest_drain[aside_slot] - 1));
           return;
         end
       end
-      fail($sformatf("lookups of bank %0d of lane 0 fit no order in which a claimant writes back its own oldest buffered group before it reads (first read in free cycle %0d, rotation %0d): %s",
-                     bank, best_start, best_phase, best_reason));
+      fail($sformatf("lookups of bank %0d of lane %0d fit no order in which a claimant writes back its own oldest buffered group before it reads (first read in free cycle %0d, rotation %0d): %s",
+                     bank, lane, best_start, best_phase, best_reason));
     endfunction
 
     // a raw table write and its complement held in the buffer of every lane, so that every bit of the request

@@ -22,9 +22,8 @@ TARGET_DEF ?= $(firstword $(wildcard $(call SIGNOFF_LAYOUT,$(LEVEL))/final.def \
 TARGET_SPEF = $(if $(filter $(call SIGNOFF_LAYOUT,$(LEVEL))/final.def,$(TARGET_DEF)),$(call SIGNOFF_OUT,$(LEVEL))/$(1).spef)
 TARGET_ENV = LEVEL=$(LEVEL) DEF_FILE=$(TARGET_DEF)
 
-.PHONY: targets clock-targets vt-share hold-report flat-timing scan-shift ir-spread writeback-age xprop
-targets: clock-targets vt-share hold-report scan-shift $(if $(filter pic_top,$(LEVEL)),flat-timing ir-spread xprop) \
-	$(if $(filter pic_lane,$(LEVEL)),writeback-age)
+.PHONY: targets clock-targets vt-share hold-report flat-timing scan-shift ir-spread xprop
+targets: clock-targets vt-share hold-report scan-shift $(if $(filter pic_top,$(LEVEL)),flat-timing ir-spread xprop)
 
 clock-targets:
 	@status=0; for corner in SS FF; do \
@@ -66,11 +65,6 @@ IR_CMD ?= $(error IR_CMD must name the solver of sign-off's IR check)
 ir-spread:
 	LEVEL=$(LEVEL) DEF_FILE=$(TOP_SIGNOFF)/layout/final.def TOP_SIGNOFF=$(TOP_SIGNOFF) LANE_SIGNOFF=$(LANE_SIGNOFF) \
 		REPORT=$(TARGETS_OUT)/ir_spread $(IR_CMD) $(ROOT)/tests/ir_spread.tcl
-
-# The lane's write-back order, judged from the sources in the top-level bench,
-# so it runs with the lane's checks alone.
-writeback-age:
-	$(ROOT)/tests/writeback_age
 
 # control outputs after reset, in four-state simulation of the top's RTL
 xprop:
