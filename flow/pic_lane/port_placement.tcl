@@ -106,3 +106,30 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 utl::info FLW 942 "$moved output buffers placed at their pins"
+
+# every port's own net closed to repairs
+# Setup repair after placement took out the buffers of lookup_req_valid and
+# of three lookup_req_index pins, which left each pin on an inverter or a
+# register. Every port then no longer had its buffer, the input legs were
+# shorter than the top's hold budget counts on, and the top needed hold
+# buffers on those lookup inputs that it met in each lane copy. With the net
+# between the pin and its buffer closed, repairs may still size the buffer
+# and work behind it, but cannot remove it.
+set closed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr buffers
+    }
+  }
+  if {[llength [$net getITerms]] == 1 && $buffers == 1} {
+    $net setDoNotTouch 1
+    incr closed
+  }
+}
+utl::info FLW 943 "$closed port nets closed to repairs"
