@@ -189,7 +189,7 @@ foreach lane_index {0 1 2 3 4 5 6 7} {
   set arrival [clock_arrival $pin $slow]
   while {$delays < $::env(CLOCK_BALANCE_LIMIT) &&
          $core_mean + $::env(LANE_CLOCK_LAG) - $arrival - $::env(LANE_CLOCK_INSERTION) > $step / 2.0} {
-    insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_DELAY_CELL) \
+    insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_BALANCE_CELL) \
       -buffer_name lane_clock_delay -net_name lane_clock_delay -location $location
     incr delays
     estimate_parasitics -placement
@@ -203,14 +203,21 @@ utl::info FLW 977 "lane clock delay buffers: $lane_delays"
 
 # clk_evt against clk_core
 # The two trees are built apart, and paths between them need their flops
-# within the specification's 120 ps. A later clk_evt tree is not mended
-# here; an earlier one gets buffers at its root.
+# within the specification's 120 ps. An earlier clk_evt tree gets buffers at
+# its root until it meets clk_core at the fast corner, where the paths between
+# them need hold, unless it would then trail clk_core by more than the set
+# bound at the slow corner, where they need setup. The clk_core tree carries
+# the long trunks to the lanes, whose wire delay changes less between corners
+# than a buffer's, so one count of buffers cannot meet it at both corners.
+# A later clk_evt tree is not mended here.
 lassign [statistics [dict get $flops clk_core] $slow] core_mean
+lassign [statistics [dict get $flops clk_core] $fast] core_fast
 set evt_root [[[$block findInst u_clk_evt_mux.u_mux] findITerm Y] getNet]
 set evt_buffers 0
 while {$evt_buffers < $::env(CLOCK_BALANCE_LIMIT)} {
   lassign [statistics [dict get $flops clk_evt] $slow] evt_mean
-  if {$core_mean - $evt_mean <= $::env(CLOCK_BALANCE_AIM)} {
+  lassign [statistics [dict get $flops clk_evt] $fast] evt_fast
+  if {$core_fast - $evt_fast <= $::env(CLOCK_BALANCE_AIM) || $evt_mean - $core_mean >= $::env(CLOCK_BALANCE_LATE)} {
     break
   }
   set loads {}
@@ -220,14 +227,14 @@ while {$evt_buffers < $::env(CLOCK_BALANCE_LIMIT)} {
     }
   }
   set root_box [[$block findInst u_clk_evt_mux.u_mux] getBBox]
-  insert_buffer -load_pins $loads -buffer_cell $::env(CLOCK_DELAY_CELL) \
+  insert_buffer -load_pins $loads -buffer_cell $::env(CLOCK_BALANCE_CELL) \
     -buffer_name clk_evt_balance -net_name clk_evt_balance \
     -location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMax] / double($dbu) + 0.27}]]
   incr evt_buffers
   estimate_parasitics -placement
 }
-utl::info FLW 972 [format "clk_evt: %d buffers at the root, mean %.1f ps against clk_core %.1f ps at %s" \
-  $evt_buffers $evt_mean $core_mean $slow]
+utl::info FLW 972 [format "clk_evt: %d buffers at the root, mean %.1f ps against clk_core %.1f ps at %s, %.1f against %.1f ps at %s" \
+  $evt_buffers $evt_mean $core_mean $slow $evt_fast $core_fast $fast]
 
 detailed_placement
 estimate_parasitics -placement

@@ -73,6 +73,12 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
+# Setup repair after placement and after the tree keeps a margin for the
+# routed wires. The long port legs to the far lanes lost about 10 ps between
+# the tree's estimate and sign-off's extraction: scan_in[1] to lane 0 went
+# from +6.4 ps after the tree to -3.5 ps at sign-off, and the repair after
+# routing only sizes cells.
+export SETUP_SLACK_MARGIN = 10
 
 # clock tree
 # The SRAM lead is set at the fast corner, where it must cover the SRAMs'
@@ -92,8 +98,18 @@ export CLOCK_WIRE_LAYER = M5
 export CLOCK_TRUNK_LAYERS = M6-M7
 export SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
-export CLOCK_BALANCE_AIM = 30
-export CLOCK_BALANCE_LIMIT = 24
+# Delays that balance a lane's clock pin or the clk_evt tree against the
+# clk_core flops take the tree's own LVT flavour. With the RVT buffer, 16 at
+# the clk_evt root met clk_core within 22 ps at the slow corner but left
+# clk_evt 67 ps early at the fast one, and hold repair put up to 17 buffers on
+# each clk_evt to clk_core path into the sequencer, which then missed setup;
+# with 21 LVT buffers it was still 47 ps early there. clk_evt is now balanced
+# at the fast corner (CLOCK_BALANCE_AIM, ps early at most), within
+# CLOCK_BALANCE_LATE ps late at the slow one.
+export CLOCK_BALANCE_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_BALANCE_AIM = 15
+export CLOCK_BALANCE_LATE = 45
+export CLOCK_BALANCE_LIMIT = 40
 export SRAM_CLOCK_LEAD = 60
 export SRAM_CLOCK_TOLERANCE = 20
 export SRAM_CLOCK_ROOT_CELL = BUFx12f_ASAP7_75t_L
