@@ -158,7 +158,9 @@ views LEVEL=pic_lane`` and ``LEVEL=pic_top``. The top's model leaves out
 the path exceptions that end inside it (the APB crossing's maximum delays),
 and may be too tight there.
 
-The lane's whole sign-off run lane-signoff-6 gives ``SIGNOFF PASS``, and
-its figures stand in ``runs/signoff.csv``. The top's whole runs and their
-open items are listed in the README and in ``signoff/pending``. The outline
-and the pin positions above were fixed at RTL freeze (commit f7f766c).
+The lane's whole sign-off run lane-signoff-7 gives ``SIGNOFF OPEN`` on its
+mutants alone, and the top's top-signoff-5 on the IR row and the lane's
+open row; their figures stand in ``runs/signoff.csv``, and every open item
+is listed in the README and in ``signoff/pending``. The outline and the pin
+positions above were fixed at RTL freeze (commit f7f766c) and are unchanged
+by the one RTL change after it (553302e).

@@ -82,6 +82,18 @@ top-ir-3        68f566b  IR drop, lane pins spread
 ci-4-lane       09f848f  final, CI                   +5.3       0.0           +10.2                  0
 ci-4-top        09f848f  final, CI                   +15.2      0.0           +7.5                   0
 make-signoff-1  595a20b  both levels, whole runs     +13.8      0.0           +9.1                   0
+lane-route-10   working  GDS, claimant write-back    +4.7       0.0           +9.0                   0
+top-route-7     working  GDS, on lane-route-10       -33.2      -417.2        -35.8                  0
+lane-route-11   working  GDS, port nets closed       +1.8       0.0           +10.2                  0
+top-route-8     working  GDS, on lane-route-11       -49.1      -2,137.9      -7.3                   0
+lane-route-12   553302e  GDS, own entry, no age      +5.0       0.0           +9.7                   0
+top-route-9     working  route, LVT clock delays
+top-route-10    working  GDS, clk_evt fast balance   -3.5       -6.6          +10.0                  0
+top-route-11    6f87bfd  GDS, 10 ps setup margin     +5.3       0.0           +9.9                   0
+lane-signoff-7  6f87bfd  GDS, whole run, recorded    +7.1       0.0           +9.7                   0      37,915  5,381
+top-signoff-4   6f87bfd  GDS, whole run, recorded    +5.3       0.0           +9.9                   0      26,587  3,431
+top-route-12    359676b  GDS, scan enable re-repair  +2.6       0.0           +9.9                   0
+top-signoff-5   359676b  GDS, whole run, recorded    +2.6       0.0           +9.9                   0      26,606  3,432
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -133,6 +145,20 @@ whole run". top-grid-2 is the top's current layout. make-signoff-1 rebuilt
 both levels and ran both whole runs and the target checks through ``make
 signoff`` (record Sign-off from make signoff); its figures are the top's,
 and the lane's repeat lane-signoff-6.
+
+lane-route-10 to lane-route-12 and top-route-7 to top-route-12 rebuilt both
+levels after the one RTL change since the freeze, the write-back order of
+553302e; the lane-route runs and top-route-7 and top-route-8 give the
+flow's own report after routing, which loads both corners in one session,
+and top-route-9 stopped at the GDS merge, so only its trees were measured.
+top-route-10 to top-route-12 give sign-off's slack check (top-slack-1 to
+top-slack-3). lane-signoff-7, top-signoff-4 and top-signoff-5 are whole
+runs with ``--record``: top-signoff-4 failed on the scan enable tree's slew,
+and top-signoff-5 judged the layout after its repair. The target checks on
+those layouts are lane-targets-7 and top-targets-5. Bench and mutant runs
+on the changed RTL (top-rtl-1 to top-rtl-3, lane-rtl-1 and lane-rtl-3) are
+in the same record, "Lane: write-back order, after the freeze". top-route-12
+is the top's current layout, lane-route-12 the lane's.
 
 top-ir-1 and top-ir-2 solved the supply grid of the top's whole sign-off
 run on 31f48ae, with each lane's current drawn at the M4 to M5 cuts of the

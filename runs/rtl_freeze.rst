@@ -23,11 +23,20 @@ lane-signoff-5                         lane-signoff-6)
 top IR drop, top-signoff-2             M6 straps at half the pitch
 =====================================  ========================================
 
-One finding does concern the RTL and is left open: the lane writes a
-buffered group back only when its pipeline owns the lowest write buffer
-entry, where the specification has it write back its own oldest, so a group
-can stay forwarded 40 cycles longer than it should. The bench's
-``writeback_age`` run fails on it and stands in ``signoff/pending``. It is
-the reason that any later change to the lane's write-back arbitration would
-cite. Later RTL changes need such a reason from a report, a review or a
+One finding did concern the RTL: the lane wrote a buffered group back only
+when its pipeline owned the lowest write buffer entry, where the
+specification has the claimant write back its own, so a group could stay
+forwarded 40 cycles longer than it should. The bench's ``writeback_age``
+run failed on it.
+
+Change after the freeze
+=======================
+
+That failing test is the reason for the one RTL change after f7f766c:
+commit 553302e, in which the bank's claimant writes back its own buffered
+entry (record Lane: write-back order, after the freeze). It touches the
+lane's arbiter, bank and write buffer only, and both levels were rebuilt
+from synthesis and judged by whole runs after it. The RTL is frozen again
+at 553302e, the last commit that changed ``rtl/``; the outline is
+unchanged. Later RTL changes need a reason from a report, a review or a
 failing test, and each one reruns both levels from synthesis.

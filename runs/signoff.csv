@@ -3,33 +3,33 @@ pic_lane,bench_desc_cycles,2
 pic_lane,bench_leaf_cycles,16
 pic_lane,bench_lookup_cycles,5
 pic_lane,bench_rewrite_pipelines,4
-pic_lane,cell_area_um2,5294.38
+pic_lane,cell_area_um2,5381.19
 pic_lane,core_area_um2,14094.8
 pic_lane,die_area_um2,14601.5
 pic_lane,excepted_endpoints,0
 pic_lane,exceptions,2
-pic_lane,hold_slack_ns,0.010098
+pic_lane,hold_slack_ns,0.00969
 pic_lane,period_ns,0.8333
-pic_lane,power_mw,43.251
-pic_lane,setup_slack_ns,0.004349
-pic_lane,synth_cells,29817
+pic_lane,power_mw,43.1575
+pic_lane,setup_slack_ns,0.007124
+pic_lane,synth_cells,30842
 pic_lane,timed_endpoints,23844
-pic_lane,wire_length_um,331603
+pic_lane,wire_length_um,342612
 pic_top,bench_desc_cycles,2
 pic_top,bench_leaf_cycles,16
 pic_top,bench_lookup_cycles,5
 pic_top,bench_rewrite_pipelines,4
-pic_top,cell_area_um2,3388.06
+pic_top,cell_area_um2,3432.37
 pic_top,core_area_um2,209043
 pic_top,die_area_um2,211143
 pic_top,excepted_endpoints,1966
 pic_top,exceptions,18
-pic_top,hold_slack_ns,0.009081
+pic_top,hold_slack_ns,0.00989
 pic_top,leaf_cycles_times_pipelines,64
 pic_top,max_delays_ns,17.4999
 pic_top,period_ns,0.8333
-pic_top,power_mw,470.78
-pic_top,setup_slack_ns,0.013815
-pic_top,synth_cells,11511
+pic_top,power_mw,469.788
+pic_top,setup_slack_ns,0.002613
+pic_top,synth_cells,11508
 pic_top,timed_endpoints,23049
-pic_top,wire_length_um,1.20055e+06
+pic_top,wire_length_um,1.23278e+06
