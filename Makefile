@@ -108,13 +108,23 @@ define export_def
 		> $(BUILD)/logs/export_$(2).log 2>&1
 endef
 
-# timing of a stage's database at both corners, with the flow's parasitic
-# estimate before routing and the extractor's parasitics after it
+# timing of a stage's database at both corners, one corner a session, with
+# the flow's parasitic estimate before routing and the extractor's
+# parasitics after it; the stage's report gives the worse of the two
 define report_timing
-	STAGE=$(1) ODB_FILE=$(ORFS_RESULTS)/$(2) SDC_FILE=$(ORFS_RESULTS)/$(3) \
-	WC_LIB_FILES="$(ORFS_WC_LIB_FILES)" BC_LIB_FILES="$(ORFS_BC_LIB_FILES)" \
-	SET_RC_TCL=$(ORFS_SET_RC_TCL) RCX_RULES=$(ORFS_RCX_RULES) PARASITICS=$(4) REPORT=$(BUILD)/reports/$(1)_timing.txt \
-	$(PNR_CMD) $(ROOT)/flow/common/report_timing.tcl > $(BUILD)/logs/$(1)_timing.log 2>&1
+	for corner in WC BC; do \
+		STAGE=$(1) ODB_FILE=$(ORFS_RESULTS)/$(2) SDC_FILE=$(ORFS_RESULTS)/$(3) TIMING_CORNER=$$corner \
+		WC_LIB_FILES="$(ORFS_WC_LIB_FILES)" BC_LIB_FILES="$(ORFS_BC_LIB_FILES)" \
+		SET_RC_TCL=$(ORFS_SET_RC_TCL) RCX_RULES=$(ORFS_RCX_RULES) PARASITICS=$(4) \
+		REPORT=$(BUILD)/reports/$(1)_timing_$$corner.txt \
+		$(PNR_CMD) $(ROOT)/flow/common/report_timing.tcl > $(BUILD)/logs/$(1)_timing_$$corner.log 2>&1 || exit 1; \
+	done
+	awk -v stage=$(1) '/^(setup|hold) WNS/ { v = $$3 + 0; t = $$6 + 0; \
+		if (!($$1 in wns) || v < wns[$$1]) wns[$$1] = v; if (!($$1 in tns) || t < tns[$$1]) tns[$$1] = t; n[$$1]++ } \
+		END { if (n["setup"] != 2 || n["hold"] != 2) exit 1; print "stage " stage; \
+		printf "setup WNS %.1f ps, TNS %.1f ps\n", wns["setup"], tns["setup"]; \
+		printf "hold WNS %.1f ps, TNS %.1f ps\n", wns["hold"], tns["hold"] }' \
+		$(BUILD)/reports/$(1)_timing_WC.txt $(BUILD)/reports/$(1)_timing_BC.txt > $(BUILD)/reports/$(1)_timing.txt
 	@cat $(BUILD)/reports/$(1)_timing.txt
 endef
 

@@ -1,19 +1,32 @@
-define_corners WC BC
-foreach corner {WC BC} {
-  foreach lib $::env(${corner}_LIB_FILES) {
-    read_liberty -corner $corner $lib
-  }
+# One corner a session, as sign-off times it: with both loaded, the latency
+# of the generated clocks at the clock muxes mixes the corners, and the top's
+# report read setup -2.0 ps and hold -10.4 ps where sign-off read +2.6 ps
+# and +9.9 ps (top-route-12).
+set corner $::env(TIMING_CORNER)
+define_corners $corner
+foreach lib $::env(${corner}_LIB_FILES) {
+  read_liberty -corner $corner $lib
 }
 read_db $::env(ODB_FILE)
-read_sdc $::env(SDC_FILE)
+# The flow's written constraints bind each driving cell to the slow corner's
+# library by name; alone, the fast corner takes its own library of that name.
+set sdc_in [open $::env(SDC_FILE)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+if {$corner eq "BC"} {
+  regsub -all {(-library \S+)_SS_(nldm)} $sdc_text {\1_FF_\2} sdc_text
+}
+set sdc_path [file rootname $::env(REPORT)].sdc
+set sdc_out [open $sdc_path w]
+puts -nonewline $sdc_out $sdc_text
+close $sdc_out
+read_sdc $sdc_path
 source $::env(SET_RC_TCL)
 if {$::env(PARASITICS) eq "extracted"} {
   set spef [file rootname $::env(REPORT)].spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner {WC BC} {
-    read_spef -corner $corner $spef
-  }
+  read_spef -corner $corner $spef
 } else {
   estimate_parasitics -$::env(PARASITICS)
 }
