@@ -162,7 +162,10 @@ if {[dict size $slacks] != 2} {
   result 0 slack "$report gives no setup and hold WNS"
 } else {
   set worst [expr {min([dict get $slacks setup], [dict get $slacks hold])}]
-  set listed [pending slack]
+  # Its own key, flow_slack, since the flow's extraction and constraints are
+  # not sign-off's and the two can differ in sign; a row for sign-off's own
+  # slack check does not cover it.
+  set listed [pending flow_slack]
   result [expr {$worst >= 0 || $listed}] slack \
     "setup [dict get $slacks setup] ps, hold [dict get $slacks hold] ps[expr {$worst < 0 && $listed ? {, listed in signoff/pending} : {}}]"
 }
