@@ -56,6 +56,20 @@ proc pending {check} {
   return 0
 }
 
+# a row of signoff/pending whose key is NAME, for an item that is not one of
+# sign-off's checks
+proc own_row {name} {
+  set file [open $::env(PENDING)]
+  set rows [split [read $file] \n]
+  close $file
+  foreach row $rows {
+    if {[lindex [split [string trim $row]] 0] eq $name} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
@@ -162,10 +176,11 @@ if {[dict size $slacks] != 2} {
   result 0 slack "$report gives no setup and hold WNS"
 } else {
   set worst [expr {min([dict get $slacks setup], [dict get $slacks hold])}]
-  # Its own key, flow_slack, since the flow's extraction and constraints are
-  # not sign-off's and the two can differ in sign; a row for sign-off's own
-  # slack check does not cover it.
-  set listed [pending flow_slack]
+  # A row of its own, LEVEL_flow_slack, since the flow's extraction and
+  # constraints are not sign-off's and the two can differ in sign; a row for
+  # sign-off's own slack check does not cover it, and sign-off takes a row
+  # LEVEL:CHECK only for a check of its own.
+  set listed [own_row ${::level}_flow_slack]
   result [expr {$worst >= 0 || $listed}] slack \
     "setup [dict get $slacks setup] ps, hold [dict get $slacks hold] ps[expr {$worst < 0 && $listed ? {, listed in signoff/pending} : {}}]"
 }
