@@ -252,3 +252,52 @@ layout-pic_top         PASS     2
 
 ``make signoff`` itself ran once afterwards, outside continuous integration
 (record Sign-off from make signoff).
+
+Runs after the write-back change
+================================
+
+Each run took a fresh clone through ``.ci/run`` with ``env -i``, an empty
+HOME and the machine's PATH.
+
+ci-5, at e5213b5, passed 12 parts and failed ``layout-pic_top``::
+
+  FAIL slack: setup -2.0 ps, hold -10.4 ps
+
+The layout check reads the flow's own report of the final layout, which
+then timed both corners in one session. Timed one corner a session
+(1ec141b), the report reads the same figures: setup -2.0 ps at the slow
+corner and hold -10.4 ps at the fast one, on the lookup outputs, whose
+minimum budget the flow's constraints count from one reference flop.
+Sign-off's slack check passes the same layout (+2.6 ps, +9.9 ps,
+top-signoff-5), with its own extraction and port budgets from the mean
+clock arrival. The miss is listed in ``signoff/pending`` under a row of its
+own, which the layout check reads.
+
+ci-6, at 27848a0, was stopped after the top's sign-off part ended with
+``SIGNOFF ERROR``: sign-off takes a row ``LEVEL:CHECK`` only for one of its
+own checks, and refused ``pic_top:flow_slack``. The row is now
+``pic_top_flow_slack`` (d08ac1d).
+
+ci-7, at d08ac1d, passed all 13 parts in 631 s. Both levels' final
+layouts came out byte for byte as the ones that lane-signoff-7 and
+top-signoff-5 judged. The top's sign-off part noted that the bench's runs
+took 43 s together, over the 40 s that it advises, with the other parts
+running beside it; the ``writeback_age`` run added about 6 s.
+
+=====================  =======  ========
+part                   result   time (s)
+=====================  =======  ========
+flow-pic_lane          PASS     271
+views                  PASS     5
+flow-pic_top           PASS     275
+signoff-pic_lane       PASS     65
+signoff-pic_top        PASS     624
+early-pic_lane         PASS     118
+early-pic_top          PASS     80
+equiv-pic_lane         PASS     10
+equiv-pic_top          PASS     4
+floorplan-pic_lane     PASS     0
+floorplan-pic_top      PASS     2
+layout-pic_lane        PASS     0
+layout-pic_top         PASS     2
+=====================  =======  ========

@@ -94,6 +94,8 @@ lane-signoff-7  6f87bfd  GDS, whole run, recorded    +7.1       0.0           +9
 top-signoff-4   6f87bfd  GDS, whole run, recorded    +5.3       0.0           +9.9                   0      26,587  3,431
 top-route-12    359676b  GDS, scan enable re-repair  +2.6       0.0           +9.9                   0
 top-signoff-5   359676b  GDS, whole run, recorded    +2.6       0.0           +9.9                   0      26,606  3,432
+ci-7-lane       d08ac1d  final, CI                   +5.0       0.0           +9.7                   0
+ci-7-top        d08ac1d  final, CI                   -2.0       -3.6          -10.4                  0
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
