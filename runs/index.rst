@@ -82,6 +82,7 @@ top-ir-3        68f566b  IR drop, lane pins spread
 ci-4-lane       09f848f  final, CI                   +5.3       0.0           +10.2                  0
 ci-4-top        09f848f  final, CI                   +15.2      0.0           +7.5                   0
 make-signoff-1  595a20b  both levels, whole runs     +13.8      0.0           +9.1                   0
+top-ir-4        f706ac8  IR drop, sign-off 1.6d
 lane-route-10   working  GDS, claimant write-back    +4.7       0.0           +9.0                   0
 top-route-7     working  GDS, on lane-route-10       -33.2      -417.2        -35.8                  0
 lane-route-11   working  GDS, port nets closed       +1.8       0.0           +10.2                  0
@@ -161,6 +162,11 @@ those layouts are lane-targets-7 and top-targets-5. Bench and mutant runs
 on the changed RTL (top-rtl-1 to top-rtl-3, lane-rtl-1 and lane-rtl-3) are
 in the same record, "Lane: write-back order, after the freeze". top-route-12
 is the top's current layout, lane-route-12 the lane's.
+
+top-ir-4 ran sign-off's IR check alone (``--only ir``) with sign-off 1.6d
+on the layout of top-signoff-3, to try its 'tool:' row again: it read the
+same 3.3859% on VDD and 4.0364% on VSS, with each lane's current still drawn
+at its pin straps' centres.
 
 top-ir-1 and top-ir-2 solved the supply grid of the top's whole sign-off
 run on 31f48ae, with each lane's current drawn at the M4 to M5 cuts of the
