@@ -28,3 +28,23 @@ foreach inst [$block getInsts] {
   lappend ::top_sram_clocks [$inst getName]
 }
 utl::info FLW 971 "[llength $::top_sram_clocks] SRAM clock pins taken off the tree"
+
+# The lanes' clock pins leave it as well. Balanced against the lanes'
+# insertion delay, the register tree held the top's flops back by that
+# delay and reached the lanes through up to 8 levels along the strip below
+# them (top-signoff-5), so the lanes get a trunk of their own in
+# clock_repair.tcl.
+set ::top_lane_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pic_lane"} {
+    continue
+  }
+  set term [$inst findITerm clk_core]
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getName] ne $::top_sram_root} {
+    utl::error FLW 978 "[$inst getName] has no clock on the SRAMs' root"
+  }
+  $term disconnect
+  lappend ::top_lane_clocks [$inst getName]
+}
+utl::info FLW 979 "[llength $::top_lane_clocks] lane clock pins taken off the tree"

@@ -107,12 +107,32 @@ foreach name $::top_sram_clocks {
   [[$block findInst $name] findITerm clk] connect $sram_net
 }
 clock_tree_synthesis -clk_nets sram_clock_trunk {*}$::env(CTS_ARGS)
+
+# lane clock trunk
+# The lanes' clock pins hang on a tree of their own from the root as well.
+# A trunk built by hand, with one buffer for each half, quarter and pair of
+# lanes, had runs of up to 175 um between buffers, which came out of the
+# router 25 to 40 ps later than their estimate and differed from run to run
+# (top-route-13 to top-route-15); the tree builder's own trunk kept to its
+# estimate within 10 ps (top-route-16).
+set lane_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LANE_CLOCK_ROOT_CELL)] lane_clock_root]
+$lane_root setLocation $mux_x [expr {$mux_y + round(0.81 * $dbu)}]
+$lane_root setPlacementStatus PLACED
+[$lane_root findITerm A] connect $core_root
+set lane_net [odb::dbNet_create $block lane_clock_trunk]
+$lane_net setSigType CLOCK
+[$lane_root findITerm Y] connect $lane_net
+foreach name $::top_lane_clocks {
+  [[$block findInst $name] findITerm clk_core] connect $lane_net
+}
+clock_tree_synthesis -clk_nets lane_clock_trunk {*}$::env(CTS_ARGS)
+
 estimate_parasitics -placement
 
-# Where even the SRAM tree comes later than the aim, the register tree
-# waits for it: delay buffers go between the root and every load of the root
-# but the SRAM tree's buffer. This spends insertion delay, which the lanes'
-# own trees leave free once their models carry it.
+# Where the SRAM tree comes later than the aim, or the lanes' flops on
+# average trail the top's mean flop by more than the lag and half a root
+# delay, the register tree waits: delay buffers go between the root and every
+# load of the root but the SRAM and lane trunks' buffers.
 proc sram_shortfall {aim corner} {
   set worst -1e9
   foreach name $::top_sram_clocks {
@@ -120,16 +140,26 @@ proc sram_shortfall {aim corner} {
   }
   return $worst
 }
+proc lane_excess {flops corner} {
+  lassign [statistics [dict get $flops clk_core] $corner] core_mean
+  set total 0.0
+  foreach name $::top_lane_clocks {
+    set total [expr {$total + [clock_arrival [get_pins $name/clk_core] $corner]}]
+  }
+  expr {$total / [llength $::top_lane_clocks] + $::env(LANE_CLOCK_INSERTION) - $core_mean - $::env(LANE_CLOCK_LAG)}
+}
 set root_delays 0
+set root_step 0.0
 while {$root_delays < $::env(CLOCK_BALANCE_LIMIT)} {
   lassign [statistics [dict get $flops clk_core] $fast] core_fast_mean
   set aim [expr {$core_fast_mean - $::env(SRAM_CLOCK_LEAD)}]
-  if {[sram_shortfall $aim $fast] <= 0} {
+  set excess [lane_excess $flops $slow]
+  if {[sram_shortfall $aim $fast] <= 0 && $excess <= $root_step / 2.0} {
     break
   }
   set loads {}
   foreach iterm [$core_root getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $sram_root} {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $sram_root && [$iterm getInst] ne $lane_root} {
       lappend loads [sta_pin $iterm]
     }
   }
@@ -138,9 +168,10 @@ while {$root_delays < $::env(CLOCK_BALANCE_LIMIT)} {
     [expr {$mux_y / double($dbu) + 0.54}]]
   incr root_delays
   estimate_parasitics -placement
+  set root_step [expr {$excess - [lane_excess $flops $slow]}]
 }
-utl::info FLW 976 [format "clk_core: %d delay buffers ahead of the register tree, SRAM aim %.1f ps at %s" \
-  $root_delays $aim $fast]
+utl::info FLW 976 [format "clk_core: %d delay buffers ahead of the register tree, SRAM aim %.1f ps at %s, lanes %.1f ps past the lag at %s" \
+  $root_delays $aim $fast [lane_excess $flops $slow] $slow]
 
 set taps {}
 foreach name $::top_sram_clocks {
