@@ -77,8 +77,10 @@ export HOLD_SLACK_MARGIN = 10
 # routed wires. The long port legs to the far lanes lost about 10 ps between
 # the tree's estimate and sign-off's extraction: scan_in[1] to lane 0 went
 # from +6.4 ps after the tree to -3.5 ps at sign-off, and the repair after
-# routing only sizes cells.
-export SETUP_SLACK_MARGIN = 10
+# routing only sizes cells. Lane 7's table response into the sequencer's
+# state, 300 um of wire, lost 28 ps the same way (+20.2 ps after the tree,
+# -8.2 ps routed, -6.1 ps repaired in top-route-18).
+export SETUP_SLACK_MARGIN = 25
 
 # clock tree
 # The SRAM lead is set at the fast corner, where it must cover the SRAMs'
@@ -116,7 +118,12 @@ export SRAM_CLOCK_ROOT_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_ROOT_DELAY_CELL = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_TAP_OFFSET = 3
 export LANE_CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_L
-export LANE_CLOCK_LAG = 25
+# The lanes' latest flops trail the top's mean flop by the lag. With the
+# lanes on a trunk of their own, the two trees share only the clock mux, so
+# flat timing, whose port budgets count from a lane flop, takes the full
+# derate on both branches: at 25 ps the top's scan_out[13] missed hold there
+# by 0.2 ps at FF (top-targets-6), with +28 ps in the top's own timing.
+export LANE_CLOCK_LAG = 10
 export LANE_CLOCK_STEP = 25
 export LANE_CLOCK_TAP_OFFSET = 3
 
