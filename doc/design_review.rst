@@ -85,9 +85,9 @@ it. Runs are those of ``runs/index.rst``.
      - No chain crosses between functional clock trees. clk_fab, clk_evt and
        pclk flip-flops have chains of their own.
      - top-place-2: 20 chains, each on one tree, and the floorplan check
-       passes (also on the routed top-route-5). top-signoff-5: setup met in
+       passes (also on the routed top-route-5). top-signoff-7: setup met in
        both modes, crossings pass, and the scan shift simulation flushes all
-       20 chains (47,362 flops, top-targets-5). Closed
+       20 chains (47,362 flops, top-targets-7). Closed
    * - R8
      - In shift mode the 270 bits crossing from pclk to clk_core became
        single-clock paths needing 200 to 310 um2 of hold buffers, above the
@@ -96,9 +96,9 @@ it. Runs are those of ``runs/index.rst``.
      - A generated clock on each clock mux output in shift mode, and paths
        between trees bounded by a max delay and excluded from hold, because
        shift never captures a D input.
-     - top-signoff-5: hold met in both modes at every corner (+9.9 ps);
-       hold buffers 139.4 um2, 4.06%, of which scan shift 17.6 um2
-       (top-targets-5). Closed
+     - top-signoff-7: hold met in both modes at every corner (+9.9 ps);
+       hold buffers 93.0 um2, 2.80%, of which scan shift 24.5 um2
+       (top-targets-7). Closed
    * - R9
      - Leaf base 2,040 with nine mask bits wrapped to leaf 0 and completed
        without a flag.
@@ -117,7 +117,7 @@ it. Runs are those of ``runs/index.rst``.
        insertion against 380 ps.
      - lesser
      - The stages stand a quarter of the die's width from each end.
-     - top-signoff-5: clk_fab 279.9 ps at most at SS (top-targets-5), and
+     - top-signoff-7: clk_fab 286.0 ps at most at SS (top-targets-7), and
        sign-off's clock check passes. Closed
    * - R12
      - An SRAM clock lead of 60 ps at SS shrank to 30 to 36 ps at FF, below
@@ -126,16 +126,20 @@ it. Runs are those of ``runs/index.rst``.
      - At the top the lead is sized at FF, on an SRAM clock tree of its own.
        The lane's SRAMs lag instead, since their inputs have no setup to
        give, and hold repair meets their input hold.
-     - The top leads by 93.5 to 104.2 ps at FF (top-targets-5). The lane's
-       SRAMs lag by 17.2 to 24.8 ps at FF (lane-targets-7), and 1,728 hold
-       buffers (135.2 um2) serve their pins. Setup and hold met at every
-       corner (lane-signoff-7, top-signoff-5). Closed
+     - The lane's SRAMs lag by 17.2 to 24.8 ps at FF (lane-targets-7), and
+       1,728 hold buffers (135.2 um2) serve their pins; setup and hold met at
+       every corner (lane-signoff-7). The top led by 93.5 to 104.2 ps at FF
+       (top-targets-5), but with the lanes on a clock trunk of their own it
+       leads by 23.8 to 40.6 ps (top-targets-7), and 281 hold buffers
+       (22.7 um2) serve the macro pins; hold met at every corner
+       (top-signoff-7). Open again at the top, listed in
+       ``signoff/pending`` (``sram_clock_lead``)
    * - R13
      - The descriptor bus could not use M4 over the leaf SRAMs, whose
        obstructions cover M1 to M4.
      - lesser
      - The bus runs on M6.
-     - top-route-2: 3 gcell edges over, no DRC; top-signoff-5: no router
+     - top-route-2: 3 gcell edges over, no DRC; top-signoff-7: no router
        violation, and sign-off's DRC of the GDS passes. Closed
    * - R14
      - The summary SRAMs did not fit in the centre gap together with a pin
@@ -164,13 +168,13 @@ it. Runs are those of ``runs/index.rst``.
      - lesser
      - 250 ps inside a lane and 400 ps in the top, with the top's trunk on M6
        and M7 to each lane's south-edge clock pin.
-     - lane-signoff-6: 221.1 ps in the lane at SS; top-signoff-3: 596.3 ps
-       through both levels, and lane-to-top skew 63.8 ps in flat timing
-       against 120 ps. Open again on the layouts after the write-back change:
-       224.7 ps in the lane (lane-targets-7), but 666.8 ps through both
-       levels and lanes 3 and 4 reached at 413.7 and 410.5 ps against 400
-       ps (top-targets-5); lane-to-top skew 74.1 ps. Listed in
-       ``signoff/pending`` (``clock_insertion``)
+     - 224.7 ps in the lane at SS (lane-targets-7). After the write-back
+       change the top's tree reached lanes 3 and 4 at 413.7 and 410.5 ps and
+       its latest flop at 666.8 ps (top-targets-5); with the lanes on a
+       clock trunk of their own the lanes' pins are reached at 356.0 ps at
+       most, clk_core's latest flop at 617.4 ps and clk_evt's at 630.4 ps,
+       and flat timing reads lane-to-top skew 64.3 ps against 120 ps
+       (top-targets-7). Closed
    * - S1
      - A core reset undid rewrites whose completion had been sent: a new
        codeword waited in the write buffer while lookups kept its bank busy,
@@ -198,8 +202,8 @@ it. Runs are those of ``runs/index.rst``.
      - serious
      - The top's M6 and M7 straps are sized to carry all eight lanes' current
        within the top's 1.0%.
-     - lane-signoff-7: 0.71% inside the lane against 2.0%. top-targets-5:
-       0.73% on VDD and 0.66% on VSS in the top with M6 at 5.4 um, by the
+     - lane-signoff-7: 0.71% inside the lane against 2.0%. top-targets-7:
+       0.69% on VDD and 0.78% on VSS in the top with M6 at 5.4 um, by the
        project's ir-spread check; sign-off's own figure, with each lane's
        current at 13 points, stays listed as a fault of the command
        (``pic_top:ir``)
@@ -212,4 +216,4 @@ it. Runs are those of ``runs/index.rst``.
        ``evt_ready`` has been low for one clk_evt edge, and on release the
        core leaves reset before ``evt_ready`` rises.
      - +test=reset_core (evt_ready low before the core reset, lookups
-       unanswered); top-signoff-5 meets the evt_ready budget
+       unanswered); top-signoff-7 meets the evt_ready budget

@@ -568,9 +568,13 @@ Clock insertion
 The 650 ps limit on clk_core is split as 250 ps inside a lane and 400 ps in
 the top. The top's trunk runs on M6 and M7 from the south-centre clock pin to
 each lane's clock pin at the middle of its south edge (about 380 um to the
-end lanes). The top's own clk_core and clk_evt registers are balanced to the
-lanes' registers within 120 ps. The clk_fab tree serves only the two
-descriptor stages and is held to 380 ps.
+end lanes). The lanes' clock pins hang on a tree of their own from the
+clock mux, apart from the top's registers. Delay buffers between the mux
+and the register tree then hold the top's mean clk_core register 10 ps
+ahead of the lanes' latest registers at SS, so the top's own clk_core and
+clk_evt registers are balanced to the lanes' registers well within 120 ps.
+The clk_fab tree serves only the two descriptor stages and is held to
+380 ps.
 
 The plan clocked every SRAM ahead of the registers that drive it, with the
 lead sized at FF to cover the SRAMs' 50 ps input hold there, about 100 ps at

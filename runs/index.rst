@@ -97,12 +97,24 @@ top-route-12    359676b  GDS, scan enable re-repair  +2.6       0.0           +9
 top-signoff-5   359676b  GDS, whole run, recorded    +2.6       0.0           +9.9                   0      26,606  3,432
 ci-7-lane       d08ac1d  final, CI                   +5.0       0.0           +9.7                   0
 ci-7-top        d08ac1d  final, CI                   -2.0       -3.6          -10.4                  0
+top-cts-1       working  tree, lanes' own trunk
+top-cts-2       working  tree, lanes' trunk by hand
+top-route-13    working  GDS, lanes' trunk by hand   -9.7       -32.0         -15.3                  0
+top-route-14    working  GDS, 40 ps trunk allowance  -17.2      -83.5         -14.1
+top-route-15    working  GDS, wide trunk wires       -65.7      -1,763.8      -44.8                  0
+top-route-16    358dde4  GDS, lanes' own trunk       +6.5       0.0           +9.8                   0
+top-route-17    working  GDS, 55 ps allowance        -13.7      -49.4         -0.9                   0
+top-signoff-6   358dde4  GDS, whole run, recorded    +1.6       0.0           +9.0                   0      25,177  3,255
+top-route-18    working  GDS, 10 ps lane lag         -6.0       -7.1          +9.7
+top-route-19    77daf61  GDS, 25 ps setup margin     +11.9      0.0           +6.6                   0
+top-signoff-7   77daf61  GDS, whole run, recorded    +11.0      0.0           +9.9                   0      24,821  3,324
+top-route-20    working  GDS, 90 ps SRAM lead        -59.1      -1,258.9      +2.9                   0
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
 the standard cells. Placement runs leave out the tap cells (1,375 in a lane
 183.06 um tall, 1,387 in one 184.14 um tall); from lane-place-6 on they
-also leave out the fillers. lane-signoff-2 is the lane's current layout, the
+also leave out the fillers. lane-signoff-2 was then the lane's current layout, the
 layout of lane-route-6 rebuilt with renamed SRAM clock nets and judged by a
 whole sign-off run (record Lane: whole sign-off runs). lane-route-8 places
 the lookup request registers between their pins and loads and lets the
@@ -144,7 +156,7 @@ buffers at their pins); top-repair-1 and top-repair-2 resize cells after
 routing (record pic_top: repair after routing); top-signoff-2, top-lag-1
 and top-hold-1 are in "pic_top: second whole sign-off run", and top-grid-1,
 top-grid-2, top-signoff-3 and top-ir-3 in "pic_top: denser M6 grid, third
-whole run". top-grid-2 is the top's current layout. make-signoff-1 rebuilt
+whole run". top-grid-2 was then the top's current layout. make-signoff-1 rebuilt
 both levels and ran both whole runs and the target checks through ``make
 signoff`` (record Sign-off from make signoff); its figures are the top's,
 and the lane's repeat lane-signoff-6.
@@ -160,8 +172,17 @@ runs with ``--record``: top-signoff-4 failed on the scan enable tree's slew,
 and top-signoff-5 judged the layout after its repair. The target checks on
 those layouts are lane-targets-7 and top-targets-5. Bench and mutant runs
 on the changed RTL (top-rtl-1 to top-rtl-3, lane-rtl-1 and lane-rtl-3) are
-in the same record, "Lane: write-back order, after the freeze". top-route-12
-is the top's current layout, lane-route-12 the lane's.
+in the same record, "Lane: write-back order, after the freeze". lane-route-12
+is the lane's current layout.
+
+top-cts-1 to top-route-20 take the lanes' clock pins off the top's register
+tree and give them a trunk of their own (record pic_top: a clock trunk for
+the lanes). Their WNS and hold are the flow's own report after routing, one
+corner a session, and those of top-signoff-6 and top-signoff-7 sign-off's
+slack check. top-cts-1 and top-cts-2 stopped after the tree. top-route-17
+ran with 7 threads, and top-route-17 and top-route-20 in build folders of
+their own. top-route-19 is the top's current layout, and top-targets-6 and
+top-targets-7 are the target checks on the layouts of the two whole runs.
 
 top-ir-4 ran sign-off's IR check alone (``--only ir``) with sign-off 1.6d
 on the layout of top-signoff-3, to try its 'tool:' row again: it read the
