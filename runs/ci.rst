@@ -301,3 +301,31 @@ floorplan-pic_top      PASS     2
 layout-pic_lane        PASS     0
 layout-pic_top         PASS     2
 =====================  =======  ========
+
+ci-8, at b3db54b, after the top's lanes were given a clock trunk of their
+own, passed all 13 parts in 570 s (9 min 31 s from a fresh clone with an
+empty ``HOME``). Both levels' final layouts came out byte for byte as the
+ones that lane-signoff-7 and top-signoff-7 judged. The layout check read
+the top's own report at setup +11.9 ps and hold +6.6 ps, so the flow's
+slack row is no longer listed, and the lane's at +5.0 ps and +9.7 ps; the
+router left no violation at either level. The top's bench runs took 47 s
+together, beside the other parts, and the sign-off log carries no note on
+their time this once.
+
+=====================  =======  ========
+part                   result   time (s)
+=====================  =======  ========
+flow-pic_lane          PASS     210
+views                  PASS     4
+flow-pic_top           PASS     207
+signoff-pic_lane       PASS     49
+signoff-pic_top        PASS     570
+early-pic_lane         PASS     85
+early-pic_top          PASS     77
+equiv-pic_lane         PASS     8
+equiv-pic_top          PASS     5
+floorplan-pic_lane     PASS     0
+floorplan-pic_top      PASS     2
+layout-pic_lane        PASS     0
+layout-pic_top         PASS     2
+=====================  =======  ========

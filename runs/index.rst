@@ -97,6 +97,8 @@ top-route-12    359676b  GDS, scan enable re-repair  +2.6       0.0           +9
 top-signoff-5   359676b  GDS, whole run, recorded    +2.6       0.0           +9.9                   0      26,606  3,432
 ci-7-lane       d08ac1d  final, CI                   +5.0       0.0           +9.7                   0
 ci-7-top        d08ac1d  final, CI                   -2.0       -3.6          -10.4                  0
+ci-8-lane       b3db54b  final, CI                   +5.0       0.0           +9.7                   0
+ci-8-top        b3db54b  final, CI                   +11.9      0.0           +6.6                   0
 top-cts-1       working  tree, lanes' own trunk
 top-cts-2       working  tree, lanes' trunk by hand
 top-route-13    working  GDS, lanes' trunk by hand   -9.7       -32.0         -15.3                  0
