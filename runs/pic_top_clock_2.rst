@@ -168,7 +168,14 @@ hold with 281 buffers (22.7 um2) at macro pins, and sign-off's hold passes.
 A trial with a 90 ps aim (top-route-20, ``SRAM_CLOCK_LEAD=90``, in a build
 folder of its own) put the leads at 142 to 163 ps at SS on the estimate and
 missed setup by 59.1 ps at a lane's table request input, 44.4 ps at a leaf
-register and 40.6 ps at an SRAM input, and was not taken. The lead stands
+register and 40.6 ps at an SRAM input, and was not taken.
+
+On top-route-19 with the flow's extraction, each SRAM delay buffer moves
+its pin by 24.8 ps at SS and 12.3 ps at FF, and the SRAM inputs keep
++33.6 ps of setup at SS and +37.6 ps of hold at FF. For the worst SRAM to
+lead by 60 ps at FF it would lose three buffers, 74 ps of setup at SS, so
+the lead cannot be bought from the input paths' setup on this tree. The
+lead stands
 in ``signoff/pending`` (``sram_clock_lead``), and design review R12 is open
 again at the top.
 
