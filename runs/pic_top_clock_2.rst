@@ -123,7 +123,7 @@ parasitics`` in a folder of its own), flat timing in functional mode passes
 at SS (setup +1.0 ps at ``scan_out[8]``), TT and FF (hold +9.7 ps).
 
 The whole run of top-route-19 (top-signoff-7, ``signoff run
-signoff/pic_top.toml -j 8 --record`` at 77daf61, 40 minutes) ended::
+signoff/pic_top.toml -j 8 --record`` at 77daf61, 38 minutes) ended::
 
   OPEN  ir      fail drop/VDD: 3.3786 % (at most 1), 23.6 mV at u_lane0 (44.172, 217.08)
                 fail drop/VSS: 4.0277 % (at most 1), 28.2 mV at u_lane1 (124.38, 217.08)
@@ -162,8 +162,8 @@ The lead of the top's SRAMs over the flops that drive them shrank with each
 of these layouts, to 23.8 to 40.6 ps at FF on top-signoff-7, where the tree
 report had put them 70.0 to 81.0 ps ahead of the mean flop. On the routed
 top, the first net of the SRAMs' tree, from its buffer at (340, 106) to two
-buffers 116 and 95 um to either side, is 432 um long and its far branch
-arrives 50 ps later than on the estimate. Hold repair meets the SRAMs' input
+buffers 116 and 95 um to either side, is 432 um long, and the buffer on
+its left branch switches 50 ps later at SS than on the estimate. Hold repair meets the SRAMs' input
 hold with 281 buffers (22.7 um2) at macro pins, and sign-off's hold passes.
 A trial with a 90 ps aim (top-route-20, ``SRAM_CLOCK_LEAD=90``, in a build
 folder of its own) put the leads at 142 to 163 ps at SS on the estimate and
@@ -175,9 +175,8 @@ its pin by 24.8 ps at SS and 12.3 ps at FF, and the SRAM inputs keep
 +33.6 ps of setup at SS and +37.6 ps of hold at FF. For the worst SRAM to
 lead by 60 ps at FF it would lose three buffers, 74 ps of setup at SS, so
 the lead cannot be bought from the input paths' setup on this tree. The
-lead stands
-in ``signoff/pending`` (``sram_clock_lead``), and design review R12 is open
-again at the top.
+lead stands in ``signoff/pending`` (``sram_clock_lead``), and design review
+R12 is open again at the top.
 
 Not done
 ========
