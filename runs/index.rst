@@ -99,6 +99,7 @@ ci-7-lane       d08ac1d  final, CI                   +5.0       0.0           +9
 ci-7-top        d08ac1d  final, CI                   -2.0       -3.6          -10.4                  0
 ci-8-lane       b3db54b  final, CI                   +5.0       0.0           +9.7                   0
 ci-8-top        b3db54b  final, CI                   +11.9      0.0           +6.6                   0
+make-signoff-2  30a5276  both levels, whole runs     +11.0      0.0           +9.9                   0
 top-cts-1       working  tree, lanes' own trunk
 top-cts-2       working  tree, lanes' trunk by hand
 top-route-13    working  GDS, lanes' trunk by hand   -9.7       -32.0         -15.3                  0
@@ -185,6 +186,9 @@ slack check. top-cts-1 and top-cts-2 stopped after the tree. top-route-17
 ran with 7 threads, and top-route-17 and top-route-20 in build folders of
 their own. top-route-19 is the top's current layout, and top-targets-6 and
 top-targets-7 are the target checks on the layouts of the two whole runs.
+make-signoff-2 repeated both levels' whole runs and every target check on
+the current layouts through ``make signoff`` (record Sign-off from make
+signoff); its figures are the top's.
 
 top-ir-4 ran sign-off's IR check alone (``--only ir``) with sign-off 1.6d
 on the layout of top-signoff-3, to try its 'tool:' row again: it read the
