@@ -6,7 +6,7 @@ Sheffield-PIC is built as one top (``pic_top``) and eight copies of one
 hardened lane (``pic_lane``, instances ``u_lane0`` to ``u_lane7``) in ASAP7 at
 1.2 GHz. The sign-off command judges slack, electrical rules, the layout and
 the decks at each level. The targets of the specification that it does not
-measure are judged by five of the project's own checks in ``tests/``. Each
+measure are judged by the project's own checks in ``tests/``. Each
 one reads the layout, netlist and constraints that the flow and sign-off
 write, prints its figures, gives one ``FAIL`` line for each miss, and ends
 with ``NAME: PASS`` or ``NAME: FAIL``. The exit status is nonzero on a miss,
@@ -67,6 +67,10 @@ a check is run at, and hold at SS, TT and FF.
    * - every chain shifts with its length and inversion
      - no mismatch
      - ``scan_shift``
+   * - every clock-to-output arc and clock tree path of a level's timing
+       views faster at FF than at TT, and at TT than at SS
+     - strictly ordered
+     - ``view_corners.py``
 
 Arrival times are the latest arrival of the rising edge at each clock pin,
 with propagated clocks and the derates of the constraints. The skew of a set
@@ -184,6 +188,19 @@ models only RVT cells, so the simulated copy of each netlist names the RVT
 cell for every LVT and SLVT cell, which has the same function. The
 simulator command is ``tools/netlist_sim.sh`` (``NETLIST_SIM`` replaces it).
 
+Timing views by corner
+----------------------
+
+``view_corners.py`` reads a level's three Liberty views
+(``build/LEVEL/out/LEVEL_CORNER.lib``), finds each clock-to-output arc and
+the clock tree paths, and compares their ``cell_rise`` and ``cell_fall``
+tables. It takes the first entry of each table where the corners share the
+first index points, and otherwise the table's mean. The check fails when an
+arc is missing at some corner or is not strictly faster at FF than at TT and
+at TT than at SS. A view written in a session with several corners loaded
+carries the slow corner's clock-to-output, which hides hold misses at the
+level above. ``make views`` runs the check after writing the views.
+
 Running
 =======
 
@@ -195,7 +212,7 @@ From the root, for one level:
    make -f tests/targets.mk targets LEVEL=pic_top
 
 ``targets`` runs ``clock-targets`` (SS and FF), ``vt-share``,
-``hold-report`` and ``scan-shift``, and at the top also ``flat-timing`` (both
+``hold-report``, ``scan-shift`` and ``view-corners``, and at the top also ``flat-timing`` (both
 modes at SS, TT and FF, one session each). Each may be run alone. Once
 sign-off has run, the layout is the one it extracted
 (``build/signoff/LEVEL/layout/final.def``) with its parasitics

@@ -22,14 +22,18 @@ TARGET_DEF ?= $(firstword $(wildcard $(call SIGNOFF_LAYOUT,$(LEVEL))/final.def \
 TARGET_SPEF = $(if $(filter $(call SIGNOFF_LAYOUT,$(LEVEL))/final.def,$(TARGET_DEF)),$(call SIGNOFF_OUT,$(LEVEL))/$(1).spef)
 TARGET_ENV = LEVEL=$(LEVEL) DEF_FILE=$(TARGET_DEF)
 
-.PHONY: targets clock-targets vt-share hold-report flat-timing scan-shift ir-spread xprop
-targets: clock-targets vt-share hold-report scan-shift $(if $(filter pic_top,$(LEVEL)),flat-timing ir-spread xprop)
+.PHONY: targets clock-targets vt-share hold-report flat-timing scan-shift ir-spread xprop view-corners
+targets: clock-targets vt-share hold-report scan-shift view-corners $(if $(filter pic_top,$(LEVEL)),flat-timing ir-spread xprop)
 
 clock-targets:
 	@status=0; for corner in SS FF; do \
 		$(TARGET_ENV) CORNER=$$corner SPEF_FILE=$(call TARGET_SPEF,$$corner) \
 			$(TARGETS_CMD) $(ROOT)/tests/clock_targets.tcl || status=1; \
 	done; exit $$status
+
+# each corner's view of the level slower than the next faster one
+view-corners:
+	python3 $(ROOT)/tests/view_corners.py $(LEVEL_OUT) $(LEVEL)
 
 vt-share:
 	$(TARGET_ENV) $(TARGETS_CMD) $(ROOT)/tests/vt_share.tcl

@@ -11,6 +11,7 @@ VIEW_BLOCK_DIRS = $(if $(filter pic_top,$(LEVEL)),$(ROOT)/build/pic_lane/out)
 
 .PHONY: views
 views: $(OUT)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(OUT)/$(LEVEL)_$(corner).lib)
+	python3 $(ROOT)/tests/view_corners.py $(OUT) $(LEVEL)
 
 $(OUT)/$(LEVEL).lef: $(VIEW_DB) $(ROOT)/flow/views/lef.tcl
 	@test -n "$(VIEW_DB)" || (echo "views: $(LEVEL) has no placed database yet"; false)
