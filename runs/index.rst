@@ -112,6 +112,9 @@ top-route-18    working  GDS, 10 ps lane lag         -6.0       -7.1          +9
 top-route-19    77daf61  GDS, 25 ps setup margin     +11.9      0.0           +6.6                   0
 top-signoff-7   77daf61  GDS, whole run, recorded    +11.0      0.0           +9.9                   0      24,821  3,324
 top-route-20    working  GDS, 90 ps SRAM lead        -59.1      -1,258.9      +2.9                   0
+top-ir-5        541c834  IR drop, sign-off 1.6d
+views-1         18593b4  views ordered by corner
+views-2         18593b4  views, two bad inputs
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -193,7 +196,13 @@ signoff); its figures are the top's.
 top-ir-4 ran sign-off's IR check alone (``--only ir``) with sign-off 1.6d
 on the layout of top-signoff-3, to try its 'tool:' row again: it read the
 same 3.3859% on VDD and 4.0364% on VSS, with each lane's current still drawn
-at its pin straps' centres.
+at its pin straps' centres. top-ir-5 tried the row again in the same way on
+the layout of top-signoff-7, with sign-off 1.6d, and read 3.3786% on VDD and
+4.0277% on VSS, with the current drawn as before.
+
+views-1 and views-2 ran the check of the levels' timing views on the views
+of lane-signoff-7 and top-signoff-7, and on two bad inputs (record Timing
+views by corner).
 
 top-ir-1 and top-ir-2 solved the supply grid of the top's whole sign-off
 run on 31f48ae, with each lane's current drawn at the M4 to M5 cuts of the
