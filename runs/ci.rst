@@ -329,3 +329,29 @@ floorplan-pic_top      PASS     2
 layout-pic_lane        PASS     0
 layout-pic_top         PASS     2
 =====================  =======  ========
+
+ci-9, at e50612f, added the check of the timing views by corner to the
+views part, which passed (1,014 lane tables, highest FF/SS ratio 0.765).
+All 13 parts passed in 623 s (10 min 23 s from a fresh clone with an empty
+``HOME``). Both levels' final DEFs came out byte for byte as the ones that
+lane-signoff-7 and top-signoff-7 judged, with the top's own report at setup
++11.9 ps and hold +6.6 ps. The top's bench runs took 44 s together, and
+sign-off noted that over 40 s its gate-level and mutant runs are slow.
+
+=====================  =======  ========
+part                   result   time (s)
+=====================  =======  ========
+flow-pic_lane          PASS     299
+views                  PASS     4
+flow-pic_top           PASS     235
+signoff-pic_lane       PASS     70
+signoff-pic_top        PASS     615
+early-pic_lane         PASS     96
+early-pic_top          PASS     84
+equiv-pic_lane         PASS     8
+equiv-pic_top          PASS     5
+floorplan-pic_lane     PASS     0
+floorplan-pic_top      PASS     2
+layout-pic_lane        PASS     0
+layout-pic_top         PASS     2
+=====================  =======  ========

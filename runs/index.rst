@@ -115,6 +115,9 @@ top-route-20    working  GDS, 90 ps SRAM lead        -59.1      -1,258.9      +2
 top-ir-5        541c834  IR drop, sign-off 1.6d
 views-1         18593b4  views ordered by corner
 views-2         18593b4  views, two bad inputs
+ci-9-lane       e50612f  final, CI                   +5.0       0.0           +9.7                   0
+ci-9-top        e50612f  final, CI                   +11.9      0.0           +6.6                   0
+lane-probe-1    e50612f  bench, buffer holder probe
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -199,6 +202,10 @@ same 3.3859% on VDD and 4.0364% on VSS, with each lane's current still drawn
 at its pin straps' centres. top-ir-5 tried the row again in the same way on
 the layout of top-signoff-7, with sign-off 1.6d, and read 3.3786% on VDD and
 4.0277% on VSS, with the current drawn as before.
+
+lane-probe-1 ran the bench with a monitor of the lanes' write buffers bound
+in, to probe three of the lane's surviving mutants (record Lane: write-back
+order, after the freeze).
 
 views-1 and views-2 ran the check of the levels' timing views on the views
 of lane-signoff-7 and top-signoff-7, and on two bad inputs (record Timing

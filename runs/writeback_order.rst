@@ -90,15 +90,48 @@ mutant  where, and why no run reaches it
         holders than its five entries and the count never binds
 24, 28  ``bank_idle``, which delays a table write while a group of its bank
         is in flight: table commands run between events, when none is
-17      entry 2 of bank 0 skipped as the first free entry: this matters only
-        when entry 2 is the bank's only free entry, which no run reaches
+17      entry 2 of bank 0 skipped as the first free entry: the insert then
+        takes the next free entry, so a write is lost only with entries 0, 1,
+        3 and 4 held and a fifth group finishing, and a bank never has more
+        than four holders at L = 4
 ======  =====================================================================
 
-The reasons for 1, 18, 24, 28 and 4 are reasoning about the arbitration and
-the sequencer, not a proof by a tool, and the last one is a limit of the
-bench. The draw of lane-signoff-6 had three survivors of the kinds of 4, 24
+The reasons for all six are reasoning about the arbitration and the
+sequencer, not a proof by a tool. The probe below supports those for 1, 17
+and 18. The draw of lane-signoff-6 had three survivors of the kinds of 4, 24
 and 28; this one has six, so the lane's mutants check misses (80%) and
 stands in ``signoff/pending``. The design is not changed to remove them.
+
+Survivors probed
+----------------
+
+A monitor of the write buffers' hold-back count
+(``tests/probes/lane_holders.sv``, bound into every lane) was compiled
+into sign-off's own build of the bench, with sign-off's command line and
+the probe's file added, and run with each of the bench's twelve plusargs
+entries (run lane-probe-1). Every run passed, and over 3,611,432 lane cycles
+in all eight lanes the probe counted:
+
+=========================================================  ==========
+event, in any bank of any lane                             count
+=========================================================  ==========
+entry 4 of a bank's buffer valid                           0
+entries 0, 1, 3 and 4 valid and entry 2 free               0
+five holders counted, or four with a read granted          0
+reads held back by the count, after the first cycle        0
+four holders counted, or three with a read granted         15,642
+a read granted in the cycle after one of those             0
+=========================================================  ==========
+
+Four holders means that every pipeline holds an entry or a group of the
+bank, so no read can start there in the next cycle anyway, and the count
+never holds a read back. Mutants 1 and 18 change the
+count by one and mutant 17 moves an insert to the next free entry, and on
+sign-off's mutant build of the bench each of the three gave exactly the
+output of the run without a mutant in all twelve runs, apart from the
+simulator's time lines. A bench that keeps to the lane's protocol (no
+operation 3, no table request during an event) cannot catch them, so the
+lane's mutants check stays open at 24 of 30 in ``signoff/pending``.
 
 Layout
 ======
