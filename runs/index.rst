@@ -112,6 +112,7 @@ top-route-18    working  GDS, 10 ps lane lag         -6.0       -7.1          +9
 top-route-19    77daf61  GDS, 25 ps setup margin     +11.9      0.0           +6.6                   0
 top-signoff-7   77daf61  GDS, whole run, recorded    +11.0      0.0           +9.9                   0      24,821  3,324
 top-route-20    working  GDS, 90 ps SRAM lead        -59.1      -1,258.9      +2.9                   0
+top-route-21    working  GDS, SRAM lead by route     -32.8      -151.0        +9.9
 top-ir-5        541c834  IR drop, sign-off 1.6d
 views-1         18593b4  views ordered by corner
 views-2         18593b4  views, two bad inputs
@@ -189,8 +190,8 @@ tree and give them a trunk of their own (record pic_top: a clock trunk for
 the lanes). Their WNS and hold are the flow's own report after routing, one
 corner a session, and those of top-signoff-6 and top-signoff-7 sign-off's
 slack check. top-cts-1 and top-cts-2 stopped after the tree. top-route-17
-ran with 7 threads, and top-route-17 and top-route-20 in build folders of
-their own. top-route-19 is the top's current layout, and top-targets-6 and
+ran with 7 threads, and top-route-17, top-route-20 and top-route-21 in build
+folders of their own. top-route-19 is the top's current layout, and top-targets-6 and
 top-targets-7 are the target checks on the layouts of the two whole runs.
 make-signoff-2 repeated both levels' whole runs and every target check on
 the current layouts through ``make signoff`` (record Sign-off from make

@@ -178,6 +178,24 @@ the lead cannot be bought from the input paths' setup on this tree. The
 lead stands in ``signoff/pending`` (``sram_clock_lead``), and design review
 R12 is open again at the top.
 
+A third trial (top-route-21, in a build folder of its own) sized the SRAMs'
+delay buffers again on a first global route, ahead of the route stage's own
+routing and repair. Each SRAM that arrived after the aim at FF lost the
+delay buffer nearest its pin while setup at its inputs kept the 25 ps repair
+margin at SS. The global route saw the leads of the routed layout (31.6 ps
+at FF for leaf SRAM 0, 24.8 ps for summary SRAM 1), so the tree's late
+branch is visible at that stage. Before the route stage's repair, though,
+the outer leaf SRAMs' inputs already missed setup at SS (-53.5 ps at leaf
+SRAM 7, -20.4 ps at 6, -19.7 ps at 0), and only leaf SRAM 3 lost a buffer
+(34.2 to 47.3 ps at FF). The estimate of the next buffer's delay took the
+last buffer's drive of the SRAM pin (about 106 ps at SS) in place of the
+24.8 ps that one buffer moves the pin, so the centre SRAMs, with 45 to 127 ps
+of input setup, kept theirs. The run ended at -32.8 ps of setup on lane 7's
+``table_rsp_valid`` to the sequencer's state, a path that the SRAMs' clock
+does not reach, after the route stage's repair had taken another course.
+Since the outer SRAMs cannot lead by more on this tree whatever the
+estimate, the change was not taken, and its script is not kept.
+
 Not done
 ========
 
