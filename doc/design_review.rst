@@ -131,9 +131,11 @@ it. Runs are those of ``runs/index.rst``.
        every corner (lane-signoff-7). The top led by 93.5 to 104.2 ps at FF
        (top-targets-5), but with the lanes on a clock trunk of their own it
        leads by 23.8 to 40.6 ps (top-targets-7), and 281 hold buffers
-       (22.7 um2) serve the macro pins; hold met at every corner
-       (top-signoff-7). Open again at the top, listed in
-       ``signoff/pending`` (``sram_clock_lead``)
+       (22.7 um2) serve the macro pins, 245 of them traced to SRAM pins;
+       hold met at every corner (top-signoff-7). Delays sized on a first
+       global route could not be taken from the outer SRAMs (top-route-21).
+       Open again at the top, listed in ``signoff/pending``
+       (``sram_clock_lead``)
    * - R13
      - The descriptor bus could not use M4 over the leaf SRAMs, whose
        obstructions cover M1 to M4.
