@@ -119,6 +119,7 @@ views-2         18593b4  views, two bad inputs
 ci-9-lane       e50612f  final, CI                   +5.0       0.0           +9.7                   0
 ci-9-top        e50612f  final, CI                   +11.9      0.0           +6.6                   0
 lane-probe-1    e50612f  bench, buffer holder probe
+make-signoff-3  105b2f1  both levels, whole runs     +11.0      0.0           +9.9                   0
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -193,9 +194,9 @@ slack check. top-cts-1 and top-cts-2 stopped after the tree. top-route-17
 ran with 7 threads, and top-route-17, top-route-20 and top-route-21 in build
 folders of their own. top-route-19 is the top's current layout, and top-targets-6 and
 top-targets-7 are the target checks on the layouts of the two whole runs.
-make-signoff-2 repeated both levels' whole runs and every target check on
-the current layouts through ``make signoff`` (record Sign-off from make
-signoff); its figures are the top's.
+make-signoff-2 and make-signoff-3 repeated both levels' whole runs and every
+target check on the current layouts through ``make signoff`` (record
+Sign-off from make signoff); their figures are the top's.
 
 top-ir-4 ran sign-off's IR check alone (``--only ir``) with sign-off 1.6d
 on the layout of top-signoff-3, to try its 'tool:' row again: it read the

@@ -61,3 +61,32 @@ flat timing            PASS, both modes at SS, TT and FF
 ir-spread              PASS, 0.69% VDD, 0.78% VSS
 four-state reset       PASS
 =====================  ==============================================
+
+Third run
+=========
+
+``make signoff`` was run again at commit 105b2f1 (run make-signoff-3, 35
+minutes), with the check of the timing views by corner now part of ``make
+views`` and of the target checks. Every stage of both flows again found its
+inputs unchanged, and the two whole runs ended as before::
+
+  SIGNOFF OPEN pic_lane (not signed off): 27 passed; open: mutants
+  SIGNOFF OPEN pic_top (not signed off): 28 passed; open: ir, levels
+
+The record checks passed (18 of 18 and 20 of 20), and the top's IR figure
+was 3.3786% on VDD and 4.0277% on VSS. Every target check passed with the
+figures of make-signoff-2, and make ended without an error:
+
+=====================  ==============================================
+check                  result
+=====================  ==============================================
+clock targets          PASS at both levels, SS and FF
+SLVT share             PASS, lane 0.7%, top 0%
+hold-fix report        PASS, lane 2.87%, top 2.80%
+scan shift             PASS, 4 chains in the lane, 20 at the top
+timing views           PASS, 1,014 lane and 6,232 top tables in order
+flat timing            PASS, both modes at SS, TT and FF (func SS setup
+                       +1.0 ps, FF hold +9.7 ps)
+ir-spread              PASS, 0.69% VDD, 0.78% VSS
+four-state reset       PASS
+=====================  ==============================================
