@@ -26,8 +26,8 @@ pic_lane    1,014   0.765, minimum period (633.26 against 828.14 ps)
 pic_top     6,232   0.663, minimum period (552.84 against 833.30 ps)
 ==========  ======  =======================================================
 
-Both pass. The fastest clock-to-output of the lane reads 177.0 ps at FF,
-225.6 ps at TT and 312.9 ps at SS.
+Both pass. The lane's shortest clock-to-output, at the first entry of its
+tables, is 162.1 ps at FF, 202.4 ps at TT and 271.1 ps at SS.
 
 Bad inputs
 ==========
