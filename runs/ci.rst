@@ -355,3 +355,26 @@ floorplan-pic_top      PASS     2
 layout-pic_lane        PASS     0
 layout-pic_top         PASS     2
 =====================  =======  ========
+
+ci-10, at 06271c1, the landing of the views check, the probe of the lane's
+survivors and make-signoff-3, passed all 13 parts in 603 s (10 min 3 s from
+a fresh clone with an empty ``HOME``), with both final DEFs again byte for
+byte as judged and the flows' own reports as in ci-9.
+
+=====================  =======  ========
+part                   result   time (s)
+=====================  =======  ========
+flow-pic_lane          PASS     250
+views                  PASS     4
+flow-pic_top           PASS     229
+signoff-pic_lane       PASS     59
+signoff-pic_top        PASS     602
+early-pic_lane         PASS     94
+early-pic_top          PASS     83
+equiv-pic_lane         PASS     8
+equiv-pic_top          PASS     5
+floorplan-pic_lane     PASS     0
+floorplan-pic_top      PASS     2
+layout-pic_lane        PASS     0
+layout-pic_top         PASS     2
+=====================  =======  ========

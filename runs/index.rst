@@ -120,6 +120,8 @@ ci-9-lane       e50612f  final, CI                   +5.0       0.0           +9
 ci-9-top        e50612f  final, CI                   +11.9      0.0           +6.6                   0
 lane-probe-1    e50612f  bench, buffer holder probe
 make-signoff-3  105b2f1  both levels, whole runs     +11.0      0.0           +9.9                   0
+ci-10-lane      06271c1  final, CI                   +5.0       0.0           +9.7                   0
+ci-10-top       06271c1  final, CI                   +11.9      0.0           +6.6                   0
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
