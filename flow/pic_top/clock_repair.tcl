@@ -108,6 +108,16 @@ foreach name $::top_sram_clocks {
 }
 clock_tree_synthesis -clk_nets sram_clock_trunk {*}$::env(CTS_ARGS)
 
+# The tree builder gives its root nets a double-spaced rule, with which the
+# router staircased the SRAM tree's first net between the M6 straps, 432 um
+# of wire for loads 211 um apart, and the SRAM pins came 38 ps later at SS
+# than the estimate (top-route-19). The SRAM tree is routed without it.
+foreach net [$block getNets] {
+  if {[string match *sram_clock_trunk [$net getName]]} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # lane clock trunk
 # The lanes' clock pins hang on a tree of their own from the root as well.
 # A trunk built by hand, with one buffer for each half, quarter and pair of

@@ -79,13 +79,18 @@ export HOLD_SLACK_MARGIN = 10
 # from +6.4 ps after the tree to -3.5 ps at sign-off, and the repair after
 # routing only sizes cells. Lane 7's table response into the sequencer's
 # state, 300 um of wire, lost 28 ps the same way (+20.2 ps after the tree,
-# -8.2 ps routed, -6.1 ps repaired in top-route-18).
-export SETUP_SLACK_MARGIN = 25
+# -8.2 ps routed, -6.1 ps repaired in top-route-18). The route stage also
+# takes delay buffers from SRAM clocks that lead by too little, each at
+# about 25 ps of the SRAM inputs' setup at SS. With a margin of 25 ps leaf
+# SRAM 0 could give only one and kept a lead of 56.6 ps at FF
+# (top-route-26); with 40 ps every SRAM reached the lead (top-route-27).
+export SETUP_SLACK_MARGIN = 40
 
 # clock tree
 # The SRAM lead is set at the fast corner, where it must cover the SRAMs'
 # 50 ps input hold and the 10 ps hold uncertainty. A delay buffer there
-# moves a pin by about 30 ps, so leads between 60 and 80 ps are kept.
+# moves a pin by about 30 ps, so leads between 60 and 80 ps are kept on the
+# estimate. The route stage sets the lead again on the routed wires.
 export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

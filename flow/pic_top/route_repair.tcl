@@ -72,15 +72,139 @@ proc enable_tree {} {
   return $tree
 }
 
+# SRAM lead on the routed wires
+# The SRAM tree's wires came out of the router up to 37 ps later at FF than
+# their estimate, by different amounts from one layout to the next, since
+# their coupling follows their neighbours (top-route-22, top-route-23), so
+# the lead is set again here. Each SRAM
+# that leads the flops driving its inputs by less than SRAM_CLOCK_LEAD at the
+# fast corner loses the first delay buffer of its chain, one at a time, while
+# its inputs keep the repair margin of setup at the slow corner. A buffer's
+# removal is priced by its own delay at each corner. Arrivals are the late
+# ones, as the project's clock check reads them.
+set slow [lindex $::env(CORNERS) 0]
+set fast [lindex $::env(CORNERS) end]
+
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 964 "no clock arrival at [get_full_name $pin] in $corner"
+  }
+  return $late
+}
+
+proc sta_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# delay buffers before an SRAM's clock pin, the first of the chain last
+proc delay_chain {sram} {
+  set chain {}
+  set net [[$sram findITerm clk] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sram_clock_delay* [$driver getName]]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+set sram_trims {}
+foreach sram [$block getInsts] {
+  if {![string match fakeram* [[$sram getMaster] getName]]} {
+    continue
+  }
+  set inputs {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend inputs [sta_pin $iterm]
+    }
+  }
+  set flop_total 0.0
+  set flop_count 0
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {![get_property $start is_port] && [get_property $start is_register_clock]
+        && [get_name [get_property $start clocks]] eq "clk_core"
+        && [string match SDF* [get_property [get_cells -of_objects $start] ref_name]]} {
+      set flop_total [expr {$flop_total + [clock_arrival $start $fast]}]
+      incr flop_count
+    }
+  }
+  if {$flop_count == 0} {
+    utl::warn FLW 967 "[$sram getName]: no clk_core flop drives its inputs"
+    continue
+  }
+  set lead [expr {$flop_total / $flop_count - [clock_arrival [get_pins [$sram getName]/clk] $fast]}]
+  set slack 1e9
+  foreach pin $inputs {
+    set pin_slack [get_property $pin slack_max]
+    if {[string is double -strict $pin_slack]} {
+      set slack [expr {min($slack, $pin_slack)}]
+    }
+  }
+  set chain [delay_chain $sram]
+  set removed {}
+  while {$lead < $::env(SRAM_CLOCK_LEAD) && [llength $chain] > 1} {
+    set buffer [lindex $chain end]
+    set in [get_pins [$buffer getName]/A]
+    set out [get_pins [$buffer getName]/Y]
+    set step_fast [expr {[clock_arrival $out $fast] - [clock_arrival $in $fast]}]
+    set step_slow [expr {[clock_arrival $out $slow] - [clock_arrival $in $slow]}]
+    if {$slack - $step_slow < $::env(ROUTE_SETUP_MARGIN)} {
+      break
+    }
+    lappend removed [$buffer getName]
+    set chain [lrange $chain 0 end-1]
+    set lead [expr {$lead + $step_fast}]
+    set slack [expr {$slack - $step_slow}]
+  }
+  utl::info FLW 965 [format "%s: %d delay buffers, %d to remove, lead %.1f ps at %s from %d flops, input setup %.1f ps" \
+    [$sram getName] [expr {[llength $chain] + [llength $removed]}] [llength $removed] $lead $fast $flop_count $slack]
+  lappend sram_trims {*}$removed
+}
+
+# a delay buffer leaves its chain: its load moves to its input net
+proc remove_delay_buffer {name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
 set enable_port [get_ports $::env(SCAN_ENABLE)]
 unset_case_analysis $enable_port
 set enable_slew [sta::max_slew_violation_count]
 set_case_analysis 0 $enable_port
 utl::info FLW 962 "route repair: $enable_slew slew misses with scan_en switching"
 
-if {[worst_slack -max] < $::env(ROUTE_SETUP_MARGIN) || [worst_slack -min] < 0 || $enable_slew > 0} {
+if {[worst_slack -max] < $::env(ROUTE_SETUP_MARGIN) || [worst_slack -min] < 0 || $enable_slew > 0
+    || [llength $sram_trims] > 0} {
   set before [net_shapes]
   global_route -start_incremental
+  foreach name $sram_trims {
+    remove_delay_buffer $name
+  }
+  utl::info FLW 966 "route repair: [llength $sram_trims] SRAM delay buffers removed"
   if {$enable_slew > 0} {
     set tree [enable_tree]
     # the port's own net stays closed, as port_buffers.tcl left it
