@@ -89,8 +89,13 @@ export SETUP_SLACK_MARGIN = 40
 # clock tree
 # The SRAM lead is set at the fast corner, where it must cover the SRAMs'
 # 50 ps input hold and the 10 ps hold uncertainty. A delay buffer there
-# moves a pin by about 30 ps, so leads between 60 and 80 ps are kept on the
-# estimate. The route stage sets the lead again on the routed wires.
+# moves a pin by about 12 ps, and the route stage sets the lead again on the
+# routed wires, where it can only take buffers away. The estimate therefore
+# aims 10 ps above the 60 ps: at 60 ps leaf SRAMs 0 and 7 kept 52.3 and
+# 54.8 ps on sign-off's extraction (top-signoff-8), at 75 ps the SRAM tree
+# could not come early enough and left leaf SRAM 7 at 42.2 ps
+# (top-route-30), and at 70 ps every SRAM kept 60.3 ps or more
+# (top-route-31).
 export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -117,8 +122,8 @@ export CLOCK_BALANCE_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_BALANCE_AIM = 15
 export CLOCK_BALANCE_LATE = 45
 export CLOCK_BALANCE_LIMIT = 40
-export SRAM_CLOCK_LEAD = 60
-export SRAM_CLOCK_TOLERANCE = 20
+export SRAM_CLOCK_LEAD = 70
+export SRAM_CLOCK_TOLERANCE = 15
 export SRAM_CLOCK_ROOT_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_ROOT_DELAY_CELL = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_TAP_OFFSET = 3
@@ -146,6 +151,10 @@ export ROUTING_ADJUSTMENTS = M2-M4 0.25 M5-M7 0.1
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_repair.tcl
 export ROUTE_SETUP_MARGIN = 15
 export ROUTE_HOLD_MARGIN = 5
+# The router's extraction read the SRAMs' leads at FF 7.4 to 13.9 ps above
+# sign-off's on the same layout (top-signoff-8), and at SS their inputs'
+# setup 10 to 23 ps below it, so the lead set after routing aims higher.
+export SRAM_ROUTE_LEAD = 75
 
 # GDS: the kit's SRAMs have abstracts only, and the lane's cell stays empty
 # until the lane is routed

@@ -77,11 +77,12 @@ proc enable_tree {} {
 # their estimate, by different amounts from one layout to the next, since
 # their coupling follows their neighbours (top-route-22, top-route-23), so
 # the lead is set again here. Each SRAM
-# that leads the flops driving its inputs by less than SRAM_CLOCK_LEAD at the
+# that leads the flops driving its inputs by less than SRAM_ROUTE_LEAD at the
 # fast corner loses the first delay buffer of its chain, one at a time, while
-# its inputs keep the repair margin of setup at the slow corner. A buffer's
-# removal is priced by its own delay at each corner. Arrivals are the late
-# ones, as the project's clock check reads them.
+# the setup of its inputs at the slow corner stays above minus the repair
+# margin, which the sizing repair below wins back. A buffer's removal is
+# priced by its own delay at each corner. Arrivals are the late ones, as the
+# project's clock check reads them.
 set slow [lindex $::env(CORNERS) 0]
 set fast [lindex $::env(CORNERS) end]
 
@@ -152,13 +153,13 @@ foreach sram [$block getInsts] {
   }
   set chain [delay_chain $sram]
   set removed {}
-  while {$lead < $::env(SRAM_CLOCK_LEAD) && [llength $chain] > 1} {
+  while {$lead < $::env(SRAM_ROUTE_LEAD) && [llength $chain] > 0} {
     set buffer [lindex $chain end]
     set in [get_pins [$buffer getName]/A]
     set out [get_pins [$buffer getName]/Y]
     set step_fast [expr {[clock_arrival $out $fast] - [clock_arrival $in $fast]}]
     set step_slow [expr {[clock_arrival $out $slow] - [clock_arrival $in $slow]}]
-    if {$slack - $step_slow < $::env(ROUTE_SETUP_MARGIN)} {
+    if {$slack - $step_slow < -$::env(ROUTE_SETUP_MARGIN)} {
       break
     }
     lappend removed [$buffer getName]
