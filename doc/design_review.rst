@@ -85,9 +85,9 @@ it. Runs are those of ``runs/index.rst``.
      - No chain crosses between functional clock trees. clk_fab, clk_evt and
        pclk flip-flops have chains of their own.
      - top-place-2: 20 chains, each on one tree, and the floorplan check
-       passes (also on the routed top-route-5). top-signoff-7: setup met in
+       passes (also on the routed top-route-5). top-signoff-9: setup met in
        both modes, crossings pass, and the scan shift simulation flushes all
-       20 chains (47,362 flops, top-targets-7). Closed
+       20 chains (47,362 flops, top-targets-9). Closed
    * - R8
      - In shift mode the 270 bits crossing from pclk to clk_core became
        single-clock paths needing 200 to 310 um2 of hold buffers, above the
@@ -96,9 +96,9 @@ it. Runs are those of ``runs/index.rst``.
      - A generated clock on each clock mux output in shift mode, and paths
        between trees bounded by a max delay and excluded from hold, because
        shift never captures a D input.
-     - top-signoff-7: hold met in both modes at every corner (+9.9 ps);
-       hold buffers 93.0 um2, 2.80%, of which scan shift 24.5 um2
-       (top-targets-7). Closed
+     - top-signoff-9: hold met in both modes at every corner (+9.6 ps);
+       hold buffers 72.0 um2, 2.12%, of which scan shift 23.2 um2
+       (top-targets-9). Closed
    * - R9
      - Leaf base 2,040 with nine mask bits wrapped to leaf 0 and completed
        without a flag.
@@ -117,7 +117,7 @@ it. Runs are those of ``runs/index.rst``.
        insertion against 380 ps.
      - lesser
      - The stages stand a quarter of the die's width from each end.
-     - top-signoff-7: clk_fab 286.0 ps at most at SS (top-targets-7), and
+     - top-signoff-9: clk_fab 287.1 ps at most at SS (top-targets-9), and
        sign-off's clock check passes. Closed
    * - R12
      - An SRAM clock lead of 60 ps at SS shrank to 30 to 36 ps at FF, below
@@ -129,19 +129,18 @@ it. Runs are those of ``runs/index.rst``.
      - The lane's SRAMs lag by 17.2 to 24.8 ps at FF (lane-targets-7), and
        1,728 hold buffers (135.2 um2) serve their pins; setup and hold met at
        every corner (lane-signoff-7). The top led by 93.5 to 104.2 ps at FF
-       (top-targets-5), but with the lanes on a clock trunk of their own it
-       leads by 23.8 to 40.6 ps (top-targets-7), and 281 hold buffers
-       (22.7 um2) serve the macro pins, 245 of them traced to SRAM pins;
-       hold met at every corner (top-signoff-7). Delays sized on a first
-       global route could not be taken from the outer SRAMs (top-route-21).
-       Open again at the top, listed in ``signoff/pending``
-       (``sram_clock_lead``)
+       (top-targets-5), and with the lanes on a clock trunk of their own only
+       23.8 to 40.6 ps (top-targets-7), because the SRAM tree's first net
+       was routed twice its length. Routed without the double-spaced rule
+       and with delay buffers taken after routing, the SRAMs lead by 60.3 to
+       74.8 ps at FF (top-targets-9), 97 hold buffers (7.4 um2) serve the
+       macro pins, and hold is met at every corner (top-signoff-9). Closed
    * - R13
      - The descriptor bus could not use M4 over the leaf SRAMs, whose
        obstructions cover M1 to M4.
      - lesser
      - The bus runs on M6.
-     - top-route-2: 3 gcell edges over, no DRC; top-signoff-7: no router
+     - top-route-2: 3 gcell edges over, no DRC; top-signoff-9: no router
        violation, and sign-off's DRC of the GDS passes. Closed
    * - R14
      - The summary SRAMs did not fit in the centre gap together with a pin
@@ -173,10 +172,10 @@ it. Runs are those of ``runs/index.rst``.
      - 224.7 ps in the lane at SS (lane-targets-7). After the write-back
        change the top's tree reached lanes 3 and 4 at 413.7 and 410.5 ps and
        its latest flop at 666.8 ps (top-targets-5); with the lanes on a
-       clock trunk of their own the lanes' pins are reached at 356.0 ps at
-       most, clk_core's latest flop at 617.4 ps and clk_evt's at 630.4 ps,
-       and flat timing reads lane-to-top skew 64.3 ps against 120 ps
-       (top-targets-7). Closed
+       clock trunk of their own the lanes' pins are reached at 345.5 ps at
+       most, clk_core's latest flop at 600.4 ps and clk_evt's at 591.2 ps,
+       and flat timing reads lane-to-top skew 55.2 ps against 120 ps
+       (top-targets-9). Closed
    * - S1
      - A core reset undid rewrites whose completion had been sent: a new
        codeword waited in the write buffer while lookups kept its bank busy,
@@ -204,8 +203,8 @@ it. Runs are those of ``runs/index.rst``.
      - serious
      - The top's M6 and M7 straps are sized to carry all eight lanes' current
        within the top's 1.0%.
-     - lane-signoff-7: 0.71% inside the lane against 2.0%. top-targets-7:
-       0.69% on VDD and 0.78% on VSS in the top with M6 at 5.4 um, by the
+     - lane-signoff-7: 0.71% inside the lane against 2.0%. top-targets-9:
+       0.75% on VDD and 0.90% on VSS in the top with M6 at 5.4 um, by the
        project's ir-spread check; sign-off's own figure, with each lane's
        current at 13 points, stays listed as a fault of the command
        (``pic_top:ir``)
@@ -218,4 +217,4 @@ it. Runs are those of ``runs/index.rst``.
        ``evt_ready`` has been low for one clk_evt edge, and on release the
        core leaves reset before ``evt_ready`` rises.
      - +test=reset_core (evt_ready low before the core reset, lookups
-       unanswered); top-signoff-7 meets the evt_ready budget
+       unanswered); top-signoff-9 meets the evt_ready budget

@@ -581,9 +581,15 @@ lead sized at FF to cover the SRAMs' 50 ps input hold there, about 100 ps at
 SS, and paid for from the setup margin of the SRAM input paths. The top is
 built that way. Its twelve SRAMs hang on a clock tree of their own, fed by
 one buffer from the root of clk_core, and delay buffers on that tree set
-each pin's lead. In run top-route-6 (record pic_top: routed to GDS with the
-routed L = 4 lane) the leads are 75.5 to 88.7 ps at SS and 73.3 to 79.8 ps at
-FF by its tree report.
+each pin's lead, aimed at 70 ps at FF on the placement estimate. The tree's
+nets are routed without the double-spaced rule of the other trees, which
+made the router staircase its first net to twice its length. After detailed
+routing the route stage measures each lead again on the routed wires and
+takes delay buffers from an SRAM that leads by less than 75 ps at FF, while
+setup at its inputs allows, because the router's extraction reads the leads
+7 to 14 ps above sign-off's. In run top-targets-9 (record pic_top: the
+SRAMs' lead after routing), on sign-off's extraction, the leads are 60.3 to
+74.8 ps at FF and 105.4 to 125.8 ps at SS.
 
 The lane's SRAMs lag the flops that drive them instead. At L = 4 their input
 paths have no setup margin to give, while their read paths keep more than

@@ -122,6 +122,21 @@ lane-probe-1    e50612f  bench, buffer holder probe
 make-signoff-3  105b2f1  both levels, whole runs     +11.0      0.0           +9.9                   0
 ci-10-lane      06271c1  final, CI                   +5.0       0.0           +9.7                   0
 ci-10-top       06271c1  final, CI                   +11.9      0.0           +6.6                   0
+top-route-22    working  GDS, SRAM tree without NDR  +1.9       0.0           +6.4
+top-route-23    working  GDS, SRAM aim 70, tol. 15   +7.5       0.0           +5.3
+top-route-24    working  GDS, SRAM route trim        +1.9       0.0           +6.4
+top-route-25    working  GDS, trim on aim 70         +6.4       0.0           +5.2
+top-route-26    working  GDS, trim on late arrival
+top-route-27    3c04304  GDS, 40 ps setup margin     +22.6      0.0           +9.7                   0
+top-signoff-8   3c04304  GDS, whole run, recorded    +17.7      0.0           +9.6                   0
+top-targets-8   3c04304  target checks, clock only
+top-route-28    working  GDS, route lead aim 75
+top-route-29    working  GDS, trim to -15 ps
+top-route-30    working  GDS, SRAM tree aim 75       +16.1
+top-route-31    8e57a60  GDS, SRAM tree aim 70       +24.7      0.0           +10.0                  0
+lane-signoff-8  8e57a60  GDS, whole run, recorded    +7.1       0.0           +9.7                   0      37,915  5,381
+top-signoff-9   8e57a60  GDS, whole run, recorded    +17.9      0.0           +9.6                   0      25,789  3,394
+top-targets-9   8e57a60  target checks, flat timing
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -220,6 +235,18 @@ run on 31f48ae, with each lane's current drawn at the M4 to M5 cuts of the
 lane's own whole run (top-ir-1) and, as the check's bad input, at one point
 on each of its pin straps (top-ir-2). Their record is "pic_top: IR drop
 with the lanes' current on their own pins".
+
+top-route-22 to top-route-31 route the top's SRAM clock tree without its
+non-default rule and take delay buffers from SRAMs short of their lead after
+detailed routing (record pic_top: the SRAMs' lead after routing). Their WNS
+and hold are the flow's own report after routing, and blank cells were not
+read. All were built with four threads in build folders of their own.
+top-signoff-8 and top-signoff-9 are whole runs of top-route-27 and
+top-route-31, and top-targets-8 (clock checks alone) and top-targets-9 the
+target checks on their extraction. top-route-31 is the top's current
+layout. Both levels were rebuilt from the committed files at 8e57a60 on a
+new machine before top-signoff-9, and lane-signoff-8 repeated the lane's
+whole run on that build with the figures of lane-signoff-7.
 
 The ci runs are the lane and the top of the full runs of continuous
 integration, whose record, Continuous integration, also gives the time and
