@@ -378,3 +378,32 @@ floorplan-pic_top      PASS     2
 layout-pic_lane        PASS     0
 layout-pic_top         PASS     2
 =====================  =======  ========
+
+ci-11, at d8d1e50, the first run on a new machine after the top's SRAM
+lead was set again after routing, passed all 13 parts in 1,062 s (17 min
+42 s from a fresh clone with an empty ``HOME``). Both final DEFs came out
+byte for byte as the ones that lane-signoff-8 and top-signoff-9 judged.
+The layout check read the top's own report at setup +24.7 ps and hold
++10.0 ps and the lane's at +5.0 ps and +9.7 ps, with no router violation
+at either level. Every part took longer than in ci-10 on the same steps
+(the lane's flow 485 s against 250 s), and the top's bench runs took 43 s
+together, over the 40 s that sign-off advises for its gate-level and
+mutant runs. The cause of the slower parts was not looked into.
+
+=====================  =======  ========
+part                   result   time (s)
+=====================  =======  ========
+flow-pic_lane          PASS     485
+views                  PASS     7
+flow-pic_top           PASS     412
+signoff-pic_lane       PASS     104
+signoff-pic_top        PASS     756
+early-pic_lane         PASS     224
+early-pic_top          PASS     158
+equiv-pic_lane         PASS     19
+equiv-pic_top          PASS     9
+floorplan-pic_lane     PASS     0
+floorplan-pic_top      PASS     4
+layout-pic_lane        PASS     0
+layout-pic_top         PASS     4
+=====================  =======  ========

@@ -137,6 +137,8 @@ top-route-31    8e57a60  GDS, SRAM tree aim 70       +24.7      0.0           +1
 lane-signoff-8  8e57a60  GDS, whole run, recorded    +7.1       0.0           +9.7                   0      37,915  5,381
 top-signoff-9   8e57a60  GDS, whole run, recorded    +17.9      0.0           +9.6                   0      25,789  3,394
 top-targets-9   8e57a60  target checks, flat timing
+ci-11-lane      d8d1e50  final, CI                   +5.0       0.0           +9.7                   0
+ci-11-top       d8d1e50  final, CI                   +24.7      0.0           +10.0                  0
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
