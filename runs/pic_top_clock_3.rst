@@ -94,7 +94,10 @@ top-route-26, leaf SRAM 0 stopped short because setup at its inputs
 allowed no further buffer. The tree of top-route-30 could not reach a
 75 ps aim within its tolerance, and its leads spread further. top-route-31
 was built again at 8e57a60 with eight threads in the committed build folder
-and gave a byte-identical DEF.
+and gave a byte-identical DEF. Rebuilt on a new machine at the same commit,
+it gave the same flow report (+24.7 ps, +10.0 ps) and, on sign-off's
+extraction, the same leads, and ci-11 gave that rebuild's DEF byte for
+byte.
 
 top-signoff-8 was the whole run of top-route-27 (``signoff run
 signoff/pic_top.toml -j 8 --record`` at 3c04304, 36.5 minutes). It ended
@@ -108,7 +111,8 @@ Whole run
 
 The layout of top-route-31 was judged by a whole run (top-signoff-9,
 ``signoff run signoff/pic_top.toml -j 8 --record`` at 8e57a60, 78 minutes,
-the last 61 of them in DRC, beside which the target checks ran).
+with DRC the last check to end, at 4,654 s, while the target checks ran
+beside it).
 A first attempt at the same commit was cut off when its machine was
 replaced, so both levels were rebuilt from the committed files on a new
 machine. The lane's whole run was repeated first (lane-signoff-8, 39
