@@ -284,7 +284,8 @@ model:
 	$(MAKE) -C $(ROOT)/model
 
 # Continuous integration. The lane is laid out, its views made and the top
-# laid out after them, while sign-off judges the sources beside them. Every
+# laid out after them, then the top's own views, while sign-off judges the
+# sources beside them. Every
 # part runs to the end and leaves its log and result in build/ci, and ci
 # fails after the summary when any part failed. Both levels run to GDS; a
 # level that stops short of it names its last stage here.
@@ -296,7 +297,7 @@ CI_CHECKS_pic_lane := lock,design,bench
 CI_JOBS_pic_top := 8
 CI_JOBS_pic_lane := 3
 CI_LEVELS := pic_lane pic_top
-CI_PARTS := $(foreach level,$(CI_LEVELS),signoff-$(level) flow-$(level)) views \
+CI_PARTS := $(foreach level,$(CI_LEVELS),signoff-$(level) flow-$(level) views-$(level)) \
 	$(foreach level,$(CI_LEVELS),floorplan-$(level) layout-$(level) early-$(level) equiv-$(level))
 CI_RESULT = $(CI_OUT)/results/$(1)
 
@@ -306,7 +307,7 @@ ifneq ($(DRY_RUN),)
 else
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)/results $(CI_OUT)/logs
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 5 $(foreach part,$(filter-out views,$(CI_PARTS)),$(call CI_RESULT,$(part))); \
+	$(MAKE) --no-print-directory -j 5 $(foreach part,$(CI_PARTS),$(call CI_RESULT,$(part))); \
 	echo; echo "ci: $$(( $$(date +%s) - start )) s"; \
 	failed=0; passed=0; \
 	for part in $(CI_PARTS); do \
@@ -340,15 +341,15 @@ $(call CI_RESULT,signoff-%):
 $(call CI_RESULT,flow-pic_lane):
 	$(call ci_part,flow-pic_lane,$(MAKE) --no-print-directory $(CI_STAGE_pic_lane) LEVEL=pic_lane)
 
-$(call CI_RESULT,views): $(call CI_RESULT,flow-pic_lane)
-	$(call ci_part,views,$(MAKE) --no-print-directory views LEVEL=pic_lane)
+$(call CI_RESULT,views-%): $(call CI_RESULT,flow-%)
+	$(call ci_part,views-$*,$(MAKE) --no-print-directory views LEVEL=$*)
 
-$(call CI_RESULT,flow-pic_top): $(call CI_RESULT,views)
+$(call CI_RESULT,flow-pic_top): $(call CI_RESULT,views-pic_lane)
 	$(call ci_part,flow-pic_top,$(MAKE) --no-print-directory $(CI_STAGE_pic_top) LEVEL=pic_top)
 
 # the lane's checks wait for its views, which the top's layout waits for
 $(foreach level,$(CI_LEVELS),$(foreach check,floorplan layout early equiv,$(call CI_RESULT,$(check)-$(level)))): \
-	$(call CI_RESULT,views)
+	$(call CI_RESULT,views-pic_lane)
 $(foreach check,floorplan layout early equiv,$(call CI_RESULT,$(check)-pic_top)): $(call CI_RESULT,flow-pic_top)
 
 $(call CI_RESULT,floorplan-%):
@@ -364,9 +365,10 @@ $(call CI_RESULT,equiv-%):
 	$(call ci_part,equiv-$*,$(MAKE) --no-print-directory equiv LEVEL=$*)
 
 # Sign-off of every level from its sources to GDS: the lane, its views and
-# the top, then one whole sign-off run at a time and the project's own checks
-# of the targets that sign-off does not measure. A level whose build failed
-# is not judged, since its layout would be missing or older than its sources.
+# the top with its views, then one whole sign-off run at a time and the
+# project's own checks of the targets that sign-off does not measure, every
+# one of them even after a failure. A level whose build failed is not judged,
+# since its layout would be missing or older than its sources.
 TARGET_CHECKS := $(wildcard $(ROOT)/tests/targets.mk)
 
 signoff:
@@ -377,7 +379,12 @@ else
 	if $(MAKE) --no-print-directory final LEVEL=pic_lane && \
 		$(MAKE) --no-print-directory views LEVEL=pic_lane; then \
 		built=pic_lane; \
-		$(MAKE) --no-print-directory final LEVEL=pic_top && built="$$built pic_top"; \
+		if $(MAKE) --no-print-directory final LEVEL=pic_top; then \
+			built="$$built pic_top"; \
+			$(MAKE) --no-print-directory views LEVEL=pic_top || status=1; \
+		fi; \
+	else \
+		status=1; \
 	fi; \
 	for level in $(CI_LEVELS); do \
 		case " $$built " in \
@@ -386,7 +393,7 @@ else
 		esac; \
 	done; \
 	$(if $(TARGET_CHECKS),for level in $$built; do \
-		$(MAKE) --no-print-directory -f $(TARGET_CHECKS) targets LEVEL=$$level || status=1; \
+		$(MAKE) --no-print-directory -k -f $(TARGET_CHECKS) targets LEVEL=$$level || status=1; \
 	done;) \
 	exit $$status
 endif
