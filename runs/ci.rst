@@ -407,3 +407,37 @@ floorplan-pic_top      PASS     4
 layout-pic_lane        PASS     0
 layout-pic_top         PASS     4
 =====================  =======  ========
+
+ci-12, at 1bd003e, the first run with a part for the top's views
+(``views-pic_top``, which writes the top's LEF and its Liberty for each
+corner and checks that they are ordered by corner), passed all 14 parts in
+1,061 s from a fresh clone with an empty ``HOME``. Both final DEFs came out
+byte for byte as the ones that lane-signoff-8 and top-signoff-9 judged. The
+part was added after make-signoff-4, from a fresh clone, stopped at the
+top's view check because nothing had written the top's views (record
+Sign-off from make signoff). The parts took as long as in ci-11 (the lane's
+flow 490 s against 485 s). The lane's flow stages took the same time in
+make-signoff-4, where nothing ran beside them, as in ci-12 (clock tree 102
+and 103 s, global route 89 and 82 s, detailed route 115 and 119 s), so the
+parts that run beside them in CI do not slow them, and the slower runs
+since ci-11 follow the machine. The machine of ci-10 was not measured in
+the same way.
+
+=====================  =======  ========
+part                   result   time (s)
+=====================  =======  ========
+signoff-pic_lane       PASS     106
+flow-pic_lane          PASS     490
+views-pic_lane         PASS     7
+signoff-pic_top        PASS     744
+flow-pic_top           PASS     413
+views-pic_top          PASS     14
+floorplan-pic_lane     PASS     1
+layout-pic_lane        PASS     1
+early-pic_lane         PASS     189
+equiv-pic_lane         PASS     15
+floorplan-pic_top      PASS     4
+layout-pic_top         PASS     4
+early-pic_top          PASS     149
+equiv-pic_top          PASS     9
+=====================  =======  ========

@@ -139,6 +139,9 @@ top-signoff-9   8e57a60  GDS, whole run, recorded    +17.9      0.0           +9
 top-targets-9   8e57a60  target checks, flat timing
 ci-11-lane      d8d1e50  final, CI                   +5.0       0.0           +9.7                   0
 ci-11-top       d8d1e50  final, CI                   +24.7      0.0           +10.0                  0
+make-signoff-4  d8f218c  both levels, stopped        +17.9      0.0           +9.6                   0
+ci-12-lane      1bd003e  final, CI                   +5.0       0.0           +9.7                   0
+ci-12-top       1bd003e  final, CI                   +24.7      0.0           +10.0                  0
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of

@@ -90,3 +90,40 @@ flat timing            PASS, both modes at SS, TT and FF (func SS setup
 ir-spread              PASS, 0.69% VDD, 0.78% VSS
 four-state reset       PASS
 =====================  ==============================================
+
+Fourth run, from a fresh clone
+==============================
+
+``make signoff`` was run at commit d8f218c in a fresh clone with an empty
+build folder (run make-signoff-4, 84 minutes to the stop). It rebuilt the
+lane, its views and the top from synthesis, and both final DEFs came out
+byte for byte as the ones that lane-signoff-8 and top-signoff-9 judged.
+Both whole runs repeated those runs' figures, and their record checks
+passed (18 of 18 and 20 of 20)::
+
+  SIGNOFF OPEN pic_lane (not signed off): 26 passed; open: mutants
+  SIGNOFF OPEN pic_top (not signed off): 27 passed; open: ir, levels
+
+The lane's whole run took 19 minutes and the top's 49, with DRC the last
+check to end at 2,948 s. The lock check had nothing to compare in the
+clone, whose folder has no lock beside it, and gave N/A. Every target check
+of the lane passed, but the top's stopped at the check of its timing views::
+
+  FAIL .../build/pic_top/out/pic_top_FF.lib: [Errno 2] No such file or directory
+  view-corners: FAIL
+  make: *** [Makefile:376: signoff] Error 1
+
+Nothing in ``make signoff`` wrote the top's views, so the earlier runs,
+all made on build folders where ``make views LEVEL=pic_top`` had been run by
+hand, had read views left from before. Because the target checks stopped at
+the first failure, flat timing, ``ir-spread`` and the four-state run of the
+top did not run either.
+
+``make signoff`` now writes the top's views after its layout, and runs
+every target check of a level even after one fails (commit 1bd003e). CI
+has the same part (``views-pic_top``, 14 s in ci-12). In the clone of
+make-signoff-4, ``make views LEVEL=pic_top`` (20 s) and then the top's
+target checks (7 minutes) were run by hand, and all passed with the
+figures of top-targets-9: SRAM leads at FF 60.3 to 74.8 ps, hold buffers
+2.12% of cell area, flat setup +8.0 ps at SS and hold +9.6 ps at FF, and
+``ir-spread`` 0.75% on VDD and 0.90% on VSS.
