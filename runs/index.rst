@@ -142,6 +142,7 @@ ci-11-top       d8d1e50  final, CI                   +24.7      0.0           +1
 make-signoff-4  d8f218c  both levels, stopped        +17.9      0.0           +9.6                   0
 ci-12-lane      1bd003e  final, CI                   +5.0       0.0           +9.7                   0
 ci-12-top       1bd003e  final, CI                   +24.7      0.0           +10.0                  0
+make-signoff-5  1bd003e  both levels, whole runs     +17.9      0.0           +9.6                   0
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -218,7 +219,10 @@ folders of their own. top-route-19 is the top's current layout, and top-targets-
 top-targets-7 are the target checks on the layouts of the two whole runs.
 make-signoff-2 and make-signoff-3 repeated both levels' whole runs and every
 target check on the current layouts through ``make signoff`` (record
-Sign-off from make signoff); their figures are the top's.
+Sign-off from make signoff); their figures are the top's. make-signoff-4 and
+make-signoff-5 rebuilt both levels in fresh clones at d8f218c and 1bd003e
+and repeated lane-signoff-8 and top-signoff-9; make-signoff-4 stopped at
+the top's view check, since no step wrote the top's views.
 
 top-ir-4 ran sign-off's IR check alone (``--only ir``) with sign-off 1.6d
 on the layout of top-signoff-3, to try its 'tool:' row again: it read the

@@ -69,7 +69,7 @@ clock latency / skew (ps)          195.8 / 16.2    218.8 / 18.1
 power (mW)                         42.6            43.3
 static IR drop (%)                 0.52            0.60
 router DRC violations              0               0
-standard cells, no taps or fill   35,077          36,663
+standard cells, no taps or fill    35,077          36,663
 cell area (um2)                    4,958           5,296.7
 =================================  ==============  ==========================
 

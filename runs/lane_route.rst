@@ -52,14 +52,13 @@ while the SRAMs' read paths kept 111 to 211 ps:
 
 On the routed layout, with the sign-off command's parasitics:
 
-=======================  ============  ============
-figure                   SS            FF
-=======================  ============  ============
-insertion, latest flop   221.5 ps      138.0 ps
-skew                     17.9 ps       13.6 ps
-SRAM lead, bank 0 to 3   -46.0, -38.1, -23.2, -18.9,
-                         -40.8, -43.0  -24.6, -25.1
-=======================  ============  ============
+=======================  ==========================  ==========================
+figure                   SS                          FF
+=======================  ==========================  ==========================
+insertion, latest flop   221.5 ps                    138.0 ps
+skew                     17.9 ps                     13.6 ps
+SRAM lead, bank 0 to 3   -46.0, -38.1, -40.8, -43.0  -23.2, -18.9, -24.6, -25.1
+=======================  ==========================  ==========================
 
 The limits are 250 ps of insertion inside a lane at SS and 60 ps of skew.
 

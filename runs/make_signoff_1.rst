@@ -127,3 +127,35 @@ target checks (7 minutes) were run by hand, and all passed with the
 figures of top-targets-9: SRAM leads at FF 60.3 to 74.8 ps, hold buffers
 2.12% of cell area, flat setup +8.0 ps at SS and hold +9.6 ps at FF, and
 ``ir-spread`` 0.75% on VDD and 0.90% on VSS.
+
+Fifth run, from a fresh clone
+=============================
+
+``make signoff`` was run again at commit 1bd003e in a fresh clone with an
+empty build folder (run make-signoff-5, 90 minutes). It rebuilt both
+levels from synthesis and wrote the views of each. Both final DEFs were
+again byte for byte those of lane-signoff-8 and top-signoff-9, and both
+whole runs ended as in make-signoff-4, with their record checks passing
+(18 of 18 and 20 of 20) and the lock check N/A in the clone::
+
+  SIGNOFF OPEN pic_lane (not signed off): 26 passed; open: mutants
+  SIGNOFF OPEN pic_top (not signed off): 27 passed; open: ir, levels
+
+The open rows are those that ``signoff/pending`` lists. Every target check
+of both levels passed with the figures of top-targets-9, and make ended
+without an error (exit 0):
+
+=====================  ==============================================
+check                  result
+=====================  ==============================================
+clock targets          PASS at both levels, SS and FF (top SRAM leads
+                       at FF 60.3 to 74.8 ps)
+SLVT share             PASS, lane 0.7%, top 0%
+hold-fix report        PASS, lane 2.87%, top 2.12%
+scan shift             PASS, 4 chains in the lane, 20 at the top
+timing views           PASS at both levels
+flat timing            PASS, both modes at SS, TT and FF (func SS setup
+                       +8.0 ps, FF hold +9.6 ps)
+ir-spread              PASS, 0.75% VDD, 0.90% VSS
+four-state reset       PASS
+=====================  ==============================================

@@ -1,6 +1,6 @@
-=====================================
+======================================
 pic_top: port buffers in a north strip
-=====================================
+======================================
 
 The whole run top-signoff-1 left 1,034 lookup ports with no buffer, since
 no rows stood above the lanes, and missed setup by 161.5 ps on the scan
