@@ -114,8 +114,8 @@ of the lane passed, but the top's stopped at the check of its timing views::
   make: *** [Makefile:376: signoff] Error 1
 
 Nothing in ``make signoff`` wrote the top's views, so the earlier runs,
-all made on build folders where ``make views LEVEL=pic_top`` had been run by
-hand, had read views left from before. Because the target checks stopped at
+all made on build folders where a separate ``make views LEVEL=pic_top`` had
+run, had read views left from before. Because the target checks stopped at
 the first failure, flat timing, ``ir-spread`` and the four-state run of the
 top did not run either.
 
@@ -123,7 +123,7 @@ top did not run either.
 every target check of a level even after one fails (commit 1bd003e). CI
 has the same part (``views-pic_top``, 14 s in ci-12). In the clone of
 make-signoff-4, ``make views LEVEL=pic_top`` (20 s) and then the top's
-target checks (7 minutes) were run by hand, and all passed with the
+target checks (7 minutes) were run as separate commands, and all passed with the
 figures of top-targets-9: SRAM leads at FF 60.3 to 74.8 ps, hold buffers
 2.12% of cell area, flat setup +8.0 ps at SS and hold +9.6 ps at FF, and
 ``ir-spread`` 0.75% on VDD and 0.90% on VSS.
