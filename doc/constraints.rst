@@ -152,8 +152,9 @@ to 15 run through the lanes on ``clk_core``, chains 16 and 17 hold the
 flops. Scan stitching at the top must keep to this order. The specification
 sets no functional budget for scan ports, so chains 0 to 15 take the 320 ps
 that the top's sign-off configuration sets for scan ports in functional mode.
-Their first links run up to 300 um from the south pins to lanes 0, 2 and 6,
-which did not fit in the cycle with 500 ps outside.
+Their first links run from the south pins to lanes 0, 2, 4 and 6, up to
+420 um to lane 0 (run top-route-10), which did not fit in the cycle with
+500 ps outside.
 
 In shift every scan port has 1000 ps in and out against the shift clock of its
 chain's tree. The functional ports keep their functional budgets against their

@@ -210,8 +210,8 @@ Static IR drop is limited to 3% of the supply, shared as 2.0% inside a lane
 and 1.0% in the top. The top's share carries the lanes' current too, since
 each lane draws its supply through the top's M7 and M6 straps. The estimate
 below takes 50 mW a lane, of which its SRAMs count 16 mW and the rest
-stands for logic not yet measured, at the typical corner (0.70 V, so 1.0%
-is 7 mV).
+is an allowance for logic, at the typical corner (0.70 V, so 1.0% is
+7 mV).
 
 ================================================================  ============
 step, for one lane and one net                                    drop
@@ -224,16 +224,20 @@ total in the top                                                  about 0.85 mV
 
 That is 0.12% of the supply against the top's 1.0%.
 A leaf SRAM (6 mW) drops a similar amount through its M5 straps. These are
-estimates by hand, and they assume the lane's current spread evenly over
-its pins. The lane's whole sign-off run (lane-signoff-6) measured 43.3 mW
-for the lane's workload and a static drop of 0.63% inside the lane against
-its 2.0%. Its current is far from even: one M5 strap over the west SRAMs
-takes 15.9 mA. With each lane's current drawn at its own pin cuts as its run
-gives them, the project's check ``ir-spread`` read 1.16% on VDD and 1.13%
-on VSS with M6 at a pitch of 10.8 um (run top-ir-1), and a trial with M6 at
-5.4 um read 0.63%, so the pitch was halved. Sign-off's own IR check draws
-each lane's current at 13 points at the lane's mid-height and reads about
-5%, which is listed as a fault of the check in ``signoff/pending``.
+first-order estimates from the grid's dimensions, and they assume the lane's
+current spread evenly over its pins. The lane's whole sign-off run
+lane-signoff-6 measured 43.3 mW for the lane's workload and a static drop
+of 0.63% inside the lane against its 2.0% (0.71% on the current lane, run
+lane-signoff-7). Its current is far from even: one M5 strap over the west
+SRAMs takes 15.9 mA. With each lane's current drawn at its own pin
+cuts as its run gives them, the project's check ``ir-spread`` read 1.16% on
+VDD and 1.13% on VSS with M6 at a pitch of 10.8 um (run top-ir-1), and a
+trial with M6 at 5.4 um read 0.63%, so the pitch was halved. On the current
+layout the check reads 0.75% on VDD and 0.90% on VSS (run top-targets-9).
+Sign-off's own IR check draws each lane's current at 13 points at the
+lane's mid-height and reads 3.38% on VDD and 4.03% on VSS (run
+top-signoff-9). That figure is listed as a fault of the sign-off command in
+``signoff/pending``, and the project's check stands in for it.
 
 Lane
 ====
@@ -294,19 +298,19 @@ The lane routes on M2 to M5. Its grid has M1 and M2 rails and M5 straps of
 0.12 um at a pitch of 5.4 um, which reach the SRAMs' M4 supply bars and are
 the lane's supply pins, joined by the top's M6 straps.
 
-What is not yet known
-=====================
+Notes
+=====
 
 * When the lane's size changes, the top's die, lane row and SRAM positions
   follow on the next floorplan run.
-* The top has about 11,500 cells of 1,680 um2 after synthesis and 25,856
-  of 3,215 um2 when routed (run top-route-6), well under the 30,000
-  planned. The band's rows
-  are lightly filled, so the outline is set by the lane row and the aspect,
-  not by the top's logic.
-* The top's IR figures above are estimates by hand. The lane's grid passes
-  sign-off's grid and IR checks, and the top's grid has not been through
-  them.
-* The top's timing rests on the lane's timing models. Flat timing through
-  the lanes with sign-off's parasitics does not meet its limits yet (row
-  ``flat_timing`` of ``signoff/pending``).
+* In its whole run top-signoff-9 the top has 11,508 cells of its own after
+  synthesis and 25,789 placed cells of 3,394 um2, taps included, well under
+  the 30,000 planned. The band's rows are lightly filled, so the
+  outline is set by the lane row and the aspect, not by the top's logic.
+* The top's IR figures in the estimate above are first-order, and the
+  measured figures follow them under Power grid. The top's grid has been
+  through sign-off in top-signoff-9, where every check passed but the IR
+  row, a fault of the sign-off command, and the lane's open row.
+* Sign-off times the top on the lane's timing models. Flat timing through
+  the lanes with sign-off's parasitics passes with thin margins, setup
+  +8.0 ps at SS inside lane 0 and hold +9.6 ps at FF (run top-targets-9).

@@ -70,15 +70,15 @@ over lane ``p``, whose span is given below.
 ====  ==================  ================================================
 port  x (um)              pins
 ====  ==================  ================================================
-0     8.000 to 78.416     ``lookup0_req_valid``, ``lookup0_req_index[9:0]``,
+0     8.016 to 78.432     ``lookup0_req_valid``, ``lookup0_req_index[9:0]``,
                           ``lookup0_rsp_valid``, ``lookup0_rsp_flags[2:0]``,
                           ``lookup0_rsp_entry[111:0]``
 1     88.416 to 158.832   the same for lookup 1
-2     168.832 to 239.248  the same for lookup 2
-3     249.248 to 319.664  the same for lookup 3
+2     168.864 to 239.280  the same for lookup 2
+3     249.264 to 319.680  the same for lookup 3
 4     329.664 to 400.080  the same for lookup 4
-5     410.080 to 480.496  the same for lookup 5
-6     490.496 to 560.912  the same for lookup 6
+5     410.112 to 480.528  the same for lookup 5
+6     490.512 to 560.928  the same for lookup 6
 7     570.912 to 641.328  the same for lookup 7
 ====  ==================  ================================================
 
@@ -89,8 +89,10 @@ Descriptor pass-through
 -----------------------
 
 The ingress pipeline's 552-bit descriptor bus enters at ``desc_in`` on the
-west edge and leaves at ``desc_out`` on the east edge, on M4, between
-y = 22.66 and 106.66 um in bit order with bit 0 to the south. Bit ``k`` of
+west edge and leaves at ``desc_out`` on the east edge, on M4, inside the
+leaf SRAMs' band (y = 19.44 to 103.44 um). The pins are in bit order at a
+pitch of 0.096 um, from bit 0 at y = 19.500 um to bit 551 at 72.396 um on
+the routed top of top-signoff-9. Bit ``k`` of
 both buses stands at the same height, so the bus runs straight through.
 Inside, two register stages on clk_fab give exactly two clk_fab cycles from
 pin to pin. The stages have no
@@ -117,8 +119,9 @@ north-south over the whole block, to be fed from the chip grid above M7. The
 3% static IR-drop limit is shared inside the block as 2.0% in each lane and
 1.0% in the top, measured from the M7 pins, so the chip grid's own drop to
 those pins is outside the block's budget and adds to it. The SRAMs alone
-draw 188 mW at their stated activity. The block's total power is to be
-measured by the workload run.
+draw 188 mW at their stated activity. The block's total power comes from
+the workload run, and the top's whole sign-off run top-signoff-9 reads
+470.8 mW, the eight lanes included.
 
 Hand-off views
 ==============
@@ -158,9 +161,12 @@ views LEVEL=pic_lane`` and ``LEVEL=pic_top``. The top's model leaves out
 the path exceptions that end inside it (the APB crossing's maximum delays),
 and may be too tight there.
 
-The lane's whole sign-off run lane-signoff-7 gives ``SIGNOFF OPEN`` on its
-mutants alone, and the top's top-signoff-5 on the IR row and the lane's
-open row; their figures stand in ``runs/signoff.csv``, and every open item
-is listed in the README and in ``signoff/pending``. The outline and the pin
-positions above were fixed at RTL freeze (commit f7f766c) and are unchanged
-by the one RTL change after it (553302e).
+The lane's whole sign-off run lane-signoff-8, which repeats the figures of
+lane-signoff-7, gives ``SIGNOFF OPEN`` on its mutants alone, and the top's
+top-signoff-9 on the IR row and the lane's open row. Their figures stand in
+``runs/signoff.csv``, and every open item is listed in the README and in
+``signoff/pending``. The outline was fixed at RTL freeze (commit f7f766c)
+and is unchanged by the one RTL change after it (553302e). The north strip
+of port buffers, added after the freeze (fb82f77), moved the lanes 3.24 um
+and the leaf SRAMs' band and the descriptor pins 3.22 um south. The pins on
+the north and south edges keep their x positions.

@@ -280,7 +280,7 @@ configuration, derived in the specification, section Timing budgets.
      - 1
      - in
      - clk_core
-     - 500 / 25 ps
+     - 500 / 0 ps
      - synchronous reset from a top register
    * - ``lookup_req_valid``
      - 1
@@ -316,43 +316,43 @@ configuration, derived in the specification, section Timing budgets.
      - 1
      - in
      - clk_core
-     - 500 / 25 ps
+     - 500 / 0 ps
      - a slice in this cycle
    * - ``slice_bits``
      - 32
      - in
      - clk_core
-     - 500 / 25 ps
+     - 500 / 0 ps
      - bit ``j`` marks local group ``32 * slice_block + j``
    * - ``slice_block``
      - 5
      - in
      - clk_core
-     - 500 / 25 ps
+     - 500 / 0 ps
      - the 256-group block of the leaf
    * - ``slice_adjacency``
      - 10
      - in
      - clk_core
-     - 500 / 25 ps
+     - 500 / 0 ps
      - failed adjacency of the event
    * - ``slice_replacement``
      - 10
      - in
      - clk_core
-     - 500 / 25 ps
+     - 500 / 0 ps
      - replacement adjacency of the event
    * - ``slice_op``
      - 2
      - in
      - clk_core
-     - 500 / 25 ps
+     - 500 / 0 ps
      - operation 0, 1 or 2
    * - ``slice_last``
      - 1
      - in
      - clk_core
-     - 500 / 25 ps
+     - 500 / 0 ps
      - last slice of the event
    * - ``slice_credit``
      - 1
@@ -376,25 +376,25 @@ configuration, derived in the specification, section Timing budgets.
      - 1
      - in
      - clk_core
-     - 500 / 25 ps
+     - 500 / 0 ps
      - one-cycle pulse: a table request
    * - ``table_req_op``
      - 2
      - in
      - clk_core
-     - 500 / 25 ps
+     - 500 / 0 ps
      - 0 read group, 1 write group encoded, 2 write group raw, 3 read counter
    * - ``table_req_index``
      - 10
      - in
      - clk_core
-     - 500 / 25 ps
+     - 500 / 0 ps
      - local index, or the counter number in bits 1:0
    * - ``table_req_data``
      - 128
      - in
      - clk_core
-     - 500 / 25 ps
+     - 500 / 0 ps
      - bits 111:0 for an encoded write, bits 127:0 for a raw write
    * - ``table_rsp_valid``
      - 1
@@ -418,7 +418,7 @@ configuration, derived in the specification, section Timing budgets.
      - 4
      - in
      - scan_clk
-     - 1.0 / 0.025 ns (shift)
+     - 1.0 / 0 ns (shift)
      - chain inputs
    * - ``scan_out``
      - 4

@@ -500,7 +500,9 @@ Eight lanes and seven 10 um channels (12 um at most) are 8 x 68 + 7 x 10 =
 2:1, 315 um tall. The lanes stand in one row along the north edge, lane 0 at
 the west, under a strip of about 5 um for the top's lookup port buffers. A
 10 um channel separates them from the top band, which is about 96 um tall.
-Lane ``p`` spans x = 8 + 78p to 76 + 78p um.
+At the lane's final size of 70.416 x 207.36 um, lane ``p`` spans about
+x = 8 + 80.416p to 78.416 + 80.416p um (the Floorplan document gives the
+placed positions).
 
 Each lane's lookup pins lie on its own north edge, directly under the top's
 lookup pins for port ``p``, so the lookup path crosses no other lane. The
@@ -543,15 +545,20 @@ M7 straps, so the top's 1.0% must carry the lanes' current too. The sign-off
 command counts each hardened block at the top with the power of the block's
 own run, so the top's IR run includes the eight lanes. Both grids are built
 as the floorplan document gives them. The lane's whole sign-off run
-(lane-signoff-2) measures a static drop of 0.52% of the supply inside the
-lane. The top has had no IR run, and its M6 and M7 straps are sized by hand
-until it has one.
+lane-signoff-7 measures a static drop of 0.71% of the supply inside the
+lane. At the top, sign-off's IR check draws each lane copy's whole current
+at 13 points on the lane's mid-height and reads 3.38% on VDD and 4.03% on
+VSS (top-signoff-9). That figure is listed as a fault of the sign-off
+command. The project's ``ir-spread`` check, which draws each lane's current
+at its own pin cuts, stands in for it and reads 0.75% on VDD and 0.90% on
+VSS against the top's 1.0% (top-targets-9).
 
 The SRAMs are counted as always active: 4 mW per fakeram_256x128, 3 mW per
 fakeram_256x64 and 6 mW per fakeram7_256x256. That is 16 mW in each lane and
 60 mW in the top, 188 mW in all. Logic power comes from the workload run.
-The lane's whole sign-off run gives 42.6 mW for one lane, its SRAMs
-included, and the top's is still to be measured.
+The lane's whole sign-off run lane-signoff-8 reads 43.2 mW for one lane,
+its SRAMs included, and the top's whole run top-signoff-9 reads 470.8 mW for
+the block, its eight lanes included (``runs/signoff.csv``).
 
 Timing budgets
 ==============
@@ -598,8 +605,10 @@ of its own beside its clock pin. In run lane-route-6 (record Lane clock tree
 and route), with the sign-off command's parasitics, the lags are 38.1 to
 46.0 ps at SS and 18.9 to 25.1 ps at FF. Hold repair, which may use the HB
 delay cells, meets the SRAMs' input hold, and 1,551 hold buffers of
-118.2 um2 serve the SRAM pins. The lane's whole sign-off run (lane-signoff-2, record
-Lane: whole sign-off runs) meets hold at every corner.
+118.2 um2 serve the SRAM pins. On the current lane the lags at FF are 17.2
+to 24.8 ps (run lane-targets-7, record Lane: write-back order, after the
+freeze), and its whole sign-off run lane-signoff-7 meets hold at every
+corner.
 
 Lookup path
 -----------
@@ -644,18 +653,20 @@ Lane port budgets
 -----------------
 
 The lane's sign-off configuration uses these budgets (interface, section Ports
-of pic_lane). The minimum input delay is 25 ps on every input. The top's own
-hold check covers any skew beyond that, and its fixes are counted under ports.
+of pic_lane). The minimum input delay is 25 ps on the lookup inputs, which
+pass through the top with no register, and 0 on the others, which a top
+register drives. The top's own hold check covers any skew beyond that, and
+its fixes are counted under ports.
 
 ========================================  ==========  ==========  =========
 ports                                     input max   input min   output max
 ========================================  ==========  ==========  =========
 lookup_req_*                              600 ps      25 ps
 lookup_rsp_*                                                      610 ps
-slice_*, table_req_*, rst_n               500 ps      25 ps
+slice_*, table_req_*, rst_n               500 ps      0 ps
 slice_credit, lane_done,                                          500 ps
 lane_uncorrectable, table_rsp_*
-scan_in (shift)                           1000 ps     25 ps
+scan_in (shift)                           1000 ps     0 ps
 scan_out (shift)                                                  1000 ps
 ========================================  ==========  ==========  =========
 
@@ -684,7 +695,7 @@ applies to the path it was inserted on:
 #. clock crossing: launch and capture clocks differ;
 #. scan shift: the path ends at a scan input in shift mode.
 
-The routed layouts carry these hold buffers, which stay within the 6%:
+The first routed layouts carried these hold buffers, within the 6%:
 
 =====  ============  =======  ========  ==============================
 level  run           buffers  area um2  share of standard-cell area
@@ -695,7 +706,9 @@ top    top-route-6   2,137    176.2     5.48%
 
 In the lane, 1,551 of them serve the SRAM pins (record Lane clock tree and
 route), and at the top the figures are those of record pic_top: routed to GDS
-with the routed L = 4 lane.
+with the routed L = 4 lane. On the current layouts hold buffers take 2.87%
+of the lane's standard-cell area (lane-targets-7) and 2.12% of the top's
+(top-targets-9).
 
 Verification
 ============
@@ -754,7 +767,7 @@ lookup_cycles          clk_core edges from the edge that samples a      5
 desc_cycles            clk_fab edges from ``desc_in`` to ``desc_out``   2
 =====================  ===============================================  =================
 
-Every figure is to be measured by the workload run.
+Every figure is measured by the workload run.
 
 Protocol models
 ---------------

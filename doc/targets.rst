@@ -64,6 +64,9 @@ a check is run at, and hold at SS, TT and FF.
    * - hold buffers, share of standard-cell area at each level
      - 6%
      - ``hold_report.tcl``
+   * - static IR drop in the top, each lane's current at its own pin cuts
+     - 1.0%
+     - ``ir_spread.tcl``
    * - every chain shifts with its length and inversion
      - no mismatch
      - ``scan_shift``
@@ -164,6 +167,18 @@ does that in about 20 s and 1.5 GB for one session. ``sta`` needs more than
 then flattens the lanes, so that their parasitics cannot be read by
 instance.
 
+IR drop with the lanes' own current
+-----------------------------------
+
+``ir_spread.tcl`` solves the top's supply grid on the layout and instance
+powers of sign-off's whole run of the top. Each lane's pins are taken as
+plain wires of the top, and the lane's current is drawn wherever the lane's
+own whole run has an M4 to M5 cut, in proportion to that cut's current. The
+worst drop of each net, lane pins and top cells together, is judged against
+the top's share. The check stands in for sign-off's own IR figure at the
+top, which draws each lane copy's whole current at 13 points on the lane's
+mid-height. It runs in the solver of sign-off's IR check (``IR_CMD``).
+
 Scan shift
 ----------
 
@@ -212,8 +227,10 @@ From the root, for one level:
    make -f tests/targets.mk targets LEVEL=pic_top
 
 ``targets`` runs ``clock-targets`` (SS and FF), ``vt-share``,
-``hold-report``, ``scan-shift`` and ``view-corners``, and at the top also ``flat-timing`` (both
-modes at SS, TT and FF, one session each). Each may be run alone. Once
+``hold-report``, ``scan-shift`` and ``view-corners``, and at the top also
+``flat-timing`` (both modes at SS, TT and FF, one session each),
+``ir-spread`` and ``xprop``, a four-state simulation of the top's RTL
+that checks the control outputs after reset. Each may be run alone. Once
 sign-off has run, the layout is the one it extracted
 (``build/signoff/LEVEL/layout/final.def``) with its parasitics
 (``build/signoff/LEVEL/parasitics/CORNER.spef``), since the flow may have
