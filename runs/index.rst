@@ -101,8 +101,8 @@ ci-8-lane       b3db54b  final, CI                   +5.0       0.0           +9
 ci-8-top        b3db54b  final, CI                   +11.9      0.0           +6.6                   0
 make-signoff-2  30a5276  both levels, whole runs     +11.0      0.0           +9.9                   0
 top-cts-1       working  tree, lanes' own trunk
-top-cts-2       working  tree, lanes' trunk by hand
-top-route-13    working  GDS, lanes' trunk by hand   -9.7       -32.0         -15.3                  0
+top-cts-2       working  tree, scripted lane trunk
+top-route-13    working  GDS, scripted lane trunk    -9.7       -32.0         -15.3                  0
 top-route-14    working  GDS, 40 ps trunk allowance  -17.2      -83.5         -14.1
 top-route-15    working  GDS, wide trunk wires       -65.7      -1,763.8      -44.8                  0
 top-route-16    358dde4  GDS, lanes' own trunk       +6.5       0.0           +9.8                   0
@@ -143,6 +143,7 @@ make-signoff-4  d8f218c  both levels, stopped        +17.9      0.0           +9
 ci-12-lane      1bd003e  final, CI                   +5.0       0.0           +9.7                   0
 ci-12-top       1bd003e  final, CI                   +24.7      0.0           +10.0                  0
 make-signoff-5  1bd003e  both levels, whole runs     +17.9      0.0           +9.6                   0
+top-ir-6        a229d15  IR drop, sign-off 1.6d
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -229,7 +230,11 @@ on the layout of top-signoff-3, to try its 'tool:' row again: it read the
 same 3.3859% on VDD and 4.0364% on VSS, with each lane's current still drawn
 at its pin straps' centres. top-ir-5 tried the row again in the same way on
 the layout of top-signoff-7, with sign-off 1.6d, and read 3.3786% on VDD and
-4.0277% on VSS, with the current drawn as before.
+4.0277% on VSS, with the current drawn as before. top-ir-6 tried it again
+on the layout of top-signoff-9, still with sign-off 1.6d, and read the same
+3.3786% and 4.0277% in 601 s. Its current file puts 59.67 of lane 0's
+61.66 mA on VDD in 104 of the 1,482 M5 to M6 cut edges over the lane, at 13
+strap positions and within 7 um of the lane's mid-height.
 
 lane-probe-1 ran the bench with a monitor of the lanes' write buffers bound
 in, to probe three of the lane's surviving mutants (record Lane: write-back

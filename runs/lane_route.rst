@@ -181,7 +181,7 @@ lane-route-7    port registers held beside their pins             -55.3      -4,
 Figures marked est are the placement estimate at the clock tree stage. The
 routed figures of lane-route-3, lane-route-5 and lane-route-7 are the
 router's own extraction; those of lane-route-6 are the sign-off command's. lane-route-5
-gained a further round by hand, to -13.8 ps (TNS -112.8 ps), before the
+gained a further repair round, run outside the flow, to -13.8 ps (TNS -112.8 ps), before the
 rounds were built into the flow; lane-route-6 moved the banks and came to a
 different layout, whose second round gained nothing.
 

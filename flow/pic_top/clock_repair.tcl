@@ -120,7 +120,7 @@ foreach net [$block getNets] {
 
 # lane clock trunk
 # The lanes' clock pins hang on a tree of their own from the root as well.
-# A trunk built by hand, with one buffer for each half, quarter and pair of
+# A trunk of explicitly placed buffers, one for each half, quarter and pair of
 # lanes, had runs of up to 175 um between buffers, which came out of the
 # router 25 to 40 ps later than their estimate and differed from run to run
 # (top-route-13 to top-route-15); the tree builder's own trunk kept to its
