@@ -441,3 +441,28 @@ layout-pic_top         PASS     4
 early-pic_top          PASS     149
 equiv-pic_top          PASS     9
 =====================  =======  ========
+
+ci-13, at 91d240c, ran after a comment in the top's clock repair script
+changed, so that the top's clock tree stage and every stage after it ran
+again. It passed all 14 parts in 1,132 s from a fresh clone with an empty
+``HOME``, and both final DEFs again came out byte for byte as the ones that
+lane-signoff-8 and top-signoff-9 judged.
+
+=====================  =======  ========
+part                   result   time (s)
+=====================  =======  ========
+signoff-pic_lane       PASS     116
+flow-pic_lane          PASS     499
+views-pic_lane         PASS     7
+signoff-pic_top        PASS     750
+flow-pic_top           PASS     429
+views-pic_top          PASS     12
+floorplan-pic_lane     PASS     1
+layout-pic_lane        PASS     1
+early-pic_lane         PASS     207
+equiv-pic_lane         PASS     16
+floorplan-pic_top      PASS     3
+layout-pic_top         PASS     3
+early-pic_top          PASS     197
+equiv-pic_top          PASS     9
+=====================  =======  ========

@@ -144,6 +144,8 @@ ci-12-lane      1bd003e  final, CI                   +5.0       0.0           +9
 ci-12-top       1bd003e  final, CI                   +24.7      0.0           +10.0                  0
 make-signoff-5  1bd003e  both levels, whole runs     +17.9      0.0           +9.6                   0
 top-ir-6        a229d15  IR drop, sign-off 1.6d
+ci-13-lane      91d240c  final, CI                   +5.0       0.0           +9.7                   0
+ci-13-top       91d240c  final, CI                   +24.7      0.0           +10.0                  0
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
