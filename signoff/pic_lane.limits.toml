@@ -32,3 +32,8 @@ uncertainty_ns = [0.010, 0.025]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.010, 0.025]
+
+# outline fixed at RTL freeze: 70.416 x 207.36 um from the 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14610

@@ -100,3 +100,8 @@ max = 5
 figure = "bench_desc_cycles"
 min = 2
 max = 2
+
+# outline fixed at RTL freeze: 649.512 x 325.080 um, eight lanes and 10 um channels, aspect about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 211250
