@@ -347,7 +347,7 @@ configuration, derived in the specification, section Timing budgets.
      - in
      - clk_core
      - 500 / 0 ps
-     - operation 0, 1 or 2
+     - operation of the event, 0 to 3 (section Slices and credits)
    * - ``slice_last``
      - 1
      - in
@@ -371,7 +371,8 @@ configuration, derived in the specification, section Timing budgets.
      - out
      - clk_core
      - 500 / 0 ps
-     - valid with ``lane_done``: a group of the event was uncorrectable
+     - valid with ``lane_done``: a group of the event was uncorrectable;
+       held until the next ``lane_done``
    * - ``table_req_valid``
      - 1
      - in
@@ -407,13 +408,14 @@ configuration, derived in the specification, section Timing budgets.
      - out
      - clk_core
      - 500 / 0 ps
-     - read result, valid with ``table_rsp_valid``
+     - result of a read, valid with ``table_rsp_valid``; no meaning after
+       a write
    * - ``scan_en``
      - 1
      - in
      -
      - static in each mode
-     - as the top's ``scan_en``
+     - 0 in functional mode, 1 in shift mode
    * - ``scan_in``
      - 4
      - in
@@ -427,24 +429,203 @@ configuration, derived in the specification, section Timing budgets.
      - 1.0 / 0 ns (shift)
      - chain outputs, tied low until scan insertion
 
-The lane's protocol at its own ports is as follows.
+The lane is a hardened block, so its rules are given for every input that
+its ports allow, not only for the inputs that the top sends. In the lane's
+rules, edge ``n`` is the clk_core edge that samples an input, and an outcome
+is given by the edge that samples it.
 
-* Lookups behave exactly as at the top (section Lookups), with the same edges.
-* The top sends at most one slice a cycle, and only while it holds a credit
-  for the lane. It starts with four credits for each lane after a reset and
-  regains one for each ``slice_credit`` pulse. The lane's slice queue has four
-  entries.
-* Every event sends at least one slice to every lane, and its last slice has
-  ``slice_last`` set. An event whose summary is invalid or whose mask is empty
-  sends one slice of zeros. The top sends the first slice of an event only
-  after every lane has raised ``lane_done`` for the previous event.
-* ``lane_done`` is raised once the last slice has been taken, no group of the
-  event is queued or in a pipeline, and every write buffer entry written by
-  the event has been written to its SRAM.
-* The top sends a table request only between events, and never sends one
-  before ``table_rsp_valid`` has answered the previous one. A write answers
-  only after its codeword has been written to the SRAM. A read answers with
-  the stored codeword, taken from the write buffer on a hit.
+Inputs the lane accepts
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - input
+     - allowed
+     - outcome
+   * - ``rst_n`` low at one edge or more, at any time
+     - yes
+     - Section Resets, Lane reset. After power-up every register of the lane
+       is unknown until the first edge that samples ``rst_n`` low.
+   * - a lookup at any edge, with any index, also at every edge and on one
+       bank
+     - yes
+     - Answered at edge ``n+5`` (section Lookups) and never held back.
+   * - a lookup of a group that no table write has written since power-up
+     - yes
+     - The SRAM word is unknown, so the entry and flags are unknown, and
+       counters 1 and 2 count whatever the decoder makes of it.
+   * - a slice while the sender holds a credit, with any ``slice_bits``
+       (zero included) and any ``slice_block``
+     - yes
+     - Section Slices and credits.
+   * - ``slice_op`` 3
+     - yes
+     - Each marked group is written back unchanged (section Slices and
+       credits). The top never sends it.
+   * - a group marked by two slices of one event (the same ``slice_block``
+       twice)
+     - yes
+     - The group is rewritten once for each mark. Applying an operation to
+       its own result changes nothing, so the final codeword is that of one
+       mark. Counter 0 counts each write-back, and counters 1 and 2 count
+       each read by its own result, which for the second read may be the
+       first's. The top never sends it.
+   * - ``slice_last`` or slice fields with ``slice_valid`` low
+     - yes
+     - Ignored.
+   * - a slice without a credit
+     - no
+     - The slice finds no free queue entry and is lost. Its groups are not
+       rewritten and it returns no credit, but its ``slice_last`` still ends
+       the event. The simulation assertion ``a_slot_free`` reports it.
+   * - slices of one event with different ``slice_adjacency``,
+       ``slice_replacement`` or ``slice_op``
+     - no
+     - The lane keeps one copy of these fields for each event and loads it
+       from every slice of that event as the slice arrives. A group that
+       reaches the match stage after a differing slice has arrived is
+       matched and changed with that slice's fields.
+   * - a slice of the event after the next, sampled before the edge that
+       samples ``lane_done`` of the current event
+     - no
+     - The lane tells events apart by the parity of their count, so the
+       slice joins the current event. Its groups are rewritten in it, and
+       its fields replace the current event's for every group still to be
+       matched. The assertion ``a_one_event_ahead`` reports it only when the
+       slice carries ``slice_last``.
+   * - a slice that marks a group that no table write has written since
+       power-up
+     - no
+     - The group's result is unknown. In four-state simulation the unknown
+       flags reach the lane's control, and ``lane_done`` becomes unknown.
+   * - a group read or a counter read at any time, during an event too
+     - yes
+     - Section Lane table requests.
+   * - a group write outstanding when an event's first slice arrives
+     - yes
+     - The write comes before the event (section Where requests meet, At
+       the lane's ports).
+   * - a group write sampled after the edge that samples an event's first
+       slice and before the edge that samples that event's ``lane_done``
+     - no
+     - Section Where requests meet, At the lane's ports.
+   * - a table request while the previous one is outstanding
+     - no
+     - The request is ignored and gets no response. The assertion
+       ``a_one_request`` reports it. The next request may be sampled at the
+       edge that samples ``table_rsp_valid``, or later.
+   * - ``scan_en`` high in functional mode
+     - no
+     - The RTL leaves ``scan_en`` and ``scan_in`` unconnected and ties
+       ``scan_out`` low. After scan insertion every flip-flop takes its chain
+       input while ``scan_en`` is high, so the lane's registers take
+       arbitrary values, which can also write the SRAMs, and a reset is
+       needed before functional use. ``scan_in`` may take any value while
+       ``scan_en`` is 0.
+
+Slices and credits
+------------------
+
+An event reaches the lane as one or more slices, the last with
+``slice_last`` set. Bit ``j`` of ``slice_bits`` marks local group
+32 ``slice_block`` + ``j``. Every slice of an event carries the same failed
+adjacency, replacement and operation, those of the event. Member ``m`` of a marked group
+matches when enable bit ``m`` is set and member ``m`` equals
+``slice_adjacency``.
+
+==========  ==========================================================
+slice_op    effect on each matching member
+==========  ==========================================================
+0           active bit cleared
+1           member set to ``slice_replacement`` and active bit set
+2           active bit set
+3           none
+==========  ==========================================================
+
+Whatever the operation, every marked group is read, corrected, re-encoded
+and written back. A group whose result is uncorrectable is left as stored and
+sets ``lane_uncorrectable`` for its event. Operation 3 therefore writes each
+marked group back with its data unchanged, which repairs a single-bit error,
+and it is counted like any other rewrite. The top rejects events with
+operation 3 (section Events) and never sends it to a lane.
+
+The sender holds four credits after the lane's reset and spends one on each
+slice. Each ``slice_credit`` pulse returns one, and a credit returned by a
+pulse sampled at edge ``m`` may be spent on a slice sampled at edge ``m`` or
+later. Every slice sent with a credit returns exactly one pulse, an all-zero
+slice included, and at most one pulse comes in a cycle. A slice may
+therefore be sent at every edge while credits last, and at most four are
+outstanding.
+
+The lane runs events in the order of their ``slice_last``. The current event
+is the oldest one whose ``lane_done`` has not yet been raised. Once its
+``slice_last`` has been sent, slices of the next event may follow at once.
+They are queued and use credits, an all-zero one returns its credit as
+usual, and their groups are read from the edge after the one that samples
+the current event's ``lane_done``. A slice of any later event must not be
+sampled before the edge that samples the current event's ``lane_done``. An all-zero slice may stand anywhere in an event, and an event of
+one all-zero slice changes nothing and raises ``lane_done``.
+
+``lane_done`` is raised for one cycle once the event's ``slice_last`` slice
+has entered the queue, every marked group of the event has been read, no
+group of it is in a pipeline, and every group that it rewrote has been
+written to its SRAM. Every lookup sampled at or after the edge that samples
+``lane_done`` returns the event's result or a later one. ``lane_uncorrectable``
+is set with ``lane_done`` when a group of the event was uncorrectable, and
+keeps its value until the next ``lane_done``.
+
+Lane timing
+-----------
+
+A bank is free after edge ``c`` when no lookup sampled at edge ``c`` names
+it and no rewrite of the current event takes it in that cycle. Between
+events only lookups can take a bank. Figures marked as measured come from
+run lane-ports-1, in which they were the same at each of the four phases of
+the bank claims.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - input at edge ``n``
+     - outcome
+     - sampled at
+   * - lookup
+     - ``lookup_rsp_valid`` with entry and flags
+     - ``n+5``, always
+   * - counter read
+     - ``table_rsp_valid`` with the counter
+     - ``n+2``, always
+   * - group read
+     - ``table_rsp_valid`` with the codeword
+     - ``c+3``, where ``c`` is the first edge from ``n`` on after which the
+       bank is free; ``n+3`` when it is free at once
+   * - group write
+     - ``table_rsp_valid``
+     - ``c+3``, where ``c`` is the first edge from ``n+1`` on after which the
+       bank is free; ``n+4`` when it is free at once and no group of the bank
+       is in a pipeline
+   * - slice
+     - enters the queue
+     - edge ``n+1`` (not seen at the ports)
+   * - all-zero slice
+     - ``slice_credit``
+     - ``n+3``, one edge later for each other queue entry that frees first
+   * - slice with marked groups
+     - ``slice_credit``
+     - two edges after the bank takes the read of its last marked group; with
+       the lookups idle and the lane otherwise empty, ``n+4`` for one marked
+       group and ``n+15`` for 32 (measured)
+   * - slice with ``slice_last``
+     - ``lane_done``
+     - two edges after the last of the conditions in section Slices and
+       credits is met, which for a rewritten group is its SRAM write; with
+       the lookups idle and the lane otherwise empty, ``n+3`` for an event of
+       one all-zero slice, ``n+8`` for one marked group, and ``n+16k+3``,
+       counted from the first slice, for ``k`` slices with every bit set on
+       consecutive edges (measured for ``k`` = 1 and 4)
 
 Data formats
 ============
@@ -768,6 +949,37 @@ leaf write is a read-modify-write of one row in all eight leaf SRAMs. The
 permutation is not visible to software, but a testbench that compares slices
 needs it.
 
+Lane table requests
+-------------------
+
+A group command goes to lane ``g[2:0]`` with local index ``g[12:3]``, and a
+counter command to lane ``index[2:0]`` with counter ``index[4:3]``. At the
+lane's port each is one request.
+
+============  ============  ======================  =====================================
+table_req_op  request       ``table_req_index``     effect and response
+============  ============  ======================  =====================================
+0             group read    local index             ``table_rsp_data`` holds the stored
+                                                    codeword as it is, without
+                                                    correction, taken from the write
+                                                    buffer when the group has an entry
+                                                    there
+1             encoded       local index             stores the codeword of
+              write                                 ``table_req_data`` bits 111:0; bits
+                                                    127:112 are ignored
+2             raw write     local index             stores ``table_req_data`` bits
+                                                    127:0 as the codeword
+3             counter read  counter in bits 1:0;    ``table_rsp_data`` bits 31:0 hold the
+                            bits 9:2 are ignored    counter, bits 127:32 are zero
+============  ============  ======================  =====================================
+
+The lane takes one request at a time and answers each with one
+``table_rsp_valid`` pulse, unless ``rst_n`` falls first. A write enters the
+write buffer once no group of its bank is in a rewrite pipeline and a buffer
+entry is free or its group already has one, and answers once no buffer entry of its group is left, so the
+SRAM holds it. A group read returns the codeword as it stands in the cycle
+after its bank access. The response times are in section Lane timing.
+
 Counters
 ========
 
@@ -796,6 +1008,13 @@ counter
 
 A lookup or rewrite read adds one to a counter however many bits it
 corrected. Table reads count nowhere.
+
+A lane's counters are cleared by its own ``rst_n``. A counter read sampled at
+edge ``n`` returns the count after that edge. It takes in exactly the lookups
+whose responses are sampled before the counter's response, and every rewrite
+of an event whose ``lane_done`` was sampled at or before edge ``n``. Counter 0
+counts a group when it is re-encoded, so it counts the groups of operation 3
+and each mark of a group marked twice.
 
 Where requests meet
 ===================
@@ -841,6 +1060,57 @@ Where requests meet
        rewritten normally.
    * - lookups on different ports
      - Independent; each port reaches only its own lane.
+
+At the lane's ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - a lookup and a group write of the same group, with no event in
+       progress
+     - A lookup sampled at or after the edge that samples the write returns
+       the new entry, with the forwarded flag until the write-back, and one
+       sampled earlier returns the old entry.
+   * - a lookup and a rewrite of the same group
+     - As at the top: the old or the new entry, never a mix, never older than
+       one returned before, and the new one from the edge that samples
+       ``lane_done`` on.
+   * - lookups at every edge on one bank during an event
+     - Every lookup is answered at ``n+5``. While the stream lasts no rewrite
+       and no table request reaches that bank. Groups of the bank already in
+       a pipeline finish into the write buffer, at most one for each
+       pipeline, and lookups of them return the new entry with the forwarded
+       flag. No further group of the bank is read, and the other banks go
+       on. No write is lost, and ``lane_done`` and any table request for the
+       bank wait until the stream leaves the bank free.
+   * - a group read or a counter read during an event
+     - A group read returns the codeword as it stands after its bank access,
+       the old or the new one for a group of the event, never a mix and never
+       older than one returned before. It waits while the event's rewrites
+       or lookups take its bank. With no lookup of its bank and no slice of
+       a later event queued, it is answered at the latest at the edge after
+       the one that samples ``lane_done``.
+   * - a group write outstanding when an event's first slice arrives
+     - The write comes first: a rewrite of its group reads the written
+       codeword. The write's response may come before or after the group's
+       rewrite.
+   * - a group write sampled after the edge that samples an event's first
+       slice and before the edge that samples its ``lane_done`` (not allowed)
+     - The write waits until no group of its bank is in a pipeline and holds
+       back new reads of that bank meanwhile, so that no group read before it
+       is written back after it. It then enters the write buffer, in place of
+       a buffered rewrite entry of its group if there is one, and a later
+       rewrite read of the group finds the written codeword. Lookups
+       therefore see the write and the rewrite in one order. The replaced
+       rewrite entry no longer holds back ``lane_done``, however. If
+       ``rst_n`` falls after ``lane_done`` and before the write's response,
+       the group returns to its codeword from before the event, and a lookup
+       after the reset can return an entry older than one returned before it
+       (run lane-ports-1). The top sends table commands only between events.
 
 Resets
 ======
@@ -951,6 +1221,49 @@ APB reset alone
 A command in progress at any reset therefore runs once or not at all, and
 never from registers that changed after it was written. Resets that overlap
 each act as they would alone; the order of their effects is free.
+
+Lane reset
+----------
+
+A lane's ``rst_n`` is synchronous and acts at every edge that samples it low,
+so one such edge is a full reset. Edge ``r`` is the first edge that samples
+it low and edge ``R`` the first that samples it high again. Every input
+sampled from ``r`` to ``R-1`` is ignored.
+
+.. list-table::
+   :header-rows: 0
+   :widths: 25 75
+
+   * - lost
+     - Every queued slice, of the current event and of the next, and the
+       event in progress, which raises no ``lane_done``. Groups in the
+       pipelines and write buffer entries, rewrites and table writes alike,
+       not written to the SRAM by edge ``r``; a write-back in the cycle
+       before ``r`` is still made. An outstanding table request, which gets
+       no response. Lookups sampled from ``r-4`` on. The counters and
+       ``lane_uncorrectable``.
+   * - kept
+     - The SRAMs. Each group that the interrupted event marks holds its old
+       or its new codeword, never a mix, and so does the group of an
+       unanswered table write. Every event whose ``lane_done`` was sampled at
+       or before ``r``, and every write whose ``table_rsp_valid`` was sampled
+       at or before ``r``, except after a group write that the lane does not
+       allow (section Where requests meet, At the lane's ports). Lookups
+       sampled at or before ``r-5``, which are answered as usual.
+   * - ports
+     - ``lookup_rsp_valid``, ``lookup_rsp_flags``, ``slice_credit``,
+       ``lane_done``, ``lane_uncorrectable`` and ``table_rsp_valid`` are
+       sampled low from ``r+1`` until they answer an input sampled from ``R``
+       on, and at ``r`` they still show the cycle before. ``lookup_rsp_entry``
+       and ``table_rsp_data`` are not reset and carry no meaning then. A
+       lookup before the reset may return a group's new entry forwarded from
+       the write buffer, and a lookup after it the old entry, for a group of
+       the interrupted event or of an unanswered table write.
+   * - first access after release
+     - Every input sampled at ``R`` is taken. A lookup is answered at
+       ``R+5`` from the SRAM. A slice starts an event in an empty queue, and
+       the sender's credits return to four. A table request is taken, and a
+       counter read then returns 0.
 
 Scan
 ====

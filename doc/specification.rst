@@ -187,6 +187,13 @@ read of a pending group or the write-back of one of its own finished groups,
 so it finishes a group every second cycle, and a lane finishes a full slice of
 32 groups in 64/L cycles (16 at L = 4) with the lookups idle.
 
+The match stage takes the failed adjacency, replacement and operation of the
+current event from the dispatcher, which keeps one copy for the current event
+and one for the next. Each copy is loaded from every slice of its event as
+the slice arrives. Operation 3 matches like the others and changes nothing,
+so its groups are only corrected and re-encoded. A group whose result is
+uncorrectable leaves the pipeline at the match stage without a write-back.
+
 Groups are not assigned to pipelines. The dispatcher keeps, for each bank, the
 next pending group of the current event in that bank, taken from the lowest
 queue entry that still has a marked group there. Whichever pipeline is granted
@@ -246,7 +253,12 @@ Write buffer and ordering
 Every re-encoded group and every table write enters the write buffer, which
 holds the local index, the 128-bit codeword and the owner (a pipeline or the
 table path). It has L + 1 entries for each bank (5 at L = 4). Reads are held
-back so that a bank's entries can never run out, as above. An entry for an
+back so that a bank's entries can never run out, as above: the entries and
+groups in flight of a bank never exceed L + 1. A pipeline holds at most one
+entry of a bank and does not read a bank where it holds one, so the rewrites
+can take at most L entries and the last one is left for a table write. While
+lookups take every cycle of a bank, its groups in flight finish into the
+buffer and no further group of it is read. An entry for an
 index already in the buffer replaces that entry's codeword, and a
 write-through of an index retires its older entry. Lookups, rewrite reads and table
 reads search the buffer and take its codeword on a hit. An entry leaves only
@@ -262,29 +274,59 @@ These rules keep a lookup consistent with the rewrites.
 * A group with an uncorrectable result is not written and sets the lane's
   uncorrectable flag for the event. A group is written back whether or not a
   member matched, which repairs a corrected error.
-* A table write answers only after its SRAM write, and table commands run only
-  between events, so a table write and a rewrite never meet in the buffer.
+* A table write waits until no group of its bank is in a pipeline, and new
+  reads of that bank are held back meanwhile (``bank_idle`` and the read
+  guard in the RTL). No group then finishes in that bank in the cycle, so
+  the buffer takes one new entry at a time, and no group read before the
+  write can be written back after it. The write answers once no entry of its
+  group is left in the buffer.
+
+The top sends table commands only between events, so a table write and a
+rewrite do not meet in the buffer. At the lane's own ports a write can arrive
+during an event. It then takes over a buffered rewrite entry of its group,
+and a later rewrite read of the group takes its codeword, which keeps one
+order for lookups. The entry taken over no longer counts as the event's, so
+``lane_done`` does not wait for it, and a reset before the write's SRAM
+write loses the rewrite too. The interface does not allow such a write
+(section Where requests meet).
 
 Slice queue and lane_done
 -------------------------
 
-Each slice is registered at the lane's south edge and then enters the slice
-queue of four entries. Every entry of the current event feeds the per-bank
-picks, so a bank's groups are read from later slices while an earlier slice
-still waits for a busy bank. An entry frees, with a ``slice_credit`` pulse a
-cycle later, once its last marked group has been taken. One entry frees in a
-cycle at most, and an all-zero slice frees at once. Slices of the next event
-can be queued but are not picked from until ``lane_done`` of the current one.
-The lane tracks the groups of the current event that are queued or in a
-pipeline. ``lane_done`` is a one-cycle pulse raised once the
-slice with ``slice_last`` has been taken, that count is zero, and the write
-buffer holds no entry written by the event. A completed event therefore
-survives a later core reset, which clears the buffer. ``lane_uncorrectable``
-is valid in the ``lane_done`` cycle. No group of a new event is started until
-the count is zero.
+Each slice is registered at the lane's south edge and enters the first free
+entry of the slice queue, which has four, in the next cycle. A slice that
+finds no free entry is lost, which the credits prevent. Every entry of the
+current event feeds the per-bank picks, so a bank's groups are read from
+later slices while an earlier slice still waits for a busy bank. A marked bit
+is cleared when the bank takes its group's read. An entry with no marked bit
+left frees, with a ``slice_credit`` pulse a cycle later. One entry frees in a
+cycle at most, the lowest first, and an all-zero slice frees at once.
+
+Each entry carries the parity of its event. The parity of arrivals flips with
+every ``slice_last`` that arrives, and that of the current event with every
+``lane_done``. Entries of the next event are therefore queued, and freed when
+all-zero, but not picked from until the cycle after ``lane_done`` of the
+current one. A slice of the event after the next would carry the current
+event's parity and join it. ``lane_done`` is a one-cycle pulse raised once
+the slice with ``slice_last`` has entered the queue, no entry of the event
+has a marked bit left, no pipeline holds a group, and the write buffer holds
+no rewrite entry. A completed event therefore survives a later reset, which
+clears the buffer. ``lane_uncorrectable`` is registered with ``lane_done``
+and holds until the next one. No group of a new event is started until then.
 
 The lane's four counters (interface, section Counters) sit beside the
 decoders and the buffer and are read through ``table_req_op`` 3.
+
+Lane reset
+----------
+
+The lane's ``rst_n`` comes from a register of the top and is used
+synchronously. It clears the valid bits of the lookup path, the slice
+register and queue, the event parities, the pipelines, the write buffer, the
+bank claims, the table request's state and the counters. Data registers have
+no reset, and the SRAMs are never cleared. The macros have no reset either,
+so a write-back granted in the cycle before the first reset edge is still
+made. The outcomes at the ports are given in the interface, section Resets.
 
 Clocks
 ======
