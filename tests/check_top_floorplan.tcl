@@ -198,6 +198,81 @@ foreach bterm [$block getBTerms] {
 result [expr {[llength $wrong] == 0 && [llength $unplaced] == 0}] pin_sides \
   "[llength $wrong] pins on the wrong edge [lrange $wrong 0 3], [llength $unplaced] unplaced [lrange $unplaced 0 3]"
 
+# north pins as integration has them: the order file, west to east
+proc read_pin_order {path} {
+  if {![file readable $path]} {
+    return [list "$path cannot be read"]
+  }
+  set file [open $path]
+  set lines [split [string trimright [read $file] \n] \n]
+  close $file
+  set rows {}
+  set header ""
+  foreach line $lines {
+    if {[string match #* $line]} {
+      continue
+    }
+    if {$header eq ""} {
+      set header $line
+      if {$header ne "pin,lane,slice,signal,bit,x_um"} {
+        return [list "[file tail $path] has the header '$header'"]
+      }
+      continue
+    }
+    set fields [split $line ,]
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+      return [list "[file tail $path]: cannot parse '$line'"]
+    }
+    lappend rows [list [lindex $fields 0] [lindex $fields 5]]
+  }
+  if {[llength $rows] == 0} {
+    return [list "[file tail $path] lists no pin"]
+  }
+  return [list "" $rows]
+}
+set order_path [expr {[info exists ::env(NORTH_PIN_ORDER)] ? $::env(NORTH_PIN_ORDER) :
+  [file normalize [file join [file dirname [info script]] .. doc north_pin_order.csv]]}]
+lassign [read_pin_order $order_path] order_fault order
+set order_faults {}
+set placed {}
+if {$order_fault ne ""} {
+  lappend order_faults $order_fault
+} else {
+  foreach row $order {
+    lassign $row name x
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+      lappend order_faults "$name missing"
+      continue
+    }
+    set box [$bterm getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    if {abs($centre - $x * $dbu) > 0.5} {
+      lappend order_faults "$name at [format %.3f [expr {$centre / $dbu}]] um, listed at $x"
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^lookup\d+_} [$bterm getName]] && [llength [$bterm getBPins]] > 0} {
+      set box [$bterm getBBox]
+      lappend placed [list [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+    }
+  }
+  set placed [lmap pin [lsort -real -index 1 $placed] {lindex $pin 0}]
+  set listed [lmap row $order {lindex $row 0}]
+  set index 0
+  foreach name $placed {
+    if {$name ne [lindex $listed $index]} {
+      lappend order_faults "$name is pin [expr {$index + 1}] from the west, the list has [lindex $listed $index]"
+    }
+    incr index
+  }
+  if {[llength $placed] != [llength $listed]} {
+    lappend order_faults "[llength $placed] lookup pins on the layout, [llength $listed] listed"
+  }
+}
+result [expr {[llength $order_faults] == 0}] north_pin_order \
+  "[llength $order_faults] faults [lrange $order_faults 0 3], [llength $placed] lookup pins against [file tail $order_path]"
+
 # routing layers: nothing above MAX_ROUTING_LAYER, which is M7 at the top
 set top_name [dict get $settings MAX_ROUTING_LAYER]
 result [expr {$top_name eq "M7"}] routing_layers "MAX_ROUTING_LAYER is $top_name"

@@ -1,4 +1,4 @@
-# a placed top with four faults that the floorplan check must find
+# a placed top with five faults that the floorplan check must find
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
@@ -36,5 +36,17 @@ $core_flop disconnect
 $apb_flop disconnect
 $core_flop connect $apb_net
 $apb_flop connect $core_net
+
+# two neighbouring lookup pins of lane 2 trade places, both still over the lane
+proc pin_centre {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+set west_pin "lookup2_req_index\[3\]"
+set east_pin "lookup2_req_index\[4\]"
+set west_place [pin_centre $west_pin]
+set east_place [pin_centre $east_pin]
+place_pin -pin_name $west_pin -layer M5 -location $east_place -force_to_die_boundary
+place_pin -pin_name $east_pin -layer M5 -location $west_place -force_to_die_boundary
 
 write_def $::env(BAD_DEF)
