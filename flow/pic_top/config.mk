@@ -155,6 +155,14 @@ export ROUTE_HOLD_MARGIN = 5
 # sign-off's on the same layout (top-signoff-8), and at SS their inputs'
 # setup 10 to 23 ps below it, so the lead set after routing aims higher.
 export SRAM_ROUTE_LEAD = 75
+# Where no buffer can go, the one at the clock pin is made stronger, up to a
+# lead that keeps one delay buffer's step (about 12 ps) above the 60 ps on
+# sign-off's extraction, with the router's 14 ps on top. The cells are in
+# order of their step at FF on leaf SRAM 7's pin (6 to 22 ps).
+export SRAM_RESIZE_LEAD = 86
+export SRAM_RESIZE_SETUP_FLOOR = -5
+export SRAM_RESIZE_CELLS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L \
+	BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
 # GDS: the kit's SRAMs have abstracts only, and the lane's cell stays empty
 # until the lane is routed

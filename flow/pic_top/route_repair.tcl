@@ -119,6 +119,7 @@ proc delay_chain {sram} {
 }
 
 set sram_trims {}
+set sram_resizes {}
 foreach sram [$block getInsts] {
   if {![string match fakeram* [[$sram getMaster] getName]]} {
     continue
@@ -170,6 +171,41 @@ foreach sram [$block getInsts] {
   utl::info FLW 965 [format "%s: %d delay buffers, %d to remove, lead %.1f ps at %s from %d flops, input setup %.1f ps" \
     [$sram getName] [expr {[llength $chain] + [llength $removed]}] [llength $removed] $lead $fast $flop_count $slack]
   lappend sram_trims {*}$removed
+
+  # A removal moves the lead by 25 to 45 ps at FF, so leaf SRAM 7, whose one
+  # buffer could not go, kept 60.3 ps on sign-off's extraction
+  # (top-signoff-9). The buffer at the clock pin is then made stronger, in
+  # steps of 6 to 22 ps, while the inputs' setup at the slow corner stays
+  # above the floor. The router reads that setup 10 to 23 ps below sign-off,
+  # and the sizing repair below wins back a few ps. Each size is tried on the
+  # extracted wires and taken back.
+  if {$lead >= $::env(SRAM_RESIZE_LEAD) || [llength $chain] == 0} {
+    continue
+  }
+  set driver [lindex $chain 0]
+  set original [[$driver getMaster] getName]
+  set clock_pin [get_pins [$sram getName]/clk]
+  set base_fast [clock_arrival $clock_pin $fast]
+  set base_slow [clock_arrival $clock_pin $slow]
+  set best ""
+  foreach cell $::env(SRAM_RESIZE_CELLS) {
+    replace_cell [get_cells [$driver getName]] $cell
+    set size_lead [expr {$lead + $base_fast - [clock_arrival $clock_pin $fast]}]
+    set size_slack [expr {$slack - ($base_slow - [clock_arrival $clock_pin $slow])}]
+    if {$size_slack >= $::env(SRAM_RESIZE_SETUP_FLOOR) && ($best eq "" || $size_lead > [lindex $best 1])} {
+      set best [list $cell $size_lead $size_slack]
+    }
+    if {$best ne "" && [lindex $best 1] >= $::env(SRAM_RESIZE_LEAD)} {
+      break
+    }
+  }
+  replace_cell [get_cells [$driver getName]] $original
+  if {$best ne ""} {
+    lassign $best cell size_lead size_slack
+    lappend sram_resizes [$driver getName] $cell
+    utl::info FLW 968 [format "%s: %s to %s, lead %.1f ps at %s, input setup %.1f ps" \
+      [$sram getName] [$driver getName] $cell $size_lead $fast $size_slack]
+  }
 }
 
 # a delay buffer leaves its chain: its load moves to its input net
@@ -199,13 +235,16 @@ set_case_analysis 0 $enable_port
 utl::info FLW 962 "route repair: $enable_slew slew misses with scan_en switching"
 
 if {[worst_slack -max] < $::env(ROUTE_SETUP_MARGIN) || [worst_slack -min] < 0 || $enable_slew > 0
-    || [llength $sram_trims] > 0} {
+    || [llength $sram_trims] > 0 || [llength $sram_resizes] > 0} {
   set before [net_shapes]
   global_route -start_incremental
   foreach name $sram_trims {
     remove_delay_buffer $name
   }
   utl::info FLW 966 "route repair: [llength $sram_trims] SRAM delay buffers removed"
+  foreach {name cell} $sram_resizes {
+    replace_cell [get_cells $name] $cell
+  }
   if {$enable_slew > 0} {
     set tree [enable_tree]
     # the port's own net stays closed, as port_buffers.tcl left it
