@@ -146,6 +146,16 @@ make-signoff-5  1bd003e  both levels, whole runs     +17.9      0.0           +9
 top-ir-6        a229d15  IR drop, sign-off 1.6d
 ci-13-lane      91d240c  final, CI                   +5.0       0.0           +9.7                   0
 ci-13-top       91d240c  final, CI                   +24.7      0.0           +10.0                  0
+top-timing-1    8e57a60  timing, lane responses      +17.7
+top-flat-1      8e57a60  flat timing, worst path     +8.0
+top-route-32    working  GDS, SRAM buffer resize     +17.9      0.0           +9.6
+top-slack-4     working  sign-off slack, route-32    +17.9      0.0           +9.6
+top-route-33    50a6317  GDS, resize floor -5 ps     +19.0      0.0           +9.6
+top-slack-5     50a6317  sign-off slack, route-33    +19.0      0.0           +9.6
+lane-ports-1    3df4e35  lane alone, port probe
+hold-fix-1      working  hold-fix report
+hold-fix-2      cd838eb  hold-fix report, faults
+north-pins-1    cd838eb  north pin order check
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -270,3 +280,15 @@ result of each of their parts and the equivalence of both levels' netlists
 with their RTL. Their cells and areas leave out the macros and fill as well
 as the taps, and their overflow is the global router's final total in
 gcell edges.
+
+top-timing-1 and top-flat-1 read the lane responses into the sequencer,
+the SRAM clocks and flat setup on top-signoff-9's layout and extraction.
+top-route-32 and top-route-33 make the buffer at an SRAM's clock pin
+stronger where its lead is short after routing, and top-slack-4 and
+top-slack-5 are sign-off's parasitics and slack checks on them (record
+pic_top: lane responses, SRAM leads and flat margins); their WNS and hold
+are sign-off's. top-route-33, built at 50a6317 with four threads in a build
+folder of its own and again with eight in the committed one, gave the same
+DEF (md5 81acc600). lane-ports-1 probed the lane alone at its ports (record
+Lane: inputs at its own ports). hold-fix-1, hold-fix-2 and north-pins-1 are
+in the record Hold-fix report and north pin order.
