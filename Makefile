@@ -270,15 +270,27 @@ equiv:
 
 # the lane is small enough to draw its cells at 500 pixels across
 IMAGE_WIDTH := $(if $(filter pic_lane,$(LEVEL)),500,1600)
+IMAGE_OUT ?= $(OUT)
+IMAGE_DIR ?= $(ROOT)/doc/images
+IMAGE_RUN ?=
+IMAGE_LEFS = $(ORFS_TECH_LEF) $(ORFS_SC_LEF) $(ORFS_ADDITIONAL_LEFS)
+IMAGE_BYTES := 1000000
+KLAYOUT ?= klayout
 
+# Placed pictures are drawn from the DEF in KLayout, where each standard
+# cell and each unit's colour shows; routed ones in the open tool, with wires.
 image:
-	@mkdir -p $(ROOT)/doc/images
-	DEF_FILE=$(OUT)/placed.def IMAGE=$(ROOT)/doc/images/$(LEVEL)_placed.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
-	LEF_FILES="$(ORFS_TECH_LEF) $(ORFS_SC_LEF) $(ORFS_ADDITIONAL_LEFS)" \
-	$(VIEW_CMD) $(ROOT)/flow/common/image.tcl
-	$(if $(wildcard $(OUT)/final.def),DEF_FILE=$(OUT)/final.def IMAGE=$(ROOT)/doc/images/$(LEVEL)_routed.png IMAGE_WIRES=1 IMAGE_WIDTH=$(IMAGE_WIDTH) \
-	LEF_FILES="$(ORFS_TECH_LEF) $(ORFS_SC_LEF) $(ORFS_ADDITIONAL_LEFS)" \
+	@mkdir -p $(IMAGE_DIR)
+	LEVEL=$(LEVEL) DEF_FILE=$(IMAGE_OUT)/placed.def IMAGE=$(IMAGE_DIR)/$(LEVEL)_placed.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	IMAGE_RUN="$(IMAGE_RUN)" LEF_FILES="$(IMAGE_LEFS)" $(KLAYOUT) -zz -r $(ROOT)/flow/common/image_cells.py
+	$(if $(wildcard $(IMAGE_OUT)/final.def),DEF_FILE=$(IMAGE_OUT)/final.def IMAGE=$(IMAGE_DIR)/$(LEVEL)_routed.png IMAGE_WIRES=1 IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	LEF_FILES="$(IMAGE_LEFS)" \
 	$(VIEW_CMD) $(ROOT)/flow/common/image.tcl)
+	@for picture in $(IMAGE_DIR)/$(LEVEL)_placed.png $(if $(wildcard $(IMAGE_OUT)/final.def),$(IMAGE_DIR)/$(LEVEL)_routed.png); do \
+		bytes=$$(stat -c %s $$picture) || exit 1; \
+		echo "$$picture: $$bytes bytes"; \
+		[ $$bytes -lt $(IMAGE_BYTES) ] || { echo "image: $$picture is not under $(IMAGE_BYTES) bytes"; exit 1; }; \
+	done
 
 model:
 	$(MAKE) -C $(ROOT)/model
