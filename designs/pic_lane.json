@@ -31,49 +31,33 @@
     "sync": true
   },
   "bench": {
-    "top": "pic_tb",
+    "top": "pic_lane_tb",
     "files": [
-      "rtl/pic_clock_gate.sv",
-      "rtl/pic_clock_mux.sv",
-      "rtl/pic_reset_sync.sv",
-      "rtl/pic_sync.sv",
-      "rtl/pic_sram_256x64.sv",
-      "rtl/pic_sram_256x256.sv",
-      "rtl/pic_desc_stage.sv",
-      "rtl/pic_event_if.sv",
-      "rtl/pic_index.sv",
-      "rtl/pic_apb.sv",
-      "rtl/pic_sequencer.sv",
-      "rtl/pic_top.sv",
-      "tb/sram/fakeram_256x64.sv",
-      "tb/sram/fakeram7_256x256.sv",
-      "tb/pic_ref_model.sv",
-      "tb/pic_tb_pkg.sv",
-      "tb/pic_tb_tests.sv",
-      "tb/pic_tb.sv"
+      "tb/lane/pic_lane_ref_model.sv",
+      "tb/lane/pic_lane_tb_pkg.sv",
+      "tb/lane/pic_lane_tests.sv",
+      "tb/lane/pic_lane_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 3,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=races",
-      "+test=errors",
+      "+test=random +seed=2",
+      "+test=timing",
       "+test=operations",
-      "+test=backpressure",
-      "+test=apb",
-      "+test=reset_core",
-      "+test=reset_evt",
-      "+test=reset_apb",
-      "+test=protocol",
-      "+test=writeback_age"
+      "+test=errors",
+      "+test=banks",
+      "+test=order",
+      "+test=credits",
+      "+test=table",
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/pic_ref_model.sv",
+  "model": "tb/lane/pic_lane_ref_model.sv",
   "macros": [
     "fakeram_256x128"
   ],
