@@ -217,6 +217,7 @@ CHECK_ENV = CONFIG=$(CONFIG) LEF_FILES="$(ORFS_TECH_LEF) $(ORFS_SC_LEF) $(ORFS_A
 check-floorplan:
 	$(CHECK_ENV) STAGE=floorplan DEF_FILE=$(OUT)/floorplan.def $(CHECK_CMD) $(ROOT)/tests/check_floorplan.tcl
 	$(CHECK_ENV) STAGE=placed DEF_FILE=$(OUT)/placed.def $(CHECK_CMD) $(ROOT)/tests/check_floorplan.tcl
+	$(if $(wildcard $(OUT)/final.def),$(CHECK_ENV) STAGE=final DEF_FILE=$(OUT)/final.def $(CHECK_CMD) $(ROOT)/tests/check_floorplan.tcl)
 
 # the latest layout of this level, and the stage that wrote it
 DEF_STAGES := floorplan.def:floorplan placed.def:place cts.def:cts route.def:route final.def:final
@@ -411,6 +412,8 @@ else
 endif
 
 include $(ROOT)/flow/views/views.mk
+include $(ROOT)/tests/lane_bench.mk
+include $(ROOT)/tests/hold_fix.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -760,8 +760,14 @@ interface, before the RTL. It keeps the tables, applies events and table
 commands at transaction level, and gives the set of entries that a lookup may
 return at each moment. The self-checking top-level testbench is written from
 the interface by an author other than the RTL's. It runs in Verilator and in
-the four-state simulator, and stays under 40 seconds over its runs. The lanes
-are tested where they stand, by the top's testbench. The SRAM simulation
+the four-state simulator, and stays under 40 seconds over its runs. It tests
+every lane where it stands. The lane also has a self-checking testbench of
+its own, written from the lane's section and the interface's lane sections
+by an author other than the RTL's, with a reference model cut down from the
+top's. It drives the lane's ports over every input that the interface
+allows, in eleven runs (workload, random with two seeds, timing, operations,
+errors, banks, order, credits, table and reset), and its workload run gives
+the lane's power to sign-off and to the top. The SRAM simulation
 model writes the data as given and is the one named to sign-off, because the
 kit's model ORs each write into the old word.
 
@@ -809,7 +815,8 @@ lookup_cycles          clk_core edges from the edge that samples a      5
 desc_cycles            clk_fab edges from ``desc_in`` to ``desc_out``   2
 =====================  ===============================================  =================
 
-Every figure is measured by the workload run.
+Every figure is measured by the workload run. The lane's own workload run
+measures leaf_cycles, rewrite_pipelines and lookup_cycles at its ports.
 
 Protocol models
 ---------------

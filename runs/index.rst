@@ -156,6 +156,13 @@ lane-ports-1    3df4e35  lane alone, port probe
 hold-fix-1      working  hold-fix report
 hold-fix-2      cd838eb  hold-fix report, faults
 north-pins-1    cd838eb  north pin order check
+lane-bench-1    3df4e35  lane bench, mutants
+lane-bench-2    working  lane bench, mutants
+lane-bench-3    working  lane bench, mutants
+lane-bench-4    working  lane bench, power
+lane-bench-5    working  lane bench, gate level
+lane-bench-6    working  lane bench, bad inputs
+lane-bench-7    e20f579  lane bench, as committed
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -291,4 +298,6 @@ are sign-off's. top-route-33, built at 50a6317 with four threads in a build
 folder of its own and again with eight in the committed one, gave the same
 DEF (md5 81acc600). lane-ports-1 probed the lane alone at its ports (record
 Lane: inputs at its own ports). hold-fix-1, hold-fix-2 and north-pins-1 are
-in the record Hold-fix report and north pin order.
+in the record Hold-fix report and north pin order. lane-bench-1 to
+lane-bench-7 are the lane's own testbench, its mutants, power and bad
+inputs (record Lane: its own testbench).
