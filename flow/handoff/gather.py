@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+"""Gather a level's hand-off folder from the layout that sign-off judged.
+
+usage: gather.py check LEVEL
+       gather.py gather LEVEL SDC_DIR
+Run from the project's root, with the documents to hand off in HANDOFF_DOCS.
+HANDOFF_DIR and HANDOFF_JUDGED move the folder and the judged run.
+"""
+
+import datetime
+import hashlib
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
+ACCEPTED = ("PASS", "OPEN")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 22), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def stop(text):
+    sys.exit(f"handoff: {text}")
+
+
+def settings(level):
+    judged = os.path.relpath(os.environ.get("HANDOFF_JUDGED", f"build/signoff/{level}"))
+    docs = os.environ.get("HANDOFF_DOCS", "").split()
+    if not docs:
+        stop("HANDOFF_DOCS names no document")
+    return judged, docs
+
+
+def judged_run(level):
+    """The judged run's report, after every check that ties it to the layout."""
+    judged, docs = settings(level)
+    missing = [path for path in docs if not os.path.isfile(path)]
+    if missing:
+        stop(f"{', '.join(missing)} missing; the hand-off of {level} stops here until "
+             f"{'they are' if len(missing) > 1 else 'it is'} written")
+
+    report_path = os.path.join(judged, "report.json")
+    if not os.path.isfile(report_path):
+        stop(f"{report_path} is missing; run sign-off on the final layout of {level} first")
+    try:
+        with open(report_path) as stream:
+            report = json.load(stream)
+        verdict = report["verdict"]
+        inputs = report["inputs"]
+    except (ValueError, KeyError) as error:
+        stop(f"{report_path} cannot be read: {error}")
+    if report.get("top") != level:
+        stop(f"{report_path} judged {report.get('top')}, not {level}")
+    if verdict not in ACCEPTED or report.get("not_run"):
+        stop(f"{report_path} is a {verdict} run that left out {report.get('not_run') or 'nothing'}; "
+             f"a hand-off takes a whole run with verdict {' or '.join(ACCEPTED)}")
+
+    # The layout, the views that the level was timed with and its
+    # constraints must be the files that the run read.
+    layout = [f"build/{level}/out/final.def", f"build/{level}/out/final.gds"]
+    bound = sorted(set(layout) | {path for path in inputs if path.startswith(("build/", f"constraints/{level}."))})
+    changed = []
+    for path in bound:
+        if path not in inputs:
+            changed.append(f"{path} (not among the run's inputs)")
+        elif not os.path.isfile(path):
+            changed.append(f"{path} (missing)")
+        elif sha256(path) != inputs[path]:
+            changed.append(f"{path} (sha256 {sha256(path)}, judged {inputs[path]})")
+    if changed:
+        stop(f"the layout of {level} is not the one that {report_path} judged: " + "; ".join(changed)
+             + ". Run sign-off again on this layout before handing it off")
+
+    spefs = [os.path.join(judged, "parasitics", f"{corner}.spef") for corner in CORNERS]
+    missing = [path for path in spefs if not os.path.isfile(path)]
+    if missing:
+        stop(f"{', '.join(missing)} missing from the judged run")
+
+    # views are written from the final database after the layout
+    out = f"build/{level}/out"
+    views = [f"{out}/{level}.lef"] + [f"{out}/{level}_{corner}.lib" for corner in CORNERS]
+    layout_time = os.path.getmtime(layout[0])
+    stale = [path for path in views if not os.path.isfile(path) or os.path.getmtime(path) < layout_time]
+    if stale:
+        stop(f"{', '.join(stale)} missing or older than {layout[0]}; run make views LEVEL={level}")
+    return report_path, report, bound
+
+
+def git_state():
+    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+    status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                            capture_output=True, text=True, check=True).stdout.splitlines()
+    return commit, [line[3:] for line in status]
+
+
+def gather(level, sdc_dir):
+    sdc_dir = os.path.relpath(sdc_dir)
+    report_path, report, bound = judged_run(level)
+    judged, docs = settings(level)
+    target = os.path.relpath(os.environ.get("HANDOFF_DIR", f"build/handoff/{level}"))
+    out = f"build/{level}/out"
+
+    files = [
+        (f"{out}/final.gds", f"{level}.gds"),
+        (f"{out}/{level}.lef", f"{level}.lef"),
+        (f"{out}/final.v", f"{level}.v"),
+    ]
+    files += [(f"{out}/{level}_{corner}.lib", f"{level}_{corner}.lib") for corner in CORNERS]
+    files += [(f"{judged}/parasitics/{corner}.spef", f"{level}_{corner}.spef") for corner in CORNERS]
+    files += [(f"{sdc_dir}/{level}.{mode}.sdc", f"{level}.{mode}.sdc") for mode in MODES]
+    files += [(path, os.path.basename(path)) for path in docs]
+    for source, _ in files:
+        if not os.path.isfile(source):
+            stop(f"{source} is missing")
+
+    if os.path.isdir(target):
+        shutil.rmtree(target)
+    os.makedirs(target)
+    for source, name in files:
+        shutil.copyfile(source, os.path.join(target, name))
+
+    commit, changed = git_state()
+    tree = "clean" if not changed else f"{len(changed)} tracked files changed: {' '.join(changed)}"
+    written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+    run_time = datetime.datetime.fromtimestamp(os.path.getmtime(report_path), datetime.timezone.utc)
+    lines = [
+        f"level: {level}",
+        f"written: {written}",
+        f"commit: {commit}",
+        f"tree: {tree}",
+        f"judged by: {report_path}, sign-off {report.get('version')}, verdict {report['verdict']}, "
+        f"report written {run_time.strftime('%Y-%m-%d %H:%M UTC')}, sha256 {sha256(report_path)}",
+        "judged files, each as the run recorded it:",
+    ]
+    lines += [f"  {report['inputs'][path]}  {path}" for path in bound]
+    lines += [
+        f"documents: {' '.join(docs)}",
+        f"parasitics: the judged run's own extraction ({judged}/parasitics), which its timing read",
+        f"constraints: written by flow/handoff/write_sdc.tcl from constraints/{level}.func.sdc and "
+        f"constraints/{level}.shift.sdc on the judged layout and parasitics",
+        "files:",
+    ]
+    for source, name in files:
+        lines.append(f"{sha256(os.path.join(target, name))}  {name}")
+    with open(os.path.join(target, "MANIFEST"), "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print(f"handoff: {target} holds {len(files)} files, judged by {report_path} ({report['verdict']})")
+
+
+def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "check":
+        report_path, report, _ = judged_run(sys.argv[2])
+        print(f"handoff: {sys.argv[2]} is the layout that {report_path} judged ({report['verdict']})")
+    elif len(sys.argv) == 4 and sys.argv[1] == "gather":
+        gather(sys.argv[2], sys.argv[3])
+    else:
+        sys.exit(__doc__)
+
+
+if __name__ == "__main__":
+    main()
