@@ -170,3 +170,48 @@ and is unchanged by the one RTL change after it (553302e). The north strip
 of port buffers, added after the freeze (fb82f77), moved the lanes 3.24 um
 and the leaf SRAMs' band and the descriptor pins 3.22 um south. The pins on
 the north and south edges keep their x positions.
+
+Timing views and path exceptions
+--------------------------------
+
+The top's timing views are written from its functional constraints, so
+shift mode has no view. The views keep a false path that names no end, and
+``rst_core_n``, ``rst_evt_n`` and ``presetn`` have no hold arc for that
+reason. They leave out every maximum delay and every exception with an end,
+as views written with and without each exception showed (run handoff-5).
+
+The APB crossing's bounds between pclk and clk_core hold 275 paths from
+pclk to clk_core and 259 back, all from register to register inside the
+top. No path from or to a pin crosses, and no pin's worst slack changes
+without them at SS, TT or FF (run handoff-10). The minimum-period arcs count
+paths within one clock. No arc of the views is pessimistic for want of
+these bounds.
+
+Each reset pin reaches one register alone, the first flip-flop of its
+synchronizer, and its bound holds that path to one period of the
+synchronizing clock with clock latency left out. The views time the same
+path as a setup check against the clock at the pin, which credits the
+clock's insertion delay to the synchronizer, so these three setup arcs are
+looser than the bounds, not tighter. Arrivals count from the related
+clock's edge at the pin, with the hand-off constraints and parasitics (run
+handoff-10).
+
+============  =======  ==========  ============================  ======================
+pin           clock    bound (ps)  latest arrival that the       arc looser by (ps),
+                                   bound allows (ps),            SS / TT / FF
+                                   SS / TT / FF
+============  =======  ==========  ============================  ======================
+rst_core_n    clk_evt  1,666.6     1,602.4 / 1,624.5 / 1,634.8   485.8 / 346.3 / 264.7
+rst_evt_n     clk_evt  1,666.6     1,595.9 / 1,620.4 / 1,631.9   485.8 / 346.3 / 264.7
+presetn       pclk     10,000      9,935.7 / 9,957.9 / 9,968.5   203.7 / 147.3 / 115.2
+============  =======  ==========  ============================  ======================
+
+Chip timing may use these arcs as they are. A reset that meets its arc but
+not its bound reaches the synchronizer after the edge that the bound aims
+at, and is taken one edge later, as any asynchronous input is. Each reset is
+held low for at least 40 ns with every clock running, 24 periods of clk_evt
+and 4 of pclk, and the resets may be released in any order (section
+Resets), so one edge more changes neither. A chip flow that times the
+resets as asynchronous does not use the arcs at all. One that holds the
+block's own bound instead limits each reset's arrival at the pin to the
+bound's figure in the table, at each corner.
