@@ -414,6 +414,7 @@ endif
 include $(ROOT)/flow/views/views.mk
 include $(ROOT)/tests/lane_bench.mk
 include $(ROOT)/tests/hold_fix.mk
+include $(ROOT)/flow/handoff/handoff.mk
 
 clean:
 	rm -rf $(BUILD)

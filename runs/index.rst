@@ -163,6 +163,19 @@ lane-bench-4    working  lane bench, power
 lane-bench-5    working  lane bench, gate level
 lane-bench-6    working  lane bench, bad inputs
 lane-bench-7    e20f579  lane bench, as committed
+top-signoff-10  50a6317  GDS, whole run, recorded    +19.0      0.0           +9.6                   0      26,288  3,435
+top-targets-10  50a6317  target checks, flat timing
+lane-signoff-9  a9e375d  GDS, whole run, recorded    +7.1       0.0           +9.7                   0      37,915  5,381
+handoff-1       working  hand-off, top, stopped
+handoff-2       d6b8af1  hand-off, lane
+handoff-3       d6b8af1  hand-off read-back, lane
+handoff-4       d6b8af1  read-back, bad SDCs, lane
+handoff-5       d6b8af1  top views, exceptions
+handoff-6       d6b8af1  hand-off, bad inputs
+handoff-7       d6b8af1  hand-off, top
+handoff-8       d6b8af1  hand-off read-back, top
+handoff-9       d6b8af1  read-back, bad SDCs, top
+handoff-10      d6b8af1  top views, exception arcs
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -300,4 +313,10 @@ DEF (md5 81acc600). lane-ports-1 probed the lane alone at its ports (record
 Lane: inputs at its own ports). hold-fix-1, hold-fix-2 and north-pins-1 are
 in the record Hold-fix report and north pin order. lane-bench-1 to
 lane-bench-7 are the lane's own testbench, its mutants, power and bad
-inputs (record Lane: its own testbench).
+inputs (record Lane: its own testbench), and lane-signoff-9 is the lane's
+whole run with that bench, which gave SIGNOFF PASS. top-signoff-10 is the
+whole run of the top built from 50a6317, and top-targets-10 the target
+checks on its extraction (record pic_top: lane responses, SRAM leads and
+flat margins). handoff-1 to handoff-10 gather the hand-off folders, read
+their standalone constraints back and measure the exceptions that the
+top's views leave out (record Hand-off folders and their checks).

@@ -1,5 +1,4 @@
 name,figure,value
-pic_lane,bench_desc_cycles,2
 pic_lane,bench_leaf_cycles,16
 pic_lane,bench_lookup_cycles,5
 pic_lane,bench_rewrite_pipelines,4
@@ -10,7 +9,7 @@ pic_lane,excepted_endpoints,0
 pic_lane,exceptions,2
 pic_lane,hold_slack_ns,0.00969
 pic_lane,period_ns,0.8333
-pic_lane,power_mw,43.1575
+pic_lane,power_mw,52.3996
 pic_lane,setup_slack_ns,0.007124
 pic_lane,synth_cells,30842
 pic_lane,timed_endpoints,23844
@@ -19,17 +18,17 @@ pic_top,bench_desc_cycles,2
 pic_top,bench_leaf_cycles,16
 pic_top,bench_lookup_cycles,5
 pic_top,bench_rewrite_pipelines,4
-pic_top,cell_area_um2,3394.12
+pic_top,cell_area_um2,3435.31
 pic_top,core_area_um2,209043
 pic_top,die_area_um2,211143
 pic_top,excepted_endpoints,1966
 pic_top,exceptions,18
-pic_top,hold_slack_ns,0.009594
+pic_top,hold_slack_ns,0.009595
 pic_top,leaf_cycles_times_pipelines,64
 pic_top,max_delays_ns,17.4999
 pic_top,period_ns,0.8333
-pic_top,power_mw,470.758
-pic_top,setup_slack_ns,0.017955
+pic_top,power_mw,470.771
+pic_top,setup_slack_ns,0.018971
 pic_top,synth_cells,11508
 pic_top,timed_endpoints,23049
-pic_top,wire_length_um,1.20673e+06
+pic_top,wire_length_um,1.20665e+06

@@ -128,9 +128,50 @@ common part. The top's clock arrival at lane 0 therefore cancels, and the
 margin is the lane's own: its sign-off run reads +7.1 ps at SS on its own
 worst path (lane-signoff-8). The lane's layout is unchanged.
 
+Whole run
+=========
+
+The committed flow at 50a6317 rebuilt the top in the committed build folder
+with eight threads, and gave top-route-33's DEF (md5 81acc600). Its whole
+run (top-signoff-10, ``signoff run signoff/pic_top.toml -j 8 --record``,
+77 minutes) ended OPEN on the IR row, a fault of the command, and on the
+levels row, which then still read the lane's OPEN report of
+lane-signoff-8. The target checks on its extraction (top-targets-10,
+every check but ``ir-spread``, which waits for the lane's whole run) all
+passed.
+
+==================================  ==================  ===================  ===================
+figure                              limit               top-signoff-9        top-signoff-10
+==================================  ==================  ===================  ===================
+sign-off setup at SS                slack >= 0          +17.9 ps             +19.0 ps
+lane 7 response into the sequencer                      +17.7 ps             +20.3 ps
+sign-off hold, worst corner         slack >= 0          +9.6 ps              +9.6 ps
+mutants caught (all, control)       26 of 30, 14 of 20  27, 19               27, 19
+placed cells, cell area (um2)                           25,789, 3,394        26,288, 3,435
+SRAM clock lead at FF               60 ps (R12)         60.3 to 74.8 ps      76.2 to 83.3 ps
+SRAM clock lead at SS                                   105.4 to 125.8 ps    137.3 to 168.6 ps
+hold buffers at macro pins                              97, 7.4 um2          591, 46.8 um2
+hold buffers, all                   6% of cell area     2.12%                3.26%
+clk_core, clk_evt insertion at SS   650 ps              600.4, 591.2 ps      600.5, 591.2 ps
+lane clock pins at SS               400 ps              345.5 ps             345.4 ps
+skew within the top at SS           60 ps               28.8 ps              28.9 ps
+flat setup at SS / hold at FF       slack >= 0          +8.0 / +9.6 ps       +8.0 / +9.6 ps
+flat skew lane to top at SS         120 ps              55.2 ps              55.2 ps
+==================================  ==================  ===================  ===================
+
+The earlier SRAM clocks cost hold on the SRAMs' read paths. The repair
+after routing added 499 hold buffers (39.9 um2). Of the 591 at macro pins,
+550 are on paths launched by an SRAM's clock (137 from leaf SRAM 7, 114
+from summary SRAM 0), 35 on paths from the lanes and 6 at SRAM inputs
+(``hold_fix_buffers.csv`` of top-targets-10), and the top's hold buffers rose
+from 2.12% to 3.26% of its standard-cell area, against the 6% limit.
+Setup at the SRAMs' inputs, which the stronger buffers take, stays above
+the top's worst path.
+
 Not done
 ========
 
 top-route-32 and top-route-33 ran neither DRC, LVS nor the electrical
-checks; the layout built from this change at the committed flow is judged
-by its whole run. The lane response paths were not changed.
+checks; top-signoff-10 judged the layout that the committed flow builds.
+The lane response paths were not changed. No run looked for a lead that
+clears 72 ps with fewer hold buffers on the read paths.
