@@ -62,8 +62,9 @@ Table
 
 The table and the breakdown below it are written by ``make
 hold-fix-report``, which also writes the same figures as
-``doc/hold_fix.csv``. Run hold-fix-2 wrote them (record Hold-fix report and
-north pin order). The first line of the CSV file names the generator and
+``doc/hold_fix.csv``. Run hold-fix-3 wrote them from the layouts of
+lane-signoff-9 and top-signoff-10 (record Hold-fix report and north pin
+order). The first line of the CSV file names the generator and
 the two layouts by the start of their MD5 sums. Shares are of the level's
 own standard-cell area, taps, fillers, decaps and macros left out, and the
 worst slack is that of the paths through the cause's buffers on the flow's
@@ -71,9 +72,9 @@ extraction.
 
 .. hold-fix table begin, written by make hold-fix-report
 
-Layouts: pic_lane final.def md5 0f2b4797, pic_top final.def md5 870abf91. The
-block counts 8 lane copies and the top, with 46,443.6 um2 of standard cells
-(lane 5,381.2 um2, top 3,394.1 um2).
+Layouts: pic_lane final.def md5 0f2b4797, pic_top final.def md5 81acc600. The
+block counts 8 lane copies and the top, with 46,484.8 um2 of standard cells
+(lane 5,381.2 um2, top 3,435.3 um2).
 
 =====  ==============  =======  ========  =====  =============  =============  =========================
 level  cause           buffers  area um2  share  tighter at SS  tighter at FF  worst slack, SS / FF (ps)
@@ -84,18 +85,18 @@ lane   clock crossing  0        0.0       0.00%  0              0
 lane   scan shift      144      9.8       0.18%  0              144            51.7 / 21.3
 lane   other           1        0.1       0.00%  0              1              103.5 / 45.6
 lane   all             1,980    154.3     2.87%  0              1,980          51.7 / 21.3
-top    ports           109      10.1      0.30%  0              109            122.4 / 50.0
-top    macro pins      97       7.4       0.22%  0              97             96.6 / 22.6
-top    clock crossing  327      27.5      0.81%  0              327            125.7 / 55.8
+top    ports           112      10.4      0.30%  0              112            122.4 / 50.0
+top    macro pins      591      46.8      1.36%  0              591            96.6 / 22.6
+top    clock crossing  329      27.7      0.81%  0              329            149.8 / 66.1
 top    scan shift      281      23.2      0.68%  0              281            58.2 / 22.1
 top    other           46       3.9       0.11%  0              46             108.6 / 50.6
-top    all             860      72.0      2.12%  0              860            58.2 / 22.1
-block  ports           965      83.3      0.18%  0              965            93.1 / 39.2
-block  macro pins      13,921   1,089.2   2.35%  0              13,921         96.6 / 22.6
-block  clock crossing  327      27.5      0.06%  0              327            125.7 / 55.8
+top    all             1,359    111.9     3.26%  0              1,359          58.2 / 22.1
+block  ports           968      83.6      0.18%  0              968            93.1 / 39.2
+block  macro pins      14,415   1,128.7   2.43%  0              14,415         96.6 / 22.6
+block  clock crossing  329      27.7      0.06%  0              329            149.8 / 66.1
 block  scan shift      1,433    101.9     0.22%  0              1,433          51.7 / 21.3
 block  other           54       4.5       0.01%  0              54             103.5 / 45.6
-block  all             16,700   1,306.4   2.81%  0              16,700         51.7 / 21.3
+block  all             17,199   1,346.3   2.90%  0              17,199         51.7 / 21.3
 =====  ==============  =======  ========  =====  =============  =============  =========================
 
 =====  ==============  ========================  =======  ========
@@ -105,13 +106,13 @@ lane   ports           input                     107      9.2
 lane   macro pins      fakeram_256x128 inputs    1,728    135.2
 lane   scan shift      clk_core                  144      9.8
 lane   other           clk_core                  1        0.1
-top    ports           input                     109      10.1
+top    ports           input                     112      10.4
 top    macro pins      fakeram7_256x256 inputs   2        0.1
-top    macro pins      fakeram7_256x256 outputs  35       2.6
+top    macro pins      fakeram7_256x256 outputs  435      34.2
 top    macro pins      fakeram_256x64 inputs     4        0.3
-top    macro pins      fakeram_256x64 outputs    20       1.5
-top    macro pins      pic_lane outputs          36       2.9
-top    clock crossing  clk_core and clk_evt      327      27.5
+top    macro pins      fakeram_256x64 outputs    115      9.3
+top    macro pins      pic_lane outputs          35       2.8
+top    clock crossing  clk_core and clk_evt      329      27.7
 top    scan shift      clk_core                  199      17.1
 top    scan shift      clk_evt                   26       1.9
 top    scan shift      clk_fab                   23       1.7
@@ -121,7 +122,7 @@ top    other           clk_core                  46       3.9
 
 .. hold-fix table end
 
-In hold-fix-2 both levels and the block are under the 6% limit, and every
+In hold-fix-3 both levels and the block are under the 6% limit, and every
 buffer at both levels is tighter at FF than at SS.
 
 What the buffers fix
@@ -169,25 +170,29 @@ Design review
 =============
 
 The report shows three cases of the design review closed as far as hold
-buffers go. Figures are those of hold-fix-2.
+buffers go. Figures are those of hold-fix-3.
 
 R8, cross-tree shift hold
    No hold buffer of the top is charged to a crossing between pclk and
    clk_core, and its scan shift buffers are 281 (23.2 um2, 0.68% of the
    top), against the 200 to 310 um2 that the review foresaw for the 270
-   shift bits alone. The whole top carries 72.0 um2 (2.12%). Shift-mode
+   shift bits alone. The whole top carries 111.9 um2 (3.26%). Shift-mode
    hold itself is judged by sign-off, which met hold in both modes at every
-   corner (top-signoff-9).
+   corner (top-signoff-10).
 
 R12, SRAM inputs at FF
    In the lane, 1,728 buffers (135.2 um2, 2.51% of the lane) serve the SRAM
    inputs, every one of them tighter at FF, with at least 34.6 ps of hold
    slack there. At the top only 6 buffers (0.4 um2) stand in front of SRAM
-   inputs, and 55 (4.1 um2) on SRAM read data, all tighter at FF.
+   inputs, and 550 (43.5 um2) on SRAM read data, all tighter at FF. The
+   SRAMs' clocks lead their flops by 76.2 ps or more at FF
+   (top-targets-10), and that lead launches the read data early. In
+   hold-fix-2, on the layout of top-signoff-9 with leads from 60.3 ps, the
+   read data took 55 buffers (4.1 um2).
 
 2:1 clock crossings
-   The clk_core and clk_evt paths take 327 buffers (27.5 um2, 0.81% of the
-   top), all tighter at FF, with at least 55.8 ps of hold slack there. The
+   The clk_core and clk_evt paths take 329 buffers (27.7 um2, 0.81% of the
+   top), all tighter at FF, with at least 66.1 ps of hold slack there. The
    design review has no row of its own for them. The specification
    (section Clocks) meets their hold by balancing the two trees, and the
    buffers are what repair added on top of that balance.
@@ -226,6 +231,6 @@ Limits of the report
   under which a buffer is counted is the one that binds on the final
   layout, not necessarily the one that was worse when it was inserted.
 * Cells that the repair only resized are not counted.
-* In hold-fix-2 the worst slack through the buffers of every cause lies
+* In hold-fix-3 the worst slack through the buffers of every cause lies
   11 ps or more above the repair's margins at FF, so some buffers are no
   longer needed at their full delay. The report does not say which.

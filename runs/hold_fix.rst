@@ -15,6 +15,7 @@ run            commit         what ran                                        re
 hold-fix-1     working tree   report at SS and FF, cut chain as bad input     table written, bad input passed
 hold-fix-2     cd838eb        ``make hold-fix-report``, ``hold-fix-faults``   table written, both bad inputs fail
 north-pins-1   cd838eb        ``make north-pin-order``, floorplan check       pass, the fault case fails
+hold-fix-3     36df19c        ``make hold-fix-report``                        table written, top 3.26%
 =============  =============  ==============================================  =================================
 
 Where the buffers came from
@@ -170,9 +171,9 @@ A missing order file and one with a short line also failed the check.
 Not checked
 ===========
 
-* ``make check-floorplan`` reads the floorplan and placed DEFs only. The
-  final DEF was checked by running the same check on it (also the lane's,
-  16 rules passed), not through make.
+* In hold-fix-1 and hold-fix-2, ``make check-floorplan`` read the
+  floorplan and placed DEFs only, and the final DEF was checked by running
+  the same check on it. It now checks the final DEF as well.
 * Hold in shift mode, and at TT, is not part of the report. The repair
   never sees either, and sign-off's slack check is the one that judges
   them.
@@ -180,3 +181,15 @@ Not checked
   with sign-off's.
 * The report does not find which buffers could be taken out, although every
   cause keeps 11 ps or more of hold slack above the repair's margins at FF.
+
+Report on the released layouts
+==============================
+
+hold-fix-3 (``make hold-fix-report THREADS=4`` at 36df19c) wrote the table
+again from the layouts of lane-signoff-9 and top-signoff-10 (top final.def
+md5 81acc600). The lane is unchanged at 2.87%. The top rose from 860
+buffers (2.12%) to 1,359 (3.26%) and the block from 2.81% to 2.90%,
+because the SRAMs' clocks now lead by 76.2 ps or more at FF and launch
+their read data earlier: 550 buffers stand on SRAM read data, against 55
+(record pic_top: lane responses, SRAM leads and flat margins).
+

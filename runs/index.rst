@@ -156,6 +156,7 @@ lane-ports-1    3df4e35  lane alone, port probe
 hold-fix-1      working  hold-fix report
 hold-fix-2      cd838eb  hold-fix report, faults
 north-pins-1    cd838eb  north pin order check
+hold-fix-3      36df19c  hold-fix report, release
 lane-bench-1    3df4e35  lane bench, mutants
 lane-bench-2    working  lane bench, mutants
 lane-bench-3    working  lane bench, mutants
