@@ -132,9 +132,10 @@ it. Runs are those of ``runs/index.rst``.
        (top-targets-5), and with the lanes on a clock trunk of their own only
        23.8 to 40.6 ps (top-targets-7), because the SRAM tree's first net
        was routed twice its length. Routed without the double-spaced rule
-       and with delay buffers taken after routing, the SRAMs lead by 60.3 to
-       74.8 ps at FF (top-targets-9), 97 hold buffers (7.4 um2) serve the
-       macro pins, and hold is met at every corner (top-signoff-9). Closed
+       and with delay buffers taken or made stronger after routing, the
+       SRAMs lead by 76.2 to 83.3 ps at FF (top-targets-10), 6 hold buffers
+       stand at SRAM inputs and 550 on SRAM read data, and hold is met at
+       every corner (top-signoff-10). Closed
    * - R13
      - The descriptor bus could not use M4 over the leaf SRAMs, whose
        obstructions cover M1 to M4.

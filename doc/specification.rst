@@ -636,9 +636,12 @@ made the router staircase its first net to twice its length. After detailed
 routing the route stage measures each lead again on the routed wires and
 takes delay buffers from an SRAM that leads by less than 75 ps at FF, while
 setup at its inputs allows, because the router's extraction reads the leads
-7 to 14 ps above sign-off's. In run top-targets-9 (record pic_top: the
-SRAMs' lead after routing), on sign-off's extraction, the leads are 60.3 to
-74.8 ps at FF and 105.4 to 125.8 ps at SS.
+7 to 14 ps above sign-off's. Where the lead is still under 86 ps, the
+buffer at the SRAM's clock pin is made stronger, in steps of 6 to 22 ps.
+In run top-targets-10 (record pic_top: lane responses, SRAM leads and flat
+margins), on sign-off's extraction, the leads are 76.2 to 83.3 ps at FF and
+137.3 to 168.6 ps at SS. The earlier clock launches the SRAMs' read data
+early, and 550 hold buffers stand on those paths.
 
 The lane's SRAMs lag the flops that drive them instead. At L = 4 their input
 paths have no setup margin to give, while their read paths keep more than

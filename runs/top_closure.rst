@@ -137,8 +137,10 @@ run (top-signoff-10, ``signoff run signoff/pic_top.toml -j 8 --record``,
 77 minutes) ended OPEN on the IR row, a fault of the command, and on the
 levels row, which then still read the lane's OPEN report of
 lane-signoff-8. The target checks on its extraction (top-targets-10,
-every check but ``ir-spread``, which waits for the lane's whole run) all
-passed.
+every check but ``ir-spread``, which waited for the lane's whole run, and
+then ``ir-spread`` on lane-signoff-9's currents at 52.4 mW a lane) all
+passed. ``ir-spread`` read 0.75% on VDD and 0.90% on VSS, as before, at the
+SRAM tree's buffer at (264.92, 87.75).
 
 ==================================  ==================  ===================  ===================
 figure                              limit               top-signoff-9        top-signoff-10
