@@ -158,7 +158,7 @@ clk_core, clk_evt insertion at SS   650 ps              600.4, 591.2 ps      600
 lane clock pins at SS               400 ps              345.5 ps             345.4 ps
 skew within the top at SS           60 ps               28.8 ps              28.9 ps
 flat setup at SS / hold at FF       slack >= 0          +8.0 / +9.6 ps       +8.0 / +9.6 ps
-flat skew lane to top at SS         120 ps              55.2 ps              55.2 ps
+flat skew lane to top, core to evt  120 ps              55.2, 46.0 ps        55.2, 45.9 ps
 ==================================  ==================  ===================  ===================
 
 The earlier SRAM clocks cost hold on the SRAMs' read paths. The repair
