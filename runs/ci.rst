@@ -466,3 +466,29 @@ layout-pic_top         PASS     3
 early-pic_top          PASS     197
 equiv-pic_top          PASS     9
 =====================  =======  ========
+
+ci-14, at 36df19c, ran after the top's route stage learned to make SRAM
+clock buffers stronger and the lane gained its own testbench, whose runs
+the lane's sign-off part now takes. It passed all 14 parts in 1,048 s from
+a fresh clone with an empty ``HOME``, and both final DEFs came out byte for
+byte as the ones that lane-signoff-9 and top-signoff-10 judged (md5
+0f2b4797 and 81acc600).
+
+=====================  =======  ========
+part                   result   time (s)
+=====================  =======  ========
+signoff-pic_lane       PASS     37
+flow-pic_lane          PASS     485
+views-pic_lane         PASS     7
+flow-pic_top           PASS     393
+views-pic_top          PASS     14
+signoff-pic_top        PASS     762
+floorplan-pic_lane     PASS     1
+layout-pic_lane        PASS     0
+early-pic_lane         PASS     201
+equiv-pic_lane         PASS     17
+floorplan-pic_top      PASS     6
+layout-pic_top         PASS     4
+early-pic_top          PASS     162
+equiv-pic_top          PASS     9
+=====================  =======  ========

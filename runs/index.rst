@@ -157,6 +157,9 @@ hold-fix-1      working  hold-fix report
 hold-fix-2      cd838eb  hold-fix report, faults
 north-pins-1    cd838eb  north pin order check
 hold-fix-3      36df19c  hold-fix report, release
+top-power-1     ac9e2c7  power with lane-signoff-9
+ci-14-lane      36df19c  final, CI                   +5.0       0.0           +9.7                   0
+ci-14-top       36df19c  final, CI                   +15.0      0.0           +10.0                  0
 lane-bench-1    3df4e35  lane bench, mutants
 lane-bench-2    working  lane bench, mutants
 lane-bench-3    working  lane bench, mutants

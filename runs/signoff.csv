@@ -27,7 +27,7 @@ pic_top,hold_slack_ns,0.009595
 pic_top,leaf_cycles_times_pipelines,64
 pic_top,max_delays_ns,17.4999
 pic_top,period_ns,0.8333
-pic_top,power_mw,470.771
+pic_top,power_mw,544.708
 pic_top,setup_slack_ns,0.018971
 pic_top,synth_cells,11508
 pic_top,timed_endpoints,23049

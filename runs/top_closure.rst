@@ -170,6 +170,14 @@ from 2.12% to 3.26% of its standard-cell area, against the 6% limit.
 Setup at the SRAMs' inputs, which the stronger buffers take, stays above
 the top's worst path.
 
+The top's power counts each lane copy at its own run's power. In
+top-signoff-10 that was still lane-signoff-8's 43.2 mW, and after
+lane-signoff-9 the lane draws 52.4 mW under its own bench. The top's power
+check was run again alone with ``--record`` (top-power-1, ``signoff run
+signoff/pic_top.toml --only power --record``), which read 544.7 mW for the
+whole block and wrote that figure alone to ``runs/signoff.csv``, so that
+the release run's record check compares against it.
+
 Not done
 ========
 
