@@ -415,6 +415,7 @@ include $(ROOT)/flow/views/views.mk
 include $(ROOT)/tests/lane_bench.mk
 include $(ROOT)/tests/hold_fix.mk
 include $(ROOT)/flow/handoff/handoff.mk
+include $(ROOT)/tests/integration.mk
 
 clean:
 	rm -rf $(BUILD)
