@@ -10,6 +10,39 @@ lookup ports and descriptor pass-through. The ports, formats and registers
 are those of the interface. The outline and the pin positions were fixed
 at RTL freeze (commit f7f766c).
 
+The figures below are those of the final layouts of release 1.0, judged by
+the whole sign-off runs of the release run make-signoff-6, which rebuilt
+the layouts of lane-signoff-9 and top-signoff-10 byte for byte. The tables of
+clock insertion, ports, scan chains, supplies and SRAM slack are written by
+``make -f tests/integration.mk integration-figures`` (run integration-2),
+which reads those layouts with sign-off's parasitics and fails when a table
+here is not the one that it writes.
+
+Placement on the chip
+=====================
+
+The chip places four copies of the block, one in each quadrant. Neither the
+specification nor the floorplan fixes their orientation, so each copy may
+take any orientation that keeps the standard-cell rows horizontal.
+
+===========  ===============================================  ==========================
+orientation  lookup pins                                      descriptor bus
+===========  ===============================================  ==========================
+R0           north edge, lookup 0 at the west (signed off)    enters west, leaves east
+MY           north edge, lookup 0 at the east                 enters east, leaves west
+MX           south edge, lookup 0 at the west                 enters west, leaves east
+R180         south edge, lookup 0 at the east                 enters east, leaves west
+R90, R270    not allowed                                      not allowed
+===========  ===============================================  ==========================
+
+Only R0 keeps the north pin order of section North lookup pins. A mirrored
+copy carries the lanes and the top's clock trunk with it, so each lane's
+clock pin stays at the middle of its south edge, the trunk keeps its wire
+lengths, and the clock figures below hold in every allowed orientation. R90
+and R270 would turn the rows and the preferred directions of M1 to M7.
+Whatever the orientation, the chip's lookup pipeline connects its slice
+``p`` to port ``p``.
+
 Clocks
 ======
 
@@ -39,6 +72,46 @@ The block expects no relationship between clk_fab, pclk and the other clocks.
 scan_clk reaches every flip-flop through the block's clock muxes when
 ``scan_mode`` is 1.
 
+Insertion delay and latency
+---------------------------
+
+Each figure is the arrival of the rising edge at a flop's clock pin, counted
+from the block's clock pin, on the final layouts with sign-off's parasitics
+at each corner (run integration-2). A flop's arrival is taken midway between
+its early and late arrival, which leaves out the constraints' 5% derates.
+Each cell gives the mean over the flops and, in parentheses, the earliest
+and the latest. The last column is the latest late arrival at SS, derates
+included, which the limits of the table above judge. SRAMs and clock gates
+are not counted as sinks, and scan_clk is timed in shift mode on each of the
+four trees that its muxes feed.
+
+========  ====================  ======  ======================  ======================  ======================  =======
+pin       sinks                 count   SS (ps)                 TT (ps)                 FF (ps)                 SS late
+========  ====================  ======  ======================  ======================  ======================  =======
+clk_core  top flops             1,197   541.0 (532.3 to 558.9)  401.5 (392.7 to 421.3)  323.5 (311.9 to 343.5)  600.5
+clk_core  lane flops            44,472  515.6 (506.7 to 523.2)  393.3 (384.3 to 400.2)  323.7 (314.8 to 331.2)  563.5
+clk_core  lane clock pins       8       318.1 (316.9 to 318.8)  242.3 (240.5 to 243.7)  198.6 (196.5 to 200.5)  342.5
+clk_evt   top flops             249     548.3 (544.8 to 550.3)  395.2 (392.0 to 399.2)  305.9 (302.9 to 310.9)  591.2
+clk_fab   top flops             1,104   264.7 (262.8 to 266.5)  199.5 (197.1 to 201.7)  162.7 (159.9 to 165.3)  287.1
+pclk      top flops             340     247.7 (239.1 to 256.9)  182.9 (174.9 to 191.2)  146.4 (138.6 to 154.5)  279.6
+scan_clk  clk_core tree, top    1,197   556.7 (547.9 to 574.6)  411.1 (402.3 to 430.9)  329.6 (318.1 to 349.6)  616.6
+scan_clk  clk_core tree, lanes  44,472  531.3 (522.4 to 538.9)  402.8 (393.9 to 409.8)  329.9 (321.0 to 337.4)  579.6
+scan_clk  clk_evt tree          249     565.0 (561.5 to 566.9)  405.4 (402.2 to 409.3)  312.5 (309.4 to 317.4)  608.3
+scan_clk  clk_fab tree          1,104   279.7 (277.7 to 281.4)  208.5 (206.1 to 210.7)  168.3 (165.4 to 170.9)  302.4
+scan_clk  pclk tree             340     264.4 (255.9 to 273.7)  193.2 (185.2 to 201.5)  153.0 (145.3 to 161.2)  296.9
+========  ====================  ======  ======================  ======================  ======================  =======
+
+The port budgets count from the mean arrival at the top's own flops of the
+port's clock, the rows marked top, which sign-off takes in the same way
+(the check allows 1 ps between the two). That mean is the latency that the
+chip's tree must match: the chip delivers the edge to the block's clock pin
+earlier than to its own flops at the block's ports by that latency, at each
+corner. The lanes' flops, which register the lookup ports, arrive within the
+120 ps that the block allows between lane and top flops. The block's timing
+views carry the same trees as minimum and maximum clock tree paths on
+clk_core, clk_evt, clk_fab and pclk, for a chip flow that balances on the
+views. They hold no shift mode, so scan_clk is balanced on this table.
+
 Resets
 ======
 
@@ -46,17 +119,42 @@ Resets
 and synchronized inside the block. Each must be held low for at least 40 ns
 with every clock running, since the block's resets act synchronously.
 
-The resets are independent and can be released in any order. At power-up all
-three are held low together. The block takes no event until both the core and
-the event interface are out of reset, and it refuses table commands while the
-core is in reset, so software needs no fixed order. The core is out of reset once a COMMAND
-no longer ends with STATUS.error. Software then writes every group, summary
-and leaf that it will use before the first event, because no reset clears the
-tables. What each reset alone drops and keeps is
-given in the interface, section Resets.
+At power-up all three are held low together. They can then be released in
+any order, because the block takes no event until both the core and the
+event interface are out of reset, and it refuses table commands while the
+core is in reset. Resets that overlap each act as they would alone. The core
+is out of reset once a COMMAND no longer ends with STATUS.error. Software
+then writes every group, summary and leaf that it will use before the first
+event, because no reset clears the tables, and no reset stops the descriptor
+pass-through.
+
+==========  ==============  ===========================================================
+reset       synchronized    alone
+==========  ==============  ===========================================================
+rst_core_n  on clk_evt      ``evt_ready`` falls first, then the core and the lanes are
+                            reset; the event in progress and lookups in flight are lost,
+                            and queued completions are still delivered
+rst_evt_n   on clk_evt      both FIFOs empty and the running event's completion is
+                            dropped; the core, lookups and table commands go on
+presetn     on pclk         STATUS and a command not yet taken are lost; a command that
+                            the core has taken runs to its end
+==========  ==============  ===========================================================
+
+The edges of each reset are those of the specification, section Resets, and
+what each drops and keeps at the ports is given in the interface, section
+Resets.
 
 Pins
 ====
+
+The tables give pin centres on the routed top of release 1.0 and the
+budgets (max / min) that the constraints set in each mode, as the timing
+sessions of integration-2 read them. An input budget is the external delay
+before the pin and an output budget the external delay after it, both
+counted from the mean arrival of the port's clock at the top's flops
+(section Insertion delay and latency). In shift mode each port is timed
+against the shift clock of its own clock's tree (constraints, section Port
+budgets of the top). Bus bits are listed as ranges.
 
 North lookup pins
 -----------------
@@ -65,25 +163,25 @@ The lookup ports lie on the north edge in slice order, lookup 0 at the west.
 Port ``p`` serves the groups whose global number ``g`` has ``g[2:0] = p``,
 with ``lookup{p}_req_index = g[12:3]``, so the chip's lookup pipeline must
 connect its slice ``p`` to port ``p``. The pins of port ``p`` lie directly
-over lane ``p``, whose span is given below.
+over lane ``p``, within the span given below.
 
-====  ==================  ================================================
-port  x (um)              pins
-====  ==================  ================================================
-0     8.016 to 78.432     ``lookup0_req_valid``, ``lookup0_req_index[9:0]``,
-                          ``lookup0_rsp_valid``, ``lookup0_rsp_flags[2:0]``,
-                          ``lookup0_rsp_entry[111:0]``
-1     88.416 to 158.832   the same for lookup 1
-2     168.864 to 239.280  the same for lookup 2
-3     249.264 to 319.680  the same for lookup 3
-4     329.664 to 400.080  the same for lookup 4
-5     410.112 to 480.528  the same for lookup 5
-6     490.512 to 560.928  the same for lookup 6
-7     570.912 to 641.328  the same for lookup 7
-====  ==================  ================================================
+=========  ============  =====  =====  ==================  ========  ========================  ========================
+pins       dir           count  layer  x (um)              clock     func (ps)                 shift (ps)
+=========  ============  =====  =====  ==================  ========  ========================  ========================
+lookup0_*  input/output  127    M5     9.036 to 76.908     clk_core  in 330 / 25, out 360 / 0  in 330 / 25, out 360 / 0
+lookup1_*  input/output  127    M5     89.436 to 157.308   clk_core  in 330 / 25, out 360 / 0  in 330 / 25, out 360 / 0
+lookup2_*  input/output  127    M5     169.884 to 237.756  clk_core  in 330 / 25, out 360 / 0  in 330 / 25, out 360 / 0
+lookup3_*  input/output  127    M5     250.284 to 318.156  clk_core  in 330 / 25, out 360 / 0  in 330 / 25, out 360 / 0
+lookup4_*  input/output  127    M5     330.684 to 398.556  clk_core  in 330 / 25, out 360 / 0  in 330 / 25, out 360 / 0
+lookup5_*  input/output  127    M5     411.132 to 479.004  clk_core  in 330 / 25, out 360 / 0  in 330 / 25, out 360 / 0
+lookup6_*  input/output  127    M5     491.532 to 559.404  clk_core  in 330 / 25, out 360 / 0  in 330 / 25, out 360 / 0
+lookup7_*  input/output  127    M5     571.932 to 639.804  clk_core  in 330 / 25, out 360 / 0  in 330 / 25, out 360 / 0
+=========  ============  =====  =====  ==================  ========  ========================  ========================
 
-Each port has 127 pins in its 70.416 um span. Their exact positions and order
-are written by each run of the top's floorplan to ``north_pins.csv``.
+Each port has 127 pins over its own lane: 11 inputs (``req_valid`` and
+``req_index[9:0]``) and 116 outputs (``rsp_valid``, ``rsp_flags[2:0]`` and
+``rsp_entry[111:0]``). Their exact positions and order are written by each
+run of the top's floorplan to ``north_pins.csv``.
 
 Descriptor pass-through
 -----------------------
@@ -92,8 +190,21 @@ The ingress pipeline's 552-bit descriptor bus enters at ``desc_in`` on the
 west edge and leaves at ``desc_out`` on the east edge, on M4, inside the
 leaf SRAMs' band (y = 19.44 to 103.44 um). The pins are in bit order at a
 pitch of 0.096 um, from bit 0 at y = 19.500 um to bit 551 at 72.396 um on
-the routed top of top-signoff-9. Bit ``k`` of
+the routed top of release 1.0. Bit ``k`` of
 both buses stands at the same height, so the bus runs straight through.
+
+==============  =====  =====  =====  ================  =======  =========  ==========
+pins            dir    count  layer  y (um)            clock    func (ps)  shift (ps)
+==============  =====  =====  =====  ================  =======  =========  ==========
+desc_in[551:0]  input  552    M4     19.500 to 72.396  clk_fab  320 / 0    320 / 0
+==============  =====  =====  =====  ================  =======  =========  ==========
+
+===============  ======  =====  =====  ================  =======  =========  ==========
+pins             dir     count  layer  y (um)            clock    func (ps)  shift (ps)
+===============  ======  =====  =====  ================  =======  =========  ==========
+desc_out[551:0]  output  552    M4     19.500 to 72.396  clk_fab  320 / 0    320 / 0
+===============  ======  =====  =====  ================  =======  =========  ==========
+
 Inside, two register stages on clk_fab give exactly two clk_fab cycles from
 pin to pin. The stages have no
 reset and no enable, so the bus passes during every reset of the block.
@@ -107,50 +218,215 @@ South pins
 ----------
 
 The event and completion interface, the APB slave, the clocks, the resets and
-the scan ports are on the south edge, near its middle. Their budgets are 800
-ps in and out for events and completions and 5 ns for APB. The 20 scan chains
-enter at ``scan_in[19:0]`` and leave at ``scan_out[19:0]``.
+the scan ports are on the south edge, within 20 um of its middle, in the
+order of the table.
+
+===============  ======  =====  =====  ==================  ========  ============================  ==========================
+pins             dir     count  layer  x (um)              clock     func (ps)                     shift (ps)
+===============  ======  =====  =====  ==================  ========  ============================  ==========================
+prdata[31:0]     output  32     M5     304.812 to 344.748  pclk      5000 / 0                      1000 / 0
+evt_data[31:0]   input   32     M5     305.388 to 335.724  clk_evt   800 / 0                       800 / 0
+cpl_data[15:0]   output  16     M5     306.540 to 310.764  clk_evt   800 / 0                       800 / 0
+paddr[11:0]      input   12     M5     307.692 to 337.260  pclk      5000 / 0                      1000 / 0
+cpl_valid        output  1      M5     310.188             clk_evt   800 / 0                       800 / 0
+cpl_ready        input   1      M5     310.284             clk_evt   800 / 0                       800 / 0
+evt_valid        input   1      M5     311.052             clk_evt   800 / 0                       800 / 0
+evt_ready        output  1      M5     311.148             clk_evt   800 / 0                       800 / 0
+clk_evt          input   1      M5     311.244             -         clock, period 1666.6          held at 0
+penable          input   1      M5     311.436             pclk      5000 / 0                      1000 / 0
+pclk             input   1      M5     311.628             -         clock, period 10000           held at 0
+clk_core         input   1      M5     311.820             -         clock, period 833.3           held at 0
+pready           output  1      M5     312.108             pclk      5000 / 0                      1000 / 0
+clk_fab          input   1      M5     312.204             -         clock, period 714.2           held at 0
+presetn          input   1      M5     312.300             -         asynchronous, 10000 at most   asynchronous, 5000 at most
+psel             input   1      M5     312.396             pclk      5000 / 0                      1000 / 0
+pslverr          output  1      M5     312.492             pclk      5000 / 0                      1000 / 0
+pwdata[31:0]     input   32     M5     312.588 to 343.116  pclk      5000 / 0                      1000 / 0
+pwrite           input   1      M5     314.508             pclk      5000 / 0                      1000 / 0
+rst_core_n       input   1      M5     314.604             -         asynchronous, 1666.6 at most  asynchronous, 5000 at most
+rst_evt_n        input   1      M5     314.700             -         asynchronous, 1666.6 at most  asynchronous, 5000 at most
+scan_clk         input   1      M5     314.796             -         held at 0                     clock, period 5000
+scan_in[15:0]    input   16     M5     314.892 to 344.364  clk_core  320 / 0                       1000 / 0
+scan_in[17:16]   input   2      M5     314.988 to 343.212  clk_fab   320 / 0                       1000 / 0
+scan_in[18]      input   1      M5     315.084             clk_evt   800 / 0                       1000 / 0
+scan_in[19]      input   1      M5     315.180             pclk      5000 / 0                      1000 / 0
+scan_mode        input   1      M5     315.948             -         held at 0                     held at 1
+scan_out[15:0]   output  16     M5     316.044 to 341.580  clk_core  320 / 0                       1000 / 0
+scan_out[18]     output  1      M5     316.140             clk_evt   800 / 0                       1000 / 0
+scan_out[19]     output  1      M5     316.236             pclk      5000 / 0                      1000 / 0
+scan_out[17:16]  output  2      M5     318.828 to 341.676  clk_fab   320 / 0                       1000 / 0
+scan_en          input   1      M5     321.996             -         held at 0                     held at 1
+===============  ======  =====  =====  ==================  ========  ============================  ==========================
+
+The resets have no budget of their own. Each is bounded to one period of
+its synchronizing clock and has no hold check (constraints, section
+Exceptions). ``scan_mode`` and ``scan_en`` are static in each mode, and a
+clock that a mode does not use is held low.
+
+Scan
+====
+
+In shift mode (``scan_mode`` and ``scan_en`` at 1) the block has 20 chains
+on scan_clk at 200 MHz, which reaches each chain through the clock mux of
+its functional clock's tree. Chain ``4m + c`` runs through chain ``c`` of
+lanes ``2m`` and ``2m+1`` and ends in a segment of the top's clk_core
+flops. Chains 16 to 19 hold the top's clk_fab, clk_evt and pclk flops
+(interface, section Scan). The chains are stitched by location after the
+first global placement. The order of the flops in each chain is that of the
+final netlist, since the DEF has no scan chain section. The scan_out column
+tells whether a chain delivers its data inverted, counting the inverting
+output of every scan flop and any inverter on the chain.
+
+=====  ==============  ===============  ========  =====  ========  ==========================================================
+chain  scan_in x (um)  scan_out x (um)  tree      flops  scan_out  segments, scan_in first
+=====  ==============  ===============  ========  =====  ========  ==========================================================
+0      314.892         316.044          clk_core  2,852  true      u_lane0 chain 0 (1,389), u_lane1 chain 0 (1,389), top (74)
+1      315.276         316.332          clk_core  2,855  inverted  u_lane0 chain 1 (1,390), u_lane1 chain 1 (1,390), top (75)
+2      315.372         316.428          clk_core  2,855  inverted  u_lane0 chain 2 (1,390), u_lane1 chain 2 (1,390), top (75)
+3      315.468         316.524          clk_core  2,855  inverted  u_lane0 chain 3 (1,390), u_lane1 chain 3 (1,390), top (75)
+4      315.564         316.620          clk_core  2,852  true      u_lane2 chain 0 (1,389), u_lane3 chain 0 (1,389), top (74)
+5      315.660         316.716          clk_core  2,855  inverted  u_lane2 chain 1 (1,390), u_lane3 chain 1 (1,390), top (75)
+6      315.756         316.812          clk_core  2,855  inverted  u_lane2 chain 2 (1,390), u_lane3 chain 2 (1,390), top (75)
+7      315.852         318.732          clk_core  2,855  inverted  u_lane2 chain 3 (1,390), u_lane3 chain 3 (1,390), top (75)
+8      341.100         321.708          clk_core  2,852  true      u_lane4 chain 0 (1,389), u_lane5 chain 0 (1,389), top (74)
+9      341.196         339.660          clk_core  2,855  inverted  u_lane4 chain 1 (1,390), u_lane5 chain 1 (1,390), top (75)
+10     344.364         338.604          clk_core  2,855  inverted  u_lane4 chain 2 (1,390), u_lane5 chain 2 (1,390), top (75)
+11     344.268         338.412          clk_core  2,855  inverted  u_lane4 chain 3 (1,390), u_lane5 chain 3 (1,390), top (75)
+12     344.172         341.292          clk_core  2,853  inverted  u_lane6 chain 0 (1,389), u_lane7 chain 0 (1,389), top (75)
+13     344.076         341.388          clk_core  2,855  inverted  u_lane6 chain 1 (1,390), u_lane7 chain 1 (1,390), top (75)
+14     343.980         341.484          clk_core  2,855  inverted  u_lane6 chain 2 (1,390), u_lane7 chain 2 (1,390), top (75)
+15     343.404         341.580          clk_core  2,855  inverted  u_lane6 chain 3 (1,390), u_lane7 chain 3 (1,390), top (75)
+16     314.988         318.828          clk_fab   552    true      top (552)
+17     343.212         341.676          clk_fab   552    true      top (552)
+18     315.084         316.140          clk_evt   249    inverted  top (249)
+19     315.180         316.236          pclk      340    true      top (340)
+=====  ==============  ===============  ========  =====  ========  ==========================================================
+
+The table is traced through the final netlists of release 1.0 (run
+integration-2). The trace fails when a chain is open or
+branches, or when a chain holds a flop of another tree than the one whose
+shift clock times its ``scan_in`` port. The scan ports' budgets are in the
+table of the south pins.
 
 Power
 =====
 
 The block has one supply, VDD and VSS. Its supply pins are M7 straps running
-north-south over the whole block, to be fed from the chip grid above M7. The
-3% static IR-drop limit is shared inside the block as 2.0% in each lane and
-1.0% in the top, measured from the M7 pins, so the chip grid's own drop to
-those pins is outside the block's budget and adds to it. The SRAMs alone
-draw 188 mW at their stated activity. The block's total power comes from
-the workload run, and the top's whole sign-off run top-signoff-9 reads
-470.8 mW, the eight lanes included.
+north-south over the whole block, to be fed from the chip grid above M7.
+
+===  ============================================================  =============  ==========  ==============  ===============  =====================
+net  pins                                                          one lane (mA)  block (mA)  drop in a lane  drop in the top  sign-off's top figure
+===  ============================================================  =============  ==========  ==============  ===============  =====================
+VDD  60 M7 straps, 0.544 um wide at 10.8 um, x = 3.720 to 640.920  74.9           672.5       0.63% of 2.0%   0.75% of 1.0%    3.38%
+VSS  60 M7 straps, 0.544 um wide at 10.8 um, x = 3.080 to 640.280  74.9           672.5       0.77% of 2.0%   0.90% of 1.0%    4.03%
+===  ============================================================  =============  ==========  ==============  ===============  =====================
+
+Each current is the power of the workload run at TT over the 0.70 V supply:
+52.4 mW for one lane under its own testbench (lane-signoff-9), and
+544.7 mW for the block with its eight lanes (release run make-signoff-6).
+The SRAMs are counted as always active. The 3% static IR-drop limit is
+shared inside the block as 2.0% in each lane and 1.0% in the top, measured
+from the M7 pins. The lane's drops are those of lane-signoff-9, and the
+top's those of the project's ir-spread check (top-targets-10), which draws
+each lane's current at its own pin cuts. Sign-off's own figure for the top,
+in the last column, is a fault of the sign-off command (section Not signed
+off). The chip grid's drop down to the M7 pins is outside the 3% and adds
+to it, so the chip must budget it as its own. On the released layouts a
+lane and the top together drop at most 1.67% (0.77% and 0.90%, both on
+VSS), which leaves the chip grid 1.33% of the supply.
+
+SRAM timing model
+=================
+
+The kit's SRAMs (fakeram_256x128 in the lanes, fakeram_256x64 and
+fakeram7_256x256 in the top) have one typical timing view, which every
+corner reads with a 10% derate each way (constraints, section Drivers, loads
+and derates). Every figure on a path into or out of an SRAM is therefore an
+estimate:
+
+* setup and hold slack at the SRAM pins, below;
+* the SRAMs' clock lead at the top and lag in the lanes (specification,
+  section Clock insertion), on which the hold margins at their pins rest;
+* the SRAMs' power, counted as always active, and so a share of the supply
+  current and the IR drop.
+
+Worst slack in ps at the SRAM pins, on the final layouts with sign-off's
+parasitics (run integration-2), is:
+
+==================================  =======  ========  ========  ========  =======  =======  =======
+SRAMs                               pins     setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
+==================================  =======  ========  ========  ========  =======  =======  =======
+lane, 32 fakeram_256x128            inputs   12.4      208.5     309.6     92.8     49.1     21.1
+lane, 32 fakeram_256x128            outputs  76.4      165.2     213.9     270.8    244.6    228.5
+top, 12 fakeram_256x64 and 256x256  inputs   31.2      221.4     320.0     125.2    80.0     55.8
+top, 12 fakeram_256x64 and 256x256  outputs  191.7     312.3     369.7     86.8     109.1    115.5
+==================================  =======  ========  ========  ========  =======  =======  =======
+
+The thinnest margin is setup into the lanes' SRAMs at SS. No port budget or
+clock insertion figure rests on the SRAM view, because a register stands
+between every port and every SRAM and SRAMs are not counted as clock sinks.
+
+Not signed off
+==============
+
+The lane is signed off: its whole run gives ``SIGNOFF PASS``. The top is
+not. Its whole run ends ``SIGNOFF OPEN`` on one row alone, which is listed
+among the open sign-off items.
+
+======  =======  ==========================================  ===========================================
+level   row      state                                       stand-in
+======  =======  ==========================================  ===========================================
+top     ir       tool: sign-off draws each lane's current    ir-spread, 0.75% on VDD and 0.90% on VSS
+                 at 13 points on its mid-height and reads    against the top's 1.0% (top-targets-10)
+                 4.10% on VDD and 4.89% on VSS (release
+                 run make-signoff-6)
+======  =======  ==========================================  ===========================================
+
+Every other check of both runs passes, DRC, LVS, slack in both modes at SS,
+TT and FF, and the gate-level runs among them. The antenna check did not
+run at either level, because the kit has no antenna rules. Figures on SRAM
+paths stay estimates (section SRAM timing model).
 
 Hand-off views
 ==============
 
-The Makefile builds the views below from the final layout of each level.
-``make final`` writes the GDS and netlist, ``make views LEVEL=pic_lane``
-the lane's abstract and timing models, which the top's layout reads, and
-the sign-off command writes the parasitics of the layout that it extracts.
-No view has been delivered, because the design is not signed off.
+``make handoff LEVEL=pic_lane`` and ``LEVEL=pic_top`` gather each level's
+views into ``build/handoff/LEVEL`` from the layout that the level's whole
+sign-off run judged, and stop when a layout, view or constraint differs by
+checksum from what that run recorded. ``make handoff-readback`` then times
+the folder in a fresh session and holds every port and endpoint to the
+sign-off run within 1 ps (record Hand-off folders and their checks).
 
-=================  ======  =========================================  ==================================================
-view               level   content                                    file
-=================  ======  =========================================  ==================================================
-GDS                both    the level's layout, the top with the       ``build/LEVEL/out/final.gds``
+=================  ======  =========================================  ==========================================
+view               level   content                                    file in the folder
+=================  ======  =========================================  ==========================================
+GDS                both    the level's layout, the top with the       ``LEVEL.gds``
                            lane's GDS merged; the kit's SRAMs have
                            abstracts only, so their cells are empty
-netlist            both    final Verilog, the top with the lanes as   ``build/LEVEL/out/final.v``
+netlist            both    final Verilog, the top with the lanes as   ``LEVEL.v``
                            instances
-LEF                both    outline, pins, and every layer that the    ``build/LEVEL/out/LEVEL.lef``
+LEF                both    outline, pins, and every layer that the    ``LEVEL.lef``
                            level uses blocked over its area
-Liberty            both    one per corner, SS 0.63 V 100 C, TT 0.70   ``build/LEVEL/out/LEVEL_CORNER.lib``
+Liberty            both    one per corner, SS 0.63 V 100 C, TT 0.70   ``LEVEL_CORNER.lib``
                            V 25 C, FF 0.77 V 0 C
-SDC                both    one per mode, func and shift               ``constraints/LEVEL.MODE.sdc``
-SPEF               both    one per corner, from the sign-off          ``build/signoff/LEVEL/parasitics/CORNER.spef``
-                           command's extraction
-north pin order    top     the lookup pins' coordinates in slice      ``north_pins.csv`` in the top's report folder
-                           order
-hold-fix report    both    hold buffers' count and area by cause      ``build/targets/LEVEL/hold_fix.csv``
-=================  ======  =========================================  ==================================================
+SDC                both    one per mode, func and shift, standing     ``LEVEL.MODE.sdc``
+                           alone with every delay resolved
+SPEF               both    one per corner, the sign-off run's         ``LEVEL_CORNER.spef``
+                           extraction
+north pin order    top     every lookup pin west to east, with its    ``north_pin_order.csv``
+                           lane, signal, bit and x position
+hold-fix report    both    hold buffers by cause against the 6%       ``hold_fix.rst``, ``hold_fix.csv``
+                           limit, for each level and the block
+manifest           both    each file's SHA-256, the commit and the    ``MANIFEST``
+                           sign-off run that judged the layout
+=================  ======  =========================================  ==========================================
+
+The hand-off SDC is written from the final database, one timing session a
+corner, and names the netlist's registers. Each clock's port delays count
+from one register's arrival, so they carry an offset of up to 3.1 ps from
+the round budgets of section Ports, given in the file's header. The
+constraints in ``constraints/`` read a file of the sign-off install for
+the mean clock arrival and are not a view.
 
 Each Liberty view is written in a timing session with its own corner alone,
 so that every corner keeps its own clock-to-output delays. The lane's views
@@ -158,18 +434,14 @@ take the parasitics of the flow's own extraction, not the sign-off
 command's. The top's views take the lanes' views of the same corner, so
 paths inside a lane are timed by its model. Both are written by ``make
 views LEVEL=pic_lane`` and ``LEVEL=pic_top``. The top's model leaves out
-the path exceptions that end inside it (the APB crossing's maximum delays),
-and may be too tight there.
+the path exceptions that end inside it, as the next section gives.
 
-The lane's whole sign-off run lane-signoff-8, which repeats the figures of
-lane-signoff-7, gives ``SIGNOFF OPEN`` on its mutants alone, and the top's
-top-signoff-9 on the IR row and the lane's open row. Their figures stand in
-``runs/signoff.csv``, and every open item is listed in the README and in
-``signoff/pending``. The outline was fixed at RTL freeze (commit f7f766c)
-and is unchanged by the one RTL change after it (553302e). The north strip
-of port buffers, added after the freeze (fb82f77), moved the lanes 3.24 um
-and the leaf SRAMs' band and the descriptor pins 3.22 um south. The pins on
-the north and south edges keep their x positions.
+The whole runs' figures stand in ``runs/signoff.csv``. The outline was
+fixed at RTL freeze (commit f7f766c) and is unchanged by the one RTL change
+after it (553302e). The north strip of port buffers, added after the
+freeze (fb82f77), moved the lanes 3.24 um and the leaf SRAMs' band and the
+descriptor pins 3.22 um south. The pins on the north and south edges keep
+their x positions.
 
 Timing views and path exceptions
 --------------------------------
