@@ -145,7 +145,19 @@ each cause and one for all, in buffers, square microns and percent of the
 level's standard-cell area, and beside it ``hold_fix_buffers.csv`` with the
 cause and one traced pin of each buffer. A run record can include the table
 with the ``csv-table`` directive. The check fails when the buffers take more
-than 6% of the standard-cell area.
+than 6% of the standard-cell area, and when a start or end point of a buffer
+is neither a port, a macro pin nor the clock pin of a register or clock
+gate: the timer gives the open end of a cut buffer chain as a point of its
+own, and such a buffer cannot be charged to a cause.
+
+``make hold-fix-report`` runs the same script on both final layouts once at
+each repair corner (SS and FF), with the flow's extraction at that corner,
+and writes the hold-fix report (``doc/hold_fix.rst`` and
+``doc/hold_fix.csv``): each buffer under the corner where its slack is the
+smaller, the worst slack of each cause at both corners, and the block's
+figures with the lane counted once for each copy. It fails, and writes no
+table, when the two corners charge a buffer to different causes or when the
+buffers that it counts differ from the ``holdN`` cells in the DEF.
 
 Flat timing
 -----------
