@@ -10,13 +10,16 @@ lookup ports and descriptor pass-through. The ports, formats and registers
 are those of the interface. The outline and the pin positions were fixed
 at RTL freeze (commit f7f766c).
 
-The figures below are those of the final layouts of release 1.0, judged by
-the whole sign-off runs of the release run make-signoff-6, which rebuilt
-the layouts of lane-signoff-9 and top-signoff-10 byte for byte. The tables of
-clock insertion, ports, scan chains, supplies and SRAM slack are written by
-``make -f tests/integration.mk integration-figures`` (run integration-2),
-which reads those layouts with sign-off's parasitics and fails when a table
-here is not the one that it writes.
+The figures below are those of the final layouts of release 1.0 (commit
+e5885cf), judged by the whole sign-off runs of the release run
+make-signoff-7, which rebuilt the layouts of lane-signoff-9 and
+top-signoff-10 byte for byte. The tables of clock insertion, ports, scan
+chains, supplies and SRAM slack are written by ``make integration-figures``
+from those layouts with sign-off's parasitics, and it fails when a table
+here is not the one that it writes. In the release run (integration-3) it
+found the supplies table stale, written before the lanes' power was taken
+from their own bench; with that table replaced, every table matched
+(integration-4).
 
 Placement on the chip
 =====================
@@ -77,7 +80,7 @@ Insertion delay and latency
 
 Each figure is the arrival of the rising edge at a flop's clock pin, counted
 from the block's clock pin, on the final layouts with sign-off's parasitics
-at each corner (run integration-2). A flop's arrival is taken midway between
+at each corner (run integration-3). A flop's arrival is taken midway between
 its early and late arrival, which leaves out the constraints' 5% derates.
 Each cell gives the mean over the flops and, in parentheses, the earliest
 and the latest. The last column is the latest late arrival at SS, derates
@@ -149,7 +152,7 @@ Pins
 
 The tables give pin centres on the routed top of release 1.0 and the
 budgets (max / min) that the constraints set in each mode, as the timing
-sessions of integration-2 read them. An input budget is the external delay
+sessions of integration-3 read them. An input budget is the external delay
 before the pin and an output budget the external delay after it, both
 counted from the mean arrival of the port's clock at the top's flops
 (section Insertion delay and latency). In shift mode each port is timed
@@ -303,7 +306,7 @@ chain  scan_in x (um)  scan_out x (um)  tree      flops  scan_out  segments, sca
 =====  ==============  ===============  ========  =====  ========  ==========================================================
 
 The table is traced through the final netlists of release 1.0 (run
-integration-2). The trace fails when a chain is open or
+integration-3). The trace fails when a chain is open or
 branches, or when a chain holds a flop of another tree than the one whose
 shift clock times its ``scan_in`` port. The scan ports' budgets are in the
 table of the south pins.
@@ -317,17 +320,17 @@ north-south over the whole block, to be fed from the chip grid above M7.
 ===  ============================================================  =============  ==========  ==============  ===============  =====================
 net  pins                                                          one lane (mA)  block (mA)  drop in a lane  drop in the top  sign-off's top figure
 ===  ============================================================  =============  ==========  ==============  ===============  =====================
-VDD  60 M7 straps, 0.544 um wide at 10.8 um, x = 3.720 to 640.920  74.9           672.5       0.63% of 2.0%   0.75% of 1.0%    3.38%
-VSS  60 M7 straps, 0.544 um wide at 10.8 um, x = 3.080 to 640.280  74.9           672.5       0.77% of 2.0%   0.90% of 1.0%    4.03%
+VDD  60 M7 straps, 0.544 um wide at 10.8 um, x = 3.720 to 640.920  74.9           778.2       0.63% of 2.0%   0.75% of 1.0%    4.10%
+VSS  60 M7 straps, 0.544 um wide at 10.8 um, x = 3.080 to 640.280  74.9           778.2       0.77% of 2.0%   0.90% of 1.0%    4.89%
 ===  ============================================================  =============  ==========  ==============  ===============  =====================
 
 Each current is the power of the workload run at TT over the 0.70 V supply:
 52.4 mW for one lane under its own testbench (lane-signoff-9), and
-544.7 mW for the block with its eight lanes (release run make-signoff-6).
+544.7 mW for the block with its eight lanes (make-signoff-7).
 The SRAMs are counted as always active. The 3% static IR-drop limit is
 shared inside the block as 2.0% in each lane and 1.0% in the top, measured
 from the M7 pins. The lane's drops are those of lane-signoff-9, and the
-top's those of the project's ir-spread check (top-targets-10), which draws
+top's those of the project's ir-spread check (make-signoff-7), which draws
 each lane's current at its own pin cuts. Sign-off's own figure for the top,
 in the last column, is a fault of the sign-off command (section Not signed
 off). The chip grid's drop down to the M7 pins is outside the 3% and adds
@@ -351,7 +354,7 @@ estimate:
   current and the IR drop.
 
 Worst slack in ps at the SRAM pins, on the final layouts with sign-off's
-parasitics (run integration-2), is:
+parasitics (run integration-3), is:
 
 ==================================  =======  ========  ========  ========  =======  =======  =======
 SRAMs                               pins     setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
@@ -377,9 +380,9 @@ among the open sign-off items.
 level   row      state                                       stand-in
 ======  =======  ==========================================  ===========================================
 top     ir       tool: sign-off draws each lane's current    ir-spread, 0.75% on VDD and 0.90% on VSS
-                 at 13 points on its mid-height and reads    against the top's 1.0% (top-targets-10)
+                 at 13 points on its mid-height and reads    against the top's 1.0% (make-signoff-7)
                  4.10% on VDD and 4.89% on VSS (release
-                 run make-signoff-6)
+                 run make-signoff-7)
 ======  =======  ==========================================  ===========================================
 
 Every other check of both runs passes, DRC, LVS, slack in both modes at SS,
