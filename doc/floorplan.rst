@@ -227,16 +227,16 @@ A leaf SRAM (6 mW) drops a similar amount through its M5 straps. These are
 first-order estimates from the grid's dimensions, and they assume the lane's
 current spread evenly over its pins. The lane's whole sign-off run
 lane-signoff-6 measured 43.3 mW for the lane's workload and a static drop
-of 0.63% inside the lane against its 2.0% (0.71% on the current lane, run
-lane-signoff-7). Its current is far from even: one M5 strap over the west
+of 0.63% inside the lane against its 2.0% (0.77% on the released lane with
+its own bench's 52.4 mW, release run make-signoff-7). Its current is far from even: one M5 strap over the west
 SRAMs takes 15.9 mA. With each lane's current drawn at its own pin
 cuts as its run gives them, the project's check ``ir-spread`` read 1.16% on
 VDD and 1.13% on VSS with M6 at a pitch of 10.8 um (run top-ir-1), and a
 trial with M6 at 5.4 um read 0.63%, so the pitch was halved. On the current
-layout the check reads 0.75% on VDD and 0.90% on VSS (run top-targets-9).
-Sign-off's own IR check draws each lane's current at 13 points at the
-lane's mid-height and reads 3.38% on VDD and 4.03% on VSS (run
-top-signoff-9). That figure is listed as a fault of the sign-off command in
+layout the check reads 0.75% on VDD and 0.90% on VSS (release run
+make-signoff-7). Sign-off's own IR check draws each lane's current at 13
+points at the lane's mid-height and reads 4.10% on VDD and 4.89% on VSS,
+with each lane at its own run's 52.4 mW (make-signoff-7). That figure is listed as a fault of the sign-off command in
 ``signoff/pending``, and the project's check stands in for it.
 
 Lane

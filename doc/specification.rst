@@ -586,21 +586,23 @@ in the top, since the drops add. The lanes are fed through the top's M6 and
 M7 straps, so the top's 1.0% must carry the lanes' current too. The sign-off
 command counts each hardened block at the top with the power of the block's
 own run, so the top's IR run includes the eight lanes. Both grids are built
-as the floorplan document gives them. The lane's whole sign-off run
-lane-signoff-7 measures a static drop of 0.71% of the supply inside the
-lane. At the top, sign-off's IR check draws each lane copy's whole current
-at 13 points on the lane's mid-height and reads 3.38% on VDD and 4.03% on
-VSS (top-signoff-9). That figure is listed as a fault of the sign-off
-command. The project's ``ir-spread`` check, which draws each lane's current
-at its own pin cuts, stands in for it and reads 0.75% on VDD and 0.90% on
-VSS against the top's 1.0% (top-targets-9).
+as the floorplan document gives them. The lane's whole sign-off run in the
+release run make-signoff-7 measures a static drop of 0.77% of the supply
+inside the lane. At the top, sign-off's IR check draws each lane copy's
+whole current at 13 points on the lane's mid-height and reads 4.10% on VDD
+and 4.89% on VSS (make-signoff-7). That figure is listed as a fault of the
+sign-off command. The project's ``ir-spread`` check, which draws each
+lane's current at its own pin cuts, stands in for it and reads 0.75% on VDD
+and 0.90% on VSS against the top's 1.0% (make-signoff-7).
 
 The SRAMs are counted as always active: 4 mW per fakeram_256x128, 3 mW per
 fakeram_256x64 and 6 mW per fakeram7_256x256. That is 16 mW in each lane and
 60 mW in the top, 188 mW in all. Logic power comes from the workload run.
-The lane's whole sign-off run lane-signoff-8 reads 43.2 mW for one lane,
-its SRAMs included, and the top's whole run top-signoff-9 reads 470.8 mW for
-the block, its eight lanes included (``runs/signoff.csv``).
+The lane's whole sign-off run reads 52.4 mW for one lane under the lane's
+own testbench, its SRAMs included, and the top's whole run reads 544.7 mW
+for the block, its eight lanes included, each lane at its own run's figure
+(make-signoff-7, as recorded in ``runs/signoff.csv``). Under the top's
+workload a lane drew 43.2 mW (lane-signoff-8).
 
 Timing budgets
 ==============
