@@ -303,14 +303,14 @@ Notes
 
 * When the lane's size changes, the top's die, lane row and SRAM positions
   follow on the next floorplan run.
-* In its whole run top-signoff-9 the top has 11,508 cells of its own after
-  synthesis and 25,789 placed cells of 3,394 um2, taps included, well under
-  the 30,000 planned. The band's rows are lightly filled, so the
+* In the release run make-signoff-7 the top has 11,508 cells of its own
+  after synthesis and 26,288 placed cells of 3,435 um2, taps included, well
+  under the 30,000 planned. The band's rows are lightly filled, so the
   outline is set by the lane row and the aspect, not by the top's logic.
 * The top's IR figures in the estimate above are first-order, and the
   measured figures follow them under Power grid. The top's grid has been
-  through sign-off in top-signoff-9, where every check passed but the IR
-  row, a fault of the sign-off command, and the lane's open row.
+  through sign-off in make-signoff-7, where every check passed but the IR
+  row, a fault of the sign-off command.
 * Sign-off times the top on the lane's timing models. Flat timing through
   the lanes with sign-off's parasitics passes with thin margins, setup
-  +8.0 ps at SS inside lane 0 and hold +9.6 ps at FF (run top-targets-9).
+  +8.0 ps at SS inside lane 0 and hold +9.6 ps at FF (make-signoff-7).

@@ -754,8 +754,8 @@ top    top-route-6   2,137    176.2     5.48%
 In the lane, 1,551 of them serve the SRAM pins (record Lane clock tree and
 route), and at the top the figures are those of record pic_top: routed to GDS
 with the routed L = 4 lane. On the current layouts hold buffers take 2.87%
-of the lane's standard-cell area (lane-targets-7) and 2.12% of the top's
-(top-targets-9).
+of the lane's standard-cell area and 3.26% of the top's (make-signoff-7),
+2.90% of the block's (hold-fix report, hold-fix-3).
 
 Verification
 ============
