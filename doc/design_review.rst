@@ -208,7 +208,8 @@ it. Runs are those of ``runs/index.rst``.
        0.75% on VDD and 0.90% on VSS in the top with M6 at 5.4 um, by the
        project's ir-spread check; sign-off's own figure, with each lane's
        current at 13 points, stays listed as a fault of the command
-       (``pic_top:ir``)
+       (``pic_top:ir``). Release run make-signoff-7, with each lane at its
+       own bench's 52.4 mW: 0.77% in the lane, 0.75% and 0.90% in the top
    * - S4
      - Gating ``evt_ready`` by the core reset in the same cycle could not meet
        the port's output budget.
