@@ -492,3 +492,27 @@ layout-pic_top         PASS     4
 early-pic_top          PASS     162
 equiv-pic_top          PASS     9
 =====================  =======  ========
+
+ci-15, at the release commit e5885cf, ran on a new machine with 15 cores,
+from a fresh clone with an empty ``HOME``, beside the hand-off steps of the
+release run. It passed all 14 parts in 588 s, and both final DEFs came out
+byte for byte as before (md5 0f2b4797 and 81acc600).
+
+=====================  =======  ========
+part                   result   time (s)
+=====================  =======  ========
+signoff-pic_lane       PASS     14
+flow-pic_lane          PASS     238
+views-pic_lane         PASS     4
+flow-pic_top           PASS     201
+views-pic_top          PASS     9
+signoff-pic_top        PASS     588
+floorplan-pic_lane     PASS     0
+layout-pic_lane        PASS     0
+early-pic_lane         PASS     87
+equiv-pic_lane         PASS     8
+floorplan-pic_top      PASS     3
+layout-pic_top         PASS     2
+early-pic_top          PASS     79
+equiv-pic_top          PASS     3
+=====================  =======  ========

@@ -180,6 +180,24 @@ handoff-7       d6b8af1  hand-off, top
 handoff-8       d6b8af1  hand-off read-back, top
 handoff-9       d6b8af1  read-back, bad SDCs, top
 handoff-10      d6b8af1  top views, exception arcs
+integration-1   working  notes' figures, stopped
+integration-2   working  notes' figures, draft
+make-signoff-6  b9a72be  both levels, cut off        +19.0      0.0           +9.6                   0
+make-signoff-7  e5885cf  release 1.0, whole runs     +19.0      0.0           +9.6                   0      26,288  3,435
+handoff-11      e5885cf  hand-off, release, both
+handoff-12      e5885cf  read-back, release
+integration-3   e5885cf  notes' figures, release
+integration-4   working  notes' tables, compared
+integration-5   working  notes' tables, bad inputs
+ci-15-lane      e5885cf  final, CI                   +5.0       0.0           +9.7                   0
+ci-15-top       e5885cf  final, CI                   +15.0      0.0           +10.0                  0
+lane-release-1  e5885cf  lane, release bars          +7.1       0.0           +9.7                   0      37,915  5,381
+drc-lane-1      e5885cf  lane DRC, seed 1                                                            0
+drc-lane-2      e5885cf  lane DRC, seed 2                                                            0
+drc-lane-3      e5885cf  lane DRC, seed 3                                                            0
+drc-lane-4      e5885cf  lane DRC, seed 4                                                            0
+drc-lane-5      e5885cf  lane DRC, seed 5                                                            0
+drc-lane-6      e5885cf  lane DRC, seed 6                                                            0
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -324,3 +342,17 @@ checks on its extraction (record pic_top: lane responses, SRAM leads and
 flat margins). handoff-1 to handoff-10 gather the hand-off folders, read
 their standalone constraints back and measure the exceptions that the
 top's views leave out (record Hand-off folders and their checks).
+
+make-signoff-6 and make-signoff-7 are the release runs of Release 1.0
+(record Release 1.0). make-signoff-6, at b9a72be, rebuilt both levels in a
+fresh clone and ran both whole runs and the target checks, and was cut off
+with its machine before the hand-off steps; its figures are those of its
+``make signoff`` log. make-signoff-7, at e5885cf, repeated it on a new
+machine and gathered both hand-off folders (handoff-11) and read them back
+(handoff-12). Its figures are the top's; the lane's repeat lane-signoff-9,
+and its integration figures are integration-3. lane-release-1 repeated the
+lane's whole run in the same clone with sign-off's release bars, and the
+drc-lane runs are further draws of the lane's DRC windows on the release
+layout (record Release 1.0, section DRC draws).
+integration-1 to integration-5 write and compare the tables of the
+integration notes (record Integration notes' figures).
