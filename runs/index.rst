@@ -198,6 +198,9 @@ drc-lane-3      e5885cf  lane DRC, seed 3                                       
 drc-lane-4      e5885cf  lane DRC, seed 4                                                            0
 drc-lane-5      e5885cf  lane DRC, seed 5                                                            0
 drc-lane-6      e5885cf  lane DRC, seed 6                                                            0
+drc-top-1       e5885cf  top DRC, seed 1                                                             0
+drc-top-2       e5885cf  top DRC, seed 2                                                             0
+drc-top-4       e5885cf  top DRC, seed 4                                                             0
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -352,7 +355,7 @@ machine and gathered both hand-off folders (handoff-11) and read them back
 (handoff-12). Its figures are the top's; the lane's repeat lane-signoff-9,
 and its integration figures are integration-3. lane-release-1 repeated the
 lane's whole run in the same clone with sign-off's release bars, and the
-drc-lane runs are further draws of the lane's DRC windows on the release
-layout (record Release 1.0, section DRC draws).
+drc-lane and drc-top runs are further draws of each level's DRC windows
+on the release layouts (record Release 1.0, section DRC draws).
 integration-1 to integration-5 write and compare the tables of the
 integration notes (record Integration notes' figures).

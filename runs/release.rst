@@ -200,12 +200,17 @@ drc-lane-3  pic_lane    3                  287       PASS, 36 of 168
 drc-lane-4  pic_lane    4                  289       PASS, 36 of 168
 drc-lane-5  pic_lane    5                  300       PASS, 36 of 168
 drc-lane-6  pic_lane    6                  313       PASS, 36 of 168
+drc-top-1   pic_top     1                  3,001     PASS, 429 of 2,145
+drc-top-2   pic_top     2                  3,304     PASS, 429 of 2,145
+drc-top-4   pic_top     4                  2,961     PASS, 429 of 2,145
 ==========  ==========  =================  ========  =====================
 
 Every draw passed with no marker outside the rules that stock blocks
 break too. The windows of different draws may overlap, and how many of
-the lane's 168 windows the seven draws covered together was not counted.
-No further draw of the top had ended when this record was written.
+each level's windows the draws covered together (seven of the lane's,
+with the whole run's, and four of the top's) was not counted. The top's
+draws ran three side by side; seeds 3 and 5 were queued after them and
+stopped before they started, to leave the session time for the records.
 
 make-signoff-6, cut off
 =======================
