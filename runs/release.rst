@@ -15,7 +15,7 @@ ran, one after the other:
 #. ``make integration-figures THREADS=4`` (run integration-3).
 
 Every command ran with the committed settings (eight threads for the
-flow), and nothing was run by hand in the clone between them. The script
+flow), and no other command ran in the clone between them. The script
 that ran them and the logs of each step stayed outside the repository.
 
 Steps and times
@@ -43,7 +43,7 @@ integration-figures       01:41:59  01:43:14  75        2       12 sessions pass
 The lines under ``make signoff`` give the time at which each part's last
 file was written. The flow took three minutes a level on this machine, where
 make-signoff-5 took 90 minutes for the whole command; the tools and their
-versions are those of the tools' own page, and both DEFs came out byte for
+versions are those listed in ``tools/README.rst``, and both DEFs came out byte for
 byte as before.
 
 Verdicts
