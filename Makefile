@@ -231,7 +231,7 @@ check-layout:
 	LEVEL=$(LEVEL) STAGE=$(LATEST_STAGE) DEF_FILE=$(LATEST_DEF) \
 	LEF_FILES="$(ORFS_TECH_LEF) $(ORFS_SC_LEF) $(ORFS_ADDITIONAL_LEFS)" \
 	TIMING_REPORT=$(BUILD)/reports/$(LATEST_STAGE)_timing.txt \
-	DRC_REPORT=$(ORFS_REPORTS_DIR)/5_route_drc.rpt PENDING=$(ROOT)/signoff/pending \
+	DRC_REPORT=$(ORFS_REPORTS_DIR)/5_route_drc.rpt PENDING=$(ROOT)/tb/pending \
 	$(CHECK_CMD) $(ROOT)/tests/check_layout.tcl
 
 # Sign-off's verdict: exit 0 and a last line of PASS, OPEN or PARTIAL.

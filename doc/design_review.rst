@@ -10,7 +10,7 @@ specification and the interface state every fix as it now stands.
 
 The last column names the testbench runs and the protocol model checks that
 cover each case. For a layout case it gives the run that showed it, with its
-figures, and for a case still open the row of ``signoff/pending`` that holds
+figures, and for a case still open the row of ``tb/pending`` that holds
 it. Runs are those of ``runs/index.rst``.
 
 .. list-table::

@@ -237,7 +237,7 @@ layout the check reads 0.75% on VDD and 0.90% on VSS (release run
 make-signoff-7). Sign-off's own IR check draws each lane's current at 13
 points at the lane's mid-height and reads 4.10% on VDD and 4.89% on VSS,
 with each lane at its own run's 52.4 mW (make-signoff-7). That figure is listed as a fault of the sign-off command in
-``signoff/pending``, and the project's check stands in for it.
+``tb/pending``, and the project's check stands in for it.
 
 Lane
 ====

@@ -34,7 +34,7 @@ set level $::env(LEVEL)
 set stage $::env(STAGE)
 set routed [expr {$stage in {route final}}]
 
-# A miss may stand only where signoff/pending lists the whole check for this
+# A miss may stand only where tb/pending lists the whole check for this
 # level, as NAME:CHECK or NAME:CHECK:*.
 proc pending {check} {
   set file [open $::env(PENDING)]
@@ -56,7 +56,7 @@ proc pending {check} {
   return 0
 }
 
-# a row of signoff/pending whose key is NAME, for an item that is not one of
+# a row of tb/pending whose key is NAME, for an item that is not one of
 # sign-off's checks
 proc own_row {name} {
   set file [open $::env(PENDING)]
@@ -154,7 +154,7 @@ if {$routed} {
     close $file
     set listed [pending routing]
     result [expr {$violations == 0 || $listed}] router_drc \
-      "$violations violations[expr {$violations > 0 && $listed ? {, listed in signoff/pending} : {}}]"
+      "$violations violations[expr {$violations > 0 && $listed ? {, listed in tb/pending} : {}}]"
   }
 } else {
   puts "note: not routed at $stage, so nets and router DRC are not judged"
@@ -182,7 +182,7 @@ if {[dict size $slacks] != 2} {
   # LEVEL:CHECK only for a check of its own.
   set listed [own_row ${::level}_flow_slack]
   result [expr {$worst >= 0 || $listed}] slack \
-    "setup [dict get $slacks setup] ps, hold [dict get $slacks hold] ps[expr {$worst < 0 && $listed ? {, listed in signoff/pending} : {}}]"
+    "setup [dict get $slacks setup] ps, hold [dict get $slacks hold] ps[expr {$worst < 0 && $listed ? {, listed in tb/pending} : {}}]"
 }
 
 finish
