@@ -15,7 +15,7 @@ PNR_CMD = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 CHECK_CMD = $(PNR_CMD)
 # the stock flow runs its steps one at a time, also under make -j
 ORFS_MAKE = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk \
+	DESIGN_CONFIG=$(CONFIG) \
 	WORK_HOME=$(BUILD) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(THREADS) \
