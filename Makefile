@@ -1,9 +1,24 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 LEVEL ?= pic_lane
-BUILD ?= $(ROOT)/build/$(LEVEL)
+
+# Release 1.0 runs at 1.2 GHz with GRADE unset. GRADE=1300 builds the 1.3 GHz
+# grade from the same RTL, with its own settings, constraints, sign-off
+# configurations and build folders, named after the level with the grade
+# appended (pic_lane_1300).
+GRADE ?=
+export GRADE
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+NAME = $(LEVEL)$(GRADE_SUFFIX)
+LANE_NAME := pic_lane$(GRADE_SUFFIX)
+TOP_NAME := pic_top$(GRADE_SUFFIX)
+export LANE_NAME TOP_NAME
+BUILD ?= $(ROOT)/build/$(NAME)
 OUT := $(BUILD)/out
 STAMPS := $(BUILD)/stamps
-CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
+CONFIG := $(ROOT)/flow/$(LEVEL)/$(if $(GRADE),grade_$(GRADE).mk,config.mk)
+CONFIG_FILES := $(CONFIG) $(if $(GRADE),$(ROOT)/flow/$(LEVEL)/config.mk)
+# a grade's SDCs take their periods and budgets from one file beside them
+SDC_INCLUDES := $(if $(GRADE),$(ROOT)/constraints/grade_$(GRADE).tcl)
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_HOME ?= /opt/signoff
 TIME := env time -f 'elapsed %e s, peak memory %M KB'
@@ -22,7 +37,7 @@ ORFS_NAMES := RESULTS_DIR REPORTS_DIR LOG_DIR VERILOG_FILES SDC_FILE \
 	WC_LIB_FILES BC_LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS \
 	SYNTH_DONT_USE SET_RC_TCL RCX_RULES OBJECTS_DIR FLOORPLAN_SCRIPTS PLACE_SCRIPTS LATE_SCRIPTS SCAN_ENABLE SCAN_OUT \
 	ADDITIONAL_GDS
-ORFS_KEY := $(shell cat $(CONFIG) $(ROOT)/tools/flow.mk $(ROOT)/Makefile | sha256sum | cut -c1-12)-$(shell echo '$(MAKEOVERRIDES) \
+ORFS_KEY := $(shell cat $(CONFIG_FILES) $(ROOT)/tools/flow.mk $(ROOT)/Makefile | sha256sum | cut -c1-12)-$(shell echo '$(MAKEOVERRIDES) \
 	$(wildcard $(or $(RTL_DIR),$(ROOT)/rtl)/*) $(wildcard $(ROOT)/build/*/out/final.gds)' | sha256sum | cut -c1-12)
 ORFS_VARS := $(BUILD)/settings/orfs-$(ORFS_KEY).mk
 ORFS_RESULTS = $(ORFS_RESULTS_DIR)
@@ -41,9 +56,9 @@ SYNTH_CELL_LIBS = $(filter-out $(ORFS_ADDITIONAL_LIBS),$(ORFS_WC_LIB_FILES))
 # a new view of the lane reruns the top.
 VIEW_INPUTS = $(ORFS_WC_LIB_FILES) $(ORFS_BC_LIB_FILES) $(ORFS_TECH_LEF) $(ORFS_SC_LEF) \
 	$(ORFS_ADDITIONAL_LEFS)
-SYNTH_INPUTS = $(ORFS_VERILOG_FILES) $(ORFS_SDC_FILE) $(CONFIG) $(VIEW_INPUTS) \
+SYNTH_INPUTS = $(ORFS_VERILOG_FILES) $(ORFS_SDC_FILE) $(SDC_INCLUDES) $(CONFIG_FILES) $(VIEW_INPUTS) \
 	$(ROOT)/tools/flow.mk $(ROOT)/tools/synth.tcl
-LAYOUT_INPUTS = $(ORFS_SDC_FILE) $(CONFIG) $(VIEW_INPUTS) $(ROOT)/tools/flow.mk
+LAYOUT_INPUTS = $(ORFS_SDC_FILE) $(SDC_INCLUDES) $(CONFIG_FILES) $(VIEW_INPUTS) $(ROOT)/tools/flow.mk
 
 # variables given on the command line, LEVEL aside, count as inputs too
 STAMP_WORDS = $(sort $(filter-out LEVEL=%,$(MAKEOVERRIDES)))
@@ -72,12 +87,12 @@ EXPORTS_final := final.def final.v final.gds
 define staged
 	@mkdir -p $(STAMPS)
 	@for input in $(2); do \
-		[ -r $$input ] || { echo "$(LEVEL) $(1): $$input is missing"; exit 1; }; \
+		[ -r $$input ] || { echo "$(NAME) $(1): $$input is missing"; exit 1; }; \
 	done; \
 	key=$$( (cat $(2) $(if $(3),$(STAMPS)/$(3).out); echo '$(sort $(2)) $(STAMP_WORDS)') \
 		| sha256sum | cut -d' ' -f1); \
 	if [ -s $(STAMPS)/$(1).out ] && [ "$$key" = "$$(cat $(STAMPS)/$(1).in 2>/dev/null)" ]; then \
-		echo "$(LEVEL) $(1): inputs unchanged"; \
+		echo "$(NAME) $(1): inputs unchanged"; \
 	else \
 		old=$$(cat $(STAMPS)/$(1).out 2>/dev/null); \
 		rm -f $(STAMPS)/$(1).in $(STAMPS)/$(1).out && \
@@ -98,7 +113,7 @@ endef
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 ifneq ($(DRY_RUN),)
 define staged
-	@echo "$(LEVEL) $(1): runs when its inputs differ from its last run"
+	@echo "$(NAME) $(1): runs when its inputs differ from its last run"
 endef
 endif
 
@@ -152,11 +167,13 @@ floorplan: synth
 	$(call staged,floorplan,$(LAYOUT_INPUTS) $(ORFS_FLOORPLAN_SCRIPTS),synth,$(ORFS_RESULTS)/2_floorplan.odb)
 
 # The stock flow makes its GDS layer map and LEF list once and never again,
-# so they are made afresh with every floorplan.
+# so they are made afresh with every floorplan. It copies the SDC to its
+# results, where a grade's SDC must find its figures too.
 run-floorplan:
 	@mkdir -p $(OUT) $(BUILD)/logs
 	$(ORFS_MAKE) clean_synth clean_floorplan
 	rm -rf $(ORFS_OBJECTS_DIR)
+	$(if $(SDC_INCLUDES),mkdir -p $(ORFS_RESULTS) && cp $(SDC_INCLUDES) $(ORFS_RESULTS)/)
 	$(ORFS_MAKE) synth
 	$(ORFS_MAKE) $(ORFS_KEEP_NETLIST) floorplan
 	$(call export_def,2_floorplan.odb,floorplan.def)
@@ -201,7 +218,7 @@ run-final:
 
 # synthesis at each count of rewrite pipelines, on a copy of the RTL in
 # which only the package is edited
-SWEEP := $(ROOT)/build/$(LEVEL)/sweep
+SWEEP := $(ROOT)/build/$(NAME)/sweep
 sweep-pipelines:
 	@for count in 1 2 3 4; do \
 		rm -rf $(SWEEP)/L$$count/rtl && mkdir -p $(SWEEP)/L$$count && \
@@ -228,7 +245,7 @@ LATEST_DB = $(lastword $(wildcard $(addprefix $(ORFS_RESULTS)/,3_place.odb 4_cts
 # macros, supplies, routing and slack of the latest layout
 check-layout:
 	@test -n "$(LATEST_DEF)" || (echo "check-layout: $(LEVEL) has no layout in $(OUT)"; false)
-	LEVEL=$(LEVEL) STAGE=$(LATEST_STAGE) DEF_FILE=$(LATEST_DEF) \
+	LEVEL=$(NAME) STAGE=$(LATEST_STAGE) DEF_FILE=$(LATEST_DEF) \
 	LEF_FILES="$(ORFS_TECH_LEF) $(ORFS_SC_LEF) $(ORFS_ADDITIONAL_LEFS)" \
 	TIMING_REPORT=$(BUILD)/reports/$(LATEST_STAGE)_timing.txt \
 	DRC_REPORT=$(ORFS_REPORTS_DIR)/5_route_drc.rpt PENDING=$(ROOT)/tb/pending \
@@ -244,15 +261,15 @@ define signoff_run
 endef
 
 # constraints and taps on the latest layout, or on the netlist before one
-EARLY_OUT ?= $(ROOT)/build/signoff/$(LEVEL).early
+EARLY_OUT ?= $(ROOT)/build/signoff/$(NAME).early
 EARLY_JOBS ?= 4
 early:
-	$(call signoff_run,signoff/$(LEVEL).toml,$(EARLY_OUT),--early $(or $(LATEST_DEF),$(OUT)/synth.v) -j $(EARLY_JOBS))
+	$(call signoff_run,signoff/$(NAME).toml,$(EARLY_OUT),--early $(or $(LATEST_DEF),$(OUT)/synth.v) -j $(EARLY_JOBS))
 
 # Equivalence of the latest netlist with the RTL. The clocks come from the
 # design file that the level's sign-off configuration names. Scan is held
 # off and its outputs, which the RTL ties low, are left out.
-DESIGN_FILE = $(ROOT)/$(shell sed -n 's/^design *= *"\(.*\)"/\1/p' $(ROOT)/signoff/$(LEVEL).toml)
+DESIGN_FILE = $(ROOT)/$(shell sed -n 's/^design *= *"\(.*\)"/\1/p' $(ROOT)/signoff/$(NAME).toml)
 DESIGN_CLOCKS = $(shell python3 -c 'import json, sys; print(*(clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_FILE))
 EQUIV_WORK := $(BUILD)/equiv
 EQUIV_NETLIST = $(or $(wildcard $(OUT)/final.v),$(EQUIV_WORK)/$(basename $(notdir $(LATEST_DB))).v)
@@ -282,12 +299,12 @@ KLAYOUT ?= klayout
 # cell and each unit's colour shows; routed ones in the open tool, with wires.
 image:
 	@mkdir -p $(IMAGE_DIR)
-	LEVEL=$(LEVEL) DEF_FILE=$(IMAGE_OUT)/placed.def IMAGE=$(IMAGE_DIR)/$(LEVEL)_placed.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	LEVEL=$(LEVEL) DEF_FILE=$(IMAGE_OUT)/placed.def IMAGE=$(IMAGE_DIR)/$(NAME)_placed.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	IMAGE_RUN="$(IMAGE_RUN)" LEF_FILES="$(IMAGE_LEFS)" $(KLAYOUT) -zz -r $(ROOT)/flow/common/image_cells.py
-	$(if $(wildcard $(IMAGE_OUT)/final.def),DEF_FILE=$(IMAGE_OUT)/final.def IMAGE=$(IMAGE_DIR)/$(LEVEL)_routed.png IMAGE_WIRES=1 IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	$(if $(wildcard $(IMAGE_OUT)/final.def),DEF_FILE=$(IMAGE_OUT)/final.def IMAGE=$(IMAGE_DIR)/$(NAME)_routed.png IMAGE_WIRES=1 IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	LEF_FILES="$(IMAGE_LEFS)" \
 	$(VIEW_CMD) $(ROOT)/flow/common/image.tcl)
-	@for picture in $(IMAGE_DIR)/$(LEVEL)_placed.png $(if $(wildcard $(IMAGE_OUT)/final.def),$(IMAGE_DIR)/$(LEVEL)_routed.png); do \
+	@for picture in $(IMAGE_DIR)/$(NAME)_placed.png $(if $(wildcard $(IMAGE_OUT)/final.def),$(IMAGE_DIR)/$(NAME)_routed.png); do \
 		bytes=$$(stat -c %s $$picture) || exit 1; \
 		echo "$$picture: $$bytes bytes"; \
 		[ $$bytes -lt $(IMAGE_BYTES) ] || { echo "image: $$picture is not under $(IMAGE_BYTES) bytes"; exit 1; }; \
@@ -346,7 +363,7 @@ define ci_part
 endef
 
 ci-signoff:
-	$(call signoff_run,signoff/$(LEVEL).toml,$(CI_OUT)/signoff/$(LEVEL),--only $(CI_CHECKS_$(LEVEL)) -j $(CI_JOBS_$(LEVEL)))
+	$(call signoff_run,signoff/$(NAME).toml,$(CI_OUT)/signoff/$(NAME),--only $(CI_CHECKS_$(LEVEL)) -j $(CI_JOBS_$(LEVEL)))
 
 $(call CI_RESULT,signoff-%):
 	$(call ci_part,signoff-$*,$(MAKE) --no-print-directory ci-signoff LEVEL=$*)
@@ -401,7 +418,7 @@ else
 	fi; \
 	for level in $(CI_LEVELS); do \
 		case " $$built " in \
-		*" $$level "*) signoff run signoff/$$level.toml || status=1 ;; \
+		*" $$level "*) signoff run signoff/$$level$(GRADE_SUFFIX).toml || status=1 ;; \
 		*) echo "signoff: $$level was not built, so it is not judged"; status=1 ;; \
 		esac; \
 	done; \

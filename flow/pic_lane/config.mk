@@ -111,5 +111,7 @@ export FLOORPLAN_SCRIPTS = $(LANE_FLOW)/macros.tcl $(LANE_FLOW)/pdn.tcl $(LANE_F
 	$(LANE_FLOW)/pin_order.tcl $(COMMON_FLOW)/edge_pins.tcl $(COMMON_FLOW)/scan_swap.tcl \
 	$(COMMON_FLOW)/netlist_edit.tcl
 export PLACE_SCRIPTS = $(LANE_FLOW)/port_placement.tcl $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/netlist_edit.tcl \
+	$(COMMON_FLOW)/setup_cells.tcl \
 	$(COMMON_FLOW)/place_repair.tcl
-export LATE_SCRIPTS = $(LANE_FLOW)/clock.tcl $(LANE_FLOW)/clock_repair.tcl $(LANE_FLOW)/route_repair.tcl
+export LATE_SCRIPTS = $(LANE_FLOW)/clock.tcl $(LANE_FLOW)/clock_repair.tcl $(LANE_FLOW)/route_repair.tcl \
+	$(COMMON_FLOW)/setup_cells.tcl

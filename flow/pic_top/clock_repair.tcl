@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. common setup_cells.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slow [lindex $::env(CORNERS) 0]
@@ -346,7 +348,9 @@ proc instance_names {} {
   }
   return $names
 }
+free_setup_cells CTS
 repair_timing_helper -setup
+bar_setup_cells CTS
 set before [instance_names]
 repair_timing_helper -hold
 set hold_cells {}

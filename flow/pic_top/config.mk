@@ -179,6 +179,6 @@ export FLOORPLAN_SCRIPTS = $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl $(T
 	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/north_pins.tcl $(TOP_FLOW)/pdn.tcl \
 	$(COMMON_FLOW)/scan_swap.tcl $(COMMON_FLOW)/netlist_edit.tcl
 export PLACE_SCRIPTS = $(TOP_FLOW)/north_strip.tcl $(TOP_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/netlist_edit.tcl \
-	$(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/port_buffers.tcl
+	$(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/port_buffers.tcl $(COMMON_FLOW)/setup_cells.tcl
 export LATE_SCRIPTS = $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/clock_repair.tcl $(TOP_FLOW)/route.tcl \
-	$(TOP_FLOW)/route_repair.tcl
+	$(TOP_FLOW)/route_repair.tcl $(COMMON_FLOW)/setup_cells.tcl

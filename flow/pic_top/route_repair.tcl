@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. common setup_cells.tcl]
+
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
 
@@ -259,7 +261,9 @@ if {[worst_slack -max] < $::env(ROUTE_SETUP_MARGIN) || [worst_slack -min] < 0 ||
       $object setDoNotTouch 1
     }
   }
+  free_setup_cells ROUTE
   repair_timing -setup -sequence size -setup_margin $::env(ROUTE_SETUP_MARGIN)
+  bar_setup_cells ROUTE
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
   detailed_placement
   global_connect

@@ -40,8 +40,11 @@ foreach macro [dict keys $macros] {
 # constraints without set_driving_cell
 # write_timing_model would count the port driver into every arc (about 25 ps
 # at ASAP7), and the level above then reads hold as better than it is.
+# The copy lies elsewhere, so a file that the SDC sources from beside itself
+# is named by its full path.
 set sdc_in [open $::env(VIEW_SDC)]
-set sdc_text [read $sdc_in]
+set sdc_text [string map [list {[file dirname [info script]]} [file dirname [file normalize $::env(VIEW_SDC)]]] \
+  [read $sdc_in]]
 close $sdc_in
 set sdc_path $out/${name}_$corner.sdc
 set sdc_out [open $sdc_path w]

@@ -7,7 +7,7 @@ VIEW_DB = $(lastword $(wildcard $(addprefix $(ORFS_RESULTS)/,$(addsuffix .odb,$(
 VIEW_SDC ?= $(ORFS_SDC_FILE)
 VIEW_SPEF = $(wildcard $(ORFS_RESULTS)/6_final.spef)
 VIEW_CORNERS := SS TT FF
-VIEW_BLOCK_DIRS = $(if $(filter pic_top,$(LEVEL)),$(ROOT)/build/pic_lane/out)
+VIEW_BLOCK_DIRS = $(if $(filter pic_top,$(LEVEL)),$(ROOT)/build/$(LANE_NAME)/out)
 
 .PHONY: views
 views: $(OUT)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(OUT)/$(LEVEL)_$(corner).lib)

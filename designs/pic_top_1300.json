@@ -1,0 +1,124 @@
+{
+  "top": "pic_top",
+  "files": [
+    "rtl/pic_pkg.sv",
+    "rtl/pic_clock_gate.sv",
+    "rtl/pic_clock_mux.sv",
+    "rtl/pic_reset_sync.sv",
+    "rtl/pic_sync.sv",
+    "rtl/pic_sram_256x64.sv",
+    "rtl/pic_sram_256x128.sv",
+    "rtl/pic_sram_256x256.sv",
+    "rtl/pic_secded_encode.sv",
+    "rtl/pic_secded_decode.sv",
+    "rtl/pic_lane_arbiter.sv",
+    "rtl/pic_lane_bank.sv",
+    "rtl/pic_lane_counters.sv",
+    "rtl/pic_lane_dispatch.sv",
+    "rtl/pic_lane_pick.sv",
+    "rtl/pic_lane_lookup.sv",
+    "rtl/pic_lane_match.sv",
+    "rtl/pic_lane_rewrite.sv",
+    "rtl/pic_lane_table.sv",
+    "rtl/pic_lane_write_buffer.sv",
+    "rtl/pic_lane.sv",
+    "rtl/pic_desc_stage.sv",
+    "rtl/pic_event_if.sv",
+    "rtl/pic_index.sv",
+    "rtl/pic_apb.sv",
+    "rtl/pic_sequencer.sv",
+    "rtl/pic_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.7692,
+      "target_ns": 0.7692
+    },
+    {
+      "port": "clk_evt",
+      "period_ns": 1.5384,
+      "target_ns": 1.5384
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 0.7142,
+      "target_ns": 0.7142
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 5,
+      "target_ns": 5
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_evt_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pic_tb",
+    "files": [
+      "tb/pic_ref_model.sv",
+      "tb/pic_tb_pkg.sv",
+      "tb/pic_tb_tests.sv",
+      "tb/pic_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=races",
+      "+test=errors",
+      "+test=operations",
+      "+test=backpressure",
+      "+test=apb",
+      "+test=reset_core",
+      "+test=reset_evt",
+      "+test=reset_apb",
+      "+test=protocol",
+      "+test=writeback_age"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/pic_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x256",
+    "pic_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pic_top/grade_1300.mk",
+    "sdc": [
+      "constraints/pic_top_1300.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,13 @@
+# 1.3 GHz grade: the top's settings, over which these stand
+LANE_OUT ?= $(PROJECT_ROOT)/build/pic_lane_1300/out
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export SDC_FILE = $(PROJECT_ROOT)/constraints/pic_top_1300.func.sdc
+
+# SLVT for setup repair from placement on, on the cones that it picks, and
+# barred everywhere else
+export ASAP7_USE_VT = LVT RVT SLVT
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
+export PLACE_SETUP_CELLS = *_ASAP7_75t_SL
+export CTS_SETUP_CELLS = *_ASAP7_75t_SL
+export ROUTE_SETUP_CELLS = *_ASAP7_75t_SL
