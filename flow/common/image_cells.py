@@ -2,6 +2,7 @@ import hashlib
 import os
 import re
 import sys
+import textwrap
 
 import pya
 
@@ -15,7 +16,6 @@ UNITS = {
         ("u_event_if", r"u_event_if\.", 0x2CA02C),
         ("u_apb", r"u_apb\.", 0x9467BD),
         ("clock muxes, reset synchronizers", r"u_(clk_\w+|pclk)_mux\.|u_\w+_reset_sync\.", 0xE377C2),
-        ("port buffers", r"port_buffer", 0xB8A000),
     ],
     "pic_lane": [
         ("u_lookup", r"u_lookup\.", 0xD62728),
@@ -27,9 +27,36 @@ UNITS = {
         ("u_arbiter", r"u_arbiter\.", 0xE377C2),
     ],
 }
+
+# Synthesis flattens the units, and only their flops, clock gates and a few
+# instantiated cells keep the unit's name. The rest are counted here by the
+# names that synthesis and the layout flow give them, and only those with a
+# colour are drawn.
+OTHERS = {
+    "pic_top": [
+        ("port buffers", r"port_buffer\d+$", 0xB8A000),
+        ("synthesis logic under numbered names", r"_\d+_$", None),
+        ("repair buffers (rebuffer, load_slew)", r"(rebuffer|load_slew)\d+$", None),
+        ("gates rebuilt by setup repair (remap)", r"remap\d+$", None),
+        ("reset flops of the top level", r"(core_rst_n|core_rst_late_n|lane_rst_n)[\[$]", None),
+        ("tie cells", r"_\d+__\d+$", None),
+    ],
+    "pic_lane": [
+        ("synthesis logic under numbered names", r"_\d+_$", None),
+        ("repair buffers and inverters (rebuffer, load_slew)", r"(rebuffer|load_slew)\d+$", None),
+        ("gates rebuilt by setup repair (remap)", r"remap\d+$", None),
+        ("port buffers (input, output)", r"(input|output)\d+$", None),
+        ("flops of the lane level (reserve_ok)", r"reserve_ok\[", None),
+        ("tie cells", r"_\d+__\d+$", None),
+    ],
+}
+FLOP = re.compile(r"^(ASYNC_)?DFF|^SDF")
 DENSITY_STEPS = [0.2, 0.4, 0.6, 0.8]
 DENSITY_GREYS = [0xE8E8E8, 0xD9D9D9, 0xB8B8B8, 0x969696, 0x6E6E6E]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PHYSICAL_WORDS = {"TAPCELL": "taps", "FILLER": "fillers", "DECAP": "decaps"}
+# the view's default font is about 8 pixels a character at any zoom
+CHARACTER_PIXELS = 8
 
 
 def fail(message):
@@ -121,7 +148,11 @@ columns = int((die[2] - die[0]) / bin_size) + 1
 lines = int((die[3] - die[1]) / bin_size) + 1
 area = [[0.0] * columns for _ in range(lines)]
 units = UNITS[level]
-counts = [0] * len(units)
+entries = units + OTHERS[level]
+counts = [0] * len(entries)
+flops = 0
+unmatched = 0
+physical = {}
 macros = []
 for name, master, x, y, orient in components:
     w, h = sizes[master]
@@ -130,13 +161,20 @@ for name, master, x, y, orient in components:
     if master in blocks:
         macros.append((name, master, x, y, w, h))
         continue
-    if PHYSICAL.match(master):
+    kind = PHYSICAL.match(master)
+    if kind:
+        physical[kind.group(1)] = physical.get(kind.group(1), 0) + 1
         continue
-    for index, (_, pattern, _) in enumerate(units):
+    for index, (_, pattern, colour) in enumerate(entries):
         if re.match(pattern, name):
-            top.shapes(layer(f"unit{index}")).insert(pya.DBox(x, y, x + w, y + h))
+            if colour is not None:
+                top.shapes(layer(f"unit{index}")).insert(pya.DBox(x, y, x + w, y + h))
             counts[index] += 1
+            if index < len(units) and FLOP.match(master):
+                flops += 1
             break
+    else:
+        unmatched += 1
     # each cell's area goes to the bins that it overlaps
     for row in range(int((y - die[1]) / bin_size), int((y + h - die[1]) / bin_size) + 1):
         for column in range(int((x - die[0]) / bin_size), int((x + w - die[0]) / bin_size) + 1):
@@ -148,6 +186,8 @@ for name, master, x, y, orient in components:
 missing = [label for (label, _, _), count in zip(units, counts) if count == 0]
 if missing:
     fail(f"no placed cell of {', '.join(missing)} in {def_path}")
+standard = sum(counts) + unmatched
+named = sum(counts[:len(units)])
 
 for row in range(lines):
     for column in range(columns):
@@ -173,30 +213,70 @@ top.shapes(layer("die")).insert(pya.DBox(*die))
 scale = (die[2] - die[0]) / width
 swatch = 14 * scale
 line_height = 24 * scale
-legend = []
+indent = 1.6 * swatch
+split = 3 if level == "pic_top" else 1
+column_width = (die[2] - die[0]) / split
+
+
+def wrap(text, span):
+    return textwrap.wrap(text, int(span / scale / CHARACTER_PIXELS) - 2, break_on_hyphens=False)
+
+
+digest = hashlib.sha256(open(def_path, "rb").read()).hexdigest()[:12]
+title = f"{level}, placed: {os.path.basename(def_path)} sha256 {digest}" + (f", {run}" if run else "")
+srams = sum(1 for _, master, _, _, _, _ in macros if not master.startswith("pic_"))
+aside = [f"{count:,} {PHYSICAL_WORDS[kind]}" for kind, count in sorted(physical.items())]
+if srams:
+    aside.append(f"{srams} SRAMs")
+if len(macros) > srams:
+    aside.append(f"{len(macros) - srams} lanes")
+besides = ", ".join(aside[:-1]) + " and " + aside[-1] if len(aside) > 1 else "".join(aside)
+total = f"{standard:,} placed standard cells" + (f" besides {besides}" if besides else "")
+header = wrap(title, die[2] - die[0]) + wrap(total, die[2] - die[0])
+
+unit_rows = [(None, line, False) for line in wrap(
+    f"{named:,} cells named under a unit's instance ({flops:,} flops)", column_width)]
 for index, (label, _, _) in enumerate(units):
-    legend.append((f"unit{index}", f"{label} ({counts[index]})"))
+    unit_rows.append((f"unit{index}", f"{label} ({counts[index]:,})", True))
+coloured = any(colour is not None for _, _, colour in OTHERS[level])
+flow_rows = [(None, line, False) for line in wrap(
+    f"{standard - named:,} cells under other names, the units' logic among them. "
+    + ("Those without a swatch show only in the density." if coloured else "They show only in the density."),
+    column_width)]
+for index, (label, _, colour) in enumerate(entries[len(units):], len(units)):
+    if counts[index]:
+        flow_rows.append((f"unit{index}" if colour is not None else None, f"{label} ({counts[index]:,})", True))
+if unmatched:
+    flow_rows.append((None, f"cells under names not listed above ({unmatched:,})", True))
+key_rows = []
 for step in range(len(DENSITY_GREYS)):
     low = 0 if step == 0 else DENSITY_STEPS[step - 1]
     high = DENSITY_STEPS[step] if step < len(DENSITY_STEPS) else 1
-    legend.append((f"density{step}", f"cell density {low:.0%} to {high:.0%}" if step < len(DENSITY_STEPS)
-                   else f"cell density over {low:.0%}"))
-legend.append(("sram", "SRAM"))
+    key_rows.append((f"density{step}", f"cell density {low:.0%} to {high:.0%}" if step < len(DENSITY_STEPS)
+                     else f"cell density over {low:.0%}", True))
+key_rows.append(("sram", "SRAM", True))
 if level == "pic_top":
-    legend.append(("lane", "lane partition"))
-per_column = (len(legend) + 1) // 2 if level == "pic_top" else len(legend)
-column_width = (die[2] - die[0]) / 2
-for index, (name, text) in enumerate(legend):
-    x = die[0] + (index // per_column) * column_width
-    y = die[1] - (index % per_column + 2) * line_height
-    top.shapes(layer(name)).insert(pya.DBox(x, y, x + swatch, y + swatch))
-    text = pya.DText(text, pya.DTrans(pya.DVector(x + 1.6 * swatch, y + swatch / 2)))
-    text.valign = pya.VAlign.VAlignCenter
-    top.shapes(layer("legend")).insert(text)
-digest = hashlib.sha256(open(def_path, "rb").read()).hexdigest()[:12]
-title = f"{level}, placed: {os.path.basename(def_path)} sha256 {digest}" + (f", {run}" if run else "")
-top.shapes(layer("legend")).insert(pya.DText(title, pya.DTrans(pya.DVector(die[0], die[1] - 0.6 * line_height))))
-bottom = die[1] - (per_column + 2) * line_height
+    key_rows.append(("lane", "lane partition", True))
+gap = [(None, "", False)]
+groups = [unit_rows, flow_rows, key_rows] if split == 3 else [unit_rows + gap + flow_rows + gap + key_rows]
+
+
+def write(text, x, y):
+    label = pya.DText(text, pya.DTrans(pya.DVector(x, y + swatch / 2)))
+    label.valign = pya.VAlign.VAlignCenter
+    top.shapes(layer("legend")).insert(label)
+
+
+for number, line in enumerate(header):
+    write(line, die[0], die[1] - (number + 1) * line_height)
+for number, rows in enumerate(groups):
+    x = die[0] + number * column_width
+    for position, (name, text, entry) in enumerate(rows):
+        y = die[1] - (len(header) + position + 1.5) * line_height
+        if name:
+            top.shapes(layer(name)).insert(pya.DBox(x, y, x + swatch, y + swatch))
+        write(text, x + indent if entry else x, y)
+bottom = die[1] - (len(header) + max(len(rows) for rows in groups) + 1.5) * line_height
 
 view = pya.LayoutView()
 index = view.create_layout(True)
@@ -229,8 +309,9 @@ for step, grey in enumerate(DENSITY_GREYS):
     show(f"density{step}", grey)
 show("sram", 0xC7E9C0, 0x41AB5D)
 show("lane", 0xFCE0E0, 0xC05050)
-for number, (_, _, colour) in enumerate(units):
-    show(f"unit{number}", colour)
+for number, (_, _, colour) in enumerate(entries):
+    if colour is not None:
+        show(f"unit{number}", colour)
 show("die", 0xFFFFFF, 0x000000, dither=1, frame_width=1)
 show("label", 0x000000)
 show("legend", 0x000000)
@@ -241,5 +322,6 @@ extent = pya.DBox(die[0] - margin, bottom - margin, die[2] + margin, die[3] + ma
 height = int(round(width * extent.height() / extent.width()))
 view.zoom_box(extent)
 view.save_image(image, width, height)
-print(f"image_cells: {image}, {width} x {height} pixels, {len(components)} components, "
-      + ", ".join(f"{label} {count}" for (label, _, _), count in zip(units, counts)))
+print(f"image_cells: {image}, {width} x {height} pixels, {len(components)} components, {total}, "
+      + ", ".join(f"{label} {count}" for (label, _, _), count in zip(entries, counts))
+      + (f", other names {unmatched}" if unmatched else ""))
