@@ -7,7 +7,8 @@ Sheffield-PIC is constrained by one SDC for each level and mode in
 ``pic_lane.func.sdc`` and ``pic_lane.shift.sdc``. Times are in ps and loads in
 fF, as the ASAP7 libraries give them. The same files serve synthesis, the
 layout flow and sign-off. Sign-off reads the layout flat, so the files name
-ports and leaf pins only.
+ports and leaf pins only. The 1.3 GHz grade has four SDCs of its own
+(section The 1.3 GHz grade).
 
 Modes
 =====
@@ -295,3 +296,190 @@ behind a gate is left unclocked. Sign-off times these registers with a
 mended copy of the library. A layout session that times the shift mode must
 do the same, or leave ``scan_en`` free, or it will not repair those
 registers.
+
+The 1.3 GHz grade
+=================
+
+The 1.3 GHz grade is built from the same RTL, outline and pins as release
+1.0 with ``GRADE=1300``. Its four SDCs (``pic_lane_1300.func.sdc``,
+``pic_lane_1300.shift.sdc``, ``pic_top_1300.func.sdc`` and
+``pic_top_1300.shift.sdc``) are those of 1.0, except that every period and
+every budget that follows the period is read from
+``constraints/grade_1300.tcl``, which each of them sources. The rest of
+this document holds for the grade as written: the modes, drivers, loads and
+derates, 25 ps of setup and 10 ps of hold uncertainty, the asynchronous
+crossings and the clock gates in shift. The lane's budgets are repeated in
+``signoff/pic_lane_1300.toml`` and the top's in
+``signoff/pic_top_1300.toml``.
+
+Clocks of the grade
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ps)
+     - release 1.0 (ps)
+   * - ``clk_core``
+     - 769.2
+     - 833.3
+   * - ``clk_evt``
+     - 1538.4, waveform {0 769.2}
+     - 1666.6, waveform {0 833.3}
+   * - ``clk_fab``
+     - 714.2
+     - 714.2
+   * - ``pclk``
+     - 10000
+     - 10000
+   * - ``scan_clk`` and the four shift clocks
+     - 5000
+     - 5000
+
+``clk_evt`` stays twice ``clk_core`` and shares its rising edge, so paths
+between the two are still single-cycle paths, now of 769.2 ps.
+
+Top budgets of the grade
+------------------------
+
+Budgets on ``clk_core`` and ``clk_evt`` keep 1.0's share of the period,
+which is 1.0's figure scaled by 769.2 / 833.3. The descriptor bus, APB and
+the scan ports of every chain but chain 18 keep 1.0's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock (func)
+     - input max / min
+     - output max / min
+     - release 1.0
+   * - ``lookup*_req_*``, ``lookup*_rsp_*``
+     - ``clk_core``
+     - 304.6 / 25
+     - 332.3 / 0
+     - 330 / 25, 360 / 0
+   * - ``evt_valid``, ``evt_data``, ``cpl_ready``, ``evt_ready``,
+       ``cpl_valid``, ``cpl_data``
+     - ``clk_evt``
+     - 738.5 / 0
+     - 738.5 / 0
+     - 800 / 0
+   * - APB ports
+     - ``pclk``
+     - 5000 / 0
+     - 5000 / 0
+     - unchanged
+   * - ``desc_in``, ``desc_out``
+     - ``clk_fab``
+     - 320 / 0
+     - 320 / 0
+     - unchanged
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk_core``
+     - 320 / 0
+     - 320 / 0
+     - unchanged
+   * - ``scan_in[17:16]``, ``scan_out[17:16]``
+     - ``clk_fab``
+     - 320 / 0
+     - 320 / 0
+     - unchanged
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - ``clk_evt``
+     - 738.5 / 0
+     - 738.5 / 0
+     - 800 / 0
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``pclk``
+     - 5000 / 0
+     - 5000 / 0
+     - unchanged
+
+Chains 0 to 15 keep the 320 ps that the top's sign-off configuration sets
+for scan ports, so their first links into lanes 0, 2, 4 and 6 have
+424.2 ps (769.2 - 320 - 25) in place of 1.0's 488.3 ps. In shift every
+scan port and the APB ports have 1000 ps, as in 1.0, and the other
+functional ports keep the figures above against their own tree's shift
+clock.
+
+Lane budgets of the grade
+-------------------------
+
+The lane keeps 1.0's time inside it on the lookup ports, and 1.0's share of
+the period on the south ports. As in 1.0 the figures count from the mean
+arrival of ``clk_core`` at the lane's registers and apply against
+``scan_clk`` in shift as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - ports
+     - input max / min
+     - output max / min
+     - derivation
+   * - ``lookup_req_*``
+     - 536 / 25
+     -
+     - 1.0 left 833.3 - 600 - 25 = 208.3 ps from the pin to the lane's
+       north-edge register. Kept at the grade, 769.2 - 25 - 208.3 =
+       535.9 ps, rounded to 536 ps. The top keeps about 231 ps for its
+       port buffer and wire (1.0: 270 ps).
+   * - ``lookup_rsp_*``
+     -
+     - 546 / 0
+     - 1.0 left 833.3 - 610 - 25 = 198.3 ps from the register to the pin.
+       Kept, 769.2 - 25 - 198.3 = 545.9 ps, rounded to 546 ps. The top
+       keeps about 214 ps (1.0: 250 ps).
+   * - ``slice_*``, ``table_req_*``, ``rst_n``
+     - 461.5 / 0
+     -
+     - 1.0's 500 ps at the same share of the period, 500 x 769.2 / 833.3.
+       The lane has 282.7 ps inside it after uncertainty (1.0: 308.3 ps).
+   * - ``slice_credit``, ``lane_done``, ``lane_uncorrectable``,
+       ``table_rsp_*``
+     -
+     - 461.5 / 0
+     - As the inputs. The top times lane 7's response into the sequencer
+       through the lane's timing view, so this figure sets only the lane's
+       own check. That check would miss by about 7 ps at 500 ps, and it
+       passes up to about 493 ps.
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 461.5 / 0 (func), 1000 / 0 (shift)
+     - 461.5 / 0 (func), 1000 / 0 (shift)
+     - South-edge figures in functional mode, and the top's scan budget in
+       shift.
+
+Kept at 600 and 610 ps, the lookup budgets would leave the lane 144 ps,
+and ``lookup_req_index[3]``, +33.6 ps on the 1.2 GHz lane (handoff-4),
+would read about -31 ps. Through both levels the lookup paths lose 38.7 ps
+in (833.3 - 330 against 769.2 - 304.6) and 36.4 ps out (833.3 - 360
+against 769.2 - 332.3). With the lane's time kept, that loss falls on the
+top's port buffers and wires, and flat timing judges it.
+
+Exceptions of the grade
+-----------------------
+
+Two bounds of section Exceptions are written from a clock period and follow
+the grade. The bound on ``presetn`` (10000 ps) and every bound of shift
+mode (5000 ps) are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - mode
+     - bound (ps)
+     - release 1.0 (ps)
+   * - ``set_max_delay -ignore_clock_latency`` from ``rst_core_n`` and
+       ``rst_evt_n``
+     - func
+     - 1538.4, one ``clk_evt`` period
+     - 1666.6
+   * - ``set_max_delay -ignore_clock_latency`` from ``pclk`` to
+       ``clk_core`` and back
+     - func
+     - 769.2, one ``clk_core`` period
+     - 833.3

@@ -5,8 +5,12 @@ Sheffield-PIC design review
 The plan was reviewed before design work, from the requirements and the plan
 alone, by reviewers who had no part in it. Each fault was shown with a
 concrete failing case and fixed in the plan. Rows R1 to R17 come from the
-first review and rows S1 to S4 from a second review of the fixed plan. The
-specification and the interface state every fix as it now stands.
+first review and rows S1 to S4 from a second review of the fixed plan.
+Rows G1 to G4 come from a review of the 1.3 GHz grade's plan, which
+recomputed the budgets at 769.2 ps from release 1.0's reports without
+running a flow, and whose figures on SRAM paths rest on the SRAMs'
+typical-only timing view. The specification and the interface state every
+fix as it now stands.
 
 The last column names the testbench runs and the protocol model checks that
 cover each case. For a layout case it gives the run that showed it, with its
@@ -220,3 +224,65 @@ it. Runs are those of ``runs/index.rst``.
        core leaves reset before ``evt_ready`` rises.
      - +test=reset_core (evt_ready low before the core reset, lookups
        unanswered); top-signoff-9 meets the evt_ready budget
+   * - G1
+     - Setup into the lane's SRAMs, on the bank-claim cones into their
+       enable and address, reads about -52 ps at 769.2 ps (+12.4 ps at SS
+       at 1.2 GHz, integration-3). The plan's rule of a leading SRAM clock
+       is wrong for the lane. Its SRAMs lag their registers by 38.1 to
+       46.0 ps at SS (lane-route-6), and a lead would cost their inputs
+       about 145 ps more.
+     - serious
+     - The lane's SRAMs keep their lag. Setup repair may put SLVT cells on
+       the bank-claim cones into enable and address. Input hold at FF
+       (+21.1 ps in 1.0) is checked again once the faster cells are in.
+     - The lane's setup at SS and hold at FF on the SRAM pins, in the
+       pic_lane_1300 sign-off run
+   * - G2
+     - Setup into the top's SRAMs reads about -33 ps (+31.2 ps at SS at
+       1.2 GHz, integration-3). The released lead, 76.2 to 83.3 ps at FF
+       and 137.3 to 168.6 ps at SS (top-targets-10), was sized at FF and
+       had no bound at SS, where each ps above 60 ps at FF costs about
+       2.7 ps of input setup.
+     - serious
+     - The lead is aimed at 60 ps at FF on sign-off's extraction and is
+       bounded at SS as well.
+     - The SRAM lead check at FF and SS, and the top's setup at SS on leaf
+       SRAMs 0 and 7, in the grade's runs
+   * - G3
+     - Lane 7's table response into the sequencer reads about -44 ps
+       (+20.3 ps at 1.2 GHz, top-targets-10). On the legs that
+       top-timing-1 read, it arrives at 1283.7 ps against a capture at
+       1270.4 ps less setup and uncertainty. The top times it through the
+       lane's timing view, so no new split of the budgets can recover it.
+     - serious
+     - SLVT cells on the top's repeaters along the response wires and on
+       the lane's register-to-pin path, and the sequencer's capture clock,
+       now 40 ps ahead of the top's mean, moved later within the 60 ps skew
+       target. The lane's output budget toward the sequencer is at most
+       about 493 ps, and 461.5 ps is chosen.
+     - The top's setup at SS on the responses of all eight lanes, and the
+       lane's port budget check, in the grade's runs
+   * - G4
+     - The lookup paths through both levels lose 39 ps in and 36 ps out,
+       and the lane's absolute budgets of 600 and 610 ps would leave it
+       144 ps, at which ``lookup_req_index[3]`` (+33.6 ps at 1.2 GHz,
+       handoff-4) reads about -31 ps.
+     - lesser
+     - The split is derived again so that the lane keeps its own share:
+       536 ps in and 546 ps out (constraints, section The 1.3 GHz grade).
+     - The lane's port budgets, and flat timing through both levels at the
+       grade
+
+Rows G1 to G4 stay open until the grade's runs judge them, and their last
+column names the checks of those runs. Their fixes are stated in the
+constraints and the floorplan, each in its section The 1.3 GHz grade. The
+grade's review did not reach:
+
+* hold at FF with SLVT cells in place, against the 6% limit on hold
+  buffers;
+* the ``clk_core`` to ``clk_evt`` paths at 769.2 ps;
+* the first links of the scan chains, which keep 320 ps at the top in a
+  shorter period;
+* the bounds that were written from the 1.2 GHz periods, which now follow
+  the grade's period (1538.4 ps on the reset inputs, 769.2 ps on the
+  ``pclk`` crossing).

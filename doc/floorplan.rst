@@ -298,6 +298,120 @@ The lane routes on M2 to M5. Its grid has M1 and M2 rails and M5 straps of
 0.12 um at a pitch of 5.4 um, which reach the SRAMs' M4 supply bars and are
 the lane's supply pins, joined by the top's M6 straps.
 
+The 1.3 GHz grade
+=================
+
+The 1.3 GHz grade (``GRADE=1300``, built in ``build/pic_lane_1300`` and
+``build/pic_top_1300``) is laid out on release 1.0's floorplan. It keeps
+the outline and die areas (70.416 x 207.36 um for the lane and
+649.512 x 325.080 um for the top), the SRAMs and their places, the lanes'
+places, the pin positions and the north pin order. That order is listed in
+``doc/north_pin_order.csv``, and the floorplan check holds the grade's
+final DEF to it. The routing layers (M1 to M5 in the lane, M1 to M7 in the
+top), the power grid and the IR shares are also 1.0's, and so are the
+clock targets: insertion at most 650 ps on clk_core and clk_evt and 380 ps
+on clk_fab, skew at most 60 ps within a level and 120 ps between lane and
+top flops. Hold buffers must stay under 6% of the cell area at each level.
+
+The figures below are expected ones, worked out from release 1.0's reports
+at the grade's 769.2 ps. The measured figures are given by the grade's runs
+in the run records.
+
+SRAM clocks
+-----------
+
+The lane's SRAMs keep lagging the registers that drive them, and the top's
+SRAMs keep leading theirs. Each is bounded at FF and at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - level
+     - release 1.0
+     - grade, at FF
+     - grade, at SS
+   * - lane, lag
+     - 38.1 to 46.0 ps at SS (lane-route-6), 17.2 to 24.8 ps at FF
+       (lane-targets-7)
+     - Input hold on the SRAM pins is met (+21.1 ps in 1.0,
+       integration-3), and is checked again once SLVT cells are in.
+     - At most 60 ps (``SRAM_CLOCK_LEAD``), and no more than the read
+       paths' setup allows.
+   * - top, lead
+     - 76.2 to 83.3 ps at FF, 137.3 to 168.6 ps at SS (top-targets-10)
+     - Aimed at 60 ps on sign-off's extraction, which covers the SRAM's
+       50 ps input hold and 10 ps of hold uncertainty.
+     - No more than the SRAM inputs' setup allows.
+
+In the lane, the SRAM clock is hung back on the lane's tree as in 1.0,
+with ``SRAM_CLOCK_LEAD`` (60 ps, the largest lead or lag at SS) and
+``SRAM_SETUP_RESERVE`` (40 ps) in the lane's settings. A lead would cost
+the SRAMs' inputs about 145 ps more, and the inputs are already short
+(design review, G1). The lag cannot grow much either, because the read
+paths, +76.4 ps at SS at 1.2 GHz (integration-3), keep only about +12 ps
+at the grade.
+
+At the top, release 1.0 padded the lead to 76.2 ps or more at FF, and
+every ps above 60 ps at FF costs about 2.7 ps of input setup at SS. With
+one buffer swapped, leaf SRAM 7 read +59.5 ps of setup at a 60.3 ps lead
+and +16.2 ps at 76.2 ps (top-timing-1). Brought down from 76.2 ps to
+60 ps, the lead gives back about 44 ps of input setup at SS, which is
+expected to cover the -33 ps that the grade's period leaves on the SRAM
+inputs with 1.0's lead (design review, G2). On 1.0's layout, leads of
+60.3 to 74.8 ps at FF read 105.4 to 125.8 ps at SS (top-targets-9). Leaf
+SRAMs 0 and 7, about 300 um from the sequencer, are the tightest.
+
+Vt plan
+-------
+
+Synthesis maps the flops and clock buffers to LVT and the rest to RVT,
+with SLVT barred, as in 1.0. In the grade SLVT is freed for setup repair
+alone, and only in the stages whose settings name it:
+
+=====================  ===========================  ===========================
+stage                  lane                         top
+=====================  ===========================  ===========================
+after placement        ``PLACE_SETUP_CELLS``        ``PLACE_SETUP_CELLS``
+after the clock tree   ``CTS_SETUP_CELLS``          ``CTS_SETUP_CELLS``
+after routing          ``ROUTE_REPAIR_CELLS``       ``ROUTE_SETUP_CELLS``
+=====================  ===========================  ===========================
+
+The lane's repair after routing could already use SLVT in 1.0.
+``flow/common/setup_cells.tcl`` frees the SLVT cells before each of these
+setup repairs and bars them again after it, so hold repair and every other
+step keep SLVT barred. SLVT then lands only on the cones that setup repair
+picks. In the lane these are expected to be the cones of ``u_dispatch``,
+the bank-claim cones into the SRAMs' enable and address, and the
+register-to-pin path of the responses to the sequencer. In the top they
+are the repeaters on the long wires of the lane responses and the leaf
+SRAMs.
+
+Release 1.0 spent SLVT on 0.7% of the lane's cells and on none of the
+top's (make-signoff-5, on the released lane layout), against the 32%
+allowed. The grade will spend
+more, on the cones above, and is expected to stay well within that limit.
+SLVT leakage adds little at TT, which is sign-off's power corner, but
+leakage at SS is about 7 times that at TT.
+
+Static IR drop follows the power, which rises with the clock. The SRAMs'
+power for IR is scaled with the clock to 4.33 mW (fakeram_256x128),
+3.25 mW (fakeram_256x64) and 6.5 mW (fakeram7_256x256), from 4.0, 3.0 and
+6.0 mW.
+
+=======================================  ===============  ===============
+IR figure, worst net                     release 1.0      grade, expected
+=======================================  ===============  ===============
+lane, against its 2.0%                   0.77%            about 0.83%
+top, ``ir-spread``, against its 1.0%     0.90%            about 0.98%
+top, sign-off's own figure (tool row)    4.89%            about 5.3%
+=======================================  ===============  ===============
+
+The top's ``ir-spread`` figure comes close to its 1.0% share, so the top's
+grid is measured early in the grade and strengthened within the outline
+where it needs it. Sign-off's own figure at the top is expected to stay on
+its ``tool:`` row, for the reason given under Power grid.
+
 Notes
 =====
 
