@@ -11,3 +11,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_
 export PLACE_SETUP_CELLS = *_ASAP7_75t_SL
 export CTS_SETUP_CELLS = *_ASAP7_75t_SL
 export ROUTE_SETUP_CELLS = *_ASAP7_75t_SL
+
+# SRAM leads aimed at 60 ps at FF on sign-off's extraction, which reads them
+# up to 14 ps below the router's extraction, with no padding above that:
+# each ps above 60 at FF costs about 2.7 ps of the SRAM inputs' setup at SS.
+export SRAM_ROUTE_LEAD = 74
+export SRAM_RESIZE_LEAD = 74
