@@ -74,11 +74,11 @@ set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
     scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 # The specification sets no functional budget for scan ports, as scan_clk runs only in
-# shift. Chains 0 to 15 take the 320 ps of the top's sign-off configuration, which
-# leaves their first links room for the 300 um to lanes 0, 2 and 6.
-set_input_delay {*}$core -max 320 $scan_core_in
+# shift. Chains 0 to 15 take the figure of the top's sign-off configuration, which
+# leaves their first links room for the 420 um to lane 0.
+set_input_delay {*}$core -max $scan_core_max $scan_core_in
 set_input_delay {*}$core -min 0 $scan_core_in
-set_output_delay {*}$core -max 320 $scan_core_out
+set_output_delay {*}$core -max $scan_core_max $scan_core_out
 set_output_delay {*}$core -min 0 $scan_core_out
 set_input_delay {*}$fabric -max 320 [get_ports {scan_in[16] scan_in[17]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[16] scan_in[17]}]

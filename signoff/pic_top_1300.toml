@@ -44,8 +44,8 @@ lib = { slow = "build/pic_lane_1300/out/pic_lane_SS.lib", typical = "build/pic_l
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.320]
-output_ns = [0.0, 0.320]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]

@@ -4,11 +4,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 export SDC_FILE = $(PROJECT_ROOT)/constraints/pic_top_1300.func.sdc
 
-# SLVT for setup repair from placement on, on the cones that it picks, and
-# barred everywhere else
+# SLVT for setup repair once the tree is built, on the cones that it picks,
+# and barred everywhere else. Freed from placement on, it went into most of
+# the repair buffers on the long wires and reached 38.7% of the cells after
+# the tree, over the 32% limit; the tree's repair finds the paths that still
+# miss with real clocks.
 export ASAP7_USE_VT = LVT RVT SLVT
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
-export PLACE_SETUP_CELLS = *_ASAP7_75t_SL
 export CTS_SETUP_CELLS = *_ASAP7_75t_SL
 export ROUTE_SETUP_CELLS = *_ASAP7_75t_SL
 
