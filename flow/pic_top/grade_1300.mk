@@ -12,6 +12,10 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/pic_top_1300.func.sdc
 export ASAP7_USE_VT = LVT RVT SLVT
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 export CTS_SETUP_CELLS = *_ASAP7_75t_SL
+# With SLVT freed to the 40 ps margin of the other repairs it still took
+# 28.7% of the cells after the tree, where setup stood at +42.1 ps. It now
+# comes after a repair without it, and only up to this margin.
+export CTS_SETUP_CELLS_MARGIN = 20
 export ROUTE_SETUP_CELLS = *_ASAP7_75t_SL
 
 # SRAM leads aimed at 60 ps at FF on sign-off's extraction, which reads them
