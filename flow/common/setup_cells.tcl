@@ -1,7 +1,10 @@
-# Setup repair may take more cells than the rest of the flow where the
-# level's settings name them for the stage (SLVT in the 1.3 GHz grade), so
-# that the faster cells stay on the cones that repair picks.
-proc free_setup_cells {stage} {
+source $::env(REPAIR_PROCS)
+
+# Where the level's settings name cells for a stage (SLVT in the 1.3 GHz
+# grade), a second setup repair follows the stage's own with those cells
+# freed, and changes only the cells of the paths still short of the stage's
+# margin, so that the faster cells stay on those cones.
+proc repair_setup_cells {stage} {
   set name ${stage}_SETUP_CELLS
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     return
@@ -12,11 +15,7 @@ proc free_setup_cells {stage} {
   }
   unset_dont_use [get_lib_cells $::env($name)]
   set_dont_use $barred
-}
-
-proc bar_setup_cells {stage} {
-  set name ${stage}_SETUP_CELLS
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    set_dont_use $::env(DONT_USE_CELLS)
-  }
+  repair_setup_cones $::env(${name}_MARGIN) {*}[expr {[info exists ::env(${name}_MOVES)] ? \
+    [list -sequence $::env(${name}_MOVES)] : {}}]
+  set_dont_use $::env(DONT_USE_CELLS)
 }

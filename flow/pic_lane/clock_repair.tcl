@@ -248,9 +248,7 @@ set clock_report $::env(REPORTS_DIR)/clock_tree.txt
 file delete $clock_report
 write_clock_report $clock_report "after the tree, SRAMs with no lead"
 
-free_setup_cells CTS
 repair_timing_helper -setup
-bar_setup_cells CTS
 estimate_parasitics -placement
 measure_flops
 
@@ -299,9 +297,8 @@ puts $report [join $sizing \n]
 close $report
 
 # timing repair, setup first so that the hold cells are told apart
-free_setup_cells CTS
 repair_timing_helper -setup
-bar_setup_cells CTS
+repair_setup_cells CTS
 set after_setup [dict create]
 foreach inst [$block getInsts] {
   dict set after_setup [$inst getName] 1

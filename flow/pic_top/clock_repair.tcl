@@ -349,16 +349,7 @@ proc instance_names {} {
   return $names
 }
 repair_timing_helper -setup
-
-# SLVT only where the other flavours leave a path short of a smaller margin
-if {[info exists ::env(CTS_SETUP_CELLS)] && $::env(CTS_SETUP_CELLS) ne ""} {
-  set margin $::env(SETUP_SLACK_MARGIN)
-  set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_CELLS_MARGIN)
-  free_setup_cells CTS
-  repair_timing_helper -setup
-  bar_setup_cells CTS
-  set ::env(SETUP_SLACK_MARGIN) $margin
-}
+repair_setup_cells CTS
 set before [instance_names]
 repair_timing_helper -hold
 set hold_cells {}

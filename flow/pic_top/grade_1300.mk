@@ -4,19 +4,19 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 export SDC_FILE = $(PROJECT_ROOT)/constraints/pic_top_1300.func.sdc
 
-# SLVT for setup repair once the tree is built, on the cones that it picks,
-# and barred everywhere else. Freed from placement on, it went into most of
-# the repair buffers on the long wires and reached 38.7% of the cells after
-# the tree, over the 32% limit; the tree's repair finds the paths that still
-# miss with real clocks.
+# SLVT from the tree on, in a repair after each stage's own that changes
+# only the cells of the paths still short of the margin, and barred
+# everywhere else. Freed from placement on for the stages' own repairs, which
+# size every cell together before routing, it reached 38.7% of the cells
+# after the tree; freed there alone, 28.7%. After routing it is a change of
+# size and flavour only, as the route repair's own.
 export ASAP7_USE_VT = LVT RVT SLVT
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 export CTS_SETUP_CELLS = *_ASAP7_75t_SL
-# With SLVT freed to the 40 ps margin of the other repairs it still took
-# 28.7% of the cells after the tree, where setup stood at +42.1 ps. It now
-# comes after a repair without it, and only up to this margin.
 export CTS_SETUP_CELLS_MARGIN = 20
 export ROUTE_SETUP_CELLS = *_ASAP7_75t_SL
+export ROUTE_SETUP_CELLS_MARGIN = $(ROUTE_SETUP_MARGIN)
+export ROUTE_SETUP_CELLS_MOVES = size,vt_swap
 
 # SRAM leads aimed at 60 ps at FF on sign-off's extraction, which reads them
 # up to 14 ps below the router's extraction, with no padding above that:

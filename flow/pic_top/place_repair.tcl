@@ -6,8 +6,7 @@ source [file join [file dirname [info script]] .. common setup_cells.tcl]
 # the placed timing is judged before the tree.
 # the detailed placement step bars no cells of its own
 set_dont_use $::env(DONT_USE_CELLS)
-free_setup_cells PLACE
 repair_timing_helper -setup
-bar_setup_cells PLACE
+repair_setup_cells PLACE
 detailed_placement
 estimate_parasitics -placement

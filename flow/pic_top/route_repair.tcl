@@ -261,9 +261,8 @@ if {[worst_slack -max] < $::env(ROUTE_SETUP_MARGIN) || [worst_slack -min] < 0 ||
       $object setDoNotTouch 1
     }
   }
-  free_setup_cells ROUTE
   repair_timing -setup -sequence size -setup_margin $::env(ROUTE_SETUP_MARGIN)
-  bar_setup_cells ROUTE
+  repair_setup_cells ROUTE
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
   detailed_placement
   global_connect
