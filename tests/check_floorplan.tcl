@@ -18,12 +18,16 @@ proc finish {} {
   exit [expr {$failed > 0 || $passed == 0}]
 }
 
-# settings of the configuration, as plain 'export NAME = value' lines
+# Settings of the configuration, as plain 'export NAME = value' lines. A
+# grade's configuration includes the level's from the same folder, which is
+# read where the include stands, so that the grade's own lines after it win.
 proc read_settings {path} {
   set settings {}
   set file [open $path]
   foreach line [split [read $file] \n] {
-    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+    if {[regexp {^\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$} $line -> included]} {
+      set settings [dict merge $settings [read_settings [file join [file dirname $path] $included]]]
+    } elseif {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
       dict set settings $name $value
     }
   }

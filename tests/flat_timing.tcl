@@ -9,8 +9,8 @@ if {$level ne "pic_top" || $mode ni {func shift}} {
 
 # the lane as its netlist, so its SRAM is read as a cell
 read_libraries pic_top $corner 0
-set lane_netlist [readable [setting LANE_NETLIST $root/build/pic_lane/out/final.v] LANE_NETLIST]
-set top_netlist [readable [setting TOP_NETLIST $root/build/pic_top/out/final.v] TOP_NETLIST]
+set lane_netlist [readable [setting LANE_NETLIST $root/build/[level_name pic_lane]/out/final.v] LANE_NETLIST]
+set top_netlist [readable [setting TOP_NETLIST $root/build/[level_name pic_top]/out/final.v] TOP_NETLIST]
 attempt "reading the netlists" {
   read_verilog $lane_netlist
   read_verilog $top_netlist
@@ -20,8 +20,8 @@ attempt "reading the netlists" {
 # parasitics of every level
 # They are read ahead of the constraints, whose port budgets count from
 # the mean clock arrival with the wires' delays.
-set lane_spef [readable [setting LANE_SPEF $root/build/signoff/pic_lane/parasitics/$corner.spef] LANE_SPEF]
-set top_spef [readable [setting TOP_SPEF $root/build/signoff/pic_top/parasitics/$corner.spef] TOP_SPEF]
+set lane_spef [readable [setting LANE_SPEF $root/build/signoff/[level_name pic_lane]/parasitics/$corner.spef] LANE_SPEF]
+set top_spef [readable [setting TOP_SPEF $root/build/signoff/[level_name pic_top]/parasitics/$corner.spef] TOP_SPEF]
 set lanes [get_cells -quiet u_lane*]
 if {[llength $lanes] != 8} {
   miss "[llength $lanes] lanes in [file tail $top_netlist], not 8"

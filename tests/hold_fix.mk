@@ -10,15 +10,27 @@ export FLOW_HOME
 
 .PHONY: hold-fix-report hold-fix-faults north-pin-order
 
+# A grade is read from its own build folders. Its table and pin order go to
+# build/holdfix, not to doc/, which holds release 1.0's.
+GRADE_SUFFIX ?= $(if $(GRADE),_$(GRADE))
+LANE_NAME ?= pic_lane$(GRADE_SUFFIX)
+TOP_NAME ?= pic_top$(GRADE_SUFFIX)
+export LANE_NAME TOP_NAME
+
 HOLD_FIX_LEVELS := pic_lane pic_top
-HOLD_FIX_OUT ?= $(ROOT)/build/holdfix/report
-HOLD_FIX_FAULTS ?= $(ROOT)/build/holdfix/faults
-HOLD_FIX_DEF = $(ROOT)/build/$(1)/out/final.def
+HOLD_FIX_OUT ?= $(ROOT)/build/holdfix/report$(GRADE_SUFFIX)
+HOLD_FIX_FAULTS ?= $(ROOT)/build/holdfix/faults$(GRADE_SUFFIX)
+HOLD_FIX_TABLE ?= $(if $(GRADE),$(HOLD_FIX_OUT)/hold_fix.csv,$(ROOT)/doc/hold_fix.csv)
+HOLD_FIX_DOC ?= $(if $(GRADE),,$(ROOT)/doc/hold_fix.rst)
+NORTH_PIN_ORDER ?= $(if $(GRADE),$(ROOT)/build/holdfix/north_pin_order$(GRADE_SUFFIX).csv,$(ROOT)/doc/north_pin_order.csv)
+HOLD_FIX_DEF = $(ROOT)/build/$(1)$(GRADE_SUFFIX)/out/final.def
 HOLD_FIX_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 # Repair corners: the flow's corners of the level (WC and BC), each named by
-# the process corner of its cell libraries in the platform (SS and FF).
-hold_fix_flow_corners = $(shell sed -n 's/^export CORNERS *= *//p' $(ROOT)/flow/$(1)/config.mk)
+# the process corner of its cell libraries in the platform (SS and FF). A
+# grade's own CORNERS, if it sets one, stands over the level's.
+hold_fix_flow_corners = $(shell sed -n 's/^export CORNERS *= *//p' $(ROOT)/flow/$(1)/config.mk \
+	$(if $(GRADE),$(wildcard $(ROOT)/flow/$(1)/grade_$(GRADE).mk)) | tail -1)
 hold_fix_process = $(shell sed -n '/^export $(1)_NLDM_LIB_FILES_T /,/[^\\]$$/p' $(HOLD_FIX_PLATFORM)/config.mk \
 	| grep -o '_\(SS\|TT\|FF\)_nldm' | sort -u | cut -c2-3)
 HOLD_FIX_PAIRS = $(foreach corner,$(call hold_fix_flow_corners,$(1)),$(corner):$(call hold_fix_process,$(corner)))
@@ -28,7 +40,7 @@ HOLD_FIX_CORNERS = $(foreach pair,$(call HOLD_FIX_PAIRS,pic_lane),$(lastword $(s
 # the final layout at that corner
 define hold_fix_session
 	LEVEL=$(1) CORNER=$(3) DEF_FILE=$(call HOLD_FIX_DEF,$(1)) \
-	SPEF_FILE=$(ROOT)/build/$(1)/reports/final_timing_$(2).spef REPORT=$(HOLD_FIX_OUT)/$(1)_$(3).csv \
+	SPEF_FILE=$(ROOT)/build/$(1)$(GRADE_SUFFIX)/reports/final_timing_$(2).spef REPORT=$(HOLD_FIX_OUT)/$(1)_$(3).csv \
 		$(CHECK_CMD) $(ROOT)/tests/hold_report.tcl > $(HOLD_FIX_OUT)/$(1)_$(3).log 2>&1 \
 		|| { tail -5 $(HOLD_FIX_OUT)/$(1)_$(3).log; status=1; }; \
 	tail -1 $(HOLD_FIX_OUT)/$(1)_$(3).log;
@@ -48,7 +60,7 @@ hold-fix-report:
 	$(foreach level,$(HOLD_FIX_LEVELS),$(foreach pair,$(call HOLD_FIX_PAIRS,$(level)),\
 		$(call hold_fix_session,$(level),$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair)))))) \
 	[ $$status -eq 0 ] || { echo "hold-fix-report: a level's report failed, so the table is not written"; exit 1; }
-	HOLD_WORK=$(HOLD_FIX_OUT) HOLD_SUMMARY=$(ROOT)/doc/hold_fix.csv HOLD_DOC=$(ROOT)/doc/hold_fix.rst \
+	HOLD_WORK=$(HOLD_FIX_OUT) HOLD_SUMMARY=$(HOLD_FIX_TABLE) $(if $(HOLD_FIX_DOC),HOLD_DOC=$(HOLD_FIX_DOC) )\
 		$(HOLD_FIX_SUMMARY)
 
 # Both bad inputs must fail: a copy of the top whose first chain of two hold
@@ -77,4 +89,4 @@ hold-fix-faults:
 # lookup pins of the top, in the order of the pin script, on its final layout
 north-pin-order:
 	LEVEL=pic_top DEF_FILE=$(call HOLD_FIX_DEF,pic_top) PIN_SCRIPT=$(ROOT)/flow/pic_top/north_pins.tcl \
-	ORDER=$(ROOT)/doc/north_pin_order.csv $(CHECK_CMD) $(ROOT)/tests/north_pin_order.tcl
+	ORDER=$(NORTH_PIN_ORDER) $(CHECK_CMD) $(ROOT)/tests/north_pin_order.tcl

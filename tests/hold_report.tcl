@@ -408,7 +408,7 @@ set timed [expr {[setting SPEF_FILE ""] ne ""}]
 if {$timed} {
   read_parasitics
 }
-set table [setting REPORT $root/build/targets/$level/hold_fix.csv]
+set table [setting REPORT $root/build/targets/[level_name $level]/hold_fix.csv]
 puts "$check: $level, [file tail $design]"
 
 # Timing repair names each hold buffer holdN. A list from the flow, one

@@ -9,19 +9,26 @@ endif
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+GRADE_SUFFIX ?= $(if $(GRADE),_$(GRADE))
+LANE_NAME ?= pic_lane$(GRADE_SUFFIX)
+TOP_NAME ?= pic_top$(GRADE_SUFFIX)
+export LANE_NAME TOP_NAME
+
 INTEGRATION_CMD ?= $(CHECK_CMD)
-INTEGRATION_OUT ?= $(ROOT)/build/integration/figures
+INTEGRATION_OUT ?= $(ROOT)/build/integration/figures$(GRADE_SUFFIX)
 INTEGRATION_DOC ?= $(ROOT)/doc/integration.rst
-TOP_SIGNOFF ?= $(ROOT)/build/signoff/pic_top
-LANE_SIGNOFF ?= $(ROOT)/build/signoff/pic_lane
-TOP_TARGETS ?= $(ROOT)/build/targets/pic_top
+TOP_SIGNOFF ?= $(ROOT)/build/signoff/$(TOP_NAME)
+LANE_SIGNOFF ?= $(ROOT)/build/signoff/$(LANE_NAME)
+TOP_TARGETS ?= $(ROOT)/build/targets/$(TOP_NAME)
 
 .PHONY: integration-figures integration-timing integration-tables
 
-# tables from the sessions, the layout and the sign-off reports, compared
-# with those of the notes
+# Tables from the sessions, the layout and the sign-off reports, compared
+# with those of the notes. A grade's tables are compared only with a section
+# of the notes on that grade, and only when the notes have one.
 INTEGRATION_TABLES = python3 $(ROOT)/tests/integration_figures.py --figures $(INTEGRATION_OUT) \
-	--doc $(INTEGRATION_DOC) --top-signoff $(TOP_SIGNOFF) --lane-signoff $(LANE_SIGNOFF) --top-targets $(TOP_TARGETS)
+	--doc $(INTEGRATION_DOC) --top-signoff $(TOP_SIGNOFF) --lane-signoff $(LANE_SIGNOFF) --top-targets $(TOP_TARGETS)$(INTEGRATION_GRADE)
+INTEGRATION_GRADE = $(if $(GRADE), --grade $(GRADE))
 
 integration-figures: integration-timing
 	$(INTEGRATION_TABLES)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # usage: tests/integration_figures.py --figures DIR --doc FILE --top-signoff DIR --lane-signoff DIR
-#        --top-targets DIR
+#        --top-targets DIR [--grade GRADE]
 import argparse
 import csv
 import importlib.util
@@ -16,6 +16,7 @@ SUPPLY_VOLTS = 0.7
 IR_SHARES = {"lane": 2.0, "top": 1.0}
 LATENCY_TOLERANCE_PS = 1.0
 SHIFT_TREES = {"shift_core": "clk_core", "shift_evt": "clk_evt", "shift_fab": "clk_fab", "shift_pclk": "pclk"}
+GRADE_TABLES = ("clock insertion", "north pins", "west pins", "east pins", "south pins", "supplies")
 
 problems = []
 
@@ -387,6 +388,28 @@ def supply_table(supplies, top_signoff, lane_signoff, top_targets, powers):
                   "sign-off's top figure"], rows)
 
 
+# notes
+
+def section(document, words):
+    """Title and text of the first section whose title holds the words, up to the next title of its level or above."""
+    lines = document.splitlines()
+    titles = []
+    for index in range(1, len(lines)):
+        rule, title = lines[index].rstrip(), lines[index - 1].strip()
+        if title and len(rule) >= len(title) and len(set(rule)) == 1 and rule[0] in "=-~^\"'`#*+:._":
+            overlined = index >= 2 and lines[index - 2].rstrip() == rule
+            titles.append((index - 2 if overlined else index - 1, title, (rule[0], overlined)))
+    levels = []
+    for _, _, style in titles:
+        if style not in levels:
+            levels.append(style)
+    for number, (first, title, style) in enumerate(titles):
+        if words in title:
+            after = [line for line, _, other in titles[number + 1:] if levels.index(other) <= levels.index(style)]
+            return title, "\n".join(lines[first:after[0] if after else len(lines)])
+    return None, ""
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--figures", required=True)
@@ -394,6 +417,7 @@ def main():
     parser.add_argument("--top-signoff", required=True)
     parser.add_argument("--lane-signoff", required=True)
     parser.add_argument("--top-targets", required=True)
+    parser.add_argument("--grade", help="compare only with the notes' section on this grade (1300), if they have one")
     arguments = parser.parse_args()
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -427,9 +451,23 @@ def main():
     print(f"integration_figures: tables in {written}")
 
     document = open(readable(arguments.doc, "integration notes")).read()
-    for name, text in tables.items():
-        if text and text not in document:
-            miss(f"the {name} table of {arguments.doc} is not the one in {written}")
+    if not arguments.grade:
+        for name, text in tables.items():
+            if text and text not in document:
+                miss(f"the {name} table of {arguments.doc} is not the one in {written}")
+        finish()
+
+    # The notes give release 1.0's tables. A grade's are compared with a
+    # section on that grade alone, and none are compared when there is none.
+    words = f"{int(arguments.grade) / 1000:g} GHz grade"
+    title, text = section(document, words)
+    if title is None:
+        print(f"integration_figures: {arguments.doc} has no section on the {words}, so no table was compared")
+        finish()
+    for name in GRADE_TABLES:
+        if tables[name] and tables[name] not in text:
+            miss(f"the {name} table of section '{title}' of {arguments.doc} is not the one in {written}")
+    print(f"integration_figures: tables compared with section '{title}' of {arguments.doc}: {', '.join(GRADE_TABLES)}")
     finish()
 
 

@@ -6,13 +6,14 @@ if {$level ne "pic_top" || $mode ni {func shift}} {
   miss "the figures are taken at the top in mode func or shift, not $level in $mode"
   finish $check
 }
-set figures [setting FIGURES $root/build/integration/figures]
+set grade_suffix [string range [level_name pic_top] [string length pic_top] end]
+set figures [setting FIGURES $root/build/integration/figures$grade_suffix]
 file mkdir $figures
 
 # the block as the chip sees it: both levels' netlists from sign-off's layouts
 read_libraries pic_top $corner 0
-set lane_netlist [readable [setting LANE_NETLIST $root/build/signoff/pic_lane/layout/final.v] LANE_NETLIST]
-set top_netlist [readable [setting TOP_NETLIST $root/build/signoff/pic_top/layout/final.v] TOP_NETLIST]
+set lane_netlist [readable [setting LANE_NETLIST $root/build/signoff/[level_name pic_lane]/layout/final.v] LANE_NETLIST]
+set top_netlist [readable [setting TOP_NETLIST $root/build/signoff/[level_name pic_top]/layout/final.v] TOP_NETLIST]
 attempt "reading the netlists" {
   read_verilog $lane_netlist
   read_verilog $top_netlist
@@ -20,8 +21,8 @@ attempt "reading the netlists" {
 }
 
 # sign-off's parasitics, the lane's once for every copy
-set lane_spef [readable [setting LANE_SPEF $root/build/signoff/pic_lane/parasitics/$corner.spef] LANE_SPEF]
-set top_spef [readable [setting TOP_SPEF $root/build/signoff/pic_top/parasitics/$corner.spef] TOP_SPEF]
+set lane_spef [readable [setting LANE_SPEF $root/build/signoff/[level_name pic_lane]/parasitics/$corner.spef] LANE_SPEF]
+set top_spef [readable [setting TOP_SPEF $root/build/signoff/[level_name pic_top]/parasitics/$corner.spef] TOP_SPEF]
 set lanes [get_cells -quiet u_lane*]
 if {[llength $lanes] != 8} {
   miss "[llength $lanes] lanes in [file tail $top_netlist], not 8"

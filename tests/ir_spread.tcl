@@ -6,16 +6,16 @@ if {$level ne "pic_top"} {
   miss "the spread drop is a check of the top, not of $level"
   finish $check
 }
-set top_run [setting TOP_SIGNOFF $root/build/signoff/pic_top]
-set lane_run [setting LANE_SIGNOFF $root/build/signoff/pic_lane]
-set out [setting REPORT $root/build/targets/pic_top/ir_spread]
+set top_run [setting TOP_SIGNOFF $root/build/signoff/[level_name pic_top]]
+set lane_run [setting LANE_SIGNOFF $root/build/signoff/[level_name pic_lane]]
+set out [setting REPORT $root/build/targets/[level_name pic_top]/ir_spread]
 file mkdir $out
 
 # limit and SRAM powers
 set limit ""
 set macro_watts [dict create]
 set section ""
-set file [open [readable [setting LIMITS_FILE $root/signoff/pic_top.limits.toml] "limits file"]]
+set file [open [readable [setting LIMITS_FILE $root/signoff/[level_name pic_top].limits.toml] "limits file"]]
 foreach line [split [read $file] \n] {
   set line [string trim [regsub {#.*$} $line ""]]
   if {[regexp {^\[(.*)\]$} $line -> section]} {

@@ -22,6 +22,13 @@ proc setting {name default} {
   return $default
 }
 
+# a level's build folders, constraints and sign-off configuration, with the
+# grade appended when the make run names one (pic_lane_1300)
+proc level_name {level} {
+  set grade [setting GRADE ""]
+  setting [expr {$level eq "pic_lane" ? "LANE_NAME" : "TOP_NAME"}] [expr {$grade eq "" ? $level : "${level}_$grade"}]
+}
+
 # a tool error while reading is a miss like any other
 proc attempt {what script} {
   if {[catch {uplevel 1 $script} error]} {
@@ -50,7 +57,7 @@ if {$corner ni {SS TT FF}} {
 }
 set mode [setting MODE func]
 set platform [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
-set lane_out [setting LANE_OUT $root/build/pic_lane/out]
+set lane_out [setting LANE_OUT $root/build/[level_name pic_lane]/out]
 
 # Every threshold voltage is read, so that a cell of a flavour the flow does
 # not use still has its timing and is counted.
@@ -142,7 +149,7 @@ proc read_parasitics {} {
 }
 
 proc read_constraints {level mode} {
-  set sdc [setting SDC_FILE $::root/constraints/$level.$mode.sdc]
+  set sdc [setting SDC_FILE $::root/constraints/[level_name $level].$mode.sdc]
   attempt "reading $sdc" {read_sdc [readable $sdc "SDC_FILE"]}
 }
 

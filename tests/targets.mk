@@ -8,18 +8,25 @@ endif
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# build folders of the grade that GRADE names, if any
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+NAME := $(LEVEL)$(GRADE_SUFFIX)
+LANE_NAME := pic_lane$(GRADE_SUFFIX)
+TOP_NAME := pic_top$(GRADE_SUFFIX)
+export LANE_NAME TOP_NAME
+
 TARGETS_CMD ?= $(CHECK_CMD)
-TARGETS_OUT := $(ROOT)/build/targets/$(LEVEL)
-LEVEL_OUT := $(ROOT)/build/$(LEVEL)/out
+TARGETS_OUT := $(ROOT)/build/targets/$(NAME)
+LEVEL_OUT := $(ROOT)/build/$(NAME)/out
 SIGNOFF_OUT = $(ROOT)/build/signoff/$(1)/parasitics
 SIGNOFF_LAYOUT = $(ROOT)/build/signoff/$(1)/layout
 
 # The layout that sign-off extracted goes with its parasitics, since the flow
 # may have written another final layout since. Before sign-off, the level's
 # newest export is read with the placement estimate.
-TARGET_DEF ?= $(firstword $(wildcard $(call SIGNOFF_LAYOUT,$(LEVEL))/final.def \
+TARGET_DEF ?= $(firstword $(wildcard $(call SIGNOFF_LAYOUT,$(NAME))/final.def \
 	$(LEVEL_OUT)/final.def $(LEVEL_OUT)/route.def $(LEVEL_OUT)/cts.def $(LEVEL_OUT)/placed.def))
-TARGET_SPEF = $(if $(filter $(call SIGNOFF_LAYOUT,$(LEVEL))/final.def,$(TARGET_DEF)),$(call SIGNOFF_OUT,$(LEVEL))/$(1).spef)
+TARGET_SPEF = $(if $(filter $(call SIGNOFF_LAYOUT,$(NAME))/final.def,$(TARGET_DEF)),$(call SIGNOFF_OUT,$(NAME))/$(1).spef)
 TARGET_ENV = LEVEL=$(LEVEL) DEF_FILE=$(TARGET_DEF)
 
 .PHONY: targets clock-targets vt-share hold-report flat-timing scan-shift ir-spread xprop view-corners
@@ -42,10 +49,10 @@ hold-report:
 	$(TARGET_ENV) REPORT=$(TARGETS_OUT)/hold_fix.csv $(TARGETS_CMD) $(ROOT)/tests/hold_report.tcl
 
 # one session for each mode and corner
-LANE_FINAL ?= $(ROOT)/build/pic_lane/out/final.v
-TOP_FINAL ?= $(ROOT)/build/pic_top/out/final.v
-LANE_PARASITICS ?= $(call SIGNOFF_OUT,pic_lane)
-TOP_PARASITICS ?= $(call SIGNOFF_OUT,pic_top)
+LANE_FINAL ?= $(ROOT)/build/$(LANE_NAME)/out/final.v
+TOP_FINAL ?= $(ROOT)/build/$(TOP_NAME)/out/final.v
+LANE_PARASITICS ?= $(call SIGNOFF_OUT,$(LANE_NAME))
+TOP_PARASITICS ?= $(call SIGNOFF_OUT,$(TOP_NAME))
 flat-timing:
 	@status=0; for mode in func shift; do for corner in SS TT FF; do \
 		MODE=$$mode CORNER=$$corner LANE_NETLIST=$(LANE_FINAL) TOP_NETLIST=$(TOP_FINAL) \
@@ -53,18 +60,19 @@ flat-timing:
 			$(TARGETS_CMD) $(ROOT)/tests/flat_timing.tcl || status=1; \
 	done; done; exit $$status
 
-# the final netlists, or else netlists written from the placed layouts
+# The final netlists, or else netlists written from the placed layouts. The
+# pattern matches a build folder's name, from which the grade is taken off.
 SCAN_NETLIST = $(or $(wildcard $(ROOT)/build/$(1)/out/final.v),$(ROOT)/build/targets/$(1)/placed.v)
 $(ROOT)/build/targets/%/placed.v: $(ROOT)/build/%/out/placed.def
-	LEVEL=$* DEF_FILE=$< NETLIST_OUT=$@ $(TARGETS_CMD) $(ROOT)/tests/write_netlist.tcl
+	LEVEL=$(patsubst %$(GRADE_SUFFIX),%,$*) DEF_FILE=$< NETLIST_OUT=$@ $(TARGETS_CMD) $(ROOT)/tests/write_netlist.tcl
 
-scan-shift: $(call SCAN_NETLIST,pic_lane) $(if $(filter pic_top,$(LEVEL)),$(call SCAN_NETLIST,pic_top))
-	LANE_NETLIST=$(call SCAN_NETLIST,pic_lane) TOP_NETLIST=$(call SCAN_NETLIST,pic_top) \
+scan-shift: $(call SCAN_NETLIST,$(LANE_NAME)) $(if $(filter pic_top,$(LEVEL)),$(call SCAN_NETLIST,$(TOP_NAME)))
+	LANE_NETLIST=$(call SCAN_NETLIST,$(LANE_NAME)) TOP_NETLIST=$(call SCAN_NETLIST,$(TOP_NAME)) \
 		$(ROOT)/tests/scan_shift $(LEVEL)
 
 # the top's drop with each lane's current on its own power pins
-TOP_SIGNOFF ?= $(ROOT)/build/signoff/pic_top
-LANE_SIGNOFF ?= $(ROOT)/build/signoff/pic_lane
+TOP_SIGNOFF ?= $(ROOT)/build/signoff/$(TOP_NAME)
+LANE_SIGNOFF ?= $(ROOT)/build/signoff/$(LANE_NAME)
 IR_CMD ?= $(error IR_CMD must name the solver of sign-off's IR check)
 ir-spread:
 	LEVEL=$(LEVEL) DEF_FILE=$(TOP_SIGNOFF)/layout/final.def TOP_SIGNOFF=$(TOP_SIGNOFF) LANE_SIGNOFF=$(LANE_SIGNOFF) \

@@ -4,16 +4,20 @@
 usage: gather.py check LEVEL
        gather.py gather LEVEL SDC_DIR
 Run from the project's root, with the documents to hand off in HANDOFF_DOCS.
-HANDOFF_DIR and HANDOFF_JUDGED move the folder and the judged run.
+HANDOFF_DIR and HANDOFF_JUDGED move the folder and the judged run. For a
+grade, LANE_NAME or TOP_NAME, or else GRADE, gives the level's configuration
+(pic_lane_1300), whose build folders, constraints and sign-off run are taken.
 """
 
 import datetime
 import hashlib
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
+import tomllib
 
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
@@ -32,8 +36,19 @@ def stop(text):
     sys.exit(f"handoff: {text}")
 
 
+def configuration(level):
+    grade = os.environ.get("GRADE")
+    setting = {"pic_lane": "LANE_NAME", "pic_top": "TOP_NAME"}.get(level)
+    return (os.environ.get(setting) if setting else None) or (f"{level}_{grade}" if grade else level)
+
+
+def make_words(level):
+    configured = configuration(level)
+    return f"LEVEL={level}" + (f" GRADE={configured[len(level) + 1:]}" if configured != level else "")
+
+
 def settings(level):
-    judged = os.path.relpath(os.environ.get("HANDOFF_JUDGED", f"build/signoff/{level}"))
+    judged = os.path.relpath(os.environ.get("HANDOFF_JUDGED", f"build/signoff/{configuration(level)}"))
     docs = os.environ.get("HANDOFF_DOCS", "").split()
     if not docs:
         stop("HANDOFF_DOCS names no document")
@@ -50,7 +65,7 @@ def judged_run(level):
 
     report_path = os.path.join(judged, "report.json")
     if not os.path.isfile(report_path):
-        stop(f"{report_path} is missing; run sign-off on the final layout of {level} first")
+        stop(f"{report_path} is missing; run sign-off on the final layout of {configuration(level)} first")
     try:
         with open(report_path) as stream:
             report = json.load(stream)
@@ -66,8 +81,9 @@ def judged_run(level):
 
     # The layout, the views that the level was timed with and its
     # constraints must be the files that the run read.
-    layout = [f"build/{level}/out/final.def", f"build/{level}/out/final.gds"]
-    bound = sorted(set(layout) | {path for path in inputs if path.startswith(("build/", f"constraints/{level}."))})
+    configured = configuration(level)
+    layout = [f"build/{configured}/out/final.def", f"build/{configured}/out/final.gds"]
+    bound = sorted(set(layout) | {path for path in inputs if path.startswith(("build/", f"constraints/{configured}."))})
     changed = []
     for path in bound:
         if path not in inputs:
@@ -86,13 +102,34 @@ def judged_run(level):
         stop(f"{', '.join(missing)} missing from the judged run")
 
     # views are written from the final database after the layout
-    out = f"build/{level}/out"
+    out = f"build/{configured}/out"
     views = [f"{out}/{level}.lef"] + [f"{out}/{level}_{corner}.lib" for corner in CORNERS]
     layout_time = os.path.getmtime(layout[0])
     stale = [path for path in views if not os.path.isfile(path) or os.path.getmtime(path) < layout_time]
     if stale:
-        stop(f"{', '.join(stale)} missing or older than {layout[0]}; run make views LEVEL={level}")
+        stop(f"{', '.join(stale)} missing or older than {layout[0]}; run make views {make_words(level)}")
     return report_path, report, bound
+
+
+def grade_lines(level):
+    """The configuration of a grade, its clk_core period and the figures that its SDCs source."""
+    configured = configuration(level)
+    if configured == level:
+        return []
+    with open(f"signoff/{configured}.toml", "rb") as stream:
+        design = tomllib.load(stream)["design"]
+    with open(design) as stream:
+        clocks = {clock["port"]: clock for clock in json.load(stream)["clocks"]}
+    lines = [f"configuration: {configured}, clk_core period {clocks['clk_core']['period_ns'] * 1000:.1f} ps ({design})"]
+    sourced = []
+    for mode in MODES:
+        with open(f"constraints/{configured}.{mode}.sdc") as stream:
+            for found in re.findall(r"source \[file join \[file dirname \[info script\]\] (\S+)\]", stream.read()):
+                path = f"constraints/{found}"
+                if path not in sourced:
+                    sourced.append(path)
+    lines += [f"figures of the constraints: {sha256(path)}  {path}" for path in sourced]
+    return lines
 
 
 def git_state():
@@ -106,8 +143,9 @@ def gather(level, sdc_dir):
     sdc_dir = os.path.relpath(sdc_dir)
     report_path, report, bound = judged_run(level)
     judged, docs = settings(level)
-    target = os.path.relpath(os.environ.get("HANDOFF_DIR", f"build/handoff/{level}"))
-    out = f"build/{level}/out"
+    configured = configuration(level)
+    target = os.path.relpath(os.environ.get("HANDOFF_DIR", f"build/handoff/{configured}"))
+    out = f"build/{configured}/out"
 
     files = [
         (f"{out}/final.gds", f"{level}.gds"),
@@ -132,8 +170,7 @@ def gather(level, sdc_dir):
     tree = "clean" if not changed else f"{len(changed)} tracked files changed: {' '.join(changed)}"
     written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     run_time = datetime.datetime.fromtimestamp(os.path.getmtime(report_path), datetime.timezone.utc)
-    lines = [
-        f"level: {level}",
+    lines = [f"level: {level}"] + grade_lines(level) + [
         f"written: {written}",
         f"commit: {commit}",
         f"tree: {tree}",
@@ -145,8 +182,8 @@ def gather(level, sdc_dir):
     lines += [
         f"documents: {' '.join(docs)}",
         f"parasitics: the judged run's own extraction ({judged}/parasitics), which its timing read",
-        f"constraints: written by flow/handoff/write_sdc.tcl from constraints/{level}.func.sdc and "
-        f"constraints/{level}.shift.sdc on the judged layout and parasitics",
+        f"constraints: written by flow/handoff/write_sdc.tcl from constraints/{configured}.func.sdc and "
+        f"constraints/{configured}.shift.sdc on the judged layout and parasitics",
         "files:",
     ]
     for source, name in files:

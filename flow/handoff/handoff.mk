@@ -1,14 +1,16 @@
 # A level's hand-off folder, from the layout that its latest whole sign-off
 # run judged, and the checks of its constraints. Included by the root
 # Makefile; make handoff, handoff-readback, handoff-faults and handoff-arcs
-# with LEVEL set.
+# with LEVEL set, and GRADE for a grade. A grade's folders take its name
+# (build/handoff/pic_lane_1300), and the files in them keep the level's.
 
-HANDOFF_DIR ?= $(ROOT)/build/handoff/$(LEVEL)
-HANDOFF_WORK ?= $(ROOT)/build/handoff-work/$(LEVEL)
-HANDOFF_JUDGED ?= $(ROOT)/build/signoff/$(LEVEL)
+HANDOFF_DIR ?= $(ROOT)/build/handoff/$(NAME)
+HANDOFF_WORK ?= $(ROOT)/build/handoff-work/$(NAME)
+HANDOFF_JUDGED ?= $(ROOT)/build/signoff/$(NAME)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_DOCS ?= doc/hold_fix.csv doc/hold_fix.rst $(if $(filter pic_top,$(LEVEL)),doc/north_pin_order.csv)
+HANDOFF_DOCS ?= $(if $(GRADE),$(HANDOFF_GRADE_DOCS),doc/hold_fix.csv doc/hold_fix.rst $(if $(filter pic_top,$(LEVEL)),doc/north_pin_order.csv))
+HANDOFF_CONSTRAINTS = $(ROOT)/constraints/$(NAME).$(1).sdc
 HANDOFF_JOBS ?= 4
 HANDOFF_TIMER ?= openroad -no_init -no_splash -threads 1 -exit
 READBACK_TIMER ?= sta -no_init -exit
@@ -28,6 +30,10 @@ HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(LEVEL).$(m
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE)
 HANDOFF_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 HANDOFF_ENV = HANDOFF_JUDGED=$(HANDOFF_JUDGED) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DOCS="$(HANDOFF_DOCS)"
+
+# doc/ holds release 1.0's hold-fix table and pin order, so a grade hands off
+# those that hold-fix-report and north-pin-order wrote from its own layouts
+HANDOFF_GRADE_DOCS = $(patsubst $(ROOT)/%,%,$(HOLD_FIX_TABLE) $(if $(filter pic_top,$(LEVEL)),$(NORTH_PIN_ORDER)))
 
 .PHONY: handoff handoff-sdc handoff-readback handoff-faults handoff-arcs
 
@@ -50,16 +56,17 @@ HANDOFF_INPUTS = $(OUT)/final.def $(ROOT)/flow/handoff/write_sdc.tcl \
 
 $(HANDOFF_WORK)/$(LEVEL).%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/corners/%_$(corner).sdc) \
 		$(ROOT)/flow/handoff/resolve_sdc.py
-	python3 $(ROOT)/flow/handoff/resolve_sdc.py $(LEVEL) $* constraints/$(LEVEL).$*.sdc $@.new \
+	python3 $(ROOT)/flow/handoff/resolve_sdc.py $(LEVEL) $* constraints/$(NAME).$*.sdc $@.new \
 		$(HANDOFF_WORK)/corners/$* $(HANDOFF_CORNERS)
 	mv $@.new $@
 
 .PRECIOUS: $(HANDOFF_WORK)/corners/%.sdc
-$(HANDOFF_WORK)/corners/%.sdc: $(HANDOFF_INPUTS) $(foreach mode,$(HANDOFF_MODES),$(ROOT)/constraints/$(LEVEL).$(mode).sdc)
+$(HANDOFF_WORK)/corners/%.sdc: $(HANDOFF_INPUTS) $(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_CONSTRAINTS,$(mode))) \
+		$(SDC_INCLUDES)
 	@mkdir -p $(dir $@)
 	@mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
 	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call HANDOFF_LIBS,$(corner))") \
-	HANDOFF_CORNER=$$corner HANDOFF_CONSTRAINTS=$(ROOT)/constraints/$(LEVEL).$$mode.sdc \
+	HANDOFF_CORNER=$$corner HANDOFF_CONSTRAINTS=$(call HANDOFF_CONSTRAINTS,$$mode) \
 	HANDOFF_SPEF=$(HANDOFF_JUDGED)/parasitics/$$corner.spef HANDOFF_OUT=$(basename $@).new \
 	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(OUT)/final.def \
 	$(TIME) $(HANDOFF_TIMER) $(ROOT)/flow/handoff/write_sdc.tcl > $(basename $@).log 2>&1 \
