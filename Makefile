@@ -327,8 +327,12 @@ CI_CHECKS_pic_lane := lock,design,bench
 CI_JOBS_pic_top := 8
 CI_JOBS_pic_lane := 3
 CI_LEVELS := pic_lane pic_top
+# the 1.3 GHz grade is laid out too, both levels to GDS, with its layout checks
+CI_GRADES := 1300
 CI_PARTS := $(foreach level,$(CI_LEVELS),signoff-$(level) flow-$(level) views-$(level)) \
-	$(foreach level,$(CI_LEVELS),floorplan-$(level) layout-$(level) early-$(level) equiv-$(level))
+	$(foreach grade,$(CI_GRADES),$(foreach level,$(CI_LEVELS),flow-$(level)_$(grade) views-$(level)_$(grade))) \
+	$(foreach level,$(CI_LEVELS),floorplan-$(level) layout-$(level) early-$(level) equiv-$(level)) \
+	$(foreach grade,$(CI_GRADES),$(foreach level,$(CI_LEVELS),floorplan-$(level)_$(grade) layout-$(level)_$(grade)))
 CI_RESULT = $(CI_OUT)/results/$(1)
 
 ci:
@@ -393,6 +397,31 @@ $(call CI_RESULT,early-%):
 
 $(call CI_RESULT,equiv-%):
 	$(call ci_part,equiv-$*,$(MAKE) --no-print-directory equiv LEVEL=$*)
+
+# the grade's parts, named after the level with the grade appended
+$(call CI_RESULT,flow-pic_lane_%):
+	$(call ci_part,flow-pic_lane_$*,$(MAKE) --no-print-directory $(CI_STAGE_pic_lane) LEVEL=pic_lane GRADE=$*)
+
+$(call CI_RESULT,views-pic_lane_%): $(call CI_RESULT,flow-pic_lane_%)
+	$(call ci_part,views-pic_lane_$*,$(MAKE) --no-print-directory views LEVEL=pic_lane GRADE=$*)
+
+$(call CI_RESULT,flow-pic_top_%): $(call CI_RESULT,views-pic_lane_%)
+	$(call ci_part,flow-pic_top_$*,$(MAKE) --no-print-directory $(CI_STAGE_pic_top) LEVEL=pic_top GRADE=$*)
+
+$(call CI_RESULT,views-pic_top_%): $(call CI_RESULT,flow-pic_top_%)
+	$(call ci_part,views-pic_top_$*,$(MAKE) --no-print-directory views LEVEL=pic_top GRADE=$*)
+
+$(call CI_RESULT,floorplan-pic_lane_%): $(call CI_RESULT,views-pic_lane_%)
+	$(call ci_part,floorplan-pic_lane_$*,$(MAKE) --no-print-directory check-floorplan LEVEL=pic_lane GRADE=$*)
+
+$(call CI_RESULT,layout-pic_lane_%): $(call CI_RESULT,views-pic_lane_%)
+	$(call ci_part,layout-pic_lane_$*,$(MAKE) --no-print-directory check-layout LEVEL=pic_lane GRADE=$*)
+
+$(call CI_RESULT,floorplan-pic_top_%): $(call CI_RESULT,flow-pic_top_%)
+	$(call ci_part,floorplan-pic_top_$*,$(MAKE) --no-print-directory check-floorplan LEVEL=pic_top GRADE=$*)
+
+$(call CI_RESULT,layout-pic_top_%): $(call CI_RESULT,flow-pic_top_%)
+	$(call ci_part,layout-pic_top_$*,$(MAKE) --no-print-directory check-layout LEVEL=pic_top GRADE=$*)
 
 # Sign-off of every level from its sources to GDS: the lane, its views and
 # the top with its views, then one whole sign-off run at a time and the
