@@ -21,9 +21,6 @@ ORFS_MAKE = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) \
 	PROJECT_ROOT=$(ROOT)
 
-# repair procedures in the router's own options, which the layout scripts call
-export REPAIR_PROCS := $(ROOT)/tools/repair.tcl
-
 # the flow's synthesis step only copies our netlist; these two must not be remade
 ORFS_KEEP_NETLIST = -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
