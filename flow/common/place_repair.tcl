@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup_cells.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 log_cmd estimate_parasitics -placement
 log_cmd repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
-repair_setup_cells PLACE
+swap_setup_cells PLACE
 log_cmd detailed_placement
 utl::info FLW 940 "placement violations after setup repair: [check_placement -verbose]"
 log_cmd estimate_parasitics -placement

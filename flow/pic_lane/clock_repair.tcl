@@ -298,7 +298,7 @@ close $report
 
 # timing repair, setup first so that the hold cells are told apart
 repair_timing_helper -setup
-repair_setup_cells CTS
+swap_setup_cells CTS
 set after_setup [dict create]
 foreach inst [$block getInsts] {
   dict set after_setup [$inst getName] 1

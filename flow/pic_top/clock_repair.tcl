@@ -349,7 +349,7 @@ proc instance_names {} {
   return $names
 }
 repair_timing_helper -setup
-repair_setup_cells CTS
+swap_setup_cells CTS
 set before [instance_names]
 repair_timing_helper -hold
 set hold_cells {}

@@ -4,19 +4,17 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 export SDC_FILE = $(PROJECT_ROOT)/constraints/pic_top_1300.func.sdc
 
-# SLVT from the tree on, in a repair after each stage's own that changes
-# only the cells of the paths still short of the margin, and barred
-# everywhere else. Freed from placement on for the stages' own repairs, which
-# size every cell together before routing, it reached 38.7% of the cells
-# after the tree; freed there alone, 28.7%. After routing it is a change of
-# size and flavour only, as the route repair's own.
+# SLVT from the tree on, only on the cells of the paths still short of the
+# stage's margin after its own repair, cell for cell, and barred everywhere
+# else. Freed from placement on for the stages' own repairs, which size every
+# cell together before routing, it reached 38.7% of the cells after the
+# tree, and 28.7% when freed there alone.
 export ASAP7_USE_VT = LVT RVT SLVT
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
-export CTS_SETUP_CELLS = *_ASAP7_75t_SL
-export CTS_SETUP_CELLS_MARGIN = 20
-export ROUTE_SETUP_CELLS = *_ASAP7_75t_SL
-export ROUTE_SETUP_CELLS_MARGIN = $(ROUTE_SETUP_MARGIN)
-export ROUTE_SETUP_CELLS_MOVES = size,vt_swap
+export SWAP_FROM = _ASAP7_75t_L _ASAP7_75t_R
+export SWAP_TO = _ASAP7_75t_SL
+export CTS_SWAP_MARGIN = 20
+export ROUTE_SWAP_MARGIN = $(ROUTE_SETUP_MARGIN)
 
 # SRAM leads aimed at 60 ps at FF on sign-off's extraction, which reads them
 # up to 14 ps below the router's extraction, with no padding above that:

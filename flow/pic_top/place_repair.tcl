@@ -7,6 +7,6 @@ source [file join [file dirname [info script]] .. common setup_cells.tcl]
 # the detailed placement step bars no cells of its own
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper -setup
-repair_setup_cells PLACE
+swap_setup_cells PLACE
 detailed_placement
 estimate_parasitics -placement

@@ -262,7 +262,7 @@ if {[worst_slack -max] < $::env(ROUTE_SETUP_MARGIN) || [worst_slack -min] < 0 ||
     }
   }
   repair_timing -setup -sequence size -setup_margin $::env(ROUTE_SETUP_MARGIN)
-  repair_setup_cells ROUTE
+  swap_setup_cells ROUTE
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
   detailed_placement
   global_connect
