@@ -25,8 +25,7 @@ proc swap_setup_cells {stage} {
           continue
         }
         set faster [get_lib_cells -quiet */$stem$::env(SWAP_TO)]
-        if {[llength $faster] > 0} {
-          replace_cell $cell [lindex $faster 0]
+        if {[llength $faster] > 0 && ![catch {replace_cell $cell [lindex $faster 0]}]} {
           incr swapped
         }
       }

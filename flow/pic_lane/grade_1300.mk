@@ -11,3 +11,6 @@ export SWAP_FROM = _ASAP7_75t_L _ASAP7_75t_R
 export SWAP_TO = _ASAP7_75t_SL
 export PLACE_SWAP_MARGIN = 0
 export CTS_SWAP_MARGIN = 10
+
+# repairs keep the input ports' buffers
+export KEEP_INPUT_PORT_NETS = 1
