@@ -14,6 +14,21 @@ pic_lane,setup_slack_ns,0.007124
 pic_lane,synth_cells,30842
 pic_lane,timed_endpoints,23844
 pic_lane,wire_length_um,342612
+pic_lane_1300,bench_leaf_cycles,16
+pic_lane_1300,bench_lookup_cycles,5
+pic_lane_1300,bench_rewrite_pipelines,4
+pic_lane_1300,cell_area_um2,5452.58
+pic_lane_1300,core_area_um2,14094.8
+pic_lane_1300,die_area_um2,14601.5
+pic_lane_1300,excepted_endpoints,0
+pic_lane_1300,exceptions,2
+pic_lane_1300,hold_slack_ns,0.009226
+pic_lane_1300,period_ns,0.7692
+pic_lane_1300,power_mw,57.1269
+pic_lane_1300,setup_slack_ns,0.014901
+pic_lane_1300,synth_cells,29905
+pic_lane_1300,timed_endpoints,23844
+pic_lane_1300,wire_length_um,338511
 pic_top,bench_desc_cycles,2
 pic_top,bench_leaf_cycles,16
 pic_top,bench_lookup_cycles,5
