@@ -178,7 +178,7 @@ endif
 export FLOORPLAN_SCRIPTS = $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/macro_place.tcl \
 	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/north_pins.tcl $(TOP_FLOW)/pdn.tcl \
 	$(COMMON_FLOW)/scan_swap.tcl $(COMMON_FLOW)/netlist_edit.tcl
-export PLACE_SCRIPTS = $(TOP_FLOW)/north_strip.tcl $(TOP_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/netlist_edit.tcl \
+export PLACE_SCRIPTS = $(TOP_FLOW)/north_strip.tcl $(TOP_FLOW)/row_ends.tcl $(TOP_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/netlist_edit.tcl \
 	$(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/port_buffers.tcl $(COMMON_FLOW)/setup_cells.tcl
 export LATE_SCRIPTS = $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/clock_repair.tcl $(TOP_FLOW)/route.tcl \
 	$(TOP_FLOW)/route_repair.tcl $(COMMON_FLOW)/setup_cells.tcl

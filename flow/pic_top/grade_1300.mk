@@ -14,10 +14,16 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_
 export SWAP_FROM = _ASAP7_75t_L _ASAP7_75t_R
 export SWAP_TO = _ASAP7_75t_SL
 export CTS_SWAP_MARGIN = 20
-export ROUTE_SWAP_MARGIN = $(ROUTE_SETUP_MARGIN)
+# Sign-off read lane 7's table response into the sequencer at +1.4 ps where
+# the router's extraction gave the top +14.0 ps (top-1300-signoff-1), so the
+# swap after routing keeps 10 ps more than the route repair.
+export ROUTE_SWAP_MARGIN = 25
 
 # SRAM leads aimed at 60 ps at FF on sign-off's extraction, which reads them
 # up to 14 ps below the router's extraction, with no padding above that:
 # each ps above 60 at FF costs about 2.7 ps of the SRAM inputs' setup at SS.
 export SRAM_ROUTE_LEAD = 74
 export SRAM_RESIZE_LEAD = 74
+
+# row ends that no M5 strap reaches within this many um stay free of cells
+export ROW_END_REACH = 3.5

@@ -15,3 +15,7 @@ if {$lanes_top == 0 || $lanes_top >= [$core yMax]} {
   utl::error FLW 979 "no north strip above the lanes"
 }
 odb::dbBlockage_create $block [$core xMin] $lanes_top [$core xMax] [$core yMax]
+
+if {[info exists ::env(ROW_END_REACH)] && $::env(ROW_END_REACH) ne ""} {
+  source [file join [file dirname [info script]] row_ends.tcl]
+}
