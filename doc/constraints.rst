@@ -378,9 +378,9 @@ the scan ports of every chain but chain 18 keep 1.0's figures.
      - unchanged
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk_core``
+     - 200 / 0
+     - 200 / 0
      - 320 / 0
-     - 320 / 0
-     - unchanged
    * - ``scan_in[17:16]``, ``scan_out[17:16]``
      - ``clk_fab``
      - 320 / 0
@@ -397,9 +397,14 @@ the scan ports of every chain but chain 18 keep 1.0's figures.
      - 5000 / 0
      - unchanged
 
-Chains 0 to 15 keep the 320 ps that the top's sign-off configuration sets
-for scan ports, so their first links into lanes 0, 2, 4 and 6 have
-424.2 ps (769.2 - 320 - 25) in place of 1.0's 488.3 ps. In shift every
+Chains 0 to 15 take 200 ps outside the top in functional mode, where 1.0
+gave them 320 ps, and the grade's sign-off configuration says the same.
+Their first links run from the south pins to lanes 0, 2, 4 and 6, up to
+420 um to lane 0. With 320 ps outside they would have had 424.2 ps
+(769.2 - 320 - 25), and the link to lane 0 missed by 101.3 ps after the
+tree through six buffers (run top-1300-1). The chains shift only in shift
+mode, so a functional budget on them bounds only the time that the chip
+may take to bring ``scan_in`` to the block's pins. In shift every
 scan port and the APB ports have 1000 ps, as in 1.0, and the other
 functional ports keep the figures above against their own tree's shift
 clock.

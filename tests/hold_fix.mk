@@ -20,7 +20,7 @@ export LANE_NAME TOP_NAME
 HOLD_FIX_LEVELS := pic_lane pic_top
 HOLD_FIX_OUT ?= $(ROOT)/build/holdfix/report$(GRADE_SUFFIX)
 HOLD_FIX_FAULTS ?= $(ROOT)/build/holdfix/faults$(GRADE_SUFFIX)
-HOLD_FIX_TABLE ?= $(if $(GRADE),$(HOLD_FIX_OUT)/hold_fix.csv,$(ROOT)/doc/hold_fix.csv)
+HOLD_FIX_TABLE ?= $(ROOT)/doc/hold_fix$(GRADE_SUFFIX).csv
 HOLD_FIX_DOC ?= $(if $(GRADE),,$(ROOT)/doc/hold_fix.rst)
 NORTH_PIN_ORDER ?= $(if $(GRADE),$(ROOT)/build/holdfix/north_pin_order$(GRADE_SUFFIX).csv,$(ROOT)/doc/north_pin_order.csv)
 HOLD_FIX_DEF = $(ROOT)/build/$(1)$(GRADE_SUFFIX)/out/final.def

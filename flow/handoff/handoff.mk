@@ -33,7 +33,9 @@ HANDOFF_ENV = HANDOFF_JUDGED=$(HANDOFF_JUDGED) HANDOFF_DIR=$(HANDOFF_DIR) HANDOF
 
 # doc/ holds release 1.0's hold-fix table and pin order, so a grade hands off
 # those that hold-fix-report and north-pin-order wrote from its own layouts
-HANDOFF_GRADE_DOCS = $(patsubst $(ROOT)/%,%,$(HOLD_FIX_TABLE) $(if $(filter pic_top,$(LEVEL)),$(NORTH_PIN_ORDER)))
+# A grade hands off its own hold-fix table and 1.0's north pin order, which
+# the floorplan check holds the grade's layout to.
+HANDOFF_GRADE_DOCS = doc/hold_fix$(GRADE_SUFFIX).csv $(if $(filter pic_top,$(LEVEL)),doc/north_pin_order.csv)
 
 .PHONY: handoff handoff-sdc handoff-readback handoff-faults handoff-arcs
 
