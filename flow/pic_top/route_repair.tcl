@@ -285,3 +285,18 @@ if {[worst_slack -max] < $::env(ROUTE_SETUP_MARGIN) || [worst_slack -min] < 0 ||
   read_routed_parasitics $spef
   report_slack "repaired"
 }
+
+# The row ends kept free of cells take filler like every other gap, or their
+# n-wells would reach no tap, so their blockages go before the fill step.
+if {[info exists ::env(ROW_END_REACH)] && $::env(ROW_END_REACH) ne ""} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set freed 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage getInstance] eq "NULL" && [$box yMax] - [$box yMin] == $row_height} {
+      odb::dbBlockage_destroy $blockage
+      incr freed
+    }
+  }
+  utl::info FLW 988 "$freed row-end blockages taken out before the fill"
+}
