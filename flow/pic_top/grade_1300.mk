@@ -27,3 +27,9 @@ export SRAM_RESIZE_LEAD = 74
 
 # row ends that no M5 strap reaches within this many um stay free of cells
 export ROW_END_REACH = 3.5
+
+# clock pins over this slew at SS after routing get a buffer of their own;
+# sign-off's limit is 60 ps at TT, and a wire-bound pin reads a little more
+# at SS
+export CLOCK_SINK_SLEW = 55
+export CLOCK_SINK_BUFFER = BUFx4f_ASAP7_75t_L

@@ -286,6 +286,57 @@ if {[worst_slack -max] < $::env(ROUTE_SETUP_MARGIN) || [worst_slack -min] < 0 ||
   report_slack "repaired"
 }
 
+# Where the settings give a clock sink slew (the 1.3 GHz grade), clock pins
+# over it at the slow corner on the extracted wires get a buffer of their own
+# at their centre, and hold is repaired once more. A leaf net of the pclk
+# tree detoured on its way to two APB data registers 45 um from their leaf
+# buffer and read 69.6 ps at TT against sign-off's 60 ps (72.2 ps at SS,
+# top-1300-signoff-3).
+if {[info exists ::env(CLOCK_SINK_SLEW)] && $::env(CLOCK_SINK_SLEW) ne ""} {
+  set slow_sinks [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max_rise]
+    if {[string is double -strict $slew] && $slew > $::env(CLOCK_SINK_SLEW)} {
+      dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  if {[dict size $slow_sinks] > 0} {
+    set before [net_shapes]
+    global_route -start_incremental
+    dict for {net pins} $slow_sinks {
+      set x 0.0
+      set y 0.0
+      foreach pin $pins {
+        set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set where [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+      insert_buffer -net $net -load_pins $pins -buffer_cell $::env(CLOCK_SINK_BUFFER) -location $where \
+        -buffer_name clock_sink_buffer -net_name clock_sink_net
+      utl::info FLW 989 "clock sinks: [llength $pins] pins of $net get a buffer at $where"
+    }
+    detailed_placement
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+    detailed_placement
+    global_connect
+    dict for {name pins} [net_shapes] {
+      if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+      }
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route {*}$::all_args
+    read_routed_parasitics $spef
+    report_slack "clock sinks buffered"
+  }
+}
+
 # The row ends kept free of cells take filler like every other gap, or their
 # n-wells would reach no tap, so their blockages go before the fill step.
 if {[info exists ::env(ROW_END_REACH)] && $::env(ROW_END_REACH) ne ""} {
