@@ -28,8 +28,11 @@ export SRAM_RESIZE_LEAD = 74
 # row ends that no M5 strap reaches within this many um stay free of cells
 export ROW_END_REACH = 3.5
 
-# clock pins over this slew at SS after routing get a buffer of their own;
-# sign-off's limit is 60 ps at TT, and a wire-bound pin reads a little more
-# at SS
-export CLOCK_SINK_SLEW = 55
+# Clock pins over this slew at SS after routing get a buffer of their own.
+# Sign-off's limit is 60 ps at TT, and a wire-bound pin reads a little more
+# at SS (72.2 ps for 69.6). At 55 ps the clock gates of leaf SRAMs 5 and 7
+# (58 and 59 ps at SS, under 60 at TT) took one too, and the last register of
+# scan chain 15 came 46.4 ps after the mean clock arrival against the port
+# registers' 38.5 ps (top-1300-signoff-4).
+export CLOCK_SINK_SLEW = 62
 export CLOCK_SINK_BUFFER = BUFx4f_ASAP7_75t_L
