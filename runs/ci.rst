@@ -516,3 +516,39 @@ layout-pic_top         PASS     2
 early-pic_top          PASS     79
 equiv-pic_top          PASS     3
 =====================  =======  ========
+
+ci-16, at 127d1c5, is the first run with the 1.3 GHz grade laid out beside
+1.0: both grade levels to GDS with their views, and the floorplan and
+layout checks of each. It ran from a fresh clone with an empty ``HOME``,
+beside a whole sign-off run of the grade's top (eight jobs), and passed all
+22 parts in 846 s. 1.0's final DEFs came out byte for byte as released
+(md5 0f2b4797 and 81acc600), and the grade's as the working builds of that
+commit (lane 1f988d60, top fdf010a1). The grade's top has changed since, so
+its DEF in CI follows the later commits.
+
+=======================  =======  ========
+part                     result   time (s)
+=======================  =======  ========
+signoff-pic_lane         PASS     18
+flow-pic_lane            PASS     459
+views-pic_lane           PASS     5
+signoff-pic_top          PASS     691
+flow-pic_top             PASS     298
+views-pic_top            PASS     10
+flow-pic_lane_1300       PASS     448
+views-pic_lane_1300      PASS     4
+flow-pic_top_1300        PASS     330
+views-pic_top_1300       PASS     10
+floorplan-pic_lane       PASS     0
+layout-pic_lane          PASS     0
+early-pic_lane           PASS     113
+equiv-pic_lane           PASS     13
+floorplan-pic_top        PASS     3
+layout-pic_top           PASS     2
+early-pic_top            PASS     83
+equiv-pic_top            PASS     4
+floorplan-pic_lane_1300  PASS     0
+layout-pic_lane_1300     PASS     0
+floorplan-pic_top_1300   PASS     4
+layout-pic_top_1300      PASS     3
+=======================  =======  ========
