@@ -235,8 +235,10 @@ it. Runs are those of ``runs/index.rst``.
      - The lane's SRAMs keep their lag. Setup repair may put SLVT cells on
        the bank-claim cones into enable and address. Input hold at FF
        (+21.1 ps in 1.0) is checked again once the faster cells are in.
-     - The lane's setup at SS and hold at FF on the SRAM pins, in the
-       pic_lane_1300 sign-off run
+     - lane-1300-signoff-4's extraction (run g-rows-1): SRAM input setup
+       at SS +19.2 ps, input hold at FF +21.2 ps, read paths +52.1 ps; the
+       SRAMs lag their registers by 38.6 to 42.4 ps at SS
+       (lane-1300-targets-1)
    * - G2
      - Setup into the top's SRAMs reads about -33 ps (+31.2 ps at SS at
        1.2 GHz, integration-3). The released lead, 76.2 to 83.3 ps at FF
@@ -246,8 +248,10 @@ it. Runs are those of ``runs/index.rst``.
      - serious
      - The lead is aimed at 60 ps at FF on sign-off's extraction and is
        bounded at SS as well.
-     - The SRAM lead check at FF and SS, and the top's setup at SS on leaf
-       SRAMs 0 and 7, in the grade's runs
+     - top-1300-signoff-5's extraction (runs top-1300-targets-1 and
+       g-rows-1): leaf SRAMs 0 and 7 at +34.3 and +43.7 ps of input setup
+       at SS. The leads are 69.1 to 81.6 ps at FF and 93.1 to 123.5 ps at
+       SS, so the aim of 60 ps at FF was not reached (see the note below)
    * - G3
      - Lane 7's table response into the sequencer reads about -44 ps
        (+20.3 ps at 1.2 GHz, top-targets-10). On the legs that
@@ -259,9 +263,11 @@ it. Runs are those of ``runs/index.rst``.
        the lane's register-to-pin path, and the sequencer's capture clock,
        now 40 ps ahead of the top's mean, moved later within the 60 ps skew
        target. The lane's output budget toward the sequencer is at most
-       about 493 ps, and 461.5 ps is chosen.
-     - The top's setup at SS on the responses of all eight lanes, and the
-       lane's port budget check, in the grade's runs
+       about 493 ps, and 461.5 ps is chosen. As built, the SLVT swap after
+       routing was enough, and the capture clock was not moved.
+     - top-1300-signoff-5's extraction (run g-rows-1): the eight lanes'
+       responses into the sequencer at +26.0 ps (lane 7) to +146.4 ps
+       (lane 3); the lane's port budgets pass in lane-1300-signoff-4
    * - G4
      - The lookup paths through both levels lose 39 ps in and 36 ps out,
        and the lane's absolute budgets of 600 and 610 ps would leave it
@@ -270,19 +276,25 @@ it. Runs are those of ``runs/index.rst``.
      - lesser
      - The split is derived again so that the lane keeps its own share:
        536 ps in and 546 ps out (constraints, section The 1.3 GHz grade).
-     - The lane's port budgets, and flat timing through both levels at the
-       grade
+     - lane-1300-signoff-4 (slack 36 of 36), and flat timing through both
+       levels in top-1300-targets-1: setup +14.9 ps, hold +9.3 ps
 
-Rows G1 to G4 stay open until the grade's runs judge them, and their last
-column names the checks of those runs. Their fixes are stated in the
+The grade's runs are in the record 1.3 GHz grade: closure. The top's SRAM
+leads on sign-off's extraction stay above the 60 ps aimed at. The route
+stage aimed at 74 ps on the router's extraction and stopped padding them
+with stronger buffers there; how far the two extractions differ on these
+clocks in the grade was not measured. Input setup at SS passes with over
+34 ps, so no further attempt was made. Their fixes are stated in the
 constraints and the floorplan, each in its section The 1.3 GHz grade. The
-grade's review did not reach:
+grade's review did not reach the items below; the grade's runs have since
+judged each of them (hold buffers 3.73% of the lane and 4.50% of the top,
+``doc/hold_fix_1300.csv``; the scan chains' first links at 200 ps):
 
 * hold at FF with SLVT cells in place, against the 6% limit on hold
   buffers;
 * the ``clk_core`` to ``clk_evt`` paths at 769.2 ps;
-* the first links of the scan chains, which keep 320 ps at the top in a
-  shorter period;
+* the first links of the scan chains, which at 320 ps outside the top
+  missed by 101.3 ps and now take 200 ps;
 * the bounds that were written from the 1.2 GHz periods, which now follow
   the grade's period (1538.4 ps on the reset inputs, 769.2 ps on the
   ``pclk`` crossing).

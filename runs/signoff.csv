@@ -51,17 +51,17 @@ pic_top_1300,bench_desc_cycles,2
 pic_top_1300,bench_leaf_cycles,16
 pic_top_1300,bench_lookup_cycles,5
 pic_top_1300,bench_rewrite_pipelines,4
-pic_top_1300,cell_area_um2,3471.7
+pic_top_1300,cell_area_um2,3545.86
 pic_top_1300,core_area_um2,209043
 pic_top_1300,die_area_um2,211143
 pic_top_1300,excepted_endpoints,1966
 pic_top_1300,exceptions,18
-pic_top_1300,hold_slack_ns,0.007478
+pic_top_1300,hold_slack_ns,0.009728
 pic_top_1300,leaf_cycles_times_pipelines,64
 pic_top_1300,max_delays_ns,17.3076
 pic_top_1300,period_ns,0.7692
-pic_top_1300,power_mw,591.087
-pic_top_1300,setup_slack_ns,0.001385
+pic_top_1300,power_mw,590.811
+pic_top_1300,setup_slack_ns,0.021562
 pic_top_1300,synth_cells,11547
 pic_top_1300,timed_endpoints,23049
-pic_top_1300,wire_length_um,1.21558e+06
+pic_top_1300,wire_length_um,1.21614e+06
