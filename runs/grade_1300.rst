@@ -171,6 +171,11 @@ alone on that layout). top-1300-9 adds a swap after routing to 25 ps, 10 ps
 above the route repair's margin, for the 12.6 ps that sign-off read below
 the router on lane 7's response: it swapped 145 cells.
 
+top-1300-10 and top-1300-12 tried the fill and the clock sink buffers
+first in the separate build folder (top-1300-10 was stopped once its route
+repair had run); top-1300-11 and top-1300-13 repeat them in the usual one,
+and top-1300-13's DEF equals top-1300-12's (md5 6a0fce3d).
+
 top-1300-signoff-2 (on top-1300-9) found 127 n-wells with no tap in its
 LVS check: the row-end blockages had kept filler out as well. They are now
 taken out after the route repair and before the fill step (top-1300-11).

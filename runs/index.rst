@@ -203,6 +203,27 @@ drc-top-2       e5885cf  top DRC, seed 2                                        
 drc-top-4       e5885cf  top DRC, seed 4                                                             0
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
+The 1.3 GHz grade's runs are in the record 1.3 GHz grade: closure, which
+lists every one of them. Flow runs give the router's extraction and whole
+runs sign-off's, as above:
+
+====================  ========  ==========================  =========  =========  =========
+run                   commit    stage reached               WNS (ps)   TNS (ps)   hold (ps)
+====================  ========  ==========================  =========  =========  =========
+lane-1300-2           26ef25a   GDS, SLVT freed             +4.9       0.0        +10.0
+lane-1300-4           51347d0   GDS, few-cell repair        +4.0       0.0        +9.1
+lane-1300-5           f541209   GDS, swap to 10 ps          -1.3       -1.9       +9.8
+lane-1300-6           02ad2f5   GDS, swap to 30 ps          +9.0       0.0        +10.1
+lane-1300-signoff-4   02ad2f5   whole sign-off run          +14.9      0.0        +9.2
+top-1300-1            e45740e   tree, SLVT freed            -101.3     -535.9     +10.0
+top-1300-4            1041275   tree, few-cell repair       -6.3       -10.9      +10.1
+top-1300-6            02ad2f5   GDS, swap to 20 ps          +14.0      0.0        +7.5
+top-1300-signoff-1    02ad2f5   whole sign-off run          +1.4       0.0        +7.5
+top-1300-9            4e7297a   GDS, row ends kept free     +26.0      0.0        +2.6
+top-1300-14           4b3e92a   GDS, clock sinks buffered   +26.0      0.0        +2.6
+top-1300-signoff-5    4b3e92a   whole sign-off run          +21.6      0.0        +9.7
+====================  ========  ==========================  =========  =========  =========
+
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
 the standard cells. Placement runs leave out the tap cells (1,375 in a lane
 183.06 um tall, 1,387 in one 184.14 um tall); from lane-place-6 on they
