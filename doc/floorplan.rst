@@ -362,55 +362,62 @@ inputs with 1.0's lead (design review, G2). On 1.0's layout, leads of
 60.3 to 74.8 ps at FF read 105.4 to 125.8 ps at SS (top-targets-9). Leaf
 SRAMs 0 and 7, about 300 um from the sequencer, are the tightest.
 
+Measured on the grade's sign-off extraction (lane-1300-targets-1,
+top-1300-targets-1), the lane's SRAMs lag their registers by 38.6 to
+42.4 ps at SS and 23.4 to 24.7 ps at FF, with input setup at +19.2 ps and
+input hold at +21.2 ps. The top's SRAMs lead by 69.1 to 81.6 ps at FF and
+93.1 to 123.5 ps at SS, above the 60 ps aimed at, and leaf SRAMs 0 and 7
+keep +34.3 and +43.7 ps of input setup at SS.
+
 Vt plan
 -------
 
 Synthesis maps the flops and clock buffers to LVT and the rest to RVT,
-with SLVT barred, as in 1.0. In the grade SLVT is freed for setup repair
-alone, and only in the stages whose settings name it:
+with SLVT barred, as in 1.0. In the grade each stage's own setup repair
+still runs without SLVT. After it, every cell that drives a pin on a path
+still short of the stage's margin takes the SLVT flavour of the same cell
+(``flow/common/setup_cells.tcl``), for a few rounds while any is left, and
+nothing else changes flavour. Hold repair and every other step keep SLVT
+barred. The margins are set by stage:
 
-=====================  ===========================  ===========================
-stage                  lane                         top
-=====================  ===========================  ===========================
-after placement        ``PLACE_SETUP_CELLS``        ``PLACE_SETUP_CELLS``
-after the clock tree   ``CTS_SETUP_CELLS``          ``CTS_SETUP_CELLS``
-after routing          ``ROUTE_REPAIR_CELLS``       ``ROUTE_SETUP_CELLS``
-=====================  ===========================  ===========================
+=====================  =============================  ==============================
+stage                  lane                           top
+=====================  =============================  ==============================
+after placement        0 ps (``PLACE_SWAP_MARGIN``)   none
+after the clock tree   30 ps (``CTS_SWAP_MARGIN``)    20 ps (``CTS_SWAP_MARGIN``)
+after routing          the route repair, as in 1.0    25 ps (``ROUTE_SWAP_MARGIN``)
+=====================  =============================  ==============================
 
-The lane's repair after routing could already use SLVT in 1.0.
-``flow/common/setup_cells.tcl`` frees the SLVT cells before each of these
-setup repairs and bars them again after it, so hold repair and every other
-step keep SLVT barred. SLVT then lands only on the cones that setup repair
-picks. In the lane these are expected to be the cones of ``u_dispatch``,
-the bank-claim cones into the SRAMs' enable and address, and the
-register-to-pin path of the responses to the sequencer. In the top they
-are the repeaters on the long wires of the lane responses and the leaf
-SRAMs.
+The lane's repair after routing could already use SLVT in 1.0, and keeps
+doing so. Setup repair with SLVT freed was tried first and set aside: the
+router's repair before detailed routing sizes every cell together, so it
+put SLVT on 14% of the lane's cells and on 28.7% to 38.7% of the top's
+(record 1.3 GHz grade: closure).
 
-Release 1.0 spent SLVT on 0.7% of the lane's cells and on none of the
-top's (make-signoff-5, on the released lane layout), against the 32%
-allowed. The grade will spend
-more, on the cones above, and is expected to stay well within that limit.
-SLVT leakage adds little at TT, which is sign-off's power corner, but
-leakage at SS is about 7 times that at TT.
+=======================================  ===============  ===============  ===============
+figure                                   release 1.0      grade, expected  grade, measured
+=======================================  ===============  ===============  ===============
+SLVT share, lane                         0.7%             above 0.7%       4.2%
+SLVT share, top                          0%               above 0%         0.7%
+leakage at TT, lane                      0.545 mW         a little more    0.561 mW
+leakage at TT, top                       1.575 mW         a little more    1.582 mW
+lane IR, against its 2.0%                0.77%            about 0.83%      0.77%
+top ``ir-spread``, against its 1.0%      0.90%            about 0.98%      0.70%
+top, sign-off's own figure (tool row)    4.89%            about 5.3%       5.33%
+=======================================  ===============  ===============  ===============
 
-Static IR drop follows the power, which rises with the clock. The SRAMs'
-power for IR is scaled with the clock to 4.33 mW (fakeram_256x128),
-3.25 mW (fakeram_256x64) and 6.5 mW (fakeram7_256x256), from 4.0, 3.0 and
-6.0 mW.
+Measured figures come from lane-1300-signoff-4, top-1300-signoff-5 and
+the target checks on them. SLVT leakage adds little at TT, which is
+sign-off's power corner, but leakage at SS is about 7 times that at TT.
+The SRAMs' power for IR is scaled with the clock to 4.33 mW
+(fakeram_256x128), 3.25 mW (fakeram_256x64) and 6.5 mW (fakeram7_256x256).
 
-=======================================  ===============  ===============
-IR figure, worst net                     release 1.0      grade, expected
-=======================================  ===============  ===============
-lane, against its 2.0%                   0.77%            about 0.83%
-top, ``ir-spread``, against its 1.0%     0.90%            about 0.98%
-top, sign-off's own figure (tool row)    4.89%            about 5.3%
-=======================================  ===============  ===============
-
-The top's ``ir-spread`` figure comes close to its 1.0% share, so the top's
-grid is measured early in the grade and strengthened within the outline
-where it needs it. Sign-off's own figure at the top is expected to stay on
-its ``tool:`` row, for the reason given under Power grid.
+The top's grid was not changed. ``ir-spread`` on the first judged top
+layout read 1.18% on VDD at one spot, the west ends of four rows beside
+summary SRAM 3 that lie 3.76 um from the first M5 strap, where a repair
+buffer drew its current over the thin M1 and M2 rails. The grade keeps row
+ends that no M5 strap crosses within 3.5 um free of cells until the fill
+step (``flow/pic_top/row_ends.tcl``), and the figure fell to 0.70%.
 
 Notes
 =====
