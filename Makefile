@@ -447,7 +447,7 @@ else
 	fi; \
 	for level in $(CI_LEVELS); do \
 		case " $$built " in \
-		*" $$level "*) signoff run signoff/$$level$(GRADE_SUFFIX).toml || status=1 ;; \
+		*" $$level "*) signoff run signoff/$${level}$(GRADE_SUFFIX).toml || status=1 ;; \
 		*) echo "signoff: $$level was not built, so it is not judged"; status=1 ;; \
 		esac; \
 	done; \
