@@ -380,3 +380,8 @@ drc-lane and drc-top runs are further draws of each level's DRC windows
 on the release layouts (record Release 1.0, section DRC draws).
 integration-1 to integration-5 write and compare the tables of the
 integration notes (record Integration notes' figures).
+
+make-signoff-8 is the release run of release 1.1 (record Release 1.1): 1.0
+and the grade rebuilt in a fresh clone at 457c9f3, the grade's sign-off
+runs and hand-off at 5db2b6f in the same clone. check10 rebuilt 1.0 at
+26ef25a to its released DEFs, and ci-16 is in the CI record.
