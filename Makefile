@@ -8,9 +8,30 @@ LEVEL ?= pic_lane
 GRADE ?=
 export GRADE
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
-NAME = $(LEVEL)$(GRADE_SUFFIX)
+
+# ECO=1 is ECO 1 on the released top of the grade: the patches in eco/eco1
+# are applied to copies of the RTL and testbench in build/eco1, whose
+# synthesis is the reference netlist, and the ECO stage edits the released
+# routed database. Its build folder is named after the top with the ECO
+# appended (pic_top_1300_eco1); the lanes are the released ones.
+ECO ?=
+export ECO
+ECO_SUFFIX := $(if $(ECO),_eco$(ECO))
+ECO_PATCHES := $(if $(ECO),$(sort $(wildcard $(ROOT)/eco/eco$(ECO)/*.patch)))
+ECO_SOURCES := $(ROOT)/build/eco$(ECO)
+# A released level built from an ECO's run (ECO= on the command line) must
+# not take the patched copy that its parent exported.
+ifneq ($(ECO),)
+RTL_DIR := $(ECO_SOURCES)/rtl
+export RTL_DIR
+else ifeq ($(origin RTL_DIR),environment)
+RTL_DIR :=
+unexport RTL_DIR
+endif
+RELEASED_NAME = $(LEVEL)$(GRADE_SUFFIX)
+NAME = $(LEVEL)$(GRADE_SUFFIX)$(ECO_SUFFIX)
 LANE_NAME := pic_lane$(GRADE_SUFFIX)
-TOP_NAME := pic_top$(GRADE_SUFFIX)
+TOP_NAME := pic_top$(GRADE_SUFFIX)$(ECO_SUFFIX)
 export LANE_NAME TOP_NAME
 BUILD ?= $(ROOT)/build/$(NAME)
 OUT := $(BUILD)/out
@@ -37,7 +58,7 @@ ORFS_NAMES := RESULTS_DIR REPORTS_DIR LOG_DIR VERILOG_FILES SDC_FILE \
 	WC_LIB_FILES BC_LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS \
 	SYNTH_DONT_USE SET_RC_TCL RCX_RULES OBJECTS_DIR FLOORPLAN_SCRIPTS PLACE_SCRIPTS LATE_SCRIPTS SCAN_ENABLE SCAN_OUT \
 	ADDITIONAL_GDS
-ORFS_KEY := $(shell cat $(CONFIG_FILES) $(ROOT)/tools/flow.mk $(ROOT)/Makefile | sha256sum | cut -c1-12)-$(shell echo '$(MAKEOVERRIDES) \
+ORFS_KEY := $(shell cat $(CONFIG_FILES) $(ROOT)/tools/flow.mk $(ROOT)/Makefile | sha256sum | cut -c1-12)-$(shell echo '$(filter-out ECO=,$(MAKEOVERRIDES)) \
 	$(wildcard $(or $(RTL_DIR),$(ROOT)/rtl)/*) $(wildcard $(ROOT)/build/*/out/final.gds)' | sha256sum | cut -c1-12)
 ORFS_VARS := $(BUILD)/settings/orfs-$(ORFS_KEY).mk
 ORFS_RESULTS = $(ORFS_RESULTS_DIR)
@@ -60,8 +81,9 @@ SYNTH_INPUTS = $(ORFS_VERILOG_FILES) $(ORFS_SDC_FILE) $(SDC_INCLUDES) $(CONFIG_F
 	$(ROOT)/tools/flow.mk $(ROOT)/tools/synth.tcl
 LAYOUT_INPUTS = $(ORFS_SDC_FILE) $(SDC_INCLUDES) $(CONFIG_FILES) $(VIEW_INPUTS) $(ROOT)/tools/flow.mk
 
-# variables given on the command line, LEVEL aside, count as inputs too
-STAMP_WORDS = $(sort $(filter-out LEVEL=%,$(MAKEOVERRIDES)))
+# variables given on the command line, LEVEL and ECO aside, count as inputs
+# too (an ECO's stages have their own build folder)
+STAMP_WORDS = $(sort $(filter-out LEVEL=% ECO=%,$(MAKEOVERRIDES)))
 
 # Stages after each stage, with their outputs. They are stale once the stage
 # gives another database, so that nothing reads a database of an older layout.
@@ -329,10 +351,14 @@ CI_JOBS_pic_lane := 3
 CI_LEVELS := pic_lane pic_top
 # the 1.3 GHz grade is laid out too, both levels to GDS, with its layout checks
 CI_GRADES := 1300
+# ECO 1 on the routed top of both grades, its layout check and its proof
+# against the patched RTL; the patched bench runs once, as the grades share it
+CI_ECO_TOPS := pic_top_eco1 $(foreach grade,$(CI_GRADES),pic_top_$(grade)_eco1)
 CI_PARTS := $(foreach level,$(CI_LEVELS),signoff-$(level) flow-$(level) views-$(level)) \
 	$(foreach grade,$(CI_GRADES),$(foreach level,$(CI_LEVELS),flow-$(level)_$(grade) views-$(level)_$(grade))) \
 	$(foreach level,$(CI_LEVELS),floorplan-$(level) layout-$(level) early-$(level) equiv-$(level)) \
-	$(foreach grade,$(CI_GRADES),$(foreach level,$(CI_LEVELS),floorplan-$(level)_$(grade) layout-$(level)_$(grade)))
+	$(foreach grade,$(CI_GRADES),$(foreach level,$(CI_LEVELS),floorplan-$(level)_$(grade) layout-$(level)_$(grade))) \
+	$(foreach top,$(CI_ECO_TOPS),eco-$(top) layout-$(top) equiv-$(top)) signoff-pic_top_eco1
 CI_RESULT = $(CI_OUT)/results/$(1)
 
 ci:
@@ -367,6 +393,7 @@ define ci_part
 endef
 
 ci-signoff:
+	$(if $(ECO),@$(MAKE) --no-print-directory eco-sources)
 	$(call signoff_run,signoff/$(NAME).toml,$(CI_OUT)/signoff/$(NAME),--only $(CI_CHECKS_$(LEVEL)) -j $(CI_JOBS_$(LEVEL)))
 
 $(call CI_RESULT,signoff-%):
@@ -423,6 +450,29 @@ $(call CI_RESULT,floorplan-pic_top_%): $(call CI_RESULT,flow-pic_top_%)
 $(call CI_RESULT,layout-pic_top_%): $(call CI_RESULT,flow-pic_top_%)
 	$(call ci_part,layout-pic_top_$*,$(MAKE) --no-print-directory check-layout LEVEL=pic_top GRADE=$*)
 
+# the ECO's parts, named after the ECO'd top; the bench's before the
+# grade's general pattern
+$(call CI_RESULT,signoff-pic_top_eco1):
+	$(call ci_part,signoff-pic_top_eco1,$(MAKE) --no-print-directory ci-signoff LEVEL=pic_top ECO=1)
+
+$(call CI_RESULT,eco-pic_top_eco1): $(call CI_RESULT,flow-pic_top)
+	$(call ci_part,eco-pic_top_eco1,$(MAKE) --no-print-directory eco LEVEL=pic_top ECO=1)
+
+$(call CI_RESULT,eco-pic_top_%_eco1): $(call CI_RESULT,flow-pic_top_%)
+	$(call ci_part,eco-pic_top_$*_eco1,$(MAKE) --no-print-directory eco LEVEL=pic_top GRADE=$* ECO=1)
+
+$(call CI_RESULT,layout-pic_top_eco1): $(call CI_RESULT,eco-pic_top_eco1)
+	$(call ci_part,layout-pic_top_eco1,$(MAKE) --no-print-directory check-layout LEVEL=pic_top ECO=1)
+
+$(call CI_RESULT,layout-pic_top_%_eco1): $(call CI_RESULT,eco-pic_top_%_eco1)
+	$(call ci_part,layout-pic_top_$*_eco1,$(MAKE) --no-print-directory check-layout LEVEL=pic_top GRADE=$* ECO=1)
+
+$(call CI_RESULT,equiv-pic_top_eco1): $(call CI_RESULT,eco-pic_top_eco1)
+	$(call ci_part,equiv-pic_top_eco1,$(MAKE) --no-print-directory equiv LEVEL=pic_top ECO=1)
+
+$(call CI_RESULT,equiv-pic_top_%_eco1): $(call CI_RESULT,eco-pic_top_%_eco1)
+	$(call ci_part,equiv-pic_top_$*_eco1,$(MAKE) --no-print-directory equiv LEVEL=pic_top GRADE=$* ECO=1)
+
 # Sign-off of every level from its sources to GDS: the lane, its views and
 # the top with its views, then one whole sign-off run at a time and the
 # project's own checks of the targets that sign-off does not measure, every
@@ -430,9 +480,24 @@ $(call CI_RESULT,layout-pic_top_%): $(call CI_RESULT,flow-pic_top_%)
 # since its layout would be missing or older than its sources.
 TARGET_CHECKS := $(wildcard $(ROOT)/tests/targets.mk)
 
+# With ECO set, the released lane and top are built as above, the ECO stage
+# edits the top, and only the ECO's top is judged, with its target checks.
 signoff:
 ifneq ($(DRY_RUN),)
 	@echo "signoff: builds both levels to GDS, then runs sign-off on each and the target checks"
+else ifneq ($(ECO),)
+	@status=0; \
+	if $(MAKE) --no-print-directory final LEVEL=pic_lane ECO= && \
+		$(MAKE) --no-print-directory views LEVEL=pic_lane ECO= && \
+		$(MAKE) --no-print-directory final LEVEL=pic_top ECO= && \
+		$(MAKE) --no-print-directory eco LEVEL=pic_top && \
+		$(MAKE) --no-print-directory views LEVEL=pic_top; then \
+		signoff run signoff/$(TOP_NAME).toml || status=1; \
+		$(if $(TARGET_CHECKS),$(MAKE) --no-print-directory -k -f $(TARGET_CHECKS) targets LEVEL=pic_top || status=1;) \
+	else \
+		echo "signoff: $(TOP_NAME) was not built, so it is not judged"; status=1; \
+	fi; \
+	exit $$status
 else
 	@status=0; built=""; \
 	if $(MAKE) --no-print-directory final LEVEL=pic_lane && \
@@ -457,7 +522,25 @@ else
 	exit $$status
 endif
 
+# The patched copies are written again only when a patch or a frozen source
+# differs from them, so that runs that read them meanwhile see no change.
+.PHONY: eco-sources
+eco-sources:
+	@test -n "$(ECO)" || (echo "eco-sources: ECO is not set"; false)
+	@test -n "$(ECO_PATCHES)" || (echo "eco-sources: eco/eco$(ECO) holds no patch"; false)
+	@rm -rf $(ECO_SOURCES).new && mkdir -p $(ECO_SOURCES).new && cp -r $(ROOT)/rtl $(ROOT)/tb $(ECO_SOURCES).new/
+	@cd $(ECO_SOURCES).new && for patch in $(ECO_PATCHES); do \
+		patch -p1 --no-backup-if-mismatch --forward --quiet < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
+	done
+	@if find $(ECO_SOURCES).new \( -name '*.orig' -o -name '*.rej' \) | grep .; then echo "eco-sources: a patch left these"; exit 1; fi
+	@if diff -r -q $(ECO_SOURCES).new $(ECO_SOURCES) > /dev/null 2>&1; then \
+		rm -rf $(ECO_SOURCES).new; echo "eco-sources: $(ECO_SOURCES) unchanged"; \
+	else \
+		rm -rf $(ECO_SOURCES) && mv $(ECO_SOURCES).new $(ECO_SOURCES) && echo "eco-sources: $(ECO_SOURCES) written"; \
+	fi
+
 include $(ROOT)/flow/views/views.mk
+include $(ROOT)/flow/eco/eco.mk
 include $(ROOT)/tests/lane_bench.mk
 include $(ROOT)/tests/hold_fix.mk
 include $(ROOT)/flow/handoff/handoff.mk

@@ -12,18 +12,23 @@ export FLOW_HOME
 
 # A grade is read from its own build folders. Its table and pin order go to
 # build/holdfix, not to doc/, which holds release 1.0's.
+# An ECO's top (ECO=1) is read from its own build folder beside the
+# released lane, and its table is doc/hold_fix_eco1.csv (of the grade too).
 GRADE_SUFFIX ?= $(if $(GRADE),_$(GRADE))
+ECO_SUFFIX ?= $(if $(ECO),_eco$(ECO))
 LANE_NAME ?= pic_lane$(GRADE_SUFFIX)
-TOP_NAME ?= pic_top$(GRADE_SUFFIX)
+TOP_NAME ?= pic_top$(GRADE_SUFFIX)$(ECO_SUFFIX)
 export LANE_NAME TOP_NAME
 
 HOLD_FIX_LEVELS := pic_lane pic_top
-HOLD_FIX_OUT ?= $(ROOT)/build/holdfix/report$(GRADE_SUFFIX)
-HOLD_FIX_FAULTS ?= $(ROOT)/build/holdfix/faults$(GRADE_SUFFIX)
-HOLD_FIX_TABLE ?= $(ROOT)/doc/hold_fix$(GRADE_SUFFIX).csv
-HOLD_FIX_DOC ?= $(if $(GRADE),,$(ROOT)/doc/hold_fix.rst)
-NORTH_PIN_ORDER ?= $(if $(GRADE),$(ROOT)/build/holdfix/north_pin_order$(GRADE_SUFFIX).csv,$(ROOT)/doc/north_pin_order.csv)
-HOLD_FIX_DEF = $(ROOT)/build/$(1)$(GRADE_SUFFIX)/out/final.def
+HOLD_FIX_SUFFIX := $(GRADE_SUFFIX)$(ECO_SUFFIX)
+HOLD_FIX_OUT ?= $(ROOT)/build/holdfix/report$(HOLD_FIX_SUFFIX)
+HOLD_FIX_FAULTS ?= $(ROOT)/build/holdfix/faults$(HOLD_FIX_SUFFIX)
+HOLD_FIX_TABLE ?= $(ROOT)/doc/hold_fix$(HOLD_FIX_SUFFIX).csv
+HOLD_FIX_DOC ?= $(if $(GRADE)$(ECO),,$(ROOT)/doc/hold_fix.rst)
+NORTH_PIN_ORDER ?= $(if $(GRADE)$(ECO),$(ROOT)/build/holdfix/north_pin_order$(HOLD_FIX_SUFFIX).csv,$(ROOT)/doc/north_pin_order.csv)
+HOLD_FIX_BUILD = $(ROOT)/build/$(if $(filter pic_top,$(1)),$(TOP_NAME),$(LANE_NAME))
+HOLD_FIX_DEF = $(HOLD_FIX_BUILD)/out/final.def
 HOLD_FIX_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 # Repair corners: the flow's corners of the level (WC and BC), each named by
@@ -40,7 +45,7 @@ HOLD_FIX_CORNERS = $(foreach pair,$(call HOLD_FIX_PAIRS,pic_lane),$(lastword $(s
 # the final layout at that corner
 define hold_fix_session
 	LEVEL=$(1) CORNER=$(3) DEF_FILE=$(call HOLD_FIX_DEF,$(1)) \
-	SPEF_FILE=$(ROOT)/build/$(1)$(GRADE_SUFFIX)/reports/final_timing_$(2).spef REPORT=$(HOLD_FIX_OUT)/$(1)_$(3).csv \
+	SPEF_FILE=$(call HOLD_FIX_BUILD,$(1))/reports/final_timing_$(2).spef REPORT=$(HOLD_FIX_OUT)/$(1)_$(3).csv \
 		$(CHECK_CMD) $(ROOT)/tests/hold_report.tcl > $(HOLD_FIX_OUT)/$(1)_$(3).log 2>&1 \
 		|| { tail -5 $(HOLD_FIX_OUT)/$(1)_$(3).log; status=1; }; \
 	tail -1 $(HOLD_FIX_OUT)/$(1)_$(3).log;

@@ -148,8 +148,10 @@ proc read_parasitics {} {
   return "estimated from placement"
 }
 
+# an ECO's top keeps the constraints of the released top it starts from
 proc read_constraints {level mode} {
-  set sdc [setting SDC_FILE $::root/constraints/[level_name $level].$mode.sdc]
+  regsub {_eco[0-9]+$} [level_name $level] {} released
+  set sdc [setting SDC_FILE $::root/constraints/$released.$mode.sdc]
   attempt "reading $sdc" {read_sdc [readable $sdc "SDC_FILE"]}
 }
 

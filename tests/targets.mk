@@ -8,11 +8,13 @@ endif
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# build folders of the grade that GRADE names, if any
+# build folders of the grade that GRADE names, if any, and of the top with
+# the ECO that ECO names (pic_top_1300_eco1) over the released lane
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
-NAME := $(LEVEL)$(GRADE_SUFFIX)
+ECO_SUFFIX := $(if $(ECO),_eco$(ECO))
+NAME := $(LEVEL)$(GRADE_SUFFIX)$(if $(filter pic_top,$(LEVEL)),$(ECO_SUFFIX))
 LANE_NAME := pic_lane$(GRADE_SUFFIX)
-TOP_NAME := pic_top$(GRADE_SUFFIX)
+TOP_NAME := pic_top$(GRADE_SUFFIX)$(ECO_SUFFIX)
 export LANE_NAME TOP_NAME
 
 TARGETS_CMD ?= $(CHECK_CMD)
@@ -79,5 +81,6 @@ ir-spread:
 		REPORT=$(TARGETS_OUT)/ir_spread $(IR_CMD) $(ROOT)/tests/ir_spread.tcl
 
 # control outputs after reset, in four-state simulation of the top's RTL
+XPROP_DESIGN := $(if $(ECO),designs/pic_top$(GRADE_SUFFIX)$(ECO_SUFFIX).json,design.json)
 xprop:
-	$(ROOT)/tests/xprop
+	XPROP_DESIGN=$(XPROP_DESIGN) $(ROOT)/tests/xprop
