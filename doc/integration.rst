@@ -412,8 +412,9 @@ LEF                both    outline, pins, and every layer that the    ``LEVEL.le
                            level uses blocked over its area
 Liberty            both    one per corner, SS 0.63 V 100 C, TT 0.70   ``LEVEL_CORNER.lib``
                            V 25 C, FF 0.77 V 0 C
-SDC                both    one per mode, func and shift, standing     ``LEVEL.MODE.sdc``
-                           alone with every delay resolved
+SDC                both    one per mode and corner, func and shift    ``LEVEL_CORNER.MODE.sdc``
+                           at SS, TT and FF, standing alone with
+                           every delay resolved
 SPEF               both    one per corner, the sign-off run's         ``LEVEL_CORNER.spef``
                            extraction
 north pin order    top     every lookup pin west to east, with its    ``north_pin_order.csv``
@@ -424,10 +425,14 @@ manifest           both    each file's SHA-256, the commit and the    ``MANIFEST
                            sign-off run that judged the layout
 =================  ======  =========================================  ==========================================
 
-The hand-off SDC is written from the final database, one timing session a
-corner, and names the netlist's registers. Each clock's port delays count
-from one register's arrival, so they carry an offset of up to 3.1 ps from
-the round budgets of section Ports, given in the file's header. The
+The hand-off SDCs are written from the final database, one timing session
+for each mode and corner, and name the netlist's registers. Each clock's
+port delays are the budgets of section Pins, counted from the
+register nearest the clock's mean arrival at that corner, as in the
+sign-off run. The register differs by corner, so each SDC must be read with
+the Liberty and SPEF of its own corner (``pic_top_SS.func.sdc`` with
+``pic_top_SS.lib`` and ``pic_top_SS.spef``). The file's header names each
+clock's register with its early and late arrival and the mean. The
 constraints in ``constraints/`` read a file of the sign-off install for
 the mean clock arrival and are not a view.
 

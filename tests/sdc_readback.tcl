@@ -155,9 +155,9 @@ foreach side {max min} {
 close $table
 
 # Every statement that the judged run held is held here too, written in the
-# same units. Only the port delays that count from a reference register may
-# differ, each clock's by one offset, since that run chose the register for
-# its own corner alone.
+# same units. The port delays that count from a reference register are
+# compared apart from the register, and each clock's may differ from the
+# judged ones by one offset alone, which is reported.
 proc statements {file} {
   set stream [open $file]
   set found {}

@@ -42,9 +42,16 @@ def configuration(level):
     return (os.environ.get(setting) if setting else None) or (f"{level}_{grade}" if grade else level)
 
 
+def constraints_name(level):
+    """An ECO's top keeps the constraints of the released top that it starts from."""
+    return re.sub(r"_eco[0-9]+$", "", configuration(level))
+
+
 def make_words(level):
     configured = configuration(level)
-    return f"LEVEL={level}" + (f" GRADE={configured[len(level) + 1:]}" if configured != level else "")
+    eco = re.search(r"_eco([0-9]+)$", configured)
+    grade = constraints_name(level)[len(level) + 1:]
+    return f"LEVEL={level}" + (f" GRADE={grade}" if grade else "") + (f" ECO={eco.group(1)}" if eco else "")
 
 
 def settings(level):
@@ -83,7 +90,7 @@ def judged_run(level):
     # constraints must be the files that the run read.
     configured = configuration(level)
     layout = [f"build/{configured}/out/final.def", f"build/{configured}/out/final.gds"]
-    bound = sorted(set(layout) | {path for path in inputs if path.startswith(("build/", f"constraints/{configured}."))})
+    bound = sorted(set(layout) | {path for path in inputs if path.startswith(("build/", f"constraints/{constraints_name(level)}."))})
     changed = []
     for path in bound:
         if path not in inputs:
@@ -123,7 +130,7 @@ def grade_lines(level):
     lines = [f"configuration: {configured}, clk_core period {clocks['clk_core']['period_ns'] * 1000:.1f} ps ({design})"]
     sourced = []
     for mode in MODES:
-        with open(f"constraints/{configured}.{mode}.sdc") as stream:
+        with open(f"constraints/{constraints_name(level)}.{mode}.sdc") as stream:
             for found in re.findall(r"source \[file join \[file dirname \[info script\]\] (\S+)\]", stream.read()):
                 path = f"constraints/{found}"
                 if path not in sourced:
@@ -154,7 +161,7 @@ def gather(level, sdc_dir):
     ]
     files += [(f"{out}/{level}_{corner}.lib", f"{level}_{corner}.lib") for corner in CORNERS]
     files += [(f"{judged}/parasitics/{corner}.spef", f"{level}_{corner}.spef") for corner in CORNERS]
-    files += [(f"{sdc_dir}/{level}.{mode}.sdc", f"{level}.{mode}.sdc") for mode in MODES]
+    files += [(f"{sdc_dir}/{level}_{corner}.{mode}.sdc", f"{level}_{corner}.{mode}.sdc") for mode in MODES for corner in CORNERS]
     files += [(path, os.path.basename(path)) for path in docs]
     for source, _ in files:
         if not os.path.isfile(source):
@@ -182,8 +189,9 @@ def gather(level, sdc_dir):
     lines += [
         f"documents: {' '.join(docs)}",
         f"parasitics: the judged run's own extraction ({judged}/parasitics), which its timing read",
-        f"constraints: written by flow/handoff/write_sdc.tcl from constraints/{configured}.func.sdc and "
-        f"constraints/{configured}.shift.sdc on the judged layout and parasitics",
+        f"constraints: one SDC for each mode and corner, written by flow/handoff/write_sdc.tcl from "
+        f"constraints/{constraints_name(level)}.func.sdc and constraints/{constraints_name(level)}.shift.sdc on the judged layout "
+        f"and parasitics, each to be read with the Liberty and SPEF of its own corner alone",
         "files:",
     ]
     for source, name in files:

@@ -9,8 +9,9 @@ HANDOFF_WORK ?= $(ROOT)/build/handoff-work/$(NAME)
 HANDOFF_JUDGED ?= $(ROOT)/build/signoff/$(NAME)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_DOCS ?= $(if $(GRADE),$(HANDOFF_GRADE_DOCS),doc/hold_fix.csv doc/hold_fix.rst $(if $(filter pic_top,$(LEVEL)),doc/north_pin_order.csv))
-HANDOFF_CONSTRAINTS = $(ROOT)/constraints/$(NAME).$(1).sdc
+HANDOFF_DOCS ?= $(if $(GRADE)$(ECO),$(HANDOFF_GRADE_DOCS),doc/hold_fix.csv doc/hold_fix.rst $(if $(filter pic_top,$(LEVEL)),doc/north_pin_order.csv))
+# an ECO's top keeps the released top's constraints
+HANDOFF_CONSTRAINTS = $(ROOT)/constraints/$(RELEASED_NAME).$(1).sdc
 HANDOFF_JOBS ?= 4
 HANDOFF_TIMER ?= openroad -no_init -no_splash -threads 1 -exit
 READBACK_TIMER ?= sta -no_init -exit
@@ -25,7 +26,7 @@ HANDOFF_LIBS = $(foreach lib,$(subst _SS.,_$(1).,$(subst _SS_,_$(1)_,$(ORFS_WC_L
 	$(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_LIBERTY)/$(notdir $(lib)),$(lib)))
 HANDOFF_LEFS = $(ORFS_TECH_LEF) $(ORFS_SC_LEF) $(ORFS_ADDITIONAL_LEFS)
 HANDOFF_SPEF = $(HANDOFF_JUDGED)/parasitics/$(1).spef
-HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(LEVEL).$(mode).sdc)
+HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(LEVEL)_$(corner).$(mode).sdc))
 
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE)
 HANDOFF_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
@@ -33,9 +34,9 @@ HANDOFF_ENV = HANDOFF_JUDGED=$(HANDOFF_JUDGED) HANDOFF_DIR=$(HANDOFF_DIR) HANDOF
 
 # doc/ holds release 1.0's hold-fix table and pin order, so a grade hands off
 # those that hold-fix-report and north-pin-order wrote from its own layouts
-# A grade hands off its own hold-fix table and 1.0's north pin order, which
-# the floorplan check holds the grade's layout to.
-HANDOFF_GRADE_DOCS = doc/hold_fix$(GRADE_SUFFIX).csv $(if $(filter pic_top,$(LEVEL)),doc/north_pin_order.csv)
+# A grade, and an ECO's top, hands off its own hold-fix table and 1.0's
+# north pin order, which the floorplan check holds the grade's layout to.
+HANDOFF_GRADE_DOCS = doc/hold_fix$(GRADE_SUFFIX)$(ECO_SUFFIX).csv $(if $(filter pic_top,$(LEVEL)),doc/north_pin_order.csv)
 
 .PHONY: handoff handoff-sdc handoff-readback handoff-faults handoff-arcs
 
@@ -52,21 +53,21 @@ handoff:
 
 handoff-sdc: $(HANDOFF_SDC_FILES)
 
-# each mode at each corner in a session of its own, then joined
+# Each mode at each corner in a session and a file of its own, because the
+# register that the port budgets count from differs by corner.
 HANDOFF_INPUTS = $(OUT)/final.def $(ROOT)/flow/handoff/write_sdc.tcl \
 	$(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_SPEF,$(corner)) $(call HANDOFF_LIBS,$(corner)))
 
-$(HANDOFF_WORK)/$(LEVEL).%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/corners/%_$(corner).sdc) \
-		$(ROOT)/flow/handoff/resolve_sdc.py
-	python3 $(ROOT)/flow/handoff/resolve_sdc.py $(LEVEL) $* constraints/$(NAME).$*.sdc $@.new \
-		$(HANDOFF_WORK)/corners/$* $(HANDOFF_CORNERS)
+$(HANDOFF_WORK)/$(LEVEL)_%.sdc: $(HANDOFF_WORK)/corners/%.sdc $(ROOT)/flow/handoff/resolve_sdc.py
+	python3 $(ROOT)/flow/handoff/resolve_sdc.py $(LEVEL) $(patsubst .%,%,$(suffix $*)) $(basename $*) \
+		constraints/$(RELEASED_NAME)$(suffix $*).sdc $@.new $(HANDOFF_WORK)/corners/$*
 	mv $@.new $@
 
 .PRECIOUS: $(HANDOFF_WORK)/corners/%.sdc
 $(HANDOFF_WORK)/corners/%.sdc: $(HANDOFF_INPUTS) $(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_CONSTRAINTS,$(mode))) \
 		$(SDC_INCLUDES)
 	@mkdir -p $(dir $@)
-	@mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	@mode=$(patsubst .%,%,$(suffix $*)); corner=$(basename $*); \
 	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call HANDOFF_LIBS,$(corner))") \
 	HANDOFF_CORNER=$$corner HANDOFF_CONSTRAINTS=$(call HANDOFF_CONSTRAINTS,$$mode) \
 	HANDOFF_SPEF=$(HANDOFF_JUDGED)/parasitics/$$corner.spef HANDOFF_OUT=$(basename $@).new \
@@ -111,7 +112,7 @@ $(READBACK_OUT)/%.txt:
 	READBACK_LEVEL=$(LEVEL) READBACK_MODE=$$mode READBACK_CORNER=$$corner \
 	$(foreach corner,$(HANDOFF_CORNERS),READBACK_LIBS_$(corner)="$(call HANDOFF_LIBS,$(corner))") \
 	READBACK_NETLIST=$(READBACK_DIR)/$(LEVEL).v READBACK_SPEF=$(READBACK_DIR)/$(LEVEL)_$$corner.spef \
-	READBACK_SDC=$(READBACK_SDC_DIR)/$(LEVEL).$$mode.sdc READBACK_JUDGED=$(HANDOFF_JUDGED)/timing/$$mode/$$corner \
+	READBACK_SDC=$(READBACK_SDC_DIR)/$(LEVEL)_$$corner.$$mode.sdc READBACK_JUDGED=$(HANDOFF_JUDGED)/timing/$$mode/$$corner \
 	READBACK_REPORT=$@ timeout $(READBACK_TIMEOUT) $(READBACK_TIMER) $(ROOT)/tests/sdc_readback.tcl > $(READBACK_OUT)/$*.log 2>&1; \
 	echo "readback $(LEVEL) $$mode $$corner: $$(tail -1 $@ 2>/dev/null || echo 'no report')"
 
@@ -124,7 +125,7 @@ FAULT_PORT_pic_top := desc_in[7]
 
 handoff-faults:
 	@rm -rf $(FAULTS_OUT) && mkdir -p $(FAULTS_OUT)
-	FAULT_SDC=$(HANDOFF_DIR)/$(LEVEL).func.sdc FAULT_PORT='$(FAULT_PORT_$(LEVEL))' FAULT_OUT=$(FAULTS_OUT) \
+	FAULT_SDC=$(HANDOFF_DIR)/$(LEVEL)_SS.func.sdc FAULT_PORT='$(FAULT_PORT_$(LEVEL))' FAULT_OUT=$(FAULTS_OUT) \
 		tclsh $(ROOT)/tests/cases/sdc_readback_faults.tcl
 	@status=0; for case in $(FAULT_CASES); do \
 		if $(HANDOFF_MAKE) handoff-readback LEVEL=$(LEVEL) READBACK_MODES=func READBACK_CORNERS=SS \
@@ -151,7 +152,7 @@ handoff-arcs:
 $(ARCS_OUT)/%.tsv:
 	$(foreach corner,$(HANDOFF_CORNERS),ARCS_LIBS_$(corner)="$(call HANDOFF_LIBS,$(corner))") \
 	ARCS_LEVEL=$(LEVEL) ARCS_CORNER=$* ARCS_NETLIST=$(READBACK_DIR)/$(LEVEL).v \
-	ARCS_SPEF=$(READBACK_DIR)/$(LEVEL)_$*.spef ARCS_SDC=$(READBACK_DIR)/$(LEVEL).$(ARCS_MODE).sdc ARCS_OUT=$@.new \
+	ARCS_SPEF=$(READBACK_DIR)/$(LEVEL)_$*.spef ARCS_SDC=$(READBACK_DIR)/$(LEVEL)_$*.$(ARCS_MODE).sdc ARCS_OUT=$@.new \
 	timeout $(READBACK_TIMEOUT) $(READBACK_TIMER) $(ROOT)/flow/handoff/exception_arcs.tcl > $(ARCS_OUT)/$*.log 2>&1 \
 		|| (tail -5 $(ARCS_OUT)/$*.log; false)
 	@grep '^arcs: ' $(ARCS_OUT)/$*.log

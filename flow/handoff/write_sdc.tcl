@@ -1,6 +1,6 @@
 # The level's constraints at one corner, as sign-off reads them after the
-# clock tree, and the clock arrival at every register that the port budgets
-# may count from. resolve_sdc.py then names the registers for all corners.
+# clock tree, and the clock arrival at every register, which resolve_sdc.py
+# gives in the header of that corner's hand-off SDC.
 # A session with all three corners loaded gave generated clocks the wrong
 # arrival (shift_fab 261.4 ps at SS, where one corner alone gives 279.7 ps).
 set corner $::env(HANDOFF_CORNER)
@@ -19,8 +19,7 @@ set_propagated_clock [all_clocks]
 write_sdc -no_timestamp -digits 4 $out.sdc
 
 # Each register's latency, midway between early and late, gives the mean.
-# Only a rising, upright arrival can serve as a reference, early for the
-# minimum delays and late for the maximum.
+# Only a rising, upright arrival can serve as a reference.
 set stream [open $out.sinks w]
 foreach clock [all_clocks] {
   lassign [::clock_arrival::measure $clock] name pins means
