@@ -15,6 +15,8 @@ gds = "build/pic_top_1300_eco1/out/final.gds"
 start = "build/pic_top_1300/out/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
+except = ["_21223_", "_21224_", "hold20543", "hold20544", "hold20545", "hold20688", "hold21253", "_12579_"]
+reason = "removed by the ECO: the operation-3 term gate and the inverter and hold buffers that only served it and the net _12579_, the term's own output, whose wiring runs on M5 to M7 from the term gate to the rejection gate and goes with it"
 
 [[mode]]
 name = "func"
@@ -126,3 +128,32 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["evt_data[22]", "evt_data[23]", "paddr[0]", "paddr[1]"]
 reason = "the interface ignores event bits 23:22 and the byte offset of APB addresses"
+
+# ECO 1's own targets, derived from the patch and the released netlist before
+# the ECO stage first ran: the operation-3 term gate (OR3x2, the term's
+# complement), its inverter and five hold buffers removed; three readers of
+# the term narrowed in place (AO221x2 and AO221x1 to OR3, AND3x1 to AND2x2);
+# no logic cell added and none moved; 14 nets rewired (3 lose a pin, 10 have
+# pins moved, 1 gains one) and 7 removed. New cells may only be fillers of the
+# 43 freed sites.
+
+[[goal]]
+figure = "cells_removed"
+min = 7
+max = 7
+
+[[goal]]
+figure = "cells_resized"
+max = 3
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 43
+
+[[goal]]
+figure = "nets_rerouted"
+max = 21

@@ -15,6 +15,8 @@ gds = "build/pic_top_eco1/out/final.gds"
 start = "build/pic_top/out/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
+except = ["_21155_", "_21156_", "hold21108", "hold21109"]
+reason = "removed by the ECO: the operation-3 term gate and the inverter and hold buffers that only served it"
 
 [[mode]]
 name = "func"
@@ -126,3 +128,31 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["evt_data[22]", "evt_data[23]", "paddr[0]", "paddr[1]"]
 reason = "the interface ignores event bits 23:22 and the byte offset of APB addresses"
+
+# ECO 1's own targets, derived from the patch and the released netlist before
+# the ECO stage first ran: the operation-3 term gate, its inverter and two hold
+# buffers removed; the rejection gate narrowed in place (OA21x2 to OR2x2); no
+# logic cell added and none moved; 7 nets rewired (3 lose a pin, 3 have pins
+# moved, 1 gains one) and 4 removed. New cells may only be fillers of the
+# 21 freed sites.
+
+[[goal]]
+figure = "cells_removed"
+min = 4
+max = 4
+
+[[goal]]
+figure = "cells_resized"
+max = 1
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 21
+
+[[goal]]
+figure = "nets_rerouted"
+max = 11
