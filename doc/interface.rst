@@ -463,7 +463,8 @@ Inputs the lane accepts
    * - ``slice_op`` 3
      - yes
      - Each marked group is written back unchanged (section Slices and
-       credits). The top never sends it.
+       credits). The top never sends it. After ECO 1 the top sends it for a
+       scrub (section ECO 1: scrub events).
    * - a group marked by two slices of one event (the same ``slice_block``
        twice)
      - yes
@@ -549,7 +550,8 @@ and written back. A group whose result is uncorrectable is left as stored and
 sets ``lane_uncorrectable`` for its event. Operation 3 therefore writes each
 marked group back with its data unchanged, which repairs a single-bit error,
 and it is counted like any other rewrite. The top rejects events with
-operation 3 (section Events) and never sends it to a lane.
+operation 3 (section Events) and never sends it to a lane. After ECO 1 the
+top sends it for a scrub (section ECO 1: scrub events).
 
 The sender holds four credits after the lane's reset and spends one on each
 slice. Each ``slice_credit`` pulse returns one, and a credit returned by a
@@ -759,7 +761,7 @@ operation  effect on each matching member
 0          active bit cleared
 1          member set to ``R`` and active bit set
 2          active bit set
-3          none: the event is rejected
+3          none: the event is rejected (a scrub after ECO 1)
 =========  ====================================================================
 
 Every marked group is read, corrected, changed and written back, whether or
@@ -767,11 +769,12 @@ not a member matched, so a corrected error is repaired. A group whose result
 is uncorrectable is left as stored, and the event's completion has the
 uncorrectable flag set. An event is rejected, and changes nothing, when its
 operation is 3, or when the summary is valid, the mask is not zero and leaf
-base + the number of set mask bits exceeds 2048. An event whose summary is
-invalid or whose mask is zero changes nothing and completes normally with no
-leaves walked. The engine never changes a summary or a leaf: software adds a
-rebound group to the summary and leaves of ``R`` before it names ``R`` in an
-event.
+base + the number of set mask bits exceeds 2048. After ECO 1, operation 3 is a
+scrub and only the leaf range rejects an event (section ECO 1: scrub events).
+An event whose summary is invalid or whose mask is zero changes nothing and
+completes normally with no leaves walked. The engine never changes a summary
+or a leaf: software adds a rebound group to the summary and leaves of ``R``
+before it names ``R`` in an event.
 
 Events are executed one at a time in the order taken. A table command runs
 only between two events (section Where requests meet).
@@ -1276,3 +1279,96 @@ and a segment of the top's clk_core flip-flops, and leaves at
 the clk_evt flip-flops and chain 19 the pclk flip-flops. Chain lengths and
 the order within each chain come from scan insertion and are delivered with
 it. Before insertion ``scan_out`` is tied low.
+
+ECO 1: scrub events
+===================
+
+ECO 1 makes an event of operation 3 a scrub, which rewrites every group that
+the summary of ``A`` marks with its data unchanged. Each marked group is read,
+corrected, re-encoded and written back, so a single-bit error is repaired,
+and its members and active bits are left as they were. ``R`` (bits 19:10) is
+ignored. The lanes are unchanged and take the scrub as ``slice_op`` 3 (section
+Slices and credits). Every other port, format and register is as in the
+sections above.
+
+======================  ====================================  ====================================
+item                    releases 1.0 and 1.1                  after ECO 1
+======================  ====================================  ====================================
+event with operation 3  rejected at once, with completion     walked like any event, every marked
+                        bit 8 set, no leaves walked and       group rewritten with its data
+                        counter 33 counting it                unchanged, ``R`` ignored
+completion of a scrub                                         bit 8 clear, bit 9 set when a marked
+                                                              group stayed uncorrectable, bits
+                                                              15:10 the leaves walked
+rejection               operation 3, or a valid summary       the leaf range alone, for every
+                        whose leaves run past leaf 2047       operation
+counter 33              events rejected                       events rejected, so scrubs are not
+                                                              counted
+lanes, pins, outline,   as released                           unchanged
+clocks, budgets
+======================  ====================================  ====================================
+
+An event of any operation is rejected, and changes nothing, when its summary
+is valid, its mask is not zero and leaf base + the number of set mask bits
+exceeds 2048. A scrub of an invalid summary or an empty mask changes nothing
+and completes with bits 8 and 9 clear and no leaves walked. Counter 32 counts
+every scrub taken, counter 35 adds the leaves it walks, and in each lane
+counter 0 counts its write-backs and counters 1 and 2 its corrected and
+uncorrectable reads.
+
+Where a scrub meets other requests
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - a lookup and a scrub of the same group
+     - The entry is the same before, during and after the scrub. A group
+       with a single-bit error returns flags 001 until it is rewritten, then
+       000, or 100 while its new codeword waits in the write buffer. A lookup
+       never returns flags 001 after one that returned the new codeword, and
+       every lookup sampled after the scrub's ``cpl_valid`` has risen returns
+       flags 000.
+   * - a lookup and a scrub of an uncorrectable group
+     - The group is not written. Lookups return its data bits as stored with
+       flags 010, before and after the scrub, and the completion has bit 9
+       set.
+   * - a lookup and a scrub of different groups in one bank
+     - As for any event: the lookup is answered on time and the scrub waits
+       while lookups take every cycle of the bank.
+   * - a table command written during a scrub
+     - It waits (busy stays 1) until an event has ended, and runs before the
+       next event starts. A group write or raw write after a scrub of its
+       group stores its own codeword, which the scrub does not undo.
+   * - a scrub and a summary or leaf write
+     - The scrub uses the tables as they are when the sequencer starts it.
+   * - a scrub and another event
+     - Events run one at a time in the order taken. A scrub after a rebind
+       writes back the rebind's result, and a rebind after a scrub reads the
+       scrubbed codeword.
+   * - a core reset during a scrub
+     - The scrub and the events waiting on the event side are lost without a
+       completion, and every counter is cleared. Each group that the scrub
+       marks holds its old or its new codeword, never a mix, so lookups
+       return the same entry with flags 001 or 000. A scrub offered in the
+       first cycle after the release waits for ``evt_ready`` and then runs
+       normally.
+   * - an event interface reset during a scrub
+     - The scrub runs to its end, so every group that it marks is repaired,
+       but its completion is discarded even when the reset ends first.
+       Events waiting on the event side never run. The counters are kept, and
+       counter 32 has counted the scrub. A scrub offered in the first cycle
+       after the release is taken within four clk_evt edges and gets its own
+       completion.
+   * - an APB reset during a scrub
+     - The scrub, lookups and the completion are not affected. A command
+       written during the scrub has not been taken by the core, so it is lost
+       and never runs, and STATUS reads 0 after the release. A transfer
+       started in the first cycle after the release waits for ``pready`` and
+       then completes normally.
+
+The descriptor bus has no reset and never meets a scrub. Resets that overlap
+each act as they would alone (section Resets).

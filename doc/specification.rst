@@ -59,7 +59,8 @@ The sequencer takes one event at a time from the event FIFO. The formats
 and operations are those of the interface, sections Data formats, Events and
 Completions.
 
-#. An event with operation 3 is rejected at once, with no table read.
+#. An event with operation 3 is rejected at once, with no table read. After
+   ECO 1 it is a scrub (section ECO 1: scrub events).
 #. The summary of adjacency ``a`` is read from summary SRAM ``a[9:8]``, row
    ``a[7:0]``.
 #. An invalid summary or an empty mask sends one all-zero slice, with
@@ -833,3 +834,84 @@ command, and the command crossing as built, with a reset of each domain). The
 other is one lane cycle by cycle. Their rules, results and counterexamples
 are in the protocol models document, and each counterexample is a testbench
 case.
+
+ECO 1: scrub events
+===================
+
+Lookups correct a single-bit error on the fly but never write the group back,
+so errors build up in groups that no event touches until a second bit fails
+in one half and the group is lost. A scrub is an event that rewrites every
+group that an adjacency's summary marks with its data unchanged, which stores
+the corrected codeword again. The lanes already treat a slice of operation 3
+in this way (section Rewrite pipelines), and only the sequencer refused the
+operation. ECO 1 makes operation 3 a scrub on the released top of both grades
+and leaves the lanes as released.
+
+======================  ====================================  ====================================
+item                    releases 1.0 and 1.1                  after ECO 1
+======================  ====================================  ====================================
+event with operation 3  rejected at once, with completion     walked like any event, every marked
+                        bit 8 set, no leaves walked and       group rewritten with its data
+                        counter 33 counting it                unchanged, ``R`` ignored
+completion of a scrub                                         bit 8 clear, bit 9 set when a marked
+                                                              group stayed uncorrectable, bits
+                                                              15:10 the leaves walked
+rejection               operation 3, or a valid summary       the leaf range alone, for every
+                        whose leaves run past leaf 2047       operation
+counter 33              events rejected                       events rejected, so scrubs are not
+                                                              counted
+lanes, pins, outline,   as released                           unchanged
+clocks, budgets
+======================  ====================================  ====================================
+
+The change is the operation-3 term of the sequencer's take decision
+(``reject_now``), which is removed. An event of operation 3 then goes on to
+the summary read, and its operation reaches the lanes as ``slice_op`` 3 with
+the event's failed adjacency and replacement. Nothing else in the top reads
+the operation. An invalid summary or an empty mask sends one all-zero slice,
+and a valid summary whose leaves run past leaf 2047 is rejected in the check
+state, as for any event. A scrub walks its leaves and completes in the same
+time as any other event of the same leaves. The idle state's branch for a
+rejection at the take stays in the RTL, so that the change is one term, and
+is no longer reached.
+
+A scrub meets lookups, table commands, other events and resets by the rules
+of any event. A lookup of a scrubbed group returns the same entry throughout,
+with the corrected flag until the scrub has written the group and clean
+flags once its completion has been issued. A group that stays uncorrectable
+is left as stored. The outcome at the ports for each case is given in the
+interface, section ECO 1: scrub events.
+
+The ECO's RTL and testbench changes are kept as patches in ``eco/eco1``
+(``rtl.patch`` and ``tb.patch``), which make applies to copies of ``rtl/``
+and ``tb/`` in ``build/eco1`` (``make eco-sources ECO=1``), so the released
+sources stay as they are. The reference model predicts a scrub like any
+other event. The patched testbench keeps its twelve runs and adds scrubs to
+six of them.
+
+=================  ==============================================================
+run                scrub cases added
+=================  ==============================================================
++test=errors       single-bit errors in data and check bits of either half, in
+                   every lane, repaired by a scrub (lookups report corrected
+                   before it and clean after it, with the same entry), and two
+                   errors in one half left as stored, with completion bit 9
++test=operations   scrubs that ignore ``R``, an event of each operation whose
+                   leaves run past leaf 2047 (rejected and counted in counter
+                   33), a scrub that ends at leaf 2047, and scrubs of an invalid
+                   summary and an empty mask that walk nothing
++test=random       operation 3 in one event of twelve, then a scrub and a rebind
+                   of each of four adjacencies, in both orders, with every
+                   lookup port at full rate
++test=reset_core   a core reset in the middle of a scrub, with a scrub, lookups
+                   and a COMMAND write in the first cycle after it
++test=reset_evt    an event interface reset in the middle of a scrub, which runs
+                   to its end without a completion, and a scrub offered in the
+                   first cycle after it
++test=reset_apb    an APB reset in the middle of a scrub, with a group write
+                   waiting behind it that never runs, and a DATA write in the
+                   first cycle after it
+=================  ==============================================================
+
+Earlier expected outcomes change only for operation 3, in runs operations and
+random, and the header of ``tb.patch`` lists them by line.
