@@ -5,7 +5,8 @@ Hand-off folders and their checks
 ``make handoff LEVEL=...`` gathers a level's hand-off folder in
 ``build/handoff/LEVEL`` from the layout that the level's latest whole
 sign-off run judged: GDS, LEF, Liberty at SS, TT and FF, the final netlist,
-SPEF at each corner, one standalone SDC for each mode, the hold-fix report,
+SPEF at each corner, one standalone SDC for each mode and corner (one for
+each mode until handoff-13), the hold-fix report,
 the north pin order at the top, and a ``MANIFEST``. It stops with a message
 when a document is missing, when the run's report is missing, when it is not
 a whole run with verdict PASS or OPEN, or when the final DEF, the final GDS,
@@ -182,6 +183,47 @@ by the clock's insertion delay to each synchronizer less its uncertainty.
 The subsection Timing views and path exceptions of the integration notes
 takes these figures.
 
+Constraints for each corner
+===========================
+
+The merged SDC of each mode counted every clock's port delays from one
+reference register at all corners, moved by an offset. Sign-off counts them
+at each corner from the register nearest that corner's mean arrival, which
+is another register at each corner. At the grade's top no one clk_core
+register comes within 1 ps of every corner's own, and its read-back in the
+release run make-signoff-8 found 2,096 items off by up to 1.234 ps in each
+of its six sessions. The hand-off folder now holds one SDC for each mode
+and corner (``LEVEL_CORNER.MODE.sdc``), each exactly as the writer produced
+it at that corner, with the corner's reference registers in its header; the
+read-back, ``handoff-faults`` and ``handoff-arcs`` read the corner's own
+file. The 1 ps bound and the comparison are as before. Each level was
+gathered from the released layouts and their whole sign-off runs (1.0 from
+make-signoff-8, the grade from its working sign-off folder), with three jobs.
+
+==========  =======  ==============  ==================================  ==============  ==========
+run         commit   level           what                                sessions        worst (ps)
+==========  =======  ==============  ==================================  ==============  ==========
+handoff-13  working  pic_top_1300    read-back of the merged SDC again   0 of 6          1.235
+handoff-14  working  pic_lane        hand-off 136 s, read-back 83 s      6 of 6          0.003
+handoff-15  working  pic_lane_1300   hand-off 128 s, read-back 80 s      6 of 6          0.004
+handoff-16  working  pic_top         hand-off 92 s, read-back 63 s       6 of 6          0.000
+handoff-17  working  pic_top_1300    SDCs 98 s, read-back 74 s           6 of 6          0.004
+handoff-18  working  pic_top         ``make handoff-faults``, 81 s       both caught
+handoff-19  working  pic_top         ``make handoff-arcs``, 189 s        3 ports move
+==========  =======  ==============  ==================================  ==============  ==========
+
+Every session reads the judged run's reference registers, with an offset of
++0.000 ps for every clock, and none reported a warning or a missing or
+added statement. handoff-17 was read from a folder gathered into a test
+place with the grade's working sign-off report accepted as it stood, since
+that report predates the grade's IR row in ``tb/pending`` and reads FAIL,
+which the gathering refuses; that folder is not a hand-off, and the
+grade's top is gathered again in the release run. In handoff-18 the shifted
+copy fails on ``desc_in[7]`` (setup 166.713 ps against 171.713 ps judged,
+moved by +5.0 ps) and the copy with the delay removed fails on the missing
+input delay. handoff-19 leaves out 6 exceptions at each corner and moves
+3 port slacks, as handoff-10 did. The work was committed as d62e415.
+
 Not checked, and weaknesses
 ===========================
 
@@ -194,7 +236,7 @@ Not checked, and weaknesses
 * The GDS carries its writing time, so every rebuild of a level changes its
   checksum, and the hand-off then stops until sign-off has judged the new
   GDS (handoff-1 was that case at the top).
-* The standalone SDC names registers of the netlist, so it serves timing of
+* The standalone SDCs name registers of the netlist, so it serves timing of
   the netlist, not of the Liberty views alone. The header gives the
   reference arrivals at each corner for a reader without the netlist.
 * The views' currency is judged by file date: a view older than the final

@@ -201,6 +201,13 @@ drc-lane-6      e5885cf  lane DRC, seed 6                                       
 drc-top-1       e5885cf  top DRC, seed 1                                                             0
 drc-top-2       e5885cf  top DRC, seed 2                                                             0
 drc-top-4       e5885cf  top DRC, seed 4                                                             0
+handoff-13      working  read-back, merged, grade
+handoff-14      working  hand-off by corner, lane
+handoff-15      working  hand-off by corner, grade
+handoff-16      working  hand-off by corner, top
+handoff-17      working  read-back by corner, grade
+handoff-18      working  read-back, bad SDCs, top
+handoff-19      working  top views, exception arcs
 ==============  =======  ==========================  =========  ============  =========  ==========  =====  ======  ==========
 
 The 1.3 GHz grade's runs are in the record 1.3 GHz grade: closure, which
@@ -384,4 +391,7 @@ integration notes (record Integration notes' figures).
 make-signoff-8 is the release run of release 1.1 (record Release 1.1): 1.0
 and the grade rebuilt in a fresh clone at 457c9f3, the grade's sign-off
 runs and hand-off at 5db2b6f in the same clone. check10 rebuilt 1.0 at
-26ef25a to its released DEFs, and ci-16 is in the CI record.
+26ef25a to its released DEFs, and ci-16 is in the CI record. handoff-13 to
+handoff-19 moved the hand-off constraints to one file for each mode and
+corner and read back every released folder within 1 ps (record Hand-off
+folders and their checks, section Constraints for each corner).
