@@ -264,13 +264,14 @@ LATEST_DEF = $(lastword $(wildcard $(addprefix $(OUT)/,$(foreach pair,$(DEF_STAG
 LATEST_STAGE = $(lastword $(subst :, ,$(filter $(notdir $(LATEST_DEF)):%,$(DEF_STAGES))))
 LATEST_DB = $(lastword $(wildcard $(addprefix $(ORFS_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
 
-# macros, supplies, routing and slack of the latest layout
+# macros, supplies, routing and slack of the latest layout; an ECO's top is
+# judged on the ECO stage's timing and its router's check
 check-layout:
 	@test -n "$(LATEST_DEF)" || (echo "check-layout: $(LEVEL) has no layout in $(OUT)"; false)
 	LEVEL=$(NAME) STAGE=$(LATEST_STAGE) DEF_FILE=$(LATEST_DEF) \
 	LEF_FILES="$(ORFS_TECH_LEF) $(ORFS_SC_LEF) $(ORFS_ADDITIONAL_LEFS)" \
-	TIMING_REPORT=$(BUILD)/reports/$(LATEST_STAGE)_timing.txt \
-	DRC_REPORT=$(ORFS_REPORTS_DIR)/5_route_drc.rpt PENDING=$(ROOT)/tb/pending \
+	TIMING_REPORT=$(BUILD)/reports/$(if $(ECO),eco,$(LATEST_STAGE))_timing.txt \
+	DRC_REPORT=$(if $(ECO),$(BUILD)/reports/eco_route_drc.rpt,$(ORFS_REPORTS_DIR)/5_route_drc.rpt) PENDING=$(ROOT)/tb/pending \
 	$(CHECK_CMD) $(ROOT)/tests/check_layout.tcl
 
 # Sign-off's verdict: exit 0 and a last line of PASS, OPEN or PARTIAL.
@@ -493,6 +494,7 @@ else ifneq ($(ECO),)
 		$(MAKE) --no-print-directory eco LEVEL=pic_top && \
 		$(MAKE) --no-print-directory views LEVEL=pic_top; then \
 		signoff run signoff/$(TOP_NAME).toml || status=1; \
+		$(MAKE) --no-print-directory eco-views LEVEL=pic_top || status=1; \
 		$(if $(TARGET_CHECKS),$(MAKE) --no-print-directory -k -f $(TARGET_CHECKS) targets LEVEL=pic_top || status=1;) \
 	else \
 		echo "signoff: $(TOP_NAME) was not built, so it is not judged"; status=1; \
@@ -538,6 +540,15 @@ eco-sources:
 	else \
 		rm -rf $(ECO_SOURCES) && mv $(ECO_SOURCES).new $(ECO_SOURCES) && echo "eco-sources: $(ECO_SOURCES) written"; \
 	fi
+
+# an ECO's views against the released level's: the LEF equal, the Liberty
+# equal but for numbers, with the largest change of each corner
+.PHONY: eco-views
+eco-views:
+	@test -n "$(ECO)" || (echo "eco-views: ECO is not set"; false)
+	@mkdir -p $(ROOT)/build/targets/$(NAME)
+	python3 $(ROOT)/tests/compare_views.py $(ROOT)/build/$(RELEASED_NAME)/out $(OUT) $(LEVEL) \
+		$(ROOT)/build/targets/$(NAME)/views_compared.txt
 
 include $(ROOT)/flow/views/views.mk
 include $(ROOT)/flow/eco/eco.mk

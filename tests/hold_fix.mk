@@ -29,6 +29,8 @@ HOLD_FIX_DOC ?= $(if $(GRADE)$(ECO),,$(ROOT)/doc/hold_fix.rst)
 NORTH_PIN_ORDER ?= $(if $(GRADE)$(ECO),$(ROOT)/build/holdfix/north_pin_order$(HOLD_FIX_SUFFIX).csv,$(ROOT)/doc/north_pin_order.csv)
 HOLD_FIX_BUILD = $(ROOT)/build/$(if $(filter pic_top,$(1)),$(TOP_NAME),$(LANE_NAME))
 HOLD_FIX_DEF = $(HOLD_FIX_BUILD)/out/final.def
+# the stage whose timing report wrote the extraction: the ECO stage for its top
+HOLD_FIX_STAGE = $(if $(and $(ECO),$(filter pic_top,$(1))),eco,final)
 HOLD_FIX_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 # Repair corners: the flow's corners of the level (WC and BC), each named by
@@ -45,7 +47,7 @@ HOLD_FIX_CORNERS = $(foreach pair,$(call HOLD_FIX_PAIRS,pic_lane),$(lastword $(s
 # the final layout at that corner
 define hold_fix_session
 	LEVEL=$(1) CORNER=$(3) DEF_FILE=$(call HOLD_FIX_DEF,$(1)) \
-	SPEF_FILE=$(call HOLD_FIX_BUILD,$(1))/reports/final_timing_$(2).spef REPORT=$(HOLD_FIX_OUT)/$(1)_$(3).csv \
+	SPEF_FILE=$(call HOLD_FIX_BUILD,$(1))/reports/$(call HOLD_FIX_STAGE,$(1))_timing_$(2).spef REPORT=$(HOLD_FIX_OUT)/$(1)_$(3).csv \
 		$(CHECK_CMD) $(ROOT)/tests/hold_report.tcl > $(HOLD_FIX_OUT)/$(1)_$(3).log 2>&1 \
 		|| { tail -5 $(HOLD_FIX_OUT)/$(1)_$(3).log; status=1; }; \
 	tail -1 $(HOLD_FIX_OUT)/$(1)_$(3).log;
