@@ -526,9 +526,14 @@ endif
 
 # The patched copies are written again only when a patch or a frozen source
 # differs from them, so that runs that read them meanwhile see no change.
-.PHONY: eco-sources
+.PHONY: eco-sources eco-sources-locked
 eco-sources:
 	@test -n "$(ECO)" || (echo "eco-sources: ECO is not set"; false)
+	@mkdir -p $(dir $(ECO_SOURCES))
+	@flock $(ECO_SOURCES).lock $(MAKE) --no-print-directory eco-sources-locked
+
+# runs that start together take turns at writing the copies
+eco-sources-locked:
 	@test -n "$(ECO_PATCHES)" || (echo "eco-sources: eco/eco$(ECO) holds no patch"; false)
 	@rm -rf $(ECO_SOURCES).new && mkdir -p $(ECO_SOURCES).new && cp -r $(ROOT)/rtl $(ROOT)/tb $(ECO_SOURCES).new/
 	@cd $(ECO_SOURCES).new && for patch in $(ECO_PATCHES); do \

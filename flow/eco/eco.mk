@@ -27,7 +27,7 @@ EXPORTS_eco := final.def final.v final.gds
 eco:
 	@test "$(LEVEL)" = pic_top -a -n "$(ECO)" || (echo "eco: needs LEVEL=pic_top and ECO set"; false)
 	@mkdir -p $(ROOT)/build
-	@flock $(ECO_SOURCES).lock $(MAKE) --no-print-directory eco-sources
+	@$(MAKE) --no-print-directory eco-sources
 	@$(MAKE) --no-print-directory synth
 	$(call staged,eco,$(ECO_INPUTS),,$(ORFS_RESULTS)/6_final.odb $(addprefix $(OUT)/,$(EXPORTS_eco)))
 
