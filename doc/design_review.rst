@@ -9,7 +9,11 @@ first review and rows S1 to S4 from a second review of the fixed plan.
 Rows G1 to G4 come from a review of the 1.3 GHz grade's plan, which
 recomputed the budgets at 769.2 ps from release 1.0's reports without
 running a flow, and whose figures on SRAM paths rest on the SRAMs'
-typical-only timing view. The specification and the interface state every
+typical-only timing view. Rows E1 to E4 come from a review of ECO 1's plan
+(scrub events), which read the requirements, the plan, the released
+interface, sequencer RTL, reference model and sign-off configuration,
+worked cases through the change, and found the RTL change sound; its four
+faults lay in how the change goes into the routed database. The specification and the interface state every
 fix as it now stands.
 
 The last column names the testbench runs and the protocol model checks that
@@ -278,6 +282,59 @@ it. Runs are those of ``runs/index.rst``.
        536 ps in and 546 ps out (constraints, section The 1.3 GHz grade).
      - lane-1300-signoff-4 (slack 36 of 36), and flat timing through both
        levels in top-1300-targets-1: setup +14.9 ps, hold +9.3 ps
+   * - E1
+     - The frozen layers could not stay unchanged. The top's followpin
+       rails are on M1 and M2, every new gate connects on M1 and M2, and the
+       frozen check compares every wire, via and fill shape of a frozen
+       layer, while an incremental detailed route also moves neighbouring
+       nets and the clk_core trunks on M6 and M7.
+     - serious
+     - M5 to M7 are frozen (with V4 to V6). The changed nets are routed on
+       M1 to M4 in a scratch session in which every other net is held as
+       special wiring, and their wiring is spliced into the patched DEF.
+     - frozen check of both ECO configurations, 12 of 12 items, in
+       eco1-checks-1 and eco1-1300-checks-1 and in the whole runs
+       top-eco1-signoff-1 and top-1300-eco1-signoff-1. At the grade the
+       term's own net, which ran on M5 to M7 between the term gate and the
+       rejection gate, goes with the term and is listed under the table's
+       exceptions
+   * - E2
+     - Copying whole next-state cones from a new synthesis rebuilds the
+       sequencer's critical logic: ``reject_now`` feeds state,
+       ``summary_read``, ``event_rejected`` and counter 33, whose cones hold
+       the leaf-range adder, the last-leaf test, the credit test and the
+       ``lane_done`` gather, hundreds of cells, among them the grade's
+       repaired and SLVT cells on state[3], the endpoint of lanes 1 and 6.
+     - serious
+     - The routed netlist is edited at the point of change: the
+       operation-3 term is found by query, held at its value, its readers
+       narrowed in place, and dead gates are swept. The patched RTL's
+       synthesis serves only as the reference for equivalence.
+     - equiv and rtl of both ECO configurations in eco1-checks-1,
+       eco1-1300-checks-1 and the whole runs; the ECO's targets: 4 cells
+       removed and 1 resized at 1.0, 7 and 3 at the grade, none added or
+       moved, 11 and 21 nets rerouted. Setup +19.0 and +21.6 ps, as
+       released
+   * - E3
+     - A resized cell is a start cell, so it cannot be both locked and
+       legalized, and a move fails the frozen placement check unless
+       listed.
+     - lesser
+     - Only unchanged cells are locked, and a resized cell that moves is
+       listed under the frozen table's exceptions with its reason.
+     - frozen check in eco1-checks-1 and eco1-1300-checks-1: every
+       resized cell fits its old footprint and none moved
+       (``cells_moved`` 0), so the exceptions list only removed cells
+   * - E4
+     - The bench has no room for new runs: all twelve are in use and take
+       43 to 47 s together against sign-off's 40 s, and mutants and gate
+       simulation repeat them.
+     - lesser
+     - The scrub cases go into existing runs (errors, operations, random
+       and the three resets), and the patched bench's time is recorded.
+     - eco1-bench-1: 12 of 12 runs in 42.5 s (released bench 42.9 s);
+       eco1-mutants-1: 27 of 30 and 19 of 20 caught, coverage 98.4% of
+       lines and 97.6% of branches; gate simulation in the whole runs
 
 The grade's runs are in the record 1.3 GHz grade: closure. The top's SRAM
 leads on sign-off's extraction stay above the 60 ps aimed at. The route

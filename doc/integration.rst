@@ -495,3 +495,59 @@ Resets), so one edge more changes neither. A chip flow that times the
 resets as asynchronous does not use the arcs at all. One that holds the
 block's own bound instead limits each reset's arrival at the pin to the
 bound's figure in the table, at each corner.
+
+ECO 1: scrub events
+===================
+
+ECO 1 makes event operation 3 a scrub (specification, section ECO 1: scrub
+events) on the released top of 1.0 and of the 1.3 GHz grade. It is a
+functional ECO on each routed top: the operation-3 term of the sequencer's
+rejection is taken out at its gate and the gates that then drive nothing
+are removed. ``make ... ECO=1`` builds it (``pic_top_eco1``,
+``pic_top_1300_eco1``); the lanes are the released ones.
+
+What changed, by the ECO stage's run record and the frozen check against
+the released DEF (runs eco1-checks-1 and eco1-1300-checks-1):
+
+=========================  ====================================  ====================================
+item                       1.0                                   1.3 GHz grade
+=========================  ====================================  ====================================
+cells removed              4: the term gate (AND3x1), its        7: the term gate (OR3x2, SLVT), its
+                           inverter and two hold buffers         inverter and five hold buffers
+cells resized in place     1: the rejection gate, OA21x2 to      3: the rejection gate AO221x2 to
+                           OR2x2                                 OR3x2 (SLVT), AO221x1 to OR3x1,
+                                                                 AND3x1 to AND2x2
+pins rejoined              1 (an AO32 input to its sibling's     1 (an AO32 input to its sibling's
+                           net)                                  net)
+logic cells added, moved   none                                  none
+fillers added              7, in the freed sites only            16, in the freed sites only
+nets rerouted              7, on M1 to M4, and 4 removed         14, on M1 to M4, and 7 removed
+hold buffers (table)       1,357 in the top, 2 fewer             1,901 in the top, 5 fewer
+=========================  ====================================  ====================================
+
+What did not change: the pins, their shapes and order, the outline, the
+placement of every other cell, the clock tree, the power grid, and every
+wire, via and fill shape on V4 to M7, with one exception at the grade: the
+term's own net ran on M5 to M7 between the term gate and the rejection
+gate, and goes with them. The constraints, port budgets, clocks and
+SRAM timing are the released top's, and so are the hand-off views' form
+and names.
+
+Views and port timing before and after, by ``make eco-views`` (LEF equal
+line for line; Liberty equal but for numbers):
+
+=====================  ==========================================  ==========================================
+view                   1.0                                         1.3 GHz grade
+=====================  ==========================================  ==========================================
+``pic_top.lef``        equal                                       equal
+Liberty, SS            area 0.306 um2 smaller; no arc moves by     area 0.626 um2 smaller; ``pready`` from
+                       more than 0.01 ps                           pclk 0.86 ps, others 0.18 ps or less
+Liberty, TT and FF     as at SS                                    ``pready`` 0.48 and 0.32 ps, others
+                                                                   0.10 ps or less
+=====================  ==========================================  ==========================================
+
+The top's setup and hold on sign-off's extraction are as released at both
+grades (1.0 +19.0 ps and +9.6 ps, the grade +21.6 ps and +9.7 ps), and the
+slack through each changed gate is +43.7 ps or more at 1.0 and +69 ps or
+more at the grade. A chip that takes ECO 1 replaces the top's GDS, netlist,
+Liberty, SPEF and hold-fix table; its LEF, pin order and constraints stay.

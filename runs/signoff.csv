@@ -65,3 +65,39 @@ pic_top_1300,setup_slack_ns,0.021562
 pic_top_1300,synth_cells,11547
 pic_top_1300,timed_endpoints,23049
 pic_top_1300,wire_length_um,1.21614e+06
+pic_top_1300_eco1,bench_desc_cycles,2
+pic_top_1300_eco1,bench_leaf_cycles,16
+pic_top_1300_eco1,bench_lookup_cycles,5
+pic_top_1300_eco1,bench_rewrite_pipelines,4
+pic_top_1300_eco1,cell_area_um2,3545.23
+pic_top_1300_eco1,core_area_um2,209043
+pic_top_1300_eco1,die_area_um2,211143
+pic_top_1300_eco1,excepted_endpoints,1902
+pic_top_1300_eco1,exceptions,18
+pic_top_1300_eco1,hold_slack_ns,0.009728
+pic_top_1300_eco1,leaf_cycles_times_pipelines,64
+pic_top_1300_eco1,max_delays_ns,17.3076
+pic_top_1300_eco1,period_ns,0.7692
+pic_top_1300_eco1,power_mw,590.811
+pic_top_1300_eco1,setup_slack_ns,0.021564
+pic_top_1300_eco1,synth_cells,11512
+pic_top_1300_eco1,timed_endpoints,23049
+pic_top_1300_eco1,wire_length_um,1.2161e+06
+pic_top_eco1,bench_desc_cycles,2
+pic_top_eco1,bench_leaf_cycles,16
+pic_top_eco1,bench_lookup_cycles,5
+pic_top_eco1,bench_rewrite_pipelines,4
+pic_top_eco1,cell_area_um2,3435
+pic_top_eco1,core_area_um2,209043
+pic_top_eco1,die_area_um2,211143
+pic_top_eco1,excepted_endpoints,1902
+pic_top_eco1,exceptions,18
+pic_top_eco1,hold_slack_ns,0.009595
+pic_top_eco1,leaf_cycles_times_pipelines,64
+pic_top_eco1,max_delays_ns,17.4999
+pic_top_eco1,period_ns,0.8333
+pic_top_eco1,power_mw,544.708
+pic_top_eco1,setup_slack_ns,0.018971
+pic_top_eco1,synth_cells,11489
+pic_top_eco1,timed_endpoints,23049
+pic_top_eco1,wire_length_um,1.20664e+06
