@@ -231,6 +231,29 @@ top-1300-14           4b3e92a   GDS, clock sinks buffered   +26.0      0.0      
 top-1300-signoff-5    4b3e92a   whole sign-off run          +21.6      0.0        +9.7
 ====================  ========  ==========================  =========  =========  =========
 
+ECO 1's runs are in the records ECO 1: scrub events, build and Release
+1.2. The stage's runs give the router's extraction, the others sign-off's:
+
+====================  ========  ==========================  =========  =========  =========
+run                   commit    stage reached               WNS (ps)   TNS (ps)   hold (ps)
+====================  ========  ==========================  =========  =========  =========
+eco1-bench-1          working   patched bench
+eco1-bench-2          working   released bench
+eco1-bench-3          working   patched bench, 1.0 RTL
+eco1-mutants-1        working   mutants, patched bench
+eco1-mutants-2        working   mutants, patched bench
+top-eco1-1            working   ECO stage, 1.0              +15.0      0.0        +10.0
+top-1300-eco1-1       working   ECO stage, grade            +26.0      0.0        +2.6
+eco1-checks-1         working   frozen, before exceptions
+eco1-checks-2         working   layout checks, 1.0          +19.0      0.0        +9.6
+eco1-1300-checks-2    working   layout checks, grade        +21.6      0.0        +9.7
+eco1-frozen-1         working   frozen and targets
+eco1-ir-1             working   IR, 1.0
+eco1-1300-ir-1        working   IR, grade
+eco1-record-1         working   figures recorded, 1.0       +19.0      0.0        +9.6
+eco1-1300-record-1    working   figures recorded, grade     +21.6      0.0        +9.7
+====================  ========  ==========================  =========  =========  =========
+
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
 the standard cells. Placement runs leave out the tap cells (1,375 in a lane
 183.06 um tall, 1,387 in one 184.14 um tall); from lane-place-6 on they
