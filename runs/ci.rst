@@ -552,3 +552,53 @@ layout-pic_lane_1300     PASS     0
 floorplan-pic_top_1300   PASS     4
 layout-pic_top_1300      PASS     3
 =======================  =======  ========
+
+ci-18, at 6d65ab0, is the first run with ECO 1: the ECO stage on both
+grades' routed tops after their routing, the layout check of each ECO'd top
+against ``tb/pending``, the equivalence of each ECO'd netlist with the
+patched RTL, and the sign-off command's lock, design, bench, coverage and
+mutants on the patched sources. It ran from a fresh clone with an empty
+``HOME``, at the lowest priority beside the release run make-signoff-9 and
+its whole sign-off runs, and took 3,182 s. 28 of 29 parts passed. The one
+failure, signoff-pic_lane, was not the project's: its sign-off run was
+ended after 11 s by a kill that this session aimed at the release run's
+sign-off processes, whose pattern also matched CI's. The same part, run
+again alone in the same clone, passed (design and bench). Every DEF came
+out as released or as the ECO stage's working builds (1.0 0f2b4797 and
+81acc600, the grade 1f988d60 and 96d20a9b, the ECO'd tops 4a294972 and
+1eb1c918). Its time is not the CI's own: the release run shared the
+machine, and CI's parts took 1.2 to 4 times ci-16's.
+
+==========================  =======  ========
+part                        result   time (s)
+==========================  =======  ========
+signoff-pic_lane            FAIL     11
+flow-pic_lane               PASS     1898
+views-pic_lane              PASS     11
+signoff-pic_top             PASS     2473
+flow-pic_top                PASS     823
+views-pic_top               PASS     98
+flow-pic_lane_1300          PASS     1875
+views-pic_lane_1300         PASS     12
+flow-pic_top_1300           PASS     1008
+views-pic_top_1300          PASS     77
+floorplan-pic_lane          PASS     0
+layout-pic_lane             PASS     0
+early-pic_lane              PASS     275
+equiv-pic_lane              PASS     23
+floorplan-pic_top           PASS     24
+layout-pic_top              PASS     17
+early-pic_top               PASS     448
+equiv-pic_top               PASS     29
+floorplan-pic_lane_1300     PASS     1
+layout-pic_lane_1300        PASS     1
+floorplan-pic_top_1300      PASS     21
+layout-pic_top_1300         PASS     17
+eco-pic_top_eco1            PASS     257
+layout-pic_top_eco1         PASS     10
+equiv-pic_top_eco1          PASS     22
+eco-pic_top_1300_eco1       PASS     231
+layout-pic_top_1300_eco1    PASS     13
+equiv-pic_top_1300_eco1     PASS     35
+signoff-pic_top_eco1        PASS     2450
+==========================  =======  ========

@@ -414,7 +414,8 @@ integration notes (record Integration notes' figures).
 make-signoff-8 is the release run of release 1.1 (record Release 1.1): 1.0
 and the grade rebuilt in a fresh clone at 457c9f3, the grade's sign-off
 runs and hand-off at 5db2b6f in the same clone. check10 rebuilt 1.0 at
-26ef25a to its released DEFs, and ci-16 is in the CI record. handoff-13 to
+26ef25a to its released DEFs, and ci-16 and ci-18 (the first with ECO 1) are
+in the CI record. handoff-13 to
 handoff-19 moved the hand-off constraints to one file for each mode and
 corner and read back every released folder within 1 ps (record Hand-off
 folders and their checks, section Constraints for each corner).
