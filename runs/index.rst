@@ -232,7 +232,8 @@ top-1300-signoff-5    4b3e92a   whole sign-off run          +21.6      0.0      
 ====================  ========  ==========================  =========  =========  =========
 
 ECO 1's runs are in the records ECO 1: scrub events, build and Release
-1.2. The stage's runs give the router's extraction, the others sign-off's:
+1.2; make-signoff-9 is release 1.2's release run, whose figures here are
+1.0's ECO'd top's. The stage's runs give the router's extraction, the others sign-off's:
 
 ====================  ========  ==========================  =========  =========  =========
 run                   commit    stage reached               WNS (ps)   TNS (ps)   hold (ps)
@@ -252,6 +253,7 @@ eco1-ir-1             working   IR, 1.0
 eco1-1300-ir-1        working   IR, grade
 eco1-record-1         working   figures recorded, 1.0       +19.0      0.0        +9.6
 eco1-1300-record-1    working   figures recorded, grade     +21.6      0.0        +9.7
+make-signoff-9        c45c4bd   release 1.2, whole runs     +19.0      0.0        +9.6
 ====================  ========  ==========================  =========  =========  =========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
