@@ -293,8 +293,8 @@ it. Runs are those of ``runs/index.rst``.
        M1 to M4 in a scratch session in which every other net is held as
        special wiring, and their wiring is spliced into the patched DEF.
      - frozen check of both ECO configurations, 12 of 12 items, in
-       eco1-checks-1 and eco1-1300-checks-1 and in the whole runs
-       top-eco1-signoff-1 and top-1300-eco1-signoff-1. At the grade the
+       eco1-checks-2 and eco1-1300-checks-2 and in the release run
+       make-signoff-9's whole runs. At the grade the
        term's own net, which ran on M5 to M7 between the term gate and the
        rejection gate, goes with the term and is listed under the table's
        exceptions
@@ -310,8 +310,8 @@ it. Runs are those of ``runs/index.rst``.
        operation-3 term is found by query, held at its value, its readers
        narrowed in place, and dead gates are swept. The patched RTL's
        synthesis serves only as the reference for equivalence.
-     - equiv and rtl of both ECO configurations in eco1-checks-1,
-       eco1-1300-checks-1 and the whole runs; the ECO's targets: 4 cells
+     - equiv and rtl of both ECO configurations in eco1-checks-2,
+       eco1-1300-checks-2 and make-signoff-9's whole runs; the ECO's targets: 4 cells
        removed and 1 resized at 1.0, 7 and 3 at the grade, none added or
        moved, 11 and 21 nets rerouted. Setup +19.0 and +21.6 ps, as
        released
@@ -322,7 +322,7 @@ it. Runs are those of ``runs/index.rst``.
      - lesser
      - Only unchanged cells are locked, and a resized cell that moves is
        listed under the frozen table's exceptions with its reason.
-     - frozen check in eco1-checks-1 and eco1-1300-checks-1: every
+     - frozen check in eco1-checks-2 and eco1-1300-checks-2: every
        resized cell fits its old footprint and none moved
        (``cells_moved`` 0), so the exceptions list only removed cells
    * - E4
@@ -333,8 +333,9 @@ it. Runs are those of ``runs/index.rst``.
      - The scrub cases go into existing runs (errors, operations, random
        and the three resets), and the patched bench's time is recorded.
      - eco1-bench-1: 12 of 12 runs in 42.5 s (released bench 42.9 s);
-       eco1-mutants-1: 27 of 30 and 19 of 20 caught, coverage 98.4% of
-       lines and 97.6% of branches; gate simulation in the whole runs
+       eco1-mutants-2: 27 of 30 and 19 of 20 caught, coverage 98.4% of
+       lines and 97.6% of branches; gate simulation in make-signoff-9's
+       whole runs
 
 The grade's runs are in the record 1.3 GHz grade: closure. The top's SRAM
 leads on sign-off's extraction stay above the 60 ps aimed at. The route

@@ -507,7 +507,7 @@ are removed. ``make ... ECO=1`` builds it (``pic_top_eco1``,
 ``pic_top_1300_eco1``); the lanes are the released ones.
 
 What changed, by the ECO stage's run record and the frozen check against
-the released DEF (runs eco1-checks-1 and eco1-1300-checks-1):
+the released DEF (runs eco1-frozen-1 and make-signoff-9):
 
 =========================  ====================================  ====================================
 item                       1.0                                   1.3 GHz grade
