@@ -82,7 +82,13 @@ make signoff ECO=1           20:31:54  21:05:55  2,041     0       ``SIGNOFF OPE
                                                                    eco-views and every target check PASS
 hold-fix report, ECO 1       21:05:55  21:06:05  10        0       ``doc/hold_fix_eco1.csv`` as committed
 hand-off, ECO 1              21:06:05  21:09:07  182       0       17 files; read-back 6 of 6 sessions
-make signoff GRADE=1300      21:06:05
+make signoff GRADE=1300      21:06:05  21:49:09  2,584     0       grade: lane ``SIGNOFF PASS``, 28 passed;
+                                                                   top ``SIGNOFF OPEN``, 28 passed, open: ir;
+                                                                   every target check PASS
+hand-off, grade              21:49:10  21:57:11  481       0       lane and top gathered; read-back 6 of 6
+                                                                   sessions each
+make signoff GRADE=1300      21:49:10
+ECO=1
 ===========================  ========  ========  ========  ======  ==========================================
 
 ``signoff lock`` reads ``N/A`` in these runs, since the clone has no
@@ -96,4 +102,6 @@ record pass; setup +18.97 ps and hold +9.60 ps (at FF), as released;
 equal but for numbers, no arc moved by more than 0.01 ps, the cell's area
 0.306 um2 smaller.
 
-The grade's steps followed in the same clone (section The grade).
+The grade's top hand-off, which failed its read-back in release 1.1 by up
+to 0.23 ps over the 1 ps bound, reads back in all six sessions with one SDC
+for each mode and corner.
