@@ -87,8 +87,11 @@ make signoff GRADE=1300      21:06:05  21:49:09  2,584     0       grade: lane `
                                                                    every target check PASS
 hand-off, grade              21:49:10  21:57:11  481       0       lane and top gathered; read-back 6 of 6
                                                                    sessions each
-make signoff GRADE=1300      21:49:10
-ECO=1
+make signoff GRADE=1300      21:49:10  22:25:04  2,154     0       ``SIGNOFF OPEN``, 29 passed, open: ir;
+ECO=1                                                              eco-views and every target check PASS
+hold-fix report, grade ECO   22:25:04  22:25:19  15        0       ``doc/hold_fix_1300_eco1.csv`` as
+                                                                   committed
+hand-off, grade ECO 1        22:25:19  22:28:13  174       0       17 files; read-back 6 of 6 sessions
 ===========================  ========  ========  ========  ======  ==========================================
 
 ``signoff lock`` reads ``N/A`` in these runs, since the clone has no
@@ -102,6 +105,24 @@ record pass; setup +18.97 ps and hold +9.60 ps (at FF), as released;
 equal but for numbers, no arc moved by more than 0.01 ps, the cell's area
 0.306 um2 smaller.
 
+ECO 1 at the grade (``pic_top_1300_eco1``): frozen 12 of 12, the ECO's
+targets met (cells added 0, removed 7, resized 3, moved 0, nets rerouted
+21), equiv, rtl, bench, coverage, mutants, gate simulation, levels and
+record pass; setup +21.56 ps and hold +9.73 ps, as released; 590.8 mW; IR
+4.47% on VDD and 5.33% on VSS on its ``tool:`` row. ``make eco-views``:
+LEF equal, Liberty equal but for numbers, the largest arc change 0.86 ps
+(``pready`` from pclk at SS, 0.48 and 0.32 ps at TT and FF), the cell's
+area 0.626 um2 smaller.
+
 The grade's top hand-off, which failed its read-back in release 1.1 by up
 to 0.23 ps over the 1 ps bound, reads back in all six sessions with one SDC
 for each mode and corner.
+
+After the last step the clone's tracked files were unchanged (``git
+status`` empty): both hold-fix tables came out as committed.
+
+What this release run did not do: ``signoff lock`` is N/A in a clone
+without the locked copy beside it; the integration notes' figures were
+not written again (their ECO section's figures come from ``make
+eco-views`` and the ECO stage's records); the ECO'd tops' views were
+compared with the released tops' but not timed flat against a chip.
