@@ -907,6 +907,8 @@ counter write                                               error alone
 any other transfer                             0            as above
 =============================================  ===========  =================
 
+The first row that applies decides.
+
 An own command is one written since the last APB reset. Reads of STATUS, COMMAND and DATA are allowed at any time. DATA read while
 busy returns the registers' current content, not a result. The outcome of a
 transfer is decided in its setup cycle.
@@ -1037,8 +1039,9 @@ Where requests meet
        whether it is forwarded, is free.
    * - a lookup and a rewrite of different groups in one bank
      - The lookup is answered on time; the rewrite waits. A stream of lookups
-       that takes every cycle of a bank delays the event's completion for as
-       long as it lasts, and nothing else.
+       that takes every cycle of a bank delays the event's completion, and
+       the events and table commands behind it, for as long as it lasts.
+       Nothing is lost.
    * - a lookup and a table write of the same group
      - As for a rewrite: old or new entry, never a mix, never older than one
        returned before, and only the new once STATUS shows done.
@@ -1148,7 +1151,7 @@ clk_evt edges of ``rst_core_n`` rising.
        lookup before the reset may return the new entry forwarded from the
        write buffer, and a lookup after it the old entry from the SRAM, when
        the reset drops the write; this is allowed, because the command ends
-       aborted. Every counter.
+       aborted. The same holds for a group of the lost event. Every counter.
    * - kept
      - Every completed event (its completion has been issued, and every group
        it rewrote is in the SRAM) and every table write that STATUS has shown
@@ -1156,20 +1159,27 @@ clk_evt edges of ``rst_core_n`` rising.
        which are still delivered. COMMAND and DATA.
    * - ports
      - ``evt_ready`` low. ``lookup{p}_rsp_valid`` low for every request sampled
-       from the third clk_evt edge after ``evt_ready`` falls until
-       ``evt_ready`` rises again; requests sampled earlier may or may not be
-       answered, and any answer is correct. ``cpl_valid`` can still present
-       waiting completions. A COMMAND write is refused with ``pslverr`` and
-       STATUS.error.
+       from the third clk_evt edge after ``evt_ready`` falls (the sixth after
+       ``rst_core_n`` falls where ``evt_ready`` is already low) until
+       ``evt_ready`` rises again (the sixth clk_evt edge after ``rst_core_n``
+       rises where another cause holds ``evt_ready`` low); requests sampled
+       earlier may or may not be answered, and an answer follows section
+       `Where requests meet`_. ``cpl_valid`` can still present waiting
+       completions. A COMMAND write whose access phase ends five or more pclk
+       edges after ``rst_core_n`` falls is refused with ``pslverr`` and
+       STATUS.error. One that ends earlier may be accepted, and then ends with
+       STATUS.error or STATUS.aborted.
    * - first access after release
-     - A lookup sampled before ``evt_ready`` rises may go unanswered; every
-       lookup sampled at or after the first edge at which ``evt_ready`` is
-       high again is answered. An event offered in the first cycle waits for
-       ``evt_ready`` and is then taken and run normally. A COMMAND write whose
-       access phase ends at the first or second pclk edge after ``rst_core_n``
-       rises is refused with ``pslverr`` and STATUS.error. One whose access
-       phase ends three or more pclk edges after ``evt_ready`` has risen is
-       accepted; in between, either outcome is allowed.
+     - A lookup sampled before the first clk_evt edge that samples
+       ``evt_ready`` high again (the seventh after ``rst_core_n`` rises where
+       another cause holds ``evt_ready`` low) may go unanswered. Every lookup
+       sampled at or after it is answered. An event offered in the first
+       cycle waits for ``evt_ready`` and is then taken and run normally. A
+       COMMAND write whose access phase ends at the first or second pclk edge
+       after ``rst_core_n`` rises is refused with ``pslverr`` and
+       STATUS.error. One whose access phase ends four or more pclk edges
+       after ``evt_ready`` has risen is accepted; in between, either outcome
+       is allowed.
 
 Event interface reset alone
 ---------------------------
@@ -1207,19 +1217,20 @@ APB reset alone
      - STATUS. A command not yet taken by the core, which never runs.
    * - kept
      - COMMAND and DATA. A command already taken by the core, which runs to its
-       end exactly once, although STATUS does not report it. Events, lookups
-       and counters.
+       end exactly once, although STATUS does not report it and a read's
+       result is not loaded into DATA. Events, lookups and counters.
    * - ports
-     - ``pready`` low from at most four pclk edges after ``presetn`` falls.
+     - ``pready`` is sampled low from the fifth pclk edge after ``presetn``
+       falls at the latest.
        A transfer in progress when it falls either completes before the reset
        acts or waits with ``pready`` low and completes after the release.
    * - first access after release
      - A transfer started in the first cycle waits with ``pready`` low until
-       the APB logic leaves reset (at most four pclk edges after ``presetn``
-       rises) and then completes normally. STATUS reads 0, except that busy
-       reads 1 until a command that the core took before the reset has ended;
-       a COMMAND write in that time is refused as a write while busy, and DATA
-       writes are accepted.
+       the APB logic leaves reset (``pready`` is sampled high from the fifth
+       pclk edge after ``presetn`` rises at the latest) and then completes
+       normally. STATUS reads 0, except that busy reads 1 until a command
+       that the core took before the reset has ended; a COMMAND write in that
+       time is refused as a write while busy, and DATA writes are accepted.
 
 A command in progress at any reset therefore runs once or not at all, and
 never from registers that changed after it was written. Resets that overlap
