@@ -256,6 +256,22 @@ eco1-1300-record-1    working   figures recorded, grade     +21.6      0.0      
 make-signoff-9        c45c4bd   release 1.2, whole runs     +19.0      0.0        +9.6
 ====================  ========  ==========================  =========  =========  =========
 
+make-signoff-10 ran ``make signoff`` for 1.0 again at ff212b1 (release 1.2's
+records, with the same sources as c45c4bd) in a fresh clone on a new
+machine, to try the top's IR ``tool:`` row again. Both final DEFs came out
+as released (md5 0f2b4797 and 81acc600), the lane gave ``SIGNOFF PASS``
+(28 passed), and the top ``SIGNOFF OPEN`` on ``ir`` alone with sign-off
+1.6d's figures unchanged (4.1021% on VDD and 4.8901% on VSS, each lane copy
+drawn at its 13 strap nodes as before); every target check passed and
+``ir-spread`` read 0.75% and 0.90%. The grade's and the ECO'd tops' IR rows
+were not run again.
+
+====================  ========  ==========================  =========  =========  =========
+run                   commit    stage reached               WNS (ps)   TNS (ps)   hold (ps)
+====================  ========  ==========================  =========  =========  =========
+make-signoff-10       ff212b1   1.0, whole runs             +19.0      0.0        +9.6
+====================  ========  ==========================  =========  =========  =========
+
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
 the standard cells. Placement runs leave out the tap cells (1,375 in a lane
 183.06 um tall, 1,387 in one 184.14 um tall); from lane-place-6 on they
