@@ -602,3 +602,45 @@ layout-pic_top_1300_eco1    PASS     13
 equiv-pic_top_1300_eco1     PASS     35
 signoff-pic_top_eco1        PASS     2450
 ==========================  =======  ========
+
+ci-19, at c5a434d, is the first run with ECO 1's parts on a quiet machine:
+a fresh clone with an empty ``HOME`` and nothing else running on the
+15-core machine. It passed all 29 parts in 872 s (14.5 minutes), against
+ci-18's 3,182 s beside the release run. Every final DEF came out as
+released or as the ECO stage builds them (1.0 0f2b4797 and 81acc600, the
+grade 1f988d60 and 96d20a9b, the ECO'd tops 4a294972 and 1eb1c918). The
+landing at ff212b1 (release 1.2's records) passed CI in 956 s.
+
+==========================  =======  ========
+part                        result   time (s)
+==========================  =======  ========
+signoff-pic_lane            PASS     22
+flow-pic_lane               PASS     503
+views-pic_lane              PASS     6
+signoff-pic_top             PASS     734
+flow-pic_top                PASS     250
+views-pic_top               PASS     10
+flow-pic_lane_1300          PASS     494
+views-pic_lane_1300         PASS     8
+flow-pic_top_1300           PASS     286
+views-pic_top_1300          PASS     11
+floorplan-pic_lane          PASS     1
+layout-pic_lane             PASS     0
+early-pic_lane              PASS     115
+equiv-pic_lane              PASS     10
+floorplan-pic_top           PASS     3
+layout-pic_top              PASS     2
+early-pic_top               PASS     109
+equiv-pic_top               PASS     4
+floorplan-pic_lane_1300     PASS     2
+layout-pic_lane_1300        PASS     1
+floorplan-pic_top_1300      PASS     3
+layout-pic_top_1300         PASS     2
+eco-pic_top_eco1            PASS     66
+layout-pic_top_eco1         PASS     3
+equiv-pic_top_eco1          PASS     6
+eco-pic_top_1300_eco1       PASS     75
+layout-pic_top_1300_eco1    PASS     2
+equiv-pic_top_1300_eco1     PASS     6
+signoff-pic_top_eco1        PASS     719
+==========================  =======  ========
