@@ -142,9 +142,30 @@ grade, as released (+18.97 / +9.60 and +21.56 / +9.73 ps). The DRC
 windows that sign-off drew include the edited area at both grades.
 ``make check-layout`` and ``make equiv`` pass on both ECO'd tops. The
 hold-fix tables were written from the stage's DEFs (``doc/hold_fix_eco1.csv``,
-``doc/hold_fix_1300_eco1.csv``): 2 and 5 hold buffers fewer, and 9 and 32
-buffers that counted under clock crossing at the released top now count
-under other; what moved them between those causes was not traced.
+``doc/hold_fix_1300_eco1.csv``): 2 and 5 hold buffers fewer, all of them
+counted under clock crossing at the released top, and 7 and 27 buffers
+that counted under clock crossing there now count under other.
+
+The buffers that changed cause were found by comparing the per-buffer
+tables of the released and the ECO'd tops (``pic_top_SS_buffers.csv`` and
+``pic_top_FF_buffers.csv`` beside each table) in runs holdfix-eco1-1 and
+holdfix-eco1-1300-1, which rebuilt all four tables unchanged in
+make-signoff-10's clone. Every one of them ends at the D pin of
+``u_sequencer.events_rejected`` (at 1.0 also ``u_sequencer.state[0]``).
+At the released top the report found start points on clk_evt as well as
+on clk_core behind each of them, and at the ECO'd top on clk_core alone.
+The start points themselves were not listed. In the RTL, the clk_evt
+registers that reach these registers are the event FIFO's entries, and
+only through the operation-3 term (``event_head`` in ``reject_now``),
+which the ECO removes, so the report now charges the buffers to other.
+The same buffers are counted at both corners.
+
+=====================  =======  =====  ============================================
+top                    removed  moved  moved buffers end at (D pins), at SS and FF
+=====================  =======  =====  ============================================
+``pic_top_eco1``       2        7      ``events_rejected[21,26,27,28]``, ``state[0]``
+``pic_top_1300_eco1``  5        27     ``events_rejected``
+=====================  =======  =====  ============================================
 
 Sign-off's IR check on the ECO'd tops reads the released tops' figures to
 the hundredth and draws the lanes' current at the same 13 nodes, so each

@@ -256,20 +256,30 @@ eco1-1300-record-1    working   figures recorded, grade     +21.6      0.0      
 make-signoff-9        c45c4bd   release 1.2, whole runs     +19.0      0.0        +9.6
 ====================  ========  ==========================  =========  =========  =========
 
-make-signoff-10 ran ``make signoff`` for 1.0 again at ff212b1 (release 1.2's
-records, with the same sources as c45c4bd) in a fresh clone on a new
-machine, to try the top's IR ``tool:`` row again. Both final DEFs came out
-as released (md5 0f2b4797 and 81acc600), the lane gave ``SIGNOFF PASS``
-(28 passed), and the top ``SIGNOFF OPEN`` on ``ir`` alone with sign-off
-1.6d's figures unchanged (4.1021% on VDD and 4.8901% on VSS, each lane copy
-drawn at its 13 strap nodes as before); every target check passed and
-``ir-spread`` read 0.75% and 0.90%. The grade's and the ECO'd tops' IR rows
-were not run again.
+make-signoff-10 tried every IR ``tool:`` row again with sign-off 1.6d. In
+a fresh clone at ff212b1 (release 1.2's records, with the same sources as
+c45c4bd) on a new machine it ran ``make signoff`` for 1.0, for ECO 1, for
+the grade and for ECO 1 at the grade, one at a time. Every final DEF came
+out as released or as the ECO stage builds it (0f2b4797, 81acc600,
+1f988d60, 96d20a9b, 4a294972, 1eb1c918). Both lanes gave ``SIGNOFF PASS``
+(28 passed) and all four tops ``SIGNOFF OPEN`` on ``ir`` alone with the
+figures unchanged (4.1021% and 4.8901% at 1.0 and with ECO 1, 4.4721% and
+5.3314% at the grade and with ECO 1), each lane copy drawn at its 13
+strap nodes as before. Every target check passed, ``ir-spread`` among
+them. holdfix-eco1-1 and holdfix-eco1-1300-1 rebuilt the hold-fix tables
+of both grades' released and ECO'd tops in the same clone, unchanged, and
+traced the buffers that ECO 1 moved between causes (record ECO 1: scrub
+events, build).
 
 ====================  ========  ==========================  =========  =========  =========
 run                   commit    stage reached               WNS (ps)   TNS (ps)   hold (ps)
 ====================  ========  ==========================  =========  =========  =========
 make-signoff-10       ff212b1   1.0, whole runs             +19.0      0.0        +9.6
+make-signoff-10       ff212b1   ECO 1, whole run            +19.0      0.0        +9.6
+make-signoff-10       ff212b1   grade, whole runs           +21.6      0.0        +9.7
+make-signoff-10       ff212b1   grade with ECO 1            +21.6      0.0        +9.7
+holdfix-eco1-1        ff212b1   hold-fix tables, 1.0
+holdfix-eco1-1300-1   ff212b1   hold-fix tables, grade
 ====================  ========  ==========================  =========  =========  =========
 
 Cell counts of synthesis runs include the four SRAMs, and areas are those of
@@ -432,7 +442,7 @@ integration notes (record Integration notes' figures).
 make-signoff-8 is the release run of release 1.1 (record Release 1.1): 1.0
 and the grade rebuilt in a fresh clone at 457c9f3, the grade's sign-off
 runs and hand-off at 5db2b6f in the same clone. check10 rebuilt 1.0 at
-26ef25a to its released DEFs, and ci-16 and ci-18 (the first with ECO 1) are
+26ef25a to its released DEFs, and ci-16, ci-18 (the first with ECO 1) and ci-19 are
 in the CI record. handoff-13 to
 handoff-19 moved the hand-off constraints to one file for each mode and
 corner and read back every released folder within 1 ps (record Hand-off
