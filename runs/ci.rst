@@ -644,3 +644,6 @@ layout-pic_top_1300_eco1    PASS     2
 equiv-pic_top_1300_eco1     PASS     6
 signoff-pic_top_eco1        PASS     719
 ==========================  =======  ========
+
+ci-20, at 681968f (records and documents since ci-19), ran the same way on
+a quiet machine and passed all 29 parts in 788 s, with the same final DEFs.
